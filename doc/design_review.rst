@@ -1,0 +1,155 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. A second reading of the plan and the
+requirements added S1 to S4. Each row gives the failing case, its severity, the
+fix now in the design (or the reason for none), and the bench run or script
+that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A frame is 239 words, so pairs taken from a continuous word count and
+       sent back to back make a container's egress frame alternate 1,429 and
+       1,439 cycles against the 1,434 of ``sys_fp``.
+     - high
+     - Fixed egress slot per container and word (round robin on the system
+       phase), shared first-word delay and per-container second-word hold in
+       ``abuf_read``.
+     - ``test=workload``: every ``out_sof`` checked against ``sys_fp`` in
+       every frame
+   * - R2
+     - In HALF the frame has 717 cycles. With the slot parity taken from the
+       frame phase, phases 716 and 0 are both write slots and the writer
+       overruns the reader after about 20 frames.
+     - high
+     - Free-running slot parity, read schedule from the system phase and
+       frame parity, pair phase chosen per container so the grid runs through
+       the frame edge.
+     - ``test=half``: 40 frames, ``out_sof`` phase and data
+   * - R3
+     - A container whose multiframe runs ahead of the system's, with an
+       identity map, has every slot's JC in the wrong frame after OMFI
+       renumbering, and the PSI is misplaced the same way.
+     - high
+     - A slot is moved when its JC lands in another frame for either reason;
+       ``just_unit`` rewrites every moved slot and ``egr_oh`` regenerates the
+       PSI at the system MFAS.
+     - ``test=mfoffset``
+   * - R4
+     - A latency measured against a bare D hides about 6 cycles of pair wait
+       and 5 of write-slot wait.
+     - medium
+     - ``D_MIN`` derived from the stated interleave, latency defined per word
+       against D plus the container's offset, smallest latency stated.
+     - ``test=delay``: ``latency_cycles`` at ``D_MIN`` and ``D_MAX``, round
+       robin and permuted rounds
+   * - R5
+     - Flipping map banks leaves the old map in the new shadow, so a second
+       move loses the first; a 32-bit write into a 64-bit word straddles a
+       swap.
+     - medium
+     - Whole 64-bit staged map writes, copy of the active map into the shadow
+       after each swap behind ``busy``.
+     - ``test=map``: two swaps in a row, a map write in the cycle a swap is
+       decided
+   * - R6
+     - Resetting the mux chains from ``core_rst_n`` can cut a pulse and stops
+       the core clock for the whole reset, so the synchronous reset never acts
+       and egress offers its last word throughout.
+     - high
+     - Reset reaches each chain through a synchronizer in its line clock on
+       the low phase; the selected clock restarts while reset is low;
+       ``out_valid`` gated by the asynchronously asserted reset.
+     - ``test=resets``: core reset in each phase of ln6 and ln3
+   * - R7
+     - D = 100 with a container one row early uses 79 of 84 words in FULL but
+       95 in HALF.
+     - medium
+     - D counts FULL cycles in both modes; ``D_MAX`` stated.
+     - ``test=switch`` at ``D_MAX`` with one container one row early
+   * - R8
+     - Case analysis holds both mux enables constant, so no mode times the
+       enable-to-gate paths, and at FF a late enable can cut the last pulse.
+     - medium
+     - Own STA script times the mux with its select live at SS and FF; the
+       switch is simulated on the routed mux with its delays.
+     - own mux timing script and routed switch simulation (part of the first
+       full pass)
+   * - R9
+     - Choosing the container count by cell count gives up capacity.
+     - medium
+     - Not adopted: the statement of work accepts 4 to 6 containers at about
+       50,000 cells, and throughput is measured on a full stream at the built
+       count.
+     - ``test=workload`` throughput figure; first synthesis record in runs/
+   * - R10
+     - After HALF to FULL, returning containers need FAS, multiframe lock, a
+       buffer fill and two frames of BIP history, more than two frames.
+     - medium
+     - Stated switch procedure; lock and BIP history kept through the gap for
+       carried containers, which realign within two frames; a separate
+       acquisition bound for returning containers.
+     - ``test=switch``
+   * - R11
+     - Port, two-level mux, separate test mux, ICGx1 root gate and tree sum to
+       380 to 445 ps against 350 ps at SS.
+     - high
+     - Test mux merged into the AO222 output gate, ICGx4 root gates, BUFx8
+       clock drivers, budget 60 + 50 + 45 + 195 ps, trial tree on the first
+       placement.
+     - trial clock tree record in runs/
+   * - R12
+     - The JC decision from the SRAM output (clock-to-output, 14-bit compare,
+       Cm plus or minus one, CRC-8) needs about 720 ps against 477.
+     - high
+     - State prefetched a frame ahead, three encodings registered, only the
+       compare and a 3:1 select in the word-0 cycle.
+     - placed setup on the JC path, named in the run record
+   * - R13
+     - FAS byte compares, the 6-byte match, the 64-to-6 encode and the
+       tracker update are about 15 levels in one stage.
+     - medium
+     - In-word compares ahead of the input register inside the 40% input
+       budget; the registered match vector travels with the word.
+     - placed setup on the input and tracker paths
+   * - S1
+     - An 8-bit map entry names the source slot, but an MSI byte is an
+       occupied bit and a tributary port. Built from the map, eight slots of
+       one client on port 3 would report eight different ports.
+     - high
+     - Map entries keep source slots; each slot's ingress MSI byte is kept in
+       its justification state, and egress sends the byte of the mapped
+       source.
+     - ``test=msi``
+   * - S2
+     - A HALF card powers up with ln6 stopped and the ln6 enable flop at one.
+       Its reset synchronizer gets no edges, so the ln3 chain never starts.
+     - high
+     - After ``core_rst_n`` has been low for 16 ``cfg_clk`` cycles the
+       unselected source's enable is cleared asynchronously.
+     - ``test=resets`` (ln6 stopped); gate-level runs from an all-ones start
+   * - S3
+     - The prefetch for frame 0 after a swap reads the old map, so the move
+       shows a multiframe late in the one affected slot.
+     - medium
+     - A pending swap is decided in OMFI 79 before the prefetch, which reads
+       the map that becomes active in frame 0.
+     - ``test=map``: a move whose JC sits in frame 0
+   * - S4
+     - The datapath ports are on the core clock but no port carries it; the
+       framer's own mux resolves the switch at another edge, so a word is lost
+       or taken twice.
+     - high
+     - Output ``core_clk`` after the mux and before the root gates; the
+       framer, adapter and pulse source use it.
+     - ``test=switch``: the bench drives the ingress from ``core_clk``
