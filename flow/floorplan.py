@@ -1,0 +1,104 @@
+import math
+import os
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from odb_common import find_master, dbu, fail, macros, microns, open_design, settings
+
+config = settings()
+design, block = open_design(sys.argv[1])
+output = sys.argv[2]
+
+# AREA
+# Every plain flop is counted as its scan twin, which it becomes after the floorplan
+scan_master = find_master(block, config["scan_flop"])
+
+
+def area(master):
+    return microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+
+cell_area = macro_area = 0.0
+cells = 0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        macro_area += area(master)
+    else:
+        cells += 1
+        cell_area += area(scan_master if master.getName() == config["plain_flop"] else master)
+
+row = config["row_height_um"]
+site = config["site_width_um"]
+core_area = (cell_area + macro_area) / config["utilization"]
+width = math.sqrt(core_area * config["aspect"])
+width = round(width / site) * site
+height = round(width / config["aspect"] / row) * row
+margin = config["core_margin_um"]
+print(f"cells {cells}, cell area {cell_area:.1f} um2 with scan flops, macro area {macro_area:.1f} um2")
+print(f"core {width:.3f} x {height:.3f} um, utilization {(cell_area + macro_area) / (width * height):.3f}")
+
+design.evalTclString(
+    f"initialize_floorplan -site asap7sc7p5t "
+    f"-die_area {{0 0 {width + 2 * margin:.3f} {height + 2 * margin:.3f}}} "
+    f"-core_area {{{margin} {margin} {width + margin:.3f} {height + margin:.3f}}}")
+design.evalTclString(f"source {os.environ['PLATFORM_DIR']}/openRoad/make_tracks.tcl")
+
+# MACRO ROW
+# Four mirrored pairs along the south edge: pins of each pair face their shared channel,
+# and the backs of neighbouring pairs abut.
+buffer = macros(block, config["buffer_macro"])
+column = [inst for name in dict.fromkeys(config["column_macros"]) for inst in macros(block, name)]
+if len(buffer) != 8 or len(column) != 3:
+    fail(f"expected 8 buffer macros and 3 column macros, found {len(buffer)} and {len(column)}")
+
+channel = config["channel_um"]
+buffer_width = microns(block, buffer[0].getMaster().getWidth())
+buffer_height = microns(block, buffer[0].getMaster().getHeight())
+column_width = max(microns(block, inst.getMaster().getWidth()) for inst in column)
+column_height = sum(microns(block, inst.getMaster().getHeight()) for inst in column)
+core_east = margin + width
+row_width = 8 * buffer_width + 5 * channel + column_width
+if row_width > width or column_height > height - 2 * row:
+    fail(f"macros ({row_width:.2f} x {column_height:.2f} um) do not fit the core")
+
+
+def place(inst, x, y, orient):
+    inst.setOrient(orient)
+    inst.setLocation(dbu(block, x), dbu(block, y))
+    inst.setPlacementStatus("FIRM")
+
+
+column_x = core_east - column_width
+channels = []
+for pair in range(4):
+    east_x = column_x - channel - buffer_width - (3 - pair) * (2 * buffer_width + channel)
+    west_x = east_x - channel - buffer_width
+    # Even word of the slice on the west, odd word on the east
+    place(buffer[pair], west_x, margin, "MY")
+    place(buffer[pair + 4], east_x, margin, "R0")
+    channels.append((west_x + buffer_width, margin, east_x, margin + buffer_height))
+
+# COLUMN
+y = margin
+for inst in column:
+    place(inst, column_x, y, "R0")
+    y += microns(block, inst.getMaster().getHeight())
+channels.append((column_x - channel, margin, column_x, margin + column_height))
+
+# CHANNELS
+# Partial blockages keep room in each channel for the hold buffers on the macro pins
+# and for the wires that leave them.
+for x1, y1, x2, y2 in channels:
+    blockage = odb.dbBlockage_create(block, dbu(block, x1), dbu(block, y1), dbu(block, x2), dbu(block, y2))
+    blockage.setMaxDensity(config["channel_density_pct"])
+
+for inst in buffer + column:
+    box = inst.getBBox()
+    print(f"{inst.getName()} {inst.getMaster().getName()} {inst.getOrient()} "
+          f"({microns(block, box.xMin()):.3f} {microns(block, box.yMin()):.3f}) "
+          f"({microns(block, box.xMax()):.3f} {microns(block, box.yMax()):.3f})")
+
+design.writeDb(output)

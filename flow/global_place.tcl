@@ -1,0 +1,15 @@
+source flow/load.tcl
+load_stage $::env(INPUT)
+read_sdc $::env(SDC)
+# Scan flops were rebuilt after the grid
+global_connect
+
+# Synthesis buffers go; repair_design buffers again with placement in view
+remove_buffers
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_placement -density 0.62 -pad_left 1 -pad_right 1 \
+  -timing_driven -routability_driven
+global_connect
+write_db $::env(OUTPUT)

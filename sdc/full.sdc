@@ -1,0 +1,2 @@
+set ::timing_mode full
+source sdc/common.sdc

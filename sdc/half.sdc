@@ -1,0 +1,2 @@
+set ::timing_mode half
+source sdc/common.sdc

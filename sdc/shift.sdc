@@ -1,0 +1,2 @@
+set ::timing_mode shift
+source sdc/common.sdc
