@@ -29,6 +29,8 @@ module sys_phase #(
   logic [10:0] phase_next;
   logic        wrap;
   logic        restart;
+  logic [1:0]  since_wrap;
+  logic        late_fp;
 
   // INPUT REGISTER
   always_ff @(posedge clk) begin
@@ -45,7 +47,23 @@ module sys_phase #(
   assign phase_step = {1'b0, phase} + (half ? 12'd2 : 12'd1);
   assign wrap = phase_step >= 12'(PERIOD);
   assign phase_next = wrap ? 11'(phase_step - 12'(PERIOD)) : phase_step[10:0];
-  assign restart = fp_q | wrap;
+  assign late_fp = fp_q & ~wrap & (since_wrap != 2'd3);
+  assign restart = (fp_q & ~late_fp) | wrap;
+
+  // A pulse up to three cycles after a free-running wrap (the first pulse on a
+  // new clock after a mode switch) restarts the phase but starts no frame, so
+  // the frame parity and the multiframe counters advance once per frame.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      since_wrap <= 2'd3;
+    end else if (wrap & ~fp_q) begin
+      since_wrap <= 2'd0;
+    end else if (fp_q) begin
+      since_wrap <= 2'd3;
+    end else if (since_wrap != 2'd3) begin
+      since_wrap <= since_wrap + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
