@@ -167,9 +167,12 @@ four ``cfg_clk`` cycles, except MAP_CMD, which waits while the map is busy.
 
 While ``cfg_rst_n`` is low, ``reg_ack`` stays low and requests are not taken.
 While ``core_rst_n`` is low, every register still answers. Status registers then
-read zero except MODE ``core_reset``, a MAP_CMD or MAP_SWAP is dropped and sets
-``cmd_dropped``, and configuration writes are copied to the core after its reset
-ends.
+read zero except MODE ``core_reset`` and MAP_STATUS bit 8, a MAP_CMD or
+MAP_SWAP is dropped and sets ``cmd_dropped`` (a MAP_CMD already waiting is
+acknowledged and dropped the same way), and configuration writes and SYS_MF
+loads are copied to the core after its reset ends. A cfg reset does not cancel
+a map command that has already reached the core. Alarms raised in about the
+last 100 ns before a core reset, not yet copied, are lost.
 
 Configuration reaches the core through a handshake that copies the whole
 register set, so the core always sees a consistent set. A new value takes
@@ -196,12 +199,14 @@ Register map
    * - 0x004
      - PROV
      - RW
-     - [5:0] container provisioned (bit c for container c)
+     - [5:0] container provisioned (bit c for container c); bits at or above
+       the built count are ignored and read 0
      - 0
    * - 0x008
      - DELAY
      - RW
-     - [8:0] D in FULL cycles, ``D_MIN`` to ``D_MAX``
+     - [8:0] D in FULL cycles; a write outside ``D_MIN`` to ``D_MAX`` is
+       clamped, and a read returns the clamped value
      - 60
    * - 0x00C
      - PT
@@ -233,7 +238,8 @@ Register map
      - MAP_CMD
      - WO
      - [5:0] map word 0 to 59, [8] 1 write shadow, 0 read, [9] read the
-       active map instead of the shadow
+       active map instead of the shadow (reads only; writes always go to the
+       shadow)
      -
    * - 0x02C
      - MAP_SWAP
@@ -249,7 +255,7 @@ Register map
    * - 0x038
      - MAP_RDATA_LO
      - RO
-     - [31:0] word from the last MAP_CMD read
+     - [31:0] word from the last MAP_CMD read, kept through a core reset
      - 0
    * - 0x03C
      - MAP_RDATA_HI
@@ -305,8 +311,8 @@ Where requests meet
      - each has its own fixed word of the container's frame, so they never
        meet
    * - configuration copy during a frame
-     - PROV, DELAY and PT take effect at the next system frame; JC_THRESH at
-       once
+     - PROV, DELAY and PT take effect in the cycle after the next system frame
+       start; JC_THRESH when the copy arrives
    * - register access during core reset
      - see the register port above
    * - core reset and cfg reset together

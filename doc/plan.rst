@@ -141,7 +141,7 @@ held tail bytes.
 
 * Out of frame, the first match starts a candidate at that byte offset. A match
   at the same offset one frame (239 words) later gives in-frame (IF). A miss
-  drops the candidate and the search starts again.
+  drops the candidate and the search starts again at the next word.
 * In frame, the FAS is checked only at the frame's offset. Five frames in a row
   with a FAS miss give out-of-frame (OOF), and the search restarts.
 * A FAS at another offset is ignored while the container is in frame. The
@@ -149,8 +149,14 @@ held tail bytes.
   bit ``realign`` is set when it does.
 * MFAS and OMFI each lock when two frames in a row carry the expected successor
   (MFAS + 1 mod 256, OMFI + 1 mod 80), and each loses lock after five frames in a
-  row that do not. The tracker then predicts the MFAS and OMFI of every frame at
-  its start, before the OMFI byte (word 179) arrives.
+  row that do not. Only frames in frame count, and OOF clears both locks. The
+  tracker then predicts the MFAS and OMFI of every frame at its start, before
+  the OMFI byte (word 179) arrives. Both bytes are read from the aligned
+  stream after the rotator.
+* The first frame assigned to the system comes four frames after the first FAS
+  is found. Deprovisioning a container resets its tracker.
+* ALARM ``realign`` is set when a container re-acquires at another byte offset
+  or word phase than its last in-frame alignment.
 
 ``in_sof`` marks the framer's own frame start. The slice does not need it. In
 frame, an ``in_sof`` on any word but the one that holds the first FAS byte, or a
@@ -173,9 +179,10 @@ Ingress errors
 
    * - condition
      - action
-   * - ``in_tag`` of a container that is not provisioned, or 6 or above the
-       built count
-     - word dropped, sticky ``tag_error``
+   * - ``in_tag`` of a container that is not provisioned, at or above the
+       built count, or (HALF) at or above C/2
+     - word dropped, sticky ``tag_error`` (not detected while every root gate
+       is shut, that is with nothing provisioned)
    * - ``in_valid`` during core reset
      - word dropped
    * - loss of frame (OOF)
@@ -213,8 +220,13 @@ A container frame is assigned to the system frame whose pulse follows the
 frame's start (aligned word 0 complete) by 0 to 60C FULL cycles. The write side
 records A_n, the predicted MFAS and OMFI and the assigned system frame for the
 read side. ``abuf_write`` holds the first word of a pair in a per-container
-register, and a completed pair waits in the pair queue for a write slot. Under
-the stated interleave the queue holds at most C/2 + 1 pairs.
+register, and a completed pair waits in the pair queue for a write slot. An
+entry holds both words, because a container's next first word can arrive one
+cycle after its second word. The queue has (C + 1)/2 + 1 entries; under the
+stated interleave its measured occupancy never exceeded 4 at C = 6 and 3 at
+C = 4. At acquisition A_n continues from the container's write pointer, one
+word later if the parity rule needs it. When the pairing breaks, a lone word
+is written alone in a normal write slot.
 
 Egress schedule
 ===============
@@ -248,14 +260,14 @@ container's second-word hold until its own slot C cycles later.
 .. list-table::
    :header-rows: 1
 
-   * - case
+   * - case (M is C in FULL, C/2 in HALF)
      - early cycles of the first word
-   * - first-word due cycle on the read parity
-     - 0
-   * - due cycle one after the read parity, C odd or c even
-     - 1
-   * - due cycle one after the read parity, C even and c odd
-     - 2
+   * - M odd
+     - 0 or 1, by the parity of its grid position
+   * - M even, even positions on the read parity
+     - 0 for even c, 1 for odd c
+   * - M even, odd positions on the read parity
+     - 1 for even c, 2 for odd c
 
 The schedule depends only on the system phase, the frame parity and D. In HALF
 the frame has an odd number of cycles, so frames alternate between the rows of
@@ -296,9 +308,15 @@ Overhead processing
 ===================
 
 ``sys_phase`` counts the system frame phase and the system MFAS (mod 256) and
-OMFI (mod 80), which advance at every ``sys_fp``. A write of SYS_MF loads both
-counters at the next pulse. A pulse at another phase than P restarts the phase
-count and sets the sticky ``fp_error``. Without pulses the phase runs free.
+OMFI (mod 80), which advance at every frame start. The phase is zero two cycles
+after ``sys_fp`` is high at its pin. A write of SYS_MF loads both counters at
+the next frame start (an OMFI of 80 or more loads 0). A pulse at another phase
+than P restarts the phase count and sets the sticky ``fp_error``, except the
+first pulse after reset or after a mode change. Without pulses the phase runs
+free and wraps. A pulse up to three cycles after a wrap, as the first pulse on
+the new clock after a mode switch arrives, restarts the phase without a second
+frame start, so the frame parity and the multiframe counters advance exactly
+once per system frame.
 
 At egress, the MFAS byte gets the system MFAS and the OMFI byte the system OMFI
 of the frame. The remaining processing uses the justification state, 64 bits
@@ -337,11 +355,19 @@ multiframe is offset from the system's, with any map.
   ``fill`` with the JC_THRESH register and selects cm + 1 when fill > T, cm - 1
   when fill < -T, and cm otherwise, with II or DI set for the increment or
   decrement. JC2 and JC3 follow in words 59 and 119. The state of s is written
-  back with fill reduced by the step sent. A source with ``seen`` clear sends
-  cm = 0 with no step.
+  back with fill reduced by the step sent, when the step is not zero. A source
+  with ``seen`` clear sends cm = 0 with no step. A slot is rewritten only when
+  the prefetch of the container's previous frame was made for the OMFI that
+  actually follows; otherwise (the first frame after reset or provisioning, or
+  after a SYS_MF load) its JC passes unchanged.
+* The Cm sent is the stored received Cm plus the step. One ingress increment
+  (100 to 101) therefore goes out as 102 with II and then as 101, which drains
+  the fill.
 * Every frame's ingress JC is captured for slot k_in after JC3. With a good CRC,
   cm takes the received Cm, fill grows by the change from the previous cm when
-  ``seen`` is set, and ``seen`` is set. With a bad CRC the state is kept.
+  ``seen`` is set (saturating at -8192 and 8191), and ``seen`` is set. With a
+  bad CRC the state is kept. ODU-AIS frames are neither rewritten nor
+  captured.
 
 PSI regeneration
 ----------------
@@ -349,14 +375,18 @@ PSI regeneration
 The PSI byte of an egress frame with system MFAS m is the PT register at m = 0,
 zero at m = 1, the ``msi`` field of source slot M[c][m - 2] for m from 2 to 81,
 and zero above. The ingress PSI byte of a frame with ingress MFAS from 2 to 81
-is captured into the ``msi`` field of slot m - 2 of its container.
+is captured into the ``msi`` field of slot m - 2 of its container. The egress
+MSI is read at word 6, so it holds the captures of the container's earlier
+frames.
 
 BIP-8
 -----
 
 ``egr_oh`` computes the BIP-8 over the OPU area of every egress frame as sent,
 after all rewrites, and inserts it into the PM BIP-8 byte of the container's
-egress frame two frames later. ODU-AIS frames are included as sent.
+egress frame two frames later. ODU-AIS frames are included as sent, and they
+are all ones in every byte, overhead included. The BIP history is cleared by
+core reset, so the first two frames after it carry a BIP of zero.
 
 Slot map
 ========
@@ -372,8 +402,9 @@ i = 80c + k of a map is at word i / 8, byte i mod 8 (bits 8(i mod 8) + 7 to
 * MAP_SWAP requests a swap. A request is decided in the last frame of a system
   multiframe (OMFI 79), before the prefetch for OMFI 0, and that prefetch
   already reads the map that becomes active in frame 0. The swap takes effect at
-  the multiframe boundary. A request after the decision waits for the next
-  boundary.
+  the multiframe boundary. A request in the decision cycle is included, and one after it
+  waits for the next boundary. ``pending`` means requested or decided and not
+  yet swapped.
 * After a swap the core copies the new active map into the new shadow, so a
   second rearrangement starts from the first. MAP_STATUS ``busy`` is set from
   the decision until the copy ends. A MAP_CMD issued while busy waits (its
@@ -475,7 +506,8 @@ unselected source is cleared asynchronously. A HALF card whose ``ln6`` is
 stopped with its enable flop at one therefore still starts. The 16 cycles are
 far longer than a running line clock needs to disable itself, so the clear
 never cuts a pulse. The 32-cycle minimum covers that count, the reset
-synchronizers and at least 100 core cycles of synchronous reset at ln3.
+synchronizers and about 100 core cycles of synchronous reset at ln3 (99 when
+ln6 is stopped).
 
 No port accepts a transfer while the logic behind it is in reset. A request
 that is high when ``cfg_rst_n`` rises is served from the first cycle after the
