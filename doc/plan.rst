@@ -310,7 +310,8 @@ Overhead processing
 ``sys_phase`` counts the system frame phase and the system MFAS (mod 256) and
 OMFI (mod 80), which advance at every frame start. The phase is zero two cycles
 after ``sys_fp`` is high at its pin. A write of SYS_MF loads both counters at
-the next frame start (an OMFI of 80 or more loads 0). A pulse at another phase
+the next ``sys_fp`` (an OMFI of 80 or more loads 0), so the frame that pulse
+starts carries the loaded values. A pulse at another phase
 than P restarts the phase count and sets the sticky ``fp_error``, except the
 first pulse after reset or after a mode change. Without pulses the phase runs
 free and wraps. A pulse up to three cycles after a wrap, as the first pulse on

@@ -96,6 +96,8 @@ module sys_phase #(
   end
 
   // MULTIFRAME COUNTERS
+  // A SYS_MF load waits for a pulse, so that it aligns to the system frame
+  // pulse and not to a free-running wrap.
   always_ff @(posedge clk) begin
     if (rst) begin
       load_pending <= 1'b0;
@@ -103,7 +105,7 @@ module sys_phase #(
     end else if (cfg_sys_mf_load) begin
       load_pending <= 1'b1;
       load_value <= cfg_sys_mf;
-    end else if (restart) begin
+    end else if (fp_q & ~late_fp) begin
       load_pending <= 1'b0;
     end
   end
@@ -115,7 +117,7 @@ module sys_phase #(
       frame_par <= 1'b0;
     end else if (restart) begin
       frame_par <= ~frame_par;
-      if (load_pending) begin
+      if (load_pending & fp_q) begin
         sys_mfas <= load_value[7:0];
         sys_omfi <= (load_value[14:8] >= 7'd80) ? 7'd0 : load_value[14:8];
       end else begin

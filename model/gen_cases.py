@@ -1,0 +1,450 @@
+import argparse
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import hob_model as hm  # noqa: E402
+from hob_model import C, D_MIN, D_MAX, Scenario  # noqa: E402
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+# STIMULUS
+def cm_table(seed):
+    return {(c, s): 2000 + hm.fmix32(seed * 131 + c * 80 + s) % 12000 for c in range(C) for s in range(80)}
+
+
+def constant_cm(seed):
+    table = cm_table(seed)
+    return lambda c, slot, k: table[(c, slot)]
+
+
+def stepping_cm(seed, steps):
+    """Cm of a slot moves by steps[c][slot] each time the slot comes round."""
+    table = cm_table(seed)
+
+    def cm(c, slot, k):
+        return table[(c, slot)] + steps.get((c, slot), 0) * (k // 80 if k >= 0 else -1)
+    return cm
+
+
+def client_msi(c, slot):
+    """One client per container, numbered by container and slot group."""
+    return hm.msi_byte((c * 13 + slot // 8) % 80)
+
+
+def port3_msi(c, slot):
+    if c == 2 and 1 <= slot <= 8:
+        return hm.msi_byte(3)
+    return client_msi(c, slot)
+
+
+OFFSETS = [40, 100, 160, 220, 280, 340]
+PHASES = [0, 17, 33, 63, 5, 48]
+
+
+def sys_mf(mfas, omfi):
+    return mfas | omfi << 8
+
+
+def standard_streams(sc, frames, mfas0, omfi0, leads=(0, 0, 0, 0, 0, 0), offsets=OFFSETS,
+                     containers=range(C), cm=None, msi=client_msi, first_pulse=0):
+    cm = cm or constant_cm(sc.seed)
+    for c in containers:
+        sc.place_frames(c, first_pulse, frames, offsets[c], r=PHASES[c],
+                        mf0=(mfas0 + leads[c]) % 256, om0=(omfi0 + leads[c]) % 80,
+                        cm=cm, msi=msi)
+
+
+def config(sc, prov=0x3F, delay=60, pt=0x21, thresh=0, mf=(0, 0), free_run_load=False):
+    """Settings before the run; the system multiframe counts from mf at frame 0.
+
+    SYS_MF is written after the first pulse, as on a running system, unless
+    free_run_load asks for the write before any pulse."""
+    sc.write(None, "PROV", prov)
+    sc.write(None, "DELAY", delay)
+    sc.write(None, "PT", pt)
+    sc.write(None, "JC_THRESH", thresh)
+    if free_run_load:
+        sc.write(None, "SYS_MF", sys_mf(*mf))
+    else:
+        sc.write(sc.at(0, 5), "SYS_MF", sys_mf((mf[0] + 1) % 256, (mf[1] + 1) % 80))
+
+
+def clear_sticky(sc, u):
+    for c in range(C):
+        sc.write(u, hm.alarm_addr(c), 0x1F)
+    sc.write(u, "ERR", 0x103)
+
+
+def read_sticky(sc, u, containers=range(C)):
+    for c in containers:
+        sc.read(u, hm.alarm_addr(c))
+    sc.read(u, "ERR")
+
+
+def read_status(sc, u, containers=range(C)):
+    for c in containers:
+        sc.read(u, hm.status_addr(c))
+
+
+def register_map_check(sc):
+    """Reset values, field widths, W1C and unmapped addresses, before any traffic."""
+    sc.read(None, "ID", hm.ID_VALUE)
+    sc.read(None, 0x003, hm.ID_VALUE)
+    for name, value in hm.RESET_VALUES.items():
+        sc.read(None, name, value)
+    sc.read(None, "SYS_MF", 0)
+    for name in ("MAP_WDATA_LO", "MAP_WDATA_HI", "MAP_RDATA_LO", "MAP_RDATA_HI", "ERR", "MODE"):
+        sc.read(None, name, 0)
+    sc.read(None, "MAP_STATUS", 0, 0xFFFFFFFE)
+    for c in range(C):
+        sc.read(None, hm.status_addr(c), 0)
+        sc.read(None, hm.alarm_addr(c), 0)
+    for addr in (0x018, 0x01C, 0x034, 0x058, 0x07C, 0x098, 0x09C, 0x0A8, 0x0FC, 0x100, 0x7F0, 0xFFC):
+        sc.read(None, addr, 0)
+    sc.write(None, 0x018, 0xFFFFFFFF)
+    sc.write(None, 0xFFC, 0xFFFFFFFF)
+    sc.read(None, 0x018, 0)
+    sc.read(None, 0xFFC, 0)
+    sc.write(None, "PROV", 0xFFFFFFFF)
+    sc.read(None, "PROV", 0x3F)
+    sc.write(None, "DELAY", 0xFFFFFE00 | 100)
+    sc.read(None, "DELAY", 100)
+    sc.write(None, "PT", 0xFFFFFF5A)
+    sc.read(None, "PT", 0x5A)
+    sc.write(None, "JC_THRESH", 0xFFFFFFFF)
+    sc.read(None, "JC_THRESH", 0x1FFF)
+    sc.write(None, "MAP_WDATA_LO", 0xA5C3_0F96)
+    sc.write(None, "MAP_WDATA_HI", 0x5A3C_F069)
+    sc.read(None, "MAP_WDATA_LO", 0xA5C3_0F96)
+    sc.read(None, "MAP_WDATA_HI", 0x5A3C_F069)
+    sc.write(None, hm.alarm_addr(0), 0x1F)
+    sc.write(None, "ERR", 0x103)
+    sc.read(None, hm.alarm_addr(0), 0)
+    sc.read(None, "ERR", 0)
+    sc.write(None, "PROV", 0)
+    sc.read(None, "ID", hm.ID_VALUE)
+
+
+# STREAM EDITS
+BAD_FAS = bytes([0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x00])
+
+
+def corrupt_fas(sc, c, first, count):
+    for f in sc.streams[c].frames[first:first + count]:
+        f.fas = BAD_FAS
+    sc.streams[c]._cache.clear()
+
+
+def slip(sc, c, first, delta):
+    """Frames from `first` on start `delta` bytes later, as after a framer slip."""
+    stream = sc.streams[c]
+    for f in stream.frames[first:]:
+        f.pos += delta
+    stream.positions = [f.pos for f in stream.frames]
+    stream._cache.clear()
+    seg = stream.segments[-1]
+    seg.words += (delta + 63) // 64
+
+
+def steady_marks(sc, first, last, delay, half=False):
+    lat = ((delay + 1) // 2 if half else delay) + hm.EGRESS_LATENCY
+    sc.mark(sc.fp(first) + (2 * lat if half else lat), 1)
+    sc.mark(sc.fp(last) + (2 * lat if half else lat), 2)
+
+
+def reload_sys_mf(sc, n, mfas, omfi):
+    """SYS_MF written early in frame n - 1, loaded at the pulse of frame n."""
+    sc.write(sc.at(n - 1, 5), "SYS_MF", sys_mf(mfas, omfi))
+
+
+# SCENARIOS
+def workload():
+    """Six containers, round robin, full stream; three run ahead of the system multiframe."""
+    frames = 13
+    sc = Scenario("workload", frames, seed=11)
+    register_map_check(sc)
+    config(sc, mf=(250, 74))
+    standard_streams(sc, frames + 2, 250, 74, leads=(0, 0, 0, 1, 2, 3))
+    clear_sticky(sc, sc.at(2, 20))
+    read_sticky(sc, sc.at(9, 20))
+    read_status(sc, sc.at(10, 20))
+    sc.read(sc.at(10, 20), "SYS_MF")
+    sc.read(sc.at(10, 20), "MODE", 0)
+    sc.check_latency = True
+    steady_marks(sc, 5, frames, 60)
+    return sc
+
+
+def half():
+    """HALF from power-up with ln6 stopped: three containers for forty frames, then
+    core resets in each phase of ln3."""
+    frames = 62
+    sc = Scenario("half", frames, half=True, seed=23)
+    sc.ln6_stopped = True
+    offsets = [60, 200, 330, 0, 0, 0]
+    config(sc, prov=0x07, delay=60, mf=(0, 10))
+    sc.eras.append(hm.Era(sc.fp(24) // 6, True, hm.permuted_patterns(5, 7, half=True)))
+    standard_streams(sc, frames + 2, 0, 10, leads=(0, 2, 1, 0, 0, 0), offsets=offsets,
+                     containers=range(3))
+    clear_sticky(sc, sc.at(3, 20))
+    read_sticky(sc, sc.at(40, 20), containers=range(3))
+    read_status(sc, sc.at(41, 20), containers=range(3))
+    sc.read(sc.at(41, 20), "MODE", 1, 0x3)
+    sc.check_latency = True
+    steady_marks(sc, 5, 44, 60, half=True)
+    sc.core_reset(sc.at(45, 300), 32, phase=3)
+    reload_sys_mf(sc, 47, 0, 57)
+    sc.core_reset(sc.at(52, 300), 32, phase=4)
+    reload_sys_mf(sc, 54, 0, 64)
+    clear_sticky(sc, sc.at(56, 20))
+    read_sticky(sc, sc.at(60, 20), containers=range(3))
+    return sc
+
+
+def switch():
+    """FULL to HALF and back at D_MAX, container 2 one row early."""
+    frames = 34
+    sc = Scenario("switch", frames, seed=37)
+    offsets = [40, 150, 354, 100, 220, 300]
+    config(sc, delay=D_MAX, mf=(20, 20))
+    cm = constant_cm(sc.seed)
+    for c in range(C):
+        count = frames + 2 if c < 3 else 9
+        sc.place_frames(c, 0, count, offsets[c], r=PHASES[c], mf0=20, om0=20, cm=cm, msi=client_msi)
+    sc.write(sc.at(8, 10), "PROV", 0x07)
+    sc.mode_switch(sc.at(10, 700), True)
+    sc.read(sc.at(15, 20), "MODE", 1, 0x3)
+    sc.mode_switch(sc.at(20, 700), False)
+    sc.write(sc.at(22, 10), "PROV", 0x3F)
+    round_start = sc.fp(24) // 6 + 10
+    for c in range(3, C):
+        q0 = sc.streams[c].segments[-1].q_start + sc.streams[c].segments[-1].words + 5000 + 100 * c
+        mf0 = (20 + 25) % 256
+        sc.place_frames(c, 25, frames - 23, offsets[c] - 30, r=PHASES[c] + 3, mf0=mf0, om0=mf0 % 80,
+                        cm=cm, msi=client_msi, round_start=round_start, q_start=q0)
+    sc.read(sc.at(26, 20), "MODE", 0, 0x3)
+    clear_sticky(sc, sc.at(24, 20))
+    read_sticky(sc, sc.at(32, 20), containers=range(3))
+    read_status(sc, sc.at(32, 20))
+    steady_marks(sc, 5, 8, D_MAX)
+    return sc
+
+
+def resets():
+    """Core and cfg resets, alone and together, at their shortest, in mid-traffic."""
+    frames = 80
+    sc = Scenario("resets", frames, seed=41)
+    config(sc, mf=(0, 0))
+    standard_streams(sc, frames + 2, 0, 0)
+    u = sc.at
+
+    # core resets in each phase of ln6 and ln3
+    for i, phase in enumerate((1, 2, 3, 4)):
+        n = 8 + 3 * i
+        sc.core_reset(u(n, 100), 32, phase=phase)
+    # an access in the first cycle after a core reset
+    sc.special(u(20, 100), 3, 32, 0x00C, 0x35)
+    sc.core_reset(u(20, 100), 32, emit=False)
+    sc.write(u(20, 100) + 32 * hm.CFG_CYCLE, "PT", 0x35, model_only=True)
+    sc.read(u(22, 20), "PT", 0x35)
+    # core reset in each cycle after the ack of a configuration write
+    prov = 0x3F
+    for k in range(6):
+        n = 23 + 3 * k
+        prov ^= 0x20
+        sc.special(u(n, 100), 2, 0x004, prov, k, 32)
+        sc.write(u(n, 100), "PROV", prov, model_only=True)
+        sc.core_reset(u(n, 100) + 60 + k * hm.CFG_CYCLE, 32, emit=False)
+    # map commands dropped during a core reset
+    sc.special(u(41, 100), 6, 40)
+    sc.core_reset(u(41, 100), 40, emit=False)
+    sc.write(u(41, 100) + 10 * hm.CFG_CYCLE, "MAP_CMD", 0x105, model_only=True)
+    sc.write(u(41, 100) + 15 * hm.CFG_CYCLE, "MAP_SWAP", 1, model_only=True)
+    sc.read(u(43, 20), "MAP_STATUS", 0x100, 0x107)
+    sc.read(u(43, 20), "ERR", 0x100, 0x100)
+    sc.write(u(43, 20), "ERR", 0x100)
+    sc.read(u(45, 20), "MAP_STATUS", 0, 0x100)
+    sc.read(u(45, 20), "ERR", 0, 0x100)
+    # cfg reset alone, in each cycle of a write, released under a request, and with core reset
+    sc.cfg_reset(u(46, 100), 8)
+    for j in range(5):
+        sc.special(u(47, 100 + 200 * j), 1, 0x020, 0x1234_5670 + j, j)
+        sc.cfg_reset(u(47, 100 + 200 * j) + 12 + j * hm.CFG_CYCLE, 8, emit=False)
+    sc.special(u(49, 100), 4, 8, 0x024, 0xCAFE_F00D)
+    sc.cfg_reset(u(49, 100), 8, emit=False)
+    sc.read(u(49, 600), "MAP_WDATA_HI", 0xCAFE_F00D)
+    sc.special(u(51, 100), 5, 8, 24)
+    sc.cfg_reset(u(51, 100), 8, emit=False)
+    sc.core_reset(u(51, 100), 32, emit=False)
+    # configuration again, acquisition, steady traffic
+    sc.write(u(54, 10), "PROV", 0x3F)
+    sc.write(u(54, 10), "SYS_MF", sys_mf(0, 0))
+    clear_sticky(sc, u(57, 20))
+    for c in range(C):
+        sc.read(u(66, 20), hm.alarm_addr(c), mask=0x1D)
+    sc.read(u(66, 20), "ERR")
+    read_status(sc, u(67, 20))
+    sc.read(u(68, 20), "PT", 0x21)
+    return sc
+
+
+def errors():
+    """Ingress errors and their STATUS, ALARM and ERR bits."""
+    frames = 32
+    sc = Scenario("errors", frames, seed=53)
+    offsets = [60, 300, 150, 220, 500, 100]
+    config(sc, prov=0x1F, mf=(100, 10), free_run_load=True)
+    cm = constant_cm(sc.seed)
+    for c in range(C):
+        count = 7 if c == 5 else frames + 2
+        off = offsets[c]
+        first = 1 if off > hm.LARGEST_OFFSET else 0
+        sc.place_frames(c, first, count, off, r=PHASES[c], mf0=100 + first, om0=10 + first,
+                        cm=cm, msi=client_msi)
+    corrupt_fas(sc, 0, 8, 7)          # loss of frame, re-acquired at the same offset
+    slip(sc, 1, 8, 2000)              # FAS at a new offset
+    f2 = sc.streams[2].frames
+    f2[8].sof = 2                     # in_sof one word late
+    f2[9].sof = 1                     # in_sof missing
+    corrupt_fas(sc, 3, 10, 4)         # four misses keep the frame
+    sc.pulse_shift[20] = -12          # pulse 12 cycles early
+    rounds = sc.fp(11) // 6
+    sc.tag_injections += [(rounds + 7, 5, 6), (rounds + 9, 5, 7)]
+    clear_sticky(sc, sc.at(7, 20))
+    sc.read(sc.at(10, 20), "ERR", 0, 0x3)
+    sc.read(sc.at(13, 20), "ERR", 1, 0x3)
+    sc.write(sc.at(14, 20), "ERR", 0x1)
+    sc.read(sc.at(16, 20), "ERR", 0, 0x1)
+    for c in range(C):
+        sc.read(sc.at(30, 20), hm.alarm_addr(c), mask=0x1D if c == 0 else 0x1F)
+    sc.read(sc.at(22, 20), "ERR", 2, 0x3)
+    read_status(sc, sc.at(30, 40))
+    sc.write(sc.at(2, 20), "ERR", 0x103)
+    return sc
+
+
+def mfoffset():
+    """Identity map with each container's multiframe offset from the system's."""
+    frames = 172
+    sc = Scenario("mfoffset", frames, seed=67)
+    config(sc, mf=(190, 40))
+    steps = {}
+    for c in range(3):
+        for slot in range(0, 80, 3):
+            steps[(c, slot)] = 1 if (slot // 3 + c) % 2 else -1
+    cm = stepping_cm(sc.seed, steps)
+    standard_streams(sc, frames + 2, 190, 40, leads=(1, 2, 5, 17, 40, 77), cm=cm)
+    clear_sticky(sc, sc.at(6, 20))
+    read_sticky(sc, sc.at(170, 20))
+    read_status(sc, sc.at(170, 20))
+    return sc
+
+
+def identity_word(word):
+    return hm.map_word_value(hm.identity_map(), word)
+
+
+def mapped_word(m, word):
+    return hm.map_word_value(m, word)
+
+
+def map_case():
+    """Two swaps in a row, a map write as the first takes effect, a move in frame 0."""
+    frames = 24
+    sc = Scenario("map", frames, seed=79)
+    config(sc, mf=(60, 70))
+    standard_streams(sc, frames + 2, 60, 70, leads=(6, 1, 0, 3, 0, 0))
+    m1 = hm.identity_map()
+    m1[1][62], m1[1][70] = 70, 62     # PSI at MFAS 64 and 72 follows the map
+    m1[0][0] = 5                      # frame 0 of container 0 takes slot 5
+    m1[0][5] = 0
+    m1[1][2], m1[1][3] = 3, 2
+    m1[3][79] = 10
+    m1[3][1] = 40
+    for word in range(60):
+        if mapped_word(m1, word) != identity_word(word):
+            sc.map_write(None, word, mapped_word(m1, word))
+    sc.write(None, "MAP_SWAP", 1)
+    sc.read(sc.at(5, 20), "MAP_STATUS", mask=0x106)
+    # the write that lands as the first swap takes effect goes to the new shadow
+    m2 = [row[:] for row in m1]
+    for k in range(8):
+        m2[2][k] = 7 - k              # slots of the frames right after the second swap
+    word = 2 * 80 // 8
+    sc.map_write(sc.at(10, 0), word, mapped_word(m2, word))
+    sc.map_read(sc.at(11, 300), word, active=True)
+    sc.map_read(sc.at(11, 300), word, active=False)
+    sc.read(sc.at(11, 300), "MAP_STATUS", mask=0x106)
+    # the second swap, requested twice, at a boundary reached by a SYS_MF load
+    sc.write(sc.at(11, 1100), "MAP_SWAP", 1)
+    reload_sys_mf(sc, 13, 73, 77)
+    sc.map_read(sc.at(13, 400), 0, active=False)
+    sc.write(sc.at(13, 20), "MAP_SWAP", 1)
+    sc.read(sc.at(17, 20), "MAP_STATUS", mask=0x106)
+    sc.map_read(sc.at(17, 400), word, active=True)
+    clear_sticky(sc, sc.at(6, 20))
+    read_sticky(sc, sc.at(22, 20))
+    return sc
+
+
+def delay():
+    """D_MIN and D_MAX, each with round robin and with rounds permuted."""
+    frames = 30
+    sc = Scenario("delay", frames, seed=83)
+    offsets = [20, 90, 160, 230, 300, 350]
+    config(sc, delay=D_MIN, mf=(0, 0))
+    sc.eras.append(hm.Era(sc.fp(8) // 6, False, hm.permuted_patterns(9, 7)))
+    sc.eras.append(hm.Era(sc.fp(16) // 6, False, hm.rr_pattern()))
+    sc.eras.append(hm.Era(sc.fp(23) // 6, False, hm.permuted_patterns(13, 11)))
+    standard_streams(sc, frames + 2, 0, 0, offsets=offsets)
+    sc.write(sc.at(14, 5), "DELAY", D_MAX)
+    clear_sticky(sc, sc.at(3, 20))
+    read_sticky(sc, sc.at(28, 20))
+    sc.check_latency = True
+    steady_marks(sc, 5, frames, D_MIN)
+    return sc
+
+
+def msi():
+    """One client on slots 1 to 8 of container 2, tributary port 3, identity map."""
+    frames = 18
+    sc = Scenario("msi", frames, seed=97)
+    config(sc, mf=(251, 0))
+    cm = constant_cm(sc.seed)
+    for c in range(C):
+        sc.place_frames(c, 0, frames + 2, OFFSETS[c], r=PHASES[c], mf0=253, om0=0, cm=cm, msi=port3_msi)
+    clear_sticky(sc, sc.at(3, 20))
+    read_sticky(sc, sc.at(16, 20))
+    return sc
+
+
+SCENARIOS = {"workload": workload, "half": half, "switch": switch, "resets": resets,
+             "errors": errors, "mfoffset": mfoffset, "map": map_case, "delay": delay, "msi": msi}
+
+
+def build(name):
+    sc = SCENARIOS[name]()
+    model = hm.Model(sc)
+    return sc, model
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench cases to tests/cases/NAME.case.")
+    parser.add_argument("names", nargs="*", default=list(SCENARIOS))
+    parser.add_argument("--out", type=Path, default=CASES)
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+    for name in args.names:
+        sc, model = build(name)
+        (args.out / f"{name}.case").write_text(model.case_text())
+        counts, masked, checked, reads = model.summary()
+        print(f"{name}: frames {counts}, masked overhead bytes {masked}, reads checked {checked}/{reads}")
+        for w in model.warnings:
+            print(f"  warning: {w}")
+
+
+if __name__ == "__main__":
+    main()

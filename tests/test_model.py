@@ -1,0 +1,251 @@
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import gen_cases  # noqa: E402
+import hob_model as hm  # noqa: E402
+
+
+# CRC-8
+def crc8_by_division(data):
+    """Remainder of the message times x^8 over x^8 + x^3 + x^2 + 1."""
+    value = int.from_bytes(bytes(data), "big") << 8
+    poly = 0x10D
+    for bit in range(value.bit_length() - 1, 7, -1):
+        if value >> bit & 1:
+            value ^= poly << (bit - 8)
+    return value
+
+
+@pytest.mark.parametrize("data", [[0, 0], [0x80, 0], [0, 1], [0xFF, 0xFF], [0x12, 0x34], [0xA5, 0x5A]])
+def test_crc8_matches_polynomial_division(data):
+    assert hm.crc8(data) == crc8_by_division(data)
+
+
+def test_crc8_single_bit():
+    assert hm.crc8([0x00, 0x01]) == 0x0D
+    assert hm.crc8([0x00, 0x80]) == crc8_by_division([0x00, 0x80])
+
+
+def test_crc8_is_linear():
+    a, b = [0x3C, 0x81], [0x5A, 0x0F]
+    assert hm.crc8([x ^ y for x, y in zip(a, b)]) == hm.crc8(a) ^ hm.crc8(b)
+
+
+# JC ENCODINGS
+def test_jc_field_layout():
+    jc1, jc2, jc3 = hm.jc_encode(0b10110011100101)
+    assert jc1 == 0b10110011
+    assert jc2 == 0b100101 << 2
+    assert jc3 == hm.crc8([jc1, jc2])
+
+
+def test_jc_increment_and_decrement_bits():
+    assert hm.jc_encode(100, inc=True)[1] & 0x3 == 0b10
+    assert hm.jc_encode(100, dec=True)[1] & 0x3 == 0b01
+
+
+@pytest.mark.parametrize("cm", [0, 1, 63, 64, 8191, 12345, 16383])
+def test_jc_round_trip(cm):
+    cm_out, inc, dec, ok = hm.jc_decode(*hm.jc_encode(cm))
+    assert (cm_out, inc, dec, ok) == (cm, 0, 0, True)
+
+
+def test_jc_bad_crc_detected():
+    jc1, jc2, jc3 = hm.jc_encode(5000)
+    assert not hm.jc_decode(jc1, jc2, jc3 ^ 0x01)[3]
+
+
+def test_jc_of_unseen_source_is_zero():
+    assert hm.jc_encode(0) == (0, 0, 0)
+
+
+# BYTE POSITIONS
+@pytest.mark.parametrize("pos, word, byte", [
+    (hm.POS_MFAS, 0, 6), (hm.POS_JC1, 0, 15), (hm.POS_JC2, 59, 63), (hm.POS_JC3, 119, 47),
+    (hm.POS_BIP, 119, 42), (hm.POS_PSI, 179, 30), (hm.POS_OMFI, 179, 31)])
+def test_overhead_positions(pos, word, byte):
+    assert hm.word_and_byte(pos) == (word, byte)
+
+
+def test_frame_geometry():
+    assert hm.FRAME_BYTES == 15296
+    assert hm.FRAME_WORDS == 239
+    assert hm.PERIOD == 1434
+    assert (hm.D_MIN, hm.D_MAX, hm.REGION_PAIRS) == (24, 130, 42)
+
+
+def test_opu_mask_columns():
+    assert hm.opu_mask(0) == sum(1 << i for i in range(14, 64))
+    row2 = hm.byte_of(2, 1)
+    w, b = hm.word_and_byte(row2)
+    mask = hm.opu_mask(w)
+    assert not mask >> b & 1
+    assert mask >> (b - 1) & 1
+    assert mask >> (b + 14) & 1 and not mask >> (b + 13) & 1
+
+
+# BIP-8
+def test_bip_of_all_ones_is_zero():
+    assert hm.bip8(bytes([0xFF]) * hm.FRAME_BYTES) == 0
+
+
+def test_bip_counts_opu_columns_only():
+    frame = bytearray(hm.FRAME_BYTES)
+    frame[hm.byte_of(2, 14)] = 0x77
+    assert hm.bip8(frame) == 0
+    frame[hm.byte_of(2, 15)] = 0x5A
+    frame[hm.byte_of(4, 3824)] = 0x0F
+    assert hm.bip8(frame) == 0x55
+
+
+def test_bip_agrees_with_word_masks():
+    frame = hm.payload_word(7, 1, 0) * 239
+    acc = 0
+    for w in range(hm.FRAME_WORDS):
+        mask = hm.opu_mask(w)
+        for i in range(64):
+            if mask >> i & 1:
+                acc ^= frame[64 * w + i]
+    assert acc == hm.bip8(frame)
+
+
+# PAYLOAD
+def test_fmix32_reference_values():
+    assert hm.fmix32(0) == 0
+    assert hm.fmix32(1) == 0x514E28B7
+    assert hm.fmix32(0xFFFFFFFF) == 0x81F16F39
+
+
+def test_payload_words_differ_and_repeat():
+    a = hm.payload_word(3, 0, 10)
+    assert len(a) == 64
+    assert a == hm.payload_word(3, 0, 10)
+    assert a != hm.payload_word(3, 1, 10)
+    assert a != hm.payload_word(3, 0, 11)
+
+
+def test_stream_overlay_and_span():
+    stream = hm.Stream(0, 5)
+    frame = hm.Frame(100, 7, 9, hm.jc_encode(4000), 0x21)
+    stream.add_frame(frame)
+    stream.segments.append(hm.Segment(0, 0, 400))
+    assert stream.span(100, 6) == hm.FAS
+    assert stream.byte(100 + hm.POS_MFAS) == 7
+    assert stream.byte(100 + hm.POS_OMFI) == 9
+    assert stream.byte(100 + hm.POS_PSI) == 0x21
+    assert stream.byte(99) == hm.payload_word(5, 0, 1)[35]
+
+
+# A FRAME THROUGH THE MODEL
+def small_scenario(leads=(0, 0, 0, 0, 0, 0), frames=10):
+    sc = hm.Scenario("unit", frames, seed=3)
+    gen_cases.config(sc, mf=(0, 0))
+    gen_cases.standard_streams(sc, frames + 2, 0, 0, leads=leads)
+    return sc
+
+
+def test_acquisition_window_and_steady_data():
+    model = hm.Model(small_scenario())
+    for c in range(hm.C):
+        kinds = [model.expect[(n, c)].kind for n in range(10)]
+        assert kinds[:3] == ["A", "A", "A"]
+        assert kinds[3] == "F"
+        assert kinds[4:] == ["D"] * 6
+
+
+def test_renumbering_psi_and_kept_jc():
+    sc = small_scenario()
+    model = hm.Model(sc)
+    for n in range(4, 10):
+        e = model.expect[(n, 0)]
+        assert e.mask & 0b11 == 0b11
+        assert (e.oh["mfas"], e.oh["omfi"]) == (n, n)
+        frame = sc.streams[0].frames[n]
+        assert (e.oh["jc1"], e.oh["jc2"], e.oh["jc3"]) == frame.jc
+    assert model.expect[(4, 1)].oh["psi"] == 0
+
+
+def test_multiframe_offset_rewrites_jc_from_state():
+    sc = small_scenario(leads=(2, 0, 0, 0, 0, 0), frames=12)
+    model = hm.Model(sc)
+    stream = sc.streams[0]
+    for n in range(8, 12):
+        e = model.expect[(n, 0)]
+        assert e.mask & 0b111000 == 0b111000
+        source = [f for f in stream.frames if f.omfi == n % 80][0]
+        cm = hm.jc_decode(*source.jc)[0]
+        assert (e.oh["jc1"], e.oh["jc2"], e.oh["jc3"]) == hm.jc_encode(cm)
+        assert e.oh["psi"] == gen_cases.client_msi(0, n - 2)
+
+
+def test_moved_slot_steps_toward_fill():
+    sim = hm.Sim(small_scenario(), next(hm.all_variants()))
+    sim.run()
+    state = [hm.SlotState() for _ in range(80)]
+    state[3] = hm.SlotState(cm=500, fill=2, seen=True)
+    tr = hm.Tracked(0, 0, 0, 0, 0, 0, True, omfi_pred=9)
+    sim.sysmf[5] = (5, 3)
+    oh = sim.decide(5, 0, tr, state, {5: (3, state[3].copy())}, {}, 0)
+    assert (oh["jc1"], oh["jc2"], oh["jc3"]) == hm.jc_encode(501, inc=True)
+    assert state[3].fill == 1
+
+
+def test_map_words_round_trip():
+    m = hm.identity_map()
+    m[2][9] = 44
+    word = (2 * 80 + 9) // 8
+    value = hm.map_word_value(m, word)
+    other = hm.identity_map()
+    hm.map_apply_word(other, word, value)
+    assert other == m
+    assert (value >> (8 * ((2 * 80 + 9) % 8))) & 0x7F == 44
+
+
+def test_msi_case_reports_port_three():
+    sc, model = gen_cases.build("msi")
+    checked = 0
+    for n in range(sc.frames):
+        e = model.expect[(n, 2)]
+        mf = model.sims[0].sysmf[n]
+        if e.kind == "D" and mf and 3 <= mf[0] <= 10:
+            assert e.mask >> 2 & 1
+            assert e.oh["psi"] == hm.msi_byte(3)
+            checked += 1
+    assert checked == 8
+
+
+def test_map_case_moves_slot_zero_after_swap():
+    sc, model = gen_cases.build("map")
+    boundary = [n for n in range(sc.frames) if (model.sims[0].sysmf[n] or (0, 1))[1] == 0]
+    assert boundary
+    e = model.expect[(boundary[0], 0)]
+    assert e.kind == "D" and e.mask & 0b111000 == 0b111000
+    cm = hm.jc_decode(*[f for f in sc.streams[0].frames if f.omfi == 5][0].jc)[0]
+    assert (e.oh["jc1"], e.oh["jc2"], e.oh["jc3"]) == hm.jc_encode(cm)
+
+
+# CASE FILES
+FIELDS = {"H": 12, "O": 4, "Q": 7, "G": 5, "S": 11, "T": 4, "P": 5, "E": 12, "W": 4, "R": 5,
+          "M": 3, "K": 4, "Y": 3, "X": 7, "A": 3, "B": 2, "Z": 1}
+
+
+@pytest.mark.parametrize("name", sorted(gen_cases.SCENARIOS))
+def test_case_file_is_current_and_well_formed(name):
+    path = ROOT / "tests" / "cases" / f"{name}.case"
+    assert path.exists(), f"{path} is missing: run model/gen_cases.py"
+    text = path.read_text()
+    _, model = gen_cases.build(name)
+    assert text == model.case_text(), f"{path} is stale: run model/gen_cases.py"
+    lines = text.splitlines()
+    assert lines[0].startswith("H ") and lines[-1] == "Z"
+    for line in lines:
+        parts = line.split()
+        assert parts[0] in FIELDS, line
+        assert len(parts) == FIELDS[parts[0]], line
+    kinds = [int(line.split()[3]) for line in lines if line.startswith("E ")]
+    assert kinds.count(hm.KINDS["D"]) > 0
