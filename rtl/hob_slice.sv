@@ -1,6 +1,6 @@
 // Top of the HOB slice: clocking, resets, register port and the datapath units.
 module hob_slice #(
-  parameter int CONTAINERS = 6
+  parameter int CONTAINERS = 4
 ) (
   // Ingress
   input  logic         in_valid,
