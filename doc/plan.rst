@@ -2,14 +2,16 @@
 HOB slice: the design
 =====================
 
-The HOB slice (``hob_slice``) switches up to six ODU4 containers between a line
+The HOB slice (``hob_slice``) switches up to C ODU4 containers between a line
 framer and the fabric adapter of an OTN switch chip. It takes the containers on
 a 512-bit word stream, finds each container's frame, aligns every frame to the
 system frame pulse in an SRAM buffer, rewrites the justification control of
 moved tributary slots, renumbers the multiframe indicators, regenerates the PSI,
 recomputes the path BIP-8 and sends the containers on a second 512-bit stream.
-Payload bytes pass unchanged. The chip holds eight slices, so one slice carries
-600 Gb/s.
+Payload bytes pass unchanged. The slice is planned for six containers (600 Gb/s)
+and built for four (400 Gb/s), the count whose synthesized size comes nearest
+the planned 50,000 cells: 81,500 cells at six and 66,600 at four (first
+synthesis record in runs/).
 
 The slice is one flat block in ASAP7 at 1.228 GHz. Ports and registers are
 specified in the interface note, and chip integration in the integration note.
@@ -17,8 +19,8 @@ specified in the interface note, and chip integration in the integration note.
 Sizes and rates
 ===============
 
-``CONTAINERS`` (C below) is the build parameter, 6 by default and legal from 4 to
-6. The figures below are for six.
+``CONTAINERS`` (C below) is the build parameter, legal from 4 to 6 and built at
+4. The figures below are for six and for the built four.
 
 .. list-table::
    :header-rows: 1
@@ -34,31 +36,31 @@ Sizes and rates
      - 239 words
    * - frame period P (FULL)
      - C x 239 cycles of ln6
-     - 1,434 cycles, 1.1677 us
+     - 1,434 cycles, 1.1677 us (C = 4: 956, 0.7785 us)
    * - frame period (HALF)
      - P / 2 cycles of ln3
-     - 717 cycles
+     - 717 cycles (C = 4: 478)
    * - containers in HALF
      - C / 2 (containers 0 to C/2 - 1)
-     - 3
+     - 3 (C = 4: 2)
    * - tributary slots
      - 80 per container
-     - 480
+     - 480 (C = 4: 320)
    * - multiframe
      - 80 frames (OMFI), 256 frames (MFAS)
      -
    * - buffer region
      - R = floor(256 / C) pairs, 2R words
-     - 42 pairs, 84 words
+     - 42 pairs, 84 words (C = 4: 64, 128)
    * - largest offset
      - 60 words of the container (one row, rounded up)
-     - 360 cycles
+     - 360 cycles (C = 4: 240)
    * - ``D_MIN``
      - 4C
-     - 24 cycles
+     - 24 cycles (C = 4: 16)
    * - ``D_MAX``
      - C x (2R - 60) - 14
-     - 130 cycles
+     - 130 cycles (C = 4: 258)
 
 At the built count every cycle of a full ingress stream carries a word, so the
 throughput is one word per cycle in both modes.
@@ -281,8 +283,12 @@ offset(c) = t_fp + c - min over w of (t_in(w) - C w), with t_in(w) the ingress
 cycle of its aligned word w (HALF: 3 in place of C). A word leaves at most
 13 cycles after its ingress cycle + D + offset(c) under the stated interleave
 (exactly 13 for round robin), for every D from ``D_MIN`` to ``D_MAX``. The
-smallest end-to-end latency is therefore ``D_MIN`` + 13 = 37 cycles (30 ns) for
-a container whose frame starts at the pulse.
+smallest end-to-end latency is therefore ``D_MIN`` + 13 cycles for a container
+whose frame starts at the pulse: 29 cycles (23.6 ns) at four containers.
+
+A container whose ingress stops at a frame end (deprovisioning) may lose the
+last word of that final frame, because it waits in the first-word hold for a
+partner that never comes.
 
 .. list-table:: Derivation of the delay range (FULL, six containers)
    :header-rows: 1
@@ -296,13 +302,13 @@ a container whose frame starts at the pulse.
    * - first word read early, write before read
      - 3
    * - ``D_MIN`` (rounded up to 4C)
-     - 24
+     - 24 (the buffer path passes from 13 up)
    * - region less the largest offset, 84 - 60 words
      - 24 words = 144
    * - less pair, queue and read margin
      - 14
    * - ``D_MAX``
-     - 130
+     - 130 (the buffer path passes up to 141)
 
 Overhead processing
 ===================
