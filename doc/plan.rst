@@ -578,6 +578,56 @@ the state is prefetched a frame ahead and the three encodings are registered,
 which leaves a compare and a 3:1 byte select in the cycle of word 0. The FAS
 byte compares sit ahead of the input register for the same reason.
 
+Floorplan
+=========
+
+The outline follows from the synthesized area at the built count. At four
+containers the standard cells take 11,355 um2 with every flop swapped for its
+scan twin (SDFHx1), and the eleven macros take 13,001.5 um2. At 53% starting
+utilization the core is 45,960 um2, which at 1.4 to 1 is 253.6 x 181.2 um, with
+a 2.16 um margin to the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - south edge
+     - the eight 256x128 macros in one row (8 x 16.72 um plus four 12 um
+       channels), as four mirrored pairs whose M4 pin edges face a shared
+       channel; the channel holds the macro input flops, the read capture and
+       the hold buffers of the macro inputs
+   * - east end of that row
+     - the two 256x64 macros and the 128x64 macro in a column, pins facing west,
+       next to ``just_unit``, ``slot_map`` and ``egr_oh``
+   * - north band (about 95 um)
+     - ingress units in the north-west near their pins, the pair queue and the
+       read holds over the buffer, egress in the north-east
+   * - north edge, centre
+     - clock pins, with ``clk_core_mux`` and the root gates placed at the centre
+       of their sinks
+
+The macros block M1 to M4, so M5 to M7 cross them. Ingress pins are on the west
+edge on M4 and M6, egress pins on the east edge, and the rest on the north edge
+on M5. Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6
+straps, M7 straps as the block's supply pins, and a macro grid to the fakeram
+M4 supply pins.
+
+Clock tree
+==========
+
+The core clock's insertion delay at SS is budgeted at 350 ps from the clock pin:
+about 60 ps for the port and the wire to the mux, 50 for the AO222 output gate,
+45 for an ICGx4 root gate and 195 for the tree. The skew budget is 80 ps over
+every core sink, macros included. The SRAM clock pins hang on the register tree,
+so the macros see the same insertion as the flops next to them. Port registers
+stay within 5% of the period (40 ps) or 30 ps of the mean arrival, so the
+ingress and egress registers are part of the tree plan.
+
+The port budgets leave the slice 60% of the period on ingress (489 ps), 50% on
+egress (407 ps) and 55% on ``sys_fp``. The FAS byte compares sit ahead of the
+ingress register inside that budget.
+
 Internal interfaces
 ===================
 
