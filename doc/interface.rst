@@ -176,9 +176,12 @@ last 100 ns before a core reset, not yet copied, are lost.
 
 Configuration reaches the core through a handshake that copies the whole
 register set, so the core always sees a consistent set. A new value takes
-effect in the core within 1 us of its ``reg_ack``. Status is sampled in the
-core and copied to the cfg side the same way, so a read returns a value at most
-1 us old.
+effect in the core within 0.5 us of its ``reg_ack`` (PROV, DELAY and PT then at
+the next system frame start). Status is sampled in the core and copied to the
+cfg side the same way, so a read returns a value at most 0.5 us old. After a
+core reset, containers are provisioned again from the first system frame start
+after the configuration copy arrives. STATUS and ALARM of containers at or above
+the built count read 0, and map words 10C to 59 are unused when C is below 6.
 
 Register map
 ============

@@ -5,14 +5,14 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import hob_model as hm  # noqa: E402
-from hob_model import C, D_MIN, D_MAX, Scenario  # noqa: E402
+from hob_model import Scenario  # noqa: E402
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
 # STIMULUS
 def cm_table(seed):
-    return {(c, s): 2000 + hm.fmix32(seed * 131 + c * 80 + s) % 12000 for c in range(C) for s in range(80)}
+    return {(c, s): 2000 + hm.fmix32(seed * 131 + c * 80 + s) % 12000 for c in range(hm.C) for s in range(80)}
 
 
 def constant_cm(seed):
@@ -44,25 +44,39 @@ OFFSETS = [40, 100, 160, 220, 280, 340]
 PHASES = [0, 17, 33, 63, 5, 48]
 
 
+def all_containers():
+    return (1 << hm.C) - 1
+
+
+def half_containers():
+    return (1 << hm.C // 2) - 1
+
+
+def spread_offsets(low, high):
+    """Offsets from low to high in even steps, one per container."""
+    return [low + (high - low) * c // (hm.C - 1) for c in range(hm.C)]
+
+
 def sys_mf(mfas, omfi):
     return mfas | omfi << 8
 
 
-def standard_streams(sc, frames, mfas0, omfi0, leads=(0, 0, 0, 0, 0, 0), offsets=OFFSETS,
-                     containers=range(C), cm=None, msi=client_msi, first_pulse=0):
+def standard_streams(sc, frames, mfas0, omfi0, leads=None, offsets=OFFSETS,
+                     containers=None, cm=None, msi=client_msi, first_pulse=0):
     cm = cm or constant_cm(sc.seed)
-    for c in containers:
+    leads = leads or [0] * hm.C
+    for c in range(hm.C) if containers is None else containers:
         sc.place_frames(c, first_pulse, frames, offsets[c], r=PHASES[c],
                         mf0=(mfas0 + leads[c]) % 256, om0=(omfi0 + leads[c]) % 80,
                         cm=cm, msi=msi)
 
 
-def config(sc, prov=0x3F, delay=60, pt=0x21, thresh=0, mf=(0, 0), free_run_load=False):
+def config(sc, prov=None, delay=60, pt=0x21, thresh=0, mf=(0, 0), free_run_load=False):
     """Settings before the run; the system multiframe counts from mf at frame 0.
 
     SYS_MF is written after the first pulse, as on a running system, unless
     free_run_load asks for the write before any pulse."""
-    sc.write(None, "PROV", prov)
+    sc.write(None, "PROV", all_containers() if prov is None else prov)
     sc.write(None, "DELAY", delay)
     sc.write(None, "PT", pt)
     sc.write(None, "JC_THRESH", thresh)
@@ -73,19 +87,19 @@ def config(sc, prov=0x3F, delay=60, pt=0x21, thresh=0, mf=(0, 0), free_run_load=
 
 
 def clear_sticky(sc, u):
-    for c in range(C):
+    for c in range(hm.C):
         sc.write(u, hm.alarm_addr(c), 0x1F)
     sc.write(u, "ERR", 0x103)
 
 
-def read_sticky(sc, u, containers=range(C)):
-    for c in containers:
+def read_sticky(sc, u, containers=None):
+    for c in range(hm.C) if containers is None else containers:
         sc.read(u, hm.alarm_addr(c))
     sc.read(u, "ERR")
 
 
-def read_status(sc, u, containers=range(C)):
-    for c in containers:
+def read_status(sc, u, containers=None):
+    for c in range(hm.C) if containers is None else containers:
         sc.read(u, hm.status_addr(c))
 
 
@@ -99,7 +113,7 @@ def register_map_check(sc):
     for name in ("MAP_WDATA_LO", "MAP_WDATA_HI", "MAP_RDATA_LO", "MAP_RDATA_HI", "ERR", "MODE"):
         sc.read(None, name, 0)
     sc.read(None, "MAP_STATUS", 0, 0xFFFFFFFE)
-    for c in range(C):
+    for c in range(hm.MAX_CONTAINERS):
         sc.read(None, hm.status_addr(c), 0)
         sc.read(None, hm.alarm_addr(c), 0)
     for addr in (0x018, 0x01C, 0x034, 0x058, 0x07C, 0x098, 0x09C, 0x0A8, 0x0FC, 0x100, 0x7F0, 0xFFC):
@@ -109,7 +123,7 @@ def register_map_check(sc):
     sc.read(None, 0x018, 0)
     sc.read(None, 0xFFC, 0)
     sc.write(None, "PROV", 0xFFFFFFFF)
-    sc.read(None, "PROV", 0x3F)
+    sc.read(None, "PROV", hm.PROV_MASK)
     sc.write(None, "DELAY", 0xFFFFFE00 | 100)
     sc.read(None, "DELAY", 100)
     sc.write(None, "PT", 0xFFFFFF5A)
@@ -161,13 +175,19 @@ def reload_sys_mf(sc, n, mfas, omfi):
 
 
 # SCENARIOS
+def need_even_count(name):
+    if hm.C % 2:
+        raise ValueError(f"{name} runs HALF, which needs an even container count")
+
+
 def workload():
-    """Six containers, round robin, full stream; three run ahead of the system multiframe."""
+    """Every container, round robin, full stream; the upper half run ahead of the system multiframe."""
     frames = 13
     sc = Scenario("workload", frames, seed=11)
     register_map_check(sc)
     config(sc, mf=(250, 74))
-    standard_streams(sc, frames + 2, 250, 74, leads=(0, 0, 0, 1, 2, 3))
+    leads = [max(0, c - hm.C // 2 + 1) for c in range(hm.C)]
+    standard_streams(sc, frames + 2, 250, 74, leads=leads)
     clear_sticky(sc, sc.at(2, 20))
     read_sticky(sc, sc.at(9, 20))
     read_status(sc, sc.at(10, 20))
@@ -179,19 +199,20 @@ def workload():
 
 
 def half():
-    """HALF from power-up with ln6 stopped: three containers for forty frames, then
-    core resets in each phase of ln3."""
+    """HALF from power-up with ln6 stopped: the lower half of the containers for forty
+    frames, then core resets in each phase of ln3."""
+    need_even_count("half")
     frames = 62
     sc = Scenario("half", frames, half=True, seed=23)
     sc.ln6_stopped = True
-    offsets = [60, 200, 330, 0, 0, 0]
-    config(sc, prov=0x07, delay=60, mf=(0, 10))
-    sc.eras.append(hm.Era(sc.fp(24) // 6, True, hm.permuted_patterns(5, 7, half=True)))
-    standard_streams(sc, frames + 2, 0, 10, leads=(0, 2, 1, 0, 0, 0), offsets=offsets,
-                     containers=range(3))
+    carried = range(hm.C // 2)
+    config(sc, prov=half_containers(), delay=60, mf=(0, 10))
+    sc.eras.append(hm.Era(sc.fp(24) // hm.C, True, hm.permuted_patterns(5, 7, half=True)))
+    standard_streams(sc, frames + 2, 0, 10, leads=(0, 2, 1), offsets=(60, 200, 330),
+                     containers=carried)
     clear_sticky(sc, sc.at(3, 20))
-    read_sticky(sc, sc.at(40, 20), containers=range(3))
-    read_status(sc, sc.at(41, 20), containers=range(3))
+    read_sticky(sc, sc.at(40, 20), containers=carried)
+    read_status(sc, sc.at(41, 20), containers=carried)
     sc.read(sc.at(41, 20), "MODE", 1, 0x3)
     sc.check_latency = True
     steady_marks(sc, 5, 44, 60, half=True)
@@ -200,36 +221,38 @@ def half():
     sc.core_reset(sc.at(52, 300), 32, phase=4)
     reload_sys_mf(sc, 54, 0, 64)
     clear_sticky(sc, sc.at(56, 20))
-    read_sticky(sc, sc.at(60, 20), containers=range(3))
+    read_sticky(sc, sc.at(60, 20), containers=carried)
     return sc
 
 
 def switch():
-    """FULL to HALF and back at D_MAX, container 2 one row early."""
+    """FULL to HALF and back at D_MAX, the last carried container one row early."""
+    need_even_count("switch")
     frames = 34
     sc = Scenario("switch", frames, seed=37)
-    offsets = [40, 150, 354, 100, 220, 300]
-    config(sc, delay=D_MAX, mf=(20, 20))
+    carried = hm.C // 2
+    offsets = [40, 150][:carried - 1] + [hm.LARGEST_OFFSET - 6] + [100, 220, 300][:hm.C - carried]
+    config(sc, delay=hm.D_MAX, mf=(20, 20))
     cm = constant_cm(sc.seed)
-    for c in range(C):
-        count = frames + 2 if c < 3 else 9
+    for c in range(hm.C):
+        count = frames + 2 if c < carried else 9
         sc.place_frames(c, 0, count, offsets[c], r=PHASES[c], mf0=20, om0=20, cm=cm, msi=client_msi)
-    sc.write(sc.at(8, 10), "PROV", 0x07)
+    sc.write(sc.at(8, 10), "PROV", half_containers())
     sc.mode_switch(sc.at(10, 700), True)
     sc.read(sc.at(15, 20), "MODE", 1, 0x3)
     sc.mode_switch(sc.at(20, 700), False)
-    sc.write(sc.at(22, 10), "PROV", 0x3F)
-    round_start = sc.fp(24) // 6 + 10
-    for c in range(3, C):
+    sc.write(sc.at(22, 10), "PROV", all_containers())
+    round_start = sc.fp(24) // hm.C + 10
+    for c in range(carried, hm.C):
         q0 = sc.streams[c].segments[-1].q_start + sc.streams[c].segments[-1].words + 5000 + 100 * c
         mf0 = (20 + 25) % 256
         sc.place_frames(c, 25, frames - 23, offsets[c] - 30, r=PHASES[c] + 3, mf0=mf0, om0=mf0 % 80,
                         cm=cm, msi=client_msi, round_start=round_start, q_start=q0)
     sc.read(sc.at(26, 20), "MODE", 0, 0x3)
     clear_sticky(sc, sc.at(24, 20))
-    read_sticky(sc, sc.at(32, 20), containers=range(3))
+    read_sticky(sc, sc.at(32, 20), containers=range(carried))
     read_status(sc, sc.at(32, 20))
-    steady_marks(sc, 5, 8, D_MAX)
+    steady_marks(sc, 5, 8, hm.D_MAX)
     return sc
 
 
@@ -250,11 +273,11 @@ def resets():
     sc.core_reset(u(20, 100), 32, emit=False)
     sc.write(u(20, 100) + 32 * hm.CFG_CYCLE, "PT", 0x35, model_only=True)
     sc.read(u(22, 20), "PT", 0x35)
-    # core reset in each cycle after the ack of a configuration write
-    prov = 0x3F
+    # core reset in each of the six cfg cycles after the ack of a configuration write
+    prov = all_containers()
     for k in range(6):
         n = 23 + 3 * k
-        prov ^= 0x20
+        prov ^= 1 << (hm.C - 1)
         sc.special(u(n, 100), 2, 0x004, prov, k, 32)
         sc.write(u(n, 100), "PROV", prov, model_only=True)
         sc.core_reset(u(n, 100) + 60 + k * hm.CFG_CYCLE, 32, emit=False)
@@ -280,10 +303,10 @@ def resets():
     sc.cfg_reset(u(51, 100), 8, emit=False)
     sc.core_reset(u(51, 100), 32, emit=False)
     # configuration again, acquisition, steady traffic
-    sc.write(u(54, 10), "PROV", 0x3F)
+    sc.write(u(54, 10), "PROV", all_containers())
     sc.write(u(54, 10), "SYS_MF", sys_mf(0, 0))
     clear_sticky(sc, u(57, 20))
-    for c in range(C):
+    for c in range(hm.C):
         sc.read(u(66, 20), hm.alarm_addr(c), mask=0x1D)
     sc.read(u(66, 20), "ERR")
     read_status(sc, u(67, 20))
@@ -295,30 +318,37 @@ def errors():
     """Ingress errors and their STATUS, ALARM and ERR bits."""
     frames = 32
     sc = Scenario("errors", frames, seed=53)
-    offsets = [60, 300, 150, 220, 500, 100]
-    config(sc, prov=0x1F, mf=(100, 10), free_run_load=True)
+    sender = hm.C - 1
+    offsets = OFFSETS[:hm.C]
+    offsets[:3] = [60, hm.LARGEST_OFFSET * 5 // 6, 150]
+    config(sc, prov=all_containers() & ~(1 << sender), mf=(100, 10), free_run_load=True)
     cm = constant_cm(sc.seed)
-    for c in range(C):
-        count = 7 if c == 5 else frames + 2
-        off = offsets[c]
-        first = 1 if off > hm.LARGEST_OFFSET else 0
-        sc.place_frames(c, first, count, off, r=PHASES[c], mf0=100 + first, om0=10 + first,
-                        cm=cm, msi=client_msi)
+    for c in range(hm.C):
+        count = 7 if c == sender else frames + 2
+        sc.place_frames(c, 0, count, offsets[c], r=PHASES[c], mf0=100, om0=10, cm=cm, msi=client_msi)
     corrupt_fas(sc, 0, 8, 7)          # loss of frame, re-acquired at the same offset
     slip(sc, 1, 8, 2000)              # FAS at a new offset
     f2 = sc.streams[2].frames
     f2[8].sof = 2                     # in_sof one word late
     f2[9].sof = 1                     # in_sof missing
-    corrupt_fas(sc, 3, 10, 4)         # four misses keep the frame
+    corrupt_fas(sc, 2, 12, 4)         # four misses keep the frame
     sc.pulse_shift[20] = -12          # pulse 12 cycles early
-    rounds = sc.fp(11) // 6
-    sc.tag_injections += [(rounds + 7, 5, 6), (rounds + 9, 5, 7)]
+    rounds = sc.fp(11) // hm.C
+    sc.tag_injections += [(rounds + 7, sender, hm.C), (rounds + 9, sender, 7)]
     clear_sticky(sc, sc.at(7, 20))
     sc.read(sc.at(10, 20), "ERR", 0, 0x3)
     sc.read(sc.at(13, 20), "ERR", 1, 0x3)
     sc.write(sc.at(14, 20), "ERR", 0x1)
     sc.read(sc.at(16, 20), "ERR", 0, 0x1)
-    for c in range(C):
+    # sender back, outside the offset window
+    sc.write(sc.at(15, 20), "PROV", all_containers())
+    stream = sc.streams[sender]
+    q0 = stream.segments[-1].q_start + stream.segments[-1].words + 3000
+    first = 19
+    sc.place_frames(sender, first, frames + 2 - first, hm.LARGEST_OFFSET + 140, r=PHASES[sender],
+                    mf0=100 + first, om0=10 + first, cm=cm, msi=client_msi,
+                    round_start=sc.fp(17) // hm.C + 10, q_start=q0)
+    for c in range(hm.C):
         sc.read(sc.at(30, 20), hm.alarm_addr(c), mask=0x1D if c == 0 else 0x1F)
     sc.read(sc.at(22, 20), "ERR", 2, 0x3)
     read_status(sc, sc.at(30, 40))
@@ -336,7 +366,7 @@ def mfoffset():
         for slot in range(0, 80, 3):
             steps[(c, slot)] = 1 if (slot // 3 + c) % 2 else -1
     cm = stepping_cm(sc.seed, steps)
-    standard_streams(sc, frames + 2, 190, 40, leads=(1, 2, 5, 17, 40, 77), cm=cm)
+    standard_streams(sc, frames + 2, 190, 40, leads=(1, 77, 5, 40, 2, 17), cm=cm)
     clear_sticky(sc, sc.at(6, 20))
     read_sticky(sc, sc.at(170, 20))
     read_status(sc, sc.at(170, 20))
@@ -364,7 +394,7 @@ def map_case():
     m1[1][2], m1[1][3] = 3, 2
     m1[3][79] = 10
     m1[3][1] = 40
-    for word in range(60):
+    for word in range(hm.MAP_WORDS):
         if mapped_word(m1, word) != identity_word(word):
             sc.map_write(None, word, mapped_word(m1, word))
     sc.write(None, "MAP_SWAP", 1)
@@ -375,11 +405,11 @@ def map_case():
         m2[2][k] = 7 - k              # slots of the frames right after the second swap
     word = 2 * 80 // 8
     sc.map_write(sc.at(10, 0), word, mapped_word(m2, word))
-    sc.map_read(sc.at(11, 300), word, active=True)
-    sc.map_read(sc.at(11, 300), word, active=False)
-    sc.read(sc.at(11, 300), "MAP_STATUS", mask=0x106)
+    sc.map_read(sc.at(11, 100), word, active=True)
+    sc.map_read(sc.at(11, 100), word, active=False)
+    sc.read(sc.at(11, 100), "MAP_STATUS", mask=0x106)
     # the second swap, requested twice, at a boundary reached by a SYS_MF load
-    sc.write(sc.at(11, 1100), "MAP_SWAP", 1)
+    sc.write(sc.at(11, 800), "MAP_SWAP", 1)
     reload_sys_mf(sc, 13, 73, 77)
     sc.map_read(sc.at(13, 400), 0, active=False)
     sc.write(sc.at(13, 20), "MAP_SWAP", 1)
@@ -394,17 +424,16 @@ def delay():
     """D_MIN and D_MAX, each with round robin and with rounds permuted."""
     frames = 30
     sc = Scenario("delay", frames, seed=83)
-    offsets = [20, 90, 160, 230, 300, 350]
-    config(sc, delay=D_MIN, mf=(0, 0))
-    sc.eras.append(hm.Era(sc.fp(8) // 6, False, hm.permuted_patterns(9, 7)))
-    sc.eras.append(hm.Era(sc.fp(16) // 6, False, hm.rr_pattern()))
-    sc.eras.append(hm.Era(sc.fp(23) // 6, False, hm.permuted_patterns(13, 11)))
-    standard_streams(sc, frames + 2, 0, 0, offsets=offsets)
-    sc.write(sc.at(14, 5), "DELAY", D_MAX)
+    config(sc, delay=hm.D_MIN, mf=(0, 0))
+    sc.eras.append(hm.Era(sc.fp(8) // hm.C, False, hm.permuted_patterns(9, 7)))
+    sc.eras.append(hm.Era(sc.fp(16) // hm.C, False, hm.rr_pattern()))
+    sc.eras.append(hm.Era(sc.fp(23) // hm.C, False, hm.permuted_patterns(13, 11)))
+    standard_streams(sc, frames + 2, 0, 0, offsets=spread_offsets(20, hm.LARGEST_OFFSET - 10))
+    sc.write(sc.at(14, 5), "DELAY", hm.D_MAX)
     clear_sticky(sc, sc.at(3, 20))
     read_sticky(sc, sc.at(28, 20))
     sc.check_latency = True
-    steady_marks(sc, 5, frames, D_MIN)
+    steady_marks(sc, 5, frames, hm.D_MIN)
     return sc
 
 
@@ -414,7 +443,7 @@ def msi():
     sc = Scenario("msi", frames, seed=97)
     config(sc, mf=(251, 0))
     cm = constant_cm(sc.seed)
-    for c in range(C):
+    for c in range(hm.C):
         sc.place_frames(c, 0, frames + 2, OFFSETS[c], r=PHASES[c], mf0=253, om0=0, cm=cm, msi=port3_msi)
     clear_sticky(sc, sc.at(3, 20))
     read_sticky(sc, sc.at(16, 20))
@@ -435,7 +464,10 @@ def main():
     parser = argparse.ArgumentParser(description="Write the bench cases to tests/cases/NAME.case.")
     parser.add_argument("names", nargs="*", default=list(SCENARIOS))
     parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--containers", type=int, default=hm.BUILT_CONTAINERS,
+                        help="container count of the build under test")
     args = parser.parse_args()
+    hm.set_containers(args.containers)
     args.out.mkdir(parents=True, exist_ok=True)
     for name in args.names:
         sc, model = build(name)

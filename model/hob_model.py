@@ -3,27 +3,25 @@ import itertools
 from dataclasses import dataclass, field
 
 # SIZES
-C = 6
+BUILT_CONTAINERS = 4
+MAX_CONTAINERS = 6          # register map and tags leave room for six
 WORD_BYTES = 64
 ROW_BYTES = 3824
 FRAME_BYTES = 4 * ROW_BYTES
 FRAME_WORDS = FRAME_BYTES // WORD_BYTES
-PERIOD = C * FRAME_WORDS
-REGION_PAIRS = 256 // C
-LARGEST_OFFSET = 60 * C
-D_MIN = 4 * C
-D_MAX = C * (2 * REGION_PAIRS - 60) - 14
 EGRESS_LATENCY = 13
 FAS = bytes([0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28])
 CFG_CYCLE = 10.0 / 0.8143
 
 # A register effect reaches the core between LAT_MIN and LAT_MAX FULL cycles
 # after the bench starts the transfer: a cfg edge and up to four cycles to
-# reg_ack, then the 1 us bound. Status read back is up to 1 us old.
+# reg_ack, then the copy. Status read back is up to one copy time old.
+# The copy is bounded by 0.5 us, shorter than the 0.78 us frame at four
+# containers, so that a write made early in a frame lands at the next pulse.
+COPY_CYCLES = 614
 LAT_MIN = 30
-LAT_MAX = 65 + 1228
+LAT_MAX = 65 + COPY_CYCLES
 OP_CYCLES = 130
-DECISION_PHASE = (1, 1400)
 
 # REGISTER MAP
 REG = {
@@ -32,12 +30,33 @@ REG = {
     "MAP_CMD": 0x028, "MAP_SWAP": 0x02C, "MAP_STATUS": 0x030,
     "MAP_RDATA_LO": 0x038, "MAP_RDATA_HI": 0x03C, "ERR": 0x0A0, "MODE": 0x0A4,
 }
-ID_VALUE = 0x484F0100 | C
-CFG_FIELDS = {0x004: ("PROV", 0x3F), 0x008: ("DELAY", 0x1FF), 0x00C: ("PT", 0xFF),
-              0x010: ("JC_THRESH", 0x1FFF)}
 RESET_VALUES = {"PROV": 0, "DELAY": 60, "PT": 0x21, "JC_THRESH": 0}
 ALARM_BITS = {"oof": 0, "mf_loss": 1, "sof": 2, "offset": 3, "realign": 4}
 ERR_BITS = {"tag": 0, "fp": 1, "cmd_dropped": 8}
+
+
+def set_containers(count):
+    """Size the model for a container count; every size below follows from it."""
+    global C, PERIOD, REGION_PAIRS, LARGEST_OFFSET, D_MIN, D_MAX, DECISION_PHASE
+    global ID_VALUE, PROV_MASK, CFG_FIELDS, MAP_WORDS
+    if not 4 <= count <= 6:
+        raise ValueError(f"container count {count} is outside 4 to 6")
+    C = count
+    PERIOD = C * FRAME_WORDS
+    REGION_PAIRS = 256 // C
+    LARGEST_OFFSET = 60 * C
+    D_MIN = 4 * C
+    D_MAX = C * (2 * REGION_PAIRS - 60) - 14
+    # A swap decision falls anywhere from the frame start to late in the frame.
+    DECISION_PHASE = (1, PERIOD - 34)
+    ID_VALUE = 0x484F0100 | C
+    PROV_MASK = (1 << C) - 1
+    MAP_WORDS = 10 * C
+    CFG_FIELDS = {0x004: ("PROV", PROV_MASK), 0x008: ("DELAY", 0x1FF), 0x00C: ("PT", 0xFF),
+                  0x010: ("JC_THRESH", 0x1FFF)}
+
+
+set_containers(BUILT_CONTAINERS)
 
 
 def status_addr(c):
@@ -295,6 +314,7 @@ class Scenario:
         self.half = half
         self.fp0 = fp0
         self.seed = seed
+        self.containers = C
         self.streams = {c: Stream(c, fmix32(seed * 7919 + c)) for c in range(C)}
         self.eras = [Era(0, half, rr_pattern(half))]
         self.pulse_shift = {}
@@ -348,7 +368,7 @@ class Scenario:
         p = self.slot_of(c, r)
         if p is None:
             return None
-        return 6 * r + (2 * p if self.half_at(6 * r) else p)
+        return C * r + (2 * p if self.half_at(C * r) else p)
 
     # register traffic
     def write(self, u, reg, data, model_only=False):
@@ -396,7 +416,7 @@ class Scenario:
         FULL cycles before pulse first_pulse + k."""
         stream = self.streams[c]
         target = self.fp(first_pulse) - offset
-        q_done = q_start + (target // 6 - round_start)
+        q_done = q_start + (target // C - round_start)
         pos0 = WORD_BYTES * (q_done - (1 if r else 0)) + r
         assert pos0 >= q_start * WORD_BYTES, (self.name, c, pos0, q_start)
         frames = []
@@ -692,6 +712,7 @@ class Sim:
     # TRACKING
     def tracker_windows(self, c):
         """Intervals in which container c is provisioned and out of core reset."""
+        lat = LAT_MIN if self.v["lat"] == "min" else LAT_MAX
         windows = []
         start = None
         for n in range(len(self.fp)):
@@ -715,8 +736,12 @@ class Sim:
                         continue
                     if x < u:
                         cut.append((x, u))
-                    if end < y:
-                        cut.append((end, y))
+                    # The reset clears the core's PROV, and the copy sent after
+                    # it takes effect at the next frame start.
+                    n = self.frame_after(end + lat)
+                    restart = self.fp[n] if n < len(self.fp) else 10**12
+                    if restart < y:
+                        cut.append((max(end, restart), y))
                 pieces = cut
             out += pieces
         return out
@@ -870,12 +895,12 @@ class Sim:
                 for n in range(self.n_frames):
                     if self.prov[n] >> c & 1:
                         continue
-                    lo = max(self.fp[n], 6 * seg.round_start)
-                    hi = min(self.fp[n + 1], 6 * (seg.round_start + seg.words))
+                    lo = max(self.fp[n], C * seg.round_start)
+                    hi = min(self.fp[n + 1], C * (seg.round_start + seg.words))
                     if lo < hi and not self.in_reset(lo):
                         self.err_events.append((lo, "tag"))
         for r, slot, tag in sc.tag_injections:
-            t = 6 * r + slot
+            t = C * r + slot
             n = self.frame_after(t) - 1
             if tag >= C or not (self.prov[max(n, 0)] >> tag & 1):
                 self.err_events.append((t, "tag"))
@@ -906,7 +931,7 @@ class Sim:
     def egress_time(self, n, c, w):
         d = self.delay[n]
         if self.frame_half(n):
-            return self.fp[n] + 2 * ((d + 1) // 2 + EGRESS_LATENCY + 3 * w + c)
+            return self.fp[n] + 2 * ((d + 1) // 2 + EGRESS_LATENCY + C // 2 * w + c)
         return self.fp[n] + d + EGRESS_LATENCY + C * w + c
 
     def run(self):
@@ -1081,7 +1106,7 @@ class Sim:
             if op.kind != "r" or op.args[1] is not None:
                 continue
             addr = op.args[0]
-            t = op.t_issue + LAT_MIN if self.v["lat"] == "min" else op.t_issue - 1228
+            t = op.t_issue + LAT_MIN if self.v["lat"] == "min" else op.t_issue - COPY_CYCLES
             value = None
             if any(u <= op.t_issue < end for u, end in self.cfg_windows):
                 value = None
@@ -1263,6 +1288,8 @@ class Model:
     """All readings of the specification for one scenario, merged."""
 
     def __init__(self, sc, variant_list=None):
+        if sc.containers != C:
+            raise ValueError(f"{sc.name} was built for {sc.containers} containers, not {C}")
         self.sc = sc
         self.sims = []
         for var in (variant_list or all_variants()):
@@ -1302,7 +1329,7 @@ class Model:
         sc = self.sc
         lines = []
         seeds = " ".join(f"{payload_key(sc.streams[c].seed, c):08x}" for c in range(C))
-        lines.append(f"H {sc.name} {sc.frames} {int(sc.half)} {int(sc.ln6_stopped)} "
+        lines.append(f"H {sc.name} {C} {sc.frames} {int(sc.half)} {int(sc.ln6_stopped)} "
                      f"{int(sc.check_latency)} {seeds}")
         for era in sc.eras:
             lines.append(f"O {era.round_start} {int(era.half)} {len(era.patterns)}")

@@ -3,9 +3,9 @@
 
 module hob_slice_tb;
 
-  localparam int C = 6;
+  localparam int C = 4;
   localparam int WORDS = 239;
-  localparam int PERIOD = 1434;
+  localparam int PERIOD = C * WORDS;
   localparam int MAXS = 1024;
   localparam int MAXN = 512;
   localparam int MAXEV = 8192;
@@ -43,7 +43,7 @@ module hob_slice_tb;
 
   // CASE DATA
   string        test_name;
-  int           n_frames, init_half, ln6_stopped, check_latency;
+  int           case_count, n_frames, init_half, ln6_stopped, check_latency;
   logic [31:0]  seed_key [C];
 
   int           era_rs [16], era_half [16], era_cnt [16], era_base [16], n_eras;
@@ -102,9 +102,12 @@ module hob_slice_tb;
     fail_cat(CAT_OTHER, msg);
   endtask
 
+  // Block the caller, because $finish takes effect only at the end of the time
+  // step and a parse loop would otherwise run on.
   task automatic fatal(input string msg);
     $display("BENCH FAIL %s", msg);
     $finish(0);
+    wait (0);
   endtask
 
   // CASE FILE
@@ -129,8 +132,11 @@ module hob_slice_tb;
       if (got != 1) fatal("case file ends without Z");
       case (word)
         "H": begin
-          got = $fscanf(fd, " %s %d %d %d %d", name, n_frames, init_half, ln6_stopped, check_latency);
-          if (got != 5) fatal("bad H line");
+          got = $fscanf(fd, " %s %d %d %d %d %d", name, case_count, n_frames, init_half, ln6_stopped,
+                        check_latency);
+          if (got != 6) fatal("bad H line");
+          if (case_count != C)
+            fatal($sformatf("case file is written for %0d containers, the bench for %0d", case_count, C));
           for (c = 0; c < C; c++) begin
             got = $fscanf(fd, " %h", seed_key[c]);
             if (got != 1) fatal("bad H seeds");
@@ -145,10 +151,12 @@ module hob_slice_tb;
           n_eras++;
         end
         "Q": begin
-          got = $fscanf(fd, " %d %d %d %d %d %d", a0, a1, a2, a3, a4, a5);
-          if (got != 6 || n_pats >= MAXPAT) fatal("bad Q line");
-          pat[n_pats][0] = a0; pat[n_pats][1] = a1; pat[n_pats][2] = a2;
-          pat[n_pats][3] = a3; pat[n_pats][4] = a4; pat[n_pats][5] = a5;
+          if (n_pats >= MAXPAT) fatal("bad Q line");
+          for (i = 0; i < C; i++) begin
+            got = $fscanf(fd, " %d", a0);
+            if (got != 1) fatal("bad Q line");
+            pat[n_pats][i] = a0;
+          end
           n_pats++;
         end
         "G": begin
@@ -793,13 +801,13 @@ module hob_slice_tb;
     bit sent;
     in_valid <= 1'b0;
     in_sof <= 1'b0;
-    r = U / 6;
-    p = half_edge ? (U % 6) / 2 : U % 6;
+    r = U / C;
+    p = half_edge ? (U % C) / 2 : U % C;
     while (era_idx + 1 < n_eras && era_rs[era_idx + 1] <= r) era_idx++;
     e = era_idx;
     sent = 0;
     c = pat[era_base[e] + ((r - era_rs[e]) % era_cnt[e])][p];
-    if (half_edge && p > 2) c = 7;
+    if (half_edge && p >= C / 2) c = 7;
     if (c < C && last_round[c] != r) begin
       s = cur_seg[c];
       while (s + 1 < seg_cnt[c] && seg_rs[c][s + 1] <= r) begin
@@ -932,6 +940,12 @@ module hob_slice_tb;
     repeat (10) @(posedge cfg_clk);
     #1;
     cfg_rst_n = 1;
+
+    // BUILT COUNT
+    reg_read(12'h000, rd);
+    if (rd[7:0] !== 8'(C))
+      fatal($sformatf("ID %08h: the design is built for %0d containers, the bench for %0d", rd, rd[7:0], C));
+
     repeat (30) @(posedge cfg_clk);
     #1;
     core_rst_n = 1;
@@ -1015,7 +1029,7 @@ module hob_slice_tb;
   initial begin
     #200000;
     wait (n_pulses > 0);
-    #(real'(p_unit[n_pulses - 1]) * 0.8143 * 1.2 + 20000.0);
+    #(real'(p_unit[n_pulses - 1]) * 2.0 * ln6_half_ns * 1.2 + 20000.0);
     $display("BENCH FAIL watchdog at %0t: %0d of %0d events, frame %0d", $realtime, ev_next, n_ev, eg_n);
     $finish(0);
   end

@@ -72,11 +72,37 @@ def test_overhead_positions(pos, word, byte):
     assert hm.word_and_byte(pos) == (word, byte)
 
 
+@pytest.fixture
+def containers():
+    """Sets the model to another count for one test, and back to the built count after it."""
+    yield hm.set_containers
+    hm.set_containers(hm.BUILT_CONTAINERS)
+
+
 def test_frame_geometry():
     assert hm.FRAME_BYTES == 15296
     assert hm.FRAME_WORDS == 239
-    assert hm.PERIOD == 1434
-    assert (hm.D_MIN, hm.D_MAX, hm.REGION_PAIRS) == (24, 130, 42)
+
+
+@pytest.mark.parametrize("count, period, d_min, d_max, pairs", [
+    (4, 956, 16, 258, 64), (5, 1195, 20, 196, 51), (6, 1434, 24, 130, 42)])
+def test_sizes_follow_the_count(containers, count, period, d_min, d_max, pairs):
+    containers(count)
+    assert (hm.C, hm.PERIOD, hm.D_MIN, hm.D_MAX, hm.REGION_PAIRS) == (count, period, d_min, d_max, pairs)
+    assert hm.LARGEST_OFFSET == 60 * count
+    assert hm.ID_VALUE & 0xFF == count
+    assert hm.PROV_MASK == (1 << count) - 1
+
+
+def test_built_count_is_the_default():
+    assert hm.C == hm.BUILT_CONTAINERS == 4
+    assert hm.ID_VALUE == 0x484F0104
+
+
+@pytest.mark.parametrize("count", [3, 7])
+def test_count_outside_the_legal_range_is_refused(containers, count):
+    with pytest.raises(ValueError):
+        containers(count)
 
 
 def test_opu_mask_columns():
@@ -142,7 +168,7 @@ def test_stream_overlay_and_span():
 
 
 # A FRAME THROUGH THE MODEL
-def small_scenario(leads=(0, 0, 0, 0, 0, 0), frames=10):
+def small_scenario(leads=None, frames=10):
     sc = hm.Scenario("unit", frames, seed=3)
     gen_cases.config(sc, mf=(0, 0))
     gen_cases.standard_streams(sc, frames + 2, 0, 0, leads=leads)
@@ -171,7 +197,7 @@ def test_renumbering_psi_and_kept_jc():
 
 
 def test_multiframe_offset_rewrites_jc_from_state():
-    sc = small_scenario(leads=(2, 0, 0, 0, 0, 0), frames=12)
+    sc = small_scenario(leads=[2] + [0] * (hm.C - 1), frames=12)
     model = hm.Model(sc)
     stream = sc.streams[0]
     for n in range(8, 12):
@@ -181,6 +207,34 @@ def test_multiframe_offset_rewrites_jc_from_state():
         cm = hm.jc_decode(*source.jc)[0]
         assert (e.oh["jc1"], e.oh["jc2"], e.oh["jc3"]) == hm.jc_encode(cm)
         assert e.oh["psi"] == gen_cases.client_msi(0, n - 2)
+
+
+@pytest.mark.parametrize("count", [4, 6])
+def test_short_scenario_at_each_count(containers, count):
+    containers(count)
+    sc = small_scenario(leads=[0] * (count - 1) + [2], frames=12)
+    model = hm.Model(sc)
+    for c in range(count):
+        kinds = [model.expect[(n, c)].kind for n in range(12)]
+        assert kinds == ["A"] * 3 + ["F"] + ["D"] * 8
+    sim = model.sims[0]
+    assert sim.egress_time(6, 1, 1) - sim.egress_time(6, 1, 0) == count
+    assert sim.egress_time(6, 1, 0) - sim.egress_time(6, 0, 0) == 1
+    assert sim.fp[1] - sim.fp[0] == 239 * count
+    # the last container runs two frames ahead, so its slots are moved from state
+    e = model.expect[(10, count - 1)]
+    assert e.mask & 0b111000 == 0b111000
+    lines = model.case_text().splitlines()
+    assert lines[0].split()[2] == str(count)
+    assert len(lines[0].split()) == 7 + count
+    assert sum(1 for line in lines if line.startswith("E ")) == 12 * count
+
+
+def test_model_refuses_a_scenario_of_another_count(containers):
+    sc = small_scenario()
+    containers(6)
+    with pytest.raises(ValueError):
+        hm.Model(sc)
 
 
 def test_moved_slot_steps_toward_fill():
@@ -230,7 +284,7 @@ def test_map_case_moves_slot_zero_after_swap():
 
 
 # CASE FILES
-FIELDS = {"H": 12, "O": 4, "Q": 7, "G": 5, "S": 11, "T": 4, "P": 5, "E": 12, "W": 4, "R": 5,
+FIELDS = {"H": 7 + hm.C, "O": 4, "Q": 1 + hm.C, "G": 5, "S": 11, "T": 4, "P": 5, "E": 12, "W": 4, "R": 5,
           "M": 3, "K": 4, "Y": 3, "X": 7, "A": 3, "B": 2, "Z": 1}
 
 
