@@ -25,6 +25,13 @@ foreach line [split $findings \n] {
   if {[regexp {^Warning: (.*)} $line -> heading]} continue
   set name [string trim $line]
   if {$name eq "" || $heading eq "" || $name in $exempt} continue
+  # Held by case analysis, such as the line clocks' mux chains in shift
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} { set pin [sta::find_port $name] }
+  if {$pin ne "NULL" && [sta::pin_sim_logic_value $pin] in {0 1}} continue
+  # and the data pins of a register whose clock is held
+  set clock_pin [sta::find_pin "[file dirname $name]/CLK"]
+  if {$clock_pin ne "NULL" && [sta::pin_sim_logic_value $clock_pin] in {0 1}} continue
   # OpenSTA counts a clock pin twice where the clock has two routes to it; sign-off
   # does not judge this either
   if {[string match "*multiple clocks*" $heading]} continue

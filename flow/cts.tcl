@@ -50,7 +50,8 @@ set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm clk]
-    lappend sram_pins [list $pin [[$pin getNet] getName]]
+    set source [lindex [lmap term [[$pin getNet] getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+    lappend sram_pins [list $pin $source]
     $pin disconnect
   }
 }
@@ -84,15 +85,16 @@ proc branch_leaves {net} {
 }
 
 foreach entry $sram_pins {
-  lassign $entry pin name
+  lassign $entry pin source
   set macro_box [[$pin getInst] getBBox]
-  lassign [$pin getAvgXY] found x y
+  set x [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
+  set y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
   set best ""
   set distance 1e12
-  foreach leaf [branch_leaves [$block findNet $name]] {
-    set source [lindex [lmap t [$leaf getITerms] { expr {[$t isOutputSignal] ? $t : [continue]} }] 0]
-    if {$source eq ""} continue
-    set box [[$source getInst] getBBox]
+  foreach leaf [branch_leaves [$source getNet]] {
+    set leaf_driver [lindex [lmap t [$leaf getITerms] { expr {[$t isOutputSignal] ? $t : [continue]} }] 0]
+    if {$leaf_driver eq ""} continue
+    set box [[$leaf_driver getInst] getBBox]
     set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
     if {$d < $distance} {
       set distance $d
@@ -107,9 +109,3 @@ detailed_placement
 global_connect
 check_placement
 write_db $::env(OUTPUT)
-
-# INSERTION AND SKEW
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-estimate_parasitics -placement
-source flow/latency.tcl

@@ -72,28 +72,31 @@ def place(inst, x, y, orient):
 
 
 column_x = core_east - column_width
-channels = []
+pin_edges = []
 for pair in range(4):
     east_x = column_x - channel - buffer_width - (3 - pair) * (2 * buffer_width + channel)
     west_x = east_x - channel - buffer_width
     # Even word of the slice on the west, odd word on the east
     place(buffer[pair], west_x, margin, "MY")
     place(buffer[pair + 4], east_x, margin, "R0")
-    channels.append((west_x + buffer_width, margin, east_x, margin + buffer_height))
+    pin_edges += [(west_x + buffer_width, "east", buffer_height), (east_x, "west", buffer_height)]
 
 # COLUMN
 y = margin
 for inst in column:
     place(inst, column_x, y, "R0")
     y += microns(block, inst.getMaster().getHeight())
-channels.append((column_x - channel, margin, column_x, margin + column_height))
+pin_edges.append((column_x, "west", column_height))
 
-# CHANNELS
-# Partial blockages keep room in each channel for the hold buffers on the macro pins
-# and for the wires that leave them.
-for x1, y1, x2, y2 in channels:
-    blockage = odb.dbBlockage_create(block, dbu(block, x1), dbu(block, y1), dbu(block, x2), dbu(block, y2))
-    blockage.setMaxDensity(config["channel_density_pct"])
+# PIN KEEP-OUTS
+# Soft blockages along each SRAM pin edge, past the halo: global placement leaves the
+# strip to the wires that leave the pins, and legalization may still put repair and
+# hold buffers there. Partial blockages would keep the legalizer out of the channel.
+keepout = config["halo_um"] + config["pin_keepout_um"]
+for x, side, height in pin_edges:
+    x1, x2 = (x, x + keepout) if side == "east" else (x - keepout, x)
+    blockage = odb.dbBlockage_create(block, dbu(block, x1), dbu(block, margin), dbu(block, x2), dbu(block, margin + height))
+    blockage.setSoft()
 
 for inst in buffer + column:
     box = inst.getBBox()

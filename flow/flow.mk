@@ -139,7 +139,7 @@ check-floorplan:
 	  --chains $(FLOW_DIR)/scan_chains.json --settings $(FLOW_SETTINGS)
 
 # The check must fail on a database with one buffer macro turned round
-check-floorplan-bad: $(CHECK_ODB)
+check-floorplan-bad:
 	@mkdir -p $(FLOW_DIR)/bad
 	@printf '%s\n' 'import sys' 'from openroad import Design, Tech' 'tech = Tech()' 'design = Design(tech)' \
 	  'design.readDb(sys.argv[1])' \
@@ -151,5 +151,5 @@ check-floorplan-bad: $(CHECK_ODB)
 	else grep "MISS\|FAIL" $(FLOW_DIR)/bad/check.log; echo "check_floorplan.py rejects the flipped macro, as it must"; fi
 
 ci-flow: $(foreach mode,$(MODES),$(FLOW_DIR)/checks/timing_$(mode).txt)
-	signoff run signoff/hob_slice.toml --early $(FLOW_DIR)/7_stitch.odb --out build/signoff-early
+	signoff run -j 4 signoff/hob_slice.toml --early $(FLOW_DIR)/7_stitch.odb --out build/signoff-early
 	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_DIR)/7_stitch.odb

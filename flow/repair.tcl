@@ -2,11 +2,11 @@ source flow/load.tcl
 load_stage $::env(INPUT)
 read_sdc $::env(SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
-estimate_parasitics -placement
 
 # ELECTRICAL
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 report_design_area
 

@@ -97,6 +97,51 @@ for chain in range(chains):
     rows.append({"chain": chain, "core": len(core_groups[chain]), "cfg": len(cfg_groups[chain]),
                  "lockup": lockup, "inverting": inversions % 2 == 1})
 
+# SCAN ENABLE TREE
+# Loads are cut in halves by location down to groups of at most `fanout`, each group gets
+# a buffer at its centre, and the buffers are grouped again up to the port.
+def centre(term):
+    box = term.getInst().getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def groups(terms, fanout):
+    if len(terms) <= fanout:
+        return [terms]
+    xs = [centre(term)[0] for term in terms]
+    ys = [centre(term)[1] for term in terms]
+    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+    terms = sorted(terms, key=lambda term: centre(term)[axis])
+    half = len(terms) // 2
+    return groups(terms[:half], fanout) + groups(terms[half:], fanout)
+
+
+enable = block.findBTerm("scan_en").getNet()
+loads = [term for term in enable.getITerms() if term.isInputSignal()]
+level = 0
+tree_cells = 0
+while len(loads) > config["scan_enable_fanout"][-1]:
+    fanout = config["scan_enable_fanout"][min(level, len(config["scan_enable_fanout"]) - 1)]
+    master = find_master(block, config["scan_enable_buffers"][min(level, len(config["scan_enable_buffers"]) - 1)])
+    drivers = []
+    for number, group in enumerate(groups(loads, fanout)):
+        name = f"scan_en_tree_{level}_{number}"
+        buffer = odb.dbInst_create(block, master, name)
+        points = [centre(term) for term in group]
+        buffer.setLocation(sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+        buffer.setPlacementStatus("PLACED")
+        net = odb.dbNet_create(block, name)
+        for term in group:
+            term.disconnect()
+            term.connect(net)
+        buffer.findITerm("Y").connect(net)
+        buffer.findITerm("A").connect(enable)
+        drivers.append(buffer.findITerm("A"))
+        tree_cells += 1
+    loads = drivers
+    level += 1
+print(f"scan_en tree: {tree_cells} buffers in {level} levels, {len(loads)} at the port")
+
 for row in rows:
     print(f"chain {row['chain']:2d}: {row['core']} core + {row['cfg']} cfg flops, "
           f"lockup {row['lockup'] or 'none'}, {'inverting' if row['inverting'] else 'non-inverting'}")

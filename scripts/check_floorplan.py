@@ -124,9 +124,16 @@ gap = min(column_x) - buffer[-1].getBBox().xMax()
 judge("column channel", f"{um(gap):.3f} um", f"{config['channel_um']} um", abs(gap - channel) <= tolerance)
 
 # KEEP-OUTS
-blockages = list(block.getBlockages())
-partial = [one for one in blockages if abs(one.getMaxDensity() - config["channel_density_pct"]) < 0.5]
-judge("channel blockages", len(partial), 5, len(partial) == 5)
+blockages = [one for one in block.getBlockages() if one.isSoft()]
+edges = [(box.xMax(), "east") if inst.getOrient() == "MY" else (box.xMin(), "west")
+         for inst in macros for box in [inst.getBBox()]]
+keepout = int(round((config["halo_um"] + config["pin_keepout_um"]) * unit))
+covered = 0
+for x, side in set(edges):
+    wanted = (x, x + keepout) if side == "east" else (x - keepout, x)
+    covered += any(abs(one.getBBox().xMin() - wanted[0]) <= tolerance and abs(one.getBBox().xMax() - wanted[1]) <= tolerance
+                   for one in blockages)
+judge("SRAM pin edges with a keep-out", f"{covered} of {len(set(edges))}", "every one", covered == len(set(edges)))
 halo = int(round(config["halo_um"] * unit))
 row_pitch = int(round(config["row_height_um"] * unit))
 cells = [inst for inst in insts if not inst.getMaster().isBlock() and inst.isPlaced()]

@@ -1,0 +1,8 @@
+run,containers,floorplan,stage,cells,std_cell_area_um2,utilization,full_ss_wns_ps,full_ss_tns_ps,half_ss_wns_ps,shift_ss_wns_ps,hold_ss_wns_ps,hold_ff_wns_ps,result
+synth-coarse-gates,6,,synthesis,121994,15500,,,,,,,,clock gates on coarse cells converted 8 flops
+synth,6,,synthesis,81484,11961,,,,,,,,113 clock gates
+synth,5,,synthesis,73862,10920,,,,,,,,97 clock gates
+synth,4,,synthesis,66570,9615,,,,,,,,80 clock gates
+scan-en-chain,6,partial channel blockages,repair,,,0.54,-2103.4,,,,,,scan_en chained by the placer; repair stopped
+scan-en-tree,6,partial channel blockages,repair,,,0.54,-12.2,,,,,,detailed placement failed on 2820 channel cells
+keepout,6,soft pin-edge keep-outs,detailed placement,,,0.535,-30.4,-327.6,467.6,4311.5,23.2,6.9,met the placed targets
