@@ -75,7 +75,8 @@
       "+test=mfoffset",
       "+test=map",
       "+test=delay",
-      "+test=msi"
+      "+test=msi",
+      "+test=search"
     ]
   },
   "spec": "doc/plan.rst",

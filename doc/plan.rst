@@ -516,7 +516,16 @@ never cuts a pulse. The 32-cycle minimum covers that count, the reset
 synchronizers and about 100 core cycles of synchronous reset at ln3 (99 when
 ln6 is stopped).
 
-No port accepts a transfer while the logic behind it is in reset. A request
+A core reset makes ``core_clk`` miss exactly two cycles of the selected line
+clock soon after ``core_rst_n`` falls, because the reset empties both enable
+chains for one low phase. The clock then runs on while the reset is low. A mode
+change hands over to the other line clock within eight ln3 cycles (13 ns).
+
+No port accepts a transfer while the logic behind it is in reset. The
+synchronized core reset ends on the third rising edge of ``core_clk`` after
+``core_rst_n`` rises, and the first ingress word taken is the one sampled on
+the fourth edge. The root clock gates are open right after a core reset, so a
+word for an unprovisioned container then sets ``tag_error``. A request
 that is high when ``cfg_rst_n`` rises is served from the first cycle after the
 release, and ingress words are taken from the first core cycle after the
 synchronized core reset ends.

@@ -72,7 +72,11 @@ proc branch_leaves {net} {
       if {![$term isInputSignal]} continue
       set inst [$term getInst]
       if {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]} {
-        lappend buffers [[lindex [lmap t [$inst getITerms] { expr {[$t isOutputSignal] ? $t : [continue]} }] 0] getNet]
+        # Dummy loads have no output net
+        set output [[lindex [lmap t [$inst getITerms] { expr {[$t isOutputSignal] ? $t : [continue]} }] 0] getNet]
+        if {$output ne "NULL"} {
+          lappend buffers $output
+        }
       }
     }
     if {[llength $buffers]} {

@@ -144,7 +144,7 @@ check-floorplan-bad:
 	@printf '%s\n' 'import sys' 'from openroad import Design, Tech' 'tech = Tech()' 'design = Design(tech)' \
 	  'design.readDb(sys.argv[1])' \
 	  'macro = next(i for i in design.getBlock().getInsts() if i.getMaster().getName() == "fakeram_256x128")' \
-	  'macro.setOrient("R0" if macro.getOrient() == "MY" else "MY")' 'design.writeDb(sys.argv[2])' > $(FLOW_DIR)/bad/flip.py
+	  'macro.setPlacementStatus("PLACED")' 'macro.setOrient("R0" if macro.getOrient() == "MY" else "MY")' 'macro.setPlacementStatus("FIRM")' 'design.writeDb(sys.argv[2])' > $(FLOW_DIR)/bad/flip.py
 	@$(ODB_PYTHON) $(FLOW_DIR)/bad/flip.py $(CHECK_ODB) $(FLOW_DIR)/bad/flipped.odb > $(FLOW_DIR)/bad/flip.log 2>&1
 	@if $(MAKE) -s check-floorplan CHECK_ODB=$(FLOW_DIR)/bad/flipped.odb > $(FLOW_DIR)/bad/check.log 2>&1; then \
 	  echo "check_floorplan.py passed a flipped macro"; false; \

@@ -20,11 +20,15 @@ def constant_cm(seed):
     return lambda c, slot, k: table[(c, slot)]
 
 
-def stepping_cm(seed, steps):
-    """Cm of a slot moves by steps[c][slot] each time the slot comes round."""
+def scheduled_cm(seed, steps, schedule):
+    """Cm of a slot: a step each time the slot comes round (steps), or one value
+    for each multiframe of the run with the last value held (schedule)."""
     table = cm_table(seed)
 
     def cm(c, slot, k):
+        plan = schedule.get((c, slot))
+        if plan:
+            return plan[min(max(k, 0) // 80, len(plan) - 1)]
         return table[(c, slot)] + steps.get((c, slot), 0) * (k // 80 if k >= 0 else -1)
     return cm
 
@@ -153,14 +157,37 @@ def corrupt_fas(sc, c, first, count):
 
 
 def slip(sc, c, first, delta):
-    """Frames from `first` on start `delta` bytes later, as after a framer slip."""
+    """Frames from `first` on start `delta` bytes later (earlier when negative),
+    as after a framer slip."""
     stream = sc.streams[c]
     for f in stream.frames[first:]:
         f.pos += delta
     stream.positions = [f.pos for f in stream.frames]
     stream._cache.clear()
     seg = stream.segments[-1]
-    seg.words += (delta + 63) // 64
+    last = stream.frames[-1]
+    seg.words = (last.pos + hm.FRAME_BYTES - 1) // hm.WORD_BYTES + 1 - seg.q_start
+
+
+def bad_crc(sc, c, k, change=1000):
+    """Frame k carries a Cm moved by `change` under the CRC of its own Cm."""
+    f = sc.streams[c].frames[k]
+    cm = hm.jc_decode(*f.jc)[0]
+    jc1, jc2, _ = hm.jc_encode(cm + change)
+    f.jc = (jc1, jc2, f.jc[2])
+    assert not hm.jc_decode(*f.jc)[3]
+    sc.streams[c]._cache.clear()
+
+
+def offset_order(seed):
+    """Every byte offset of the word once, shuffled."""
+    order = list(range(hm.WORD_BYTES))
+    x = seed
+    for i in range(len(order) - 1, 0, -1):
+        x = hm.fmix32(x + 0x6D2B79F5)
+        j = x % (i + 1)
+        order[i], order[j] = order[j], order[i]
+    return order
 
 
 def steady_marks(sc, first, last, delay, half=False):
@@ -204,7 +231,7 @@ def half():
     need_even_count("half")
     frames = 62
     sc = Scenario("half", frames, half=True, seed=23)
-    sc.ln6_stopped = True
+    sc.stopped_clock = "ln6"
     carried = range(hm.C // 2)
     config(sc, prov=half_containers(), delay=60, mf=(0, 10))
     sc.eras.append(hm.Era(sc.fp(24) // hm.C, True, hm.permuted_patterns(5, 7, half=True)))
@@ -214,6 +241,9 @@ def half():
     read_sticky(sc, sc.at(40, 20), containers=carried)
     read_status(sc, sc.at(41, 20), containers=carried)
     sc.read(sc.at(41, 20), "MODE", 1, 0x3)
+    # map reads back to back on the slower core clock
+    for word in (0, 1, 9):
+        sc.map_read(sc.at(42, 20), word, active=word != 1)
     sc.check_latency = True
     steady_marks(sc, 5, 44, 60, half=True)
     sc.core_reset(sc.at(45, 300), 32, phase=3)
@@ -260,8 +290,11 @@ def resets():
     """Core and cfg resets, alone and together, at their shortest, in mid-traffic."""
     frames = 80
     sc = Scenario("resets", frames, seed=41)
+    # a word just before and just after the synchronized reset ends
+    sc.special(None, 7, 32, 3, 0)
+    sc.special(None, 7, 32, 4, 1)
     config(sc, mf=(0, 0))
-    standard_streams(sc, frames + 2, 0, 0)
+    standard_streams(sc, frames + 2, 0, 0, leads=(2, 9, 41, 75))
     u = sc.at
 
     # core resets in each phase of ln6 and ln3
@@ -357,19 +390,38 @@ def errors():
 
 
 def mfoffset():
-    """Identity map with each container's multiframe offset from the system's."""
-    frames = 172
+    """Identity map with each container's multiframe offset from the system's.
+
+    Slots first seen in frames 8 to 12 change Cm once, so that the decision two
+    multiframes on shows whether the step sent in between was written back.
+    Frames 20 and 101 carry a Cm under a bad CRC, the first for a slot not yet
+    seen, the second for a seen one."""
+    frames = 256
     sc = Scenario("mfoffset", frames, seed=67)
     config(sc, mf=(190, 40))
+    leads = (1, 77, 5, 40, 2, 17)
     steps = {}
     for c in range(3):
         for slot in range(0, 80, 3):
             steps[(c, slot)] = 1 if (slot // 3 + c) % 2 else -1
-    cm = stepping_cm(sc.seed, steps)
-    standard_streams(sc, frames + 2, 190, 40, leads=(1, 77, 5, 40, 2, 17), cm=cm)
+    table = cm_table(sc.seed)
+    schedule = {}
+    for c in range(hm.C):
+        first = [(40 + leads[c] + k) % 80 for k in range(8, 13)]
+        a, b = table[(c, first[0])], table[(c, first[1])]
+        schedule[(c, first[0])] = [a, a + 1]                 # one step, then none
+        schedule[(c, first[1])] = [b, b - 2, b - 1]          # decrements drain to zero
+        schedule[(c, first[2])] = [6000, 11000, 6001]        # fill above 4096
+        schedule[(c, first[3])] = [3000, 14000, 3001]        # fill held at 8191
+        schedule[(c, first[4])] = [14000, 3000, 13999]       # fill held at -8192
+    cm = scheduled_cm(sc.seed, steps, schedule)
+    standard_streams(sc, frames + 2, 190, 40, leads=leads, cm=cm)
+    for c in range(hm.C):
+        bad_crc(sc, c, 20)
+        bad_crc(sc, c, 101, -700)
     clear_sticky(sc, sc.at(6, 20))
-    read_sticky(sc, sc.at(170, 20))
-    read_status(sc, sc.at(170, 20))
+    read_sticky(sc, sc.at(frames - 4, 20))
+    read_status(sc, sc.at(frames - 4, 20))
     return sc
 
 
@@ -438,9 +490,11 @@ def delay():
 
 
 def msi():
-    """One client on slots 1 to 8 of container 2, tributary port 3, identity map."""
+    """One client on slots 1 to 8 of container 2, tributary port 3, identity map,
+    on a FULL card whose ln3 never runs."""
     frames = 18
     sc = Scenario("msi", frames, seed=97)
+    sc.stopped_clock = "ln3"
     config(sc, mf=(251, 0))
     cm = constant_cm(sc.seed)
     for c in range(hm.C):
@@ -450,8 +504,50 @@ def msi():
     return sc
 
 
+def search():
+    """Frame search at every byte offset of the word, the five that straddle two
+    words included.
+
+    Every ten frames each container slips to a new offset, so its FAS moves while
+    it is in frame, and it acquires the new offset after five misses. A few of
+    those candidates are followed by a miss. Slips go alternately later and
+    earlier, which keeps the frames inside the offset window."""
+    per = hm.WORD_BYTES // hm.C
+    spacing = 10
+    order = offset_order(113)
+    plans = []
+    end = 0
+    for c in range(hm.C):
+        n = 8 + 2 * c
+        plan = []
+        for i in range(1, per):
+            failed = i % 5 == 1 + c % 3
+            plan.append((n, order[c + hm.C * i], i % 2 == 1, failed))
+            n += spacing + (2 if failed else 0)
+        plans.append(plan)
+        end = max(end, n)
+    frames = end + 4
+    sc = Scenario("search", frames, seed=101)
+    config(sc, mf=(30, 30))
+    cm = constant_cm(sc.seed)
+    for c in range(hm.C):
+        sc.place_frames(c, 0, frames + 2, 80 + 30 * c, r=order[c], mf0=30, om0=30, cm=cm, msi=client_msi)
+        for n, offset, later, failed in plans[c]:
+            d = (offset - sc.streams[c].frames[n].pos) % hm.WORD_BYTES
+            delta = d + 128 if later else d - 192
+            slip(sc, c, n, delta)
+            if failed:
+                candidate = n + 4 if later else n + 5
+                corrupt_fas(sc, c, candidate + 1, 1)
+    clear_sticky(sc, sc.at(3, 20))
+    read_sticky(sc, sc.at(frames - 3, 20))
+    read_status(sc, sc.at(frames - 3, 20))
+    return sc
+
+
 SCENARIOS = {"workload": workload, "half": half, "switch": switch, "resets": resets,
-             "errors": errors, "mfoffset": mfoffset, "map": map_case, "delay": delay, "msi": msi}
+             "errors": errors, "mfoffset": mfoffset, "map": map_case, "delay": delay, "msi": msi,
+             "search": search}
 
 
 def build(name):

@@ -327,7 +327,7 @@ class Scenario:
         self.tag_injections = []
         self.marks = []
         self.xframes = set()
-        self.ln6_stopped = False
+        self.stopped_clock = None     # a line clock that never runs: "ln6" or "ln3"
         self.check_latency = False
         self.stop_at = None
 
@@ -403,7 +403,8 @@ class Scenario:
         self.cfg_resets.append((u, cycles if emit else -cycles))
 
     def special(self, u, kind, *args):
-        """A sequence that the bench runs in its register process."""
+        """A sequence that the bench runs in its register process; with u None,
+        before the run, ahead of the settings."""
         self.specials.append((u, kind, args))
 
     def mark(self, u, kind):
@@ -479,6 +480,10 @@ def map_apply_word(m, word, value):
 
 
 # SIMULATION
+FILL_MIN = -8192
+FILL_MAX = 8191
+
+
 @dataclass
 class SlotState:
     cm: int = 0
@@ -488,6 +493,13 @@ class SlotState:
 
     def copy(self):
         return SlotState(self.cm, self.fill, self.msi, self.seen)
+
+    def take(self, cm):
+        """A Cm received with a good CRC; the fill holds at the 14-bit signed range."""
+        if self.seen:
+            self.fill = max(FILL_MIN, min(FILL_MAX, self.fill + cm - self.cm))
+        self.cm = cm
+        self.seen = True
 
 
 @dataclass
@@ -1009,11 +1021,7 @@ class Sim:
                 cm, _, _, ok = jc_decode(stream.byte(arg.pos + POS_JC1), stream.byte(arg.pos + POS_JC2),
                                          stream.byte(arg.pos + POS_JC3))
                 if ok:
-                    st = state[arg.omfi_pred]
-                    if st.seen:
-                        st.fill += cm - st.cm
-                    st.cm = cm
-                    st.seen = True
+                    state[arg.omfi_pred].take(cm)
             elif kind == "cap_msi":
                 m = arg.mfas_pred
                 if 2 <= m <= 81:
@@ -1224,6 +1232,7 @@ def apply_transitions(sim):
 
 # MERGE OVER VARIANTS
 KINDS = {"I": 0, "A": 1, "D": 2, "F": 3, "P": 4, "X": 5, "R": 6}
+STOPPED_CODES = {None: 0, "ln6": 1, "ln3": 2}
 
 
 @dataclass
@@ -1329,7 +1338,7 @@ class Model:
         sc = self.sc
         lines = []
         seeds = " ".join(f"{payload_key(sc.streams[c].seed, c):08x}" for c in range(C))
-        lines.append(f"H {sc.name} {C} {sc.frames} {int(sc.half)} {int(sc.ln6_stopped)} "
+        lines.append(f"H {sc.name} {C} {sc.frames} {int(sc.half)} {STOPPED_CODES[sc.stopped_clock]} "
                      f"{int(sc.check_latency)} {seeds}")
         for era in sc.eras:
             lines.append(f"O {era.round_start} {int(era.half)} {len(era.patterns)}")
@@ -1354,6 +1363,9 @@ class Model:
                 lines.append(f"E {n} {c} {KINDS[e.kind]} {e.pos} {e.mask:02x} "
                              + " ".join(f"{oh.get(k, 0):02x}" for k in OH_FIELDS))
         events = []
+        for u, kind, args in sc.specials:
+            if u is None:
+                events.append((-1, 0, self.special_line(-1, kind, args)))
         for op in sc.init:
             events.append((-1, 0, self.op_line(-1, op, self.init_reads)))
         for op in self.sims[0].ops:
@@ -1368,8 +1380,8 @@ class Model:
             if cycles > 0:
                 events.append((int(round(u)), 2, f"Y {int(round(u))} {cycles}"))
         for u, kind, args in sc.specials:
-            padded = list(args) + [0] * (4 - len(args))
-            events.append((int(round(u)), 2, f"X {int(round(u))} {kind} " + " ".join(f"{a:x}" for a in padded)))
+            if u is not None:
+                events.append((int(round(u)), 2, self.special_line(int(round(u)), kind, args)))
         for u, kind in sc.marks:
             events.append((int(round(u)), 3, f"A {int(round(u))} {kind}"))
         events.sort(key=lambda e: (e[0], e[1]))
@@ -1378,6 +1390,11 @@ class Model:
             lines.append(f"B {int(sc.stop_at)}")
         lines.append("Z")
         return "\n".join(lines) + "\n"
+
+    @staticmethod
+    def special_line(u, kind, args):
+        padded = list(args) + [0] * (4 - len(args))
+        return f"X {u} {kind} " + " ".join(f"{a:x}" for a in padded)
 
     @staticmethod
     def op_line(u, op, reads):

@@ -6,3 +6,5 @@ synth,4,,synthesis,66570,9615,,,,,,,,80 clock gates
 scan-en-chain,6,partial channel blockages,repair,,,0.54,-2103.4,,,,,,scan_en chained by the placer; repair stopped
 scan-en-tree,6,partial channel blockages,repair,,,0.54,-12.2,,,,,,detailed placement failed on 2820 channel cells
 keepout,6,soft pin-edge keep-outs,detailed placement,,,0.535,-30.4,-327.6,467.6,4311.5,23.2,6.9,met the placed targets
+keepout,4,soft pin-edge keep-outs,detailed placement,68781,,0.54,1.6,0.0,474.1,4200.0,22.2,9.0,met the placed targets
+trial-tree,4,soft pin-edge keep-outs,clock tree,74598,,,,,,,,,ln6 insertion 527 to 840 ps and spread 313.5 ps at SS against 350 and 80

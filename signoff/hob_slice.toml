@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "build/flow/main/synth/hob_slice.v"
+odb = "build/flow/main/9_placed.odb"
+gds = "build/flow/main/6_final.gds"
 
 # MODES
 

@@ -43,7 +43,8 @@ module hob_slice_tb;
 
   // CASE DATA
   string        test_name;
-  int           case_count, n_frames, init_half, ln6_stopped, check_latency;
+  int           case_count, n_frames, init_half, check_latency;
+  int           stopped_clock;            // line clock that never runs: 1 ln6, 2 ln3
   logic [31:0]  seed_key [C];
 
   int           era_rs [16], era_half [16], era_cnt [16], era_base [16], n_eras;
@@ -132,7 +133,7 @@ module hob_slice_tb;
       if (got != 1) fatal("case file ends without Z");
       case (word)
         "H": begin
-          got = $fscanf(fd, " %s %d %d %d %d %d", name, case_count, n_frames, init_half, ln6_stopped,
+          got = $fscanf(fd, " %s %d %d %d %d %d", name, case_count, n_frames, init_half, stopped_clock,
                         check_latency);
           if (got != 6) fatal("bad H line");
           if (case_count != C)
@@ -354,7 +355,7 @@ module hob_slice_tb;
     #0.05;
     forever begin
       #(ln6_half_ns);
-      if (!ln6_stopped) begin
+      if (stopped_clock != 1) begin
         if (!ln6_clk) last_ln6 = $realtime;
         ln6_clk = !ln6_clk;
       end
@@ -365,8 +366,10 @@ module hob_slice_tb;
     #0.3;
     forever begin
       #(ln3_half_ns);
-      if (!ln3_clk) last_ln3 = $realtime;
-      ln3_clk = !ln3_clk;
+      if (stopped_clock != 2) begin
+        if (!ln3_clk) last_ln3 = $realtime;
+        ln3_clk = !ln3_clk;
+      end
     end
   end
 
@@ -390,10 +393,45 @@ module hob_slice_tb;
     core_edges++;
   end
 
+  realtime watch_gap = 0.0;        // longest interval between rising edges in a watch window
+
   always @(posedge core_clk) begin
     if (!core_rst_n && core_edges > 4 && $realtime - last_core_rise > max_gap_in_reset)
       max_gap_in_reset = $realtime - last_core_rise;
+    if (core_edges > 4 && $realtime - last_core_rise > watch_gap) watch_gap = $realtime - last_core_rise;
     last_core_rise = $realtime;
+  end
+
+  // CLOCK MUX HANDOVERS
+  // A core reset restarts the enable chain of the selected line clock, so core_clk
+  // misses two of its cycles soon after core_rst_n falls. A mode change must hand
+  // over to the other line clock within eight ln3 cycles.
+  realtime reset_pause_min = 1.0e9, switch_gap_max = 0.0;
+  int      reset_pauses = 0, switches = 0;
+
+  always @(negedge core_rst_n) begin
+    real period;
+    if (core_edges > 4) begin
+      period = mode_half ? 2.0 * ln3_half_ns : 2.0 * ln6_half_ns;
+      watch_gap = 0.0;
+      #(40.0 * period);
+      reset_pauses++;
+      if (watch_gap < reset_pause_min) reset_pause_min = watch_gap;
+      if (watch_gap < 2.5 * period)
+        fail($sformatf("core reset at %0t: core_clk runs on without the restart pause (longest interval %0.3f ns)",
+                       $realtime - 40.0 * period, watch_gap));
+    end
+  end
+
+  always @(mode_half) begin
+    if (core_edges > 4) begin
+      watch_gap = 0.0;
+      #100.0;
+      switches++;
+      if (watch_gap > switch_gap_max) switch_gap_max = watch_gap;
+      if (watch_gap > 16.0 * ln3_half_ns)
+        fail($sformatf("mode change at %0t: core_clk stops for %0.3f ns", $realtime - 100.0, watch_gap));
+    end
   end
 
   // REGISTER PORT
@@ -578,6 +616,31 @@ module hob_slice_tb;
           repeat (int'(ev_b[i]) - 20) @(posedge cfg_clk);
           #1;
           core_rst_n = 1;
+        end else if (ev_a[i] == 7) begin
+          // One word of an unbuilt tag on core edge c after the core reset is
+          // released. The synchronized reset ends on the third edge, so only a word
+          // from the fourth edge on is taken and sets tag_error.
+          core_rst_n = 0;
+          repeat (int'(ev_b[i])) @(posedge cfg_clk);
+          @(negedge core_clk);
+          #0.05;
+          core_rst_n = 1;
+          repeat (int'(ev_c[i]) - 1) @(posedge core_clk);
+          #0.2;
+          in_valid = 1'b1;
+          in_sof = 1'b0;
+          in_tag = 3'd7;
+          in_data = '0;
+          @(posedge core_clk);
+          #0.2;
+          in_valid = 1'b0;
+          repeat (120) @(posedge cfg_clk);
+          reg_read(12'h0A0, rd);
+          if (rd[0] !== ev_d[i][0])
+            fail_cat(CAT_REG, $sformatf("word on core edge %0d after core reset release: ERR %08h", ev_c[i], rd));
+          reg_write(12'h0A0, 32'h0000_0103);
+          reg_read(12'h0A0, rd);
+          if (rd !== '0) fail_cat(CAT_REG, $sformatf("ERR %08h after clear", rd));
         end else fatal("unknown special event");
       end
       default: fatal("register queue holds a non-register event");
@@ -958,8 +1021,8 @@ module hob_slice_tb;
     end while (rd[0] && guard < 100);
     if (rd[0]) fail("MAP_STATUS busy does not clear after core reset");
     while (ev_next < n_ev && ev_u[ev_next] < 0) begin
-      if (ev_type[ev_next] inside {"W", "R"}) do_event_reg(ev_next);
-      else fatal("only register events may precede the run");
+      if (ev_type[ev_next] inside {"W", "R", "X"}) do_event_reg(ev_next);
+      else fatal("only register events and sequences may precede the run");
       ev_next++;
     end
     repeat (160) @(posedge cfg_clk);
@@ -1007,6 +1070,8 @@ module hob_slice_tb;
              test_name, words_checked, oh_checked, bip_checked, data_frames_checked);
     $display("FIGURE core_pulse_min_ps %0d", int'(min_pulse * 1000.0));
     if (min_pulse < 0.4065) fail($sformatf("core clock pulse of %0.3f ns", min_pulse));
+    if (reset_pauses > 0) $display("FIGURE core_reset_pause_ps %0d", int'(reset_pause_min * 1000.0));
+    if (switches > 0) $display("FIGURE core_switch_gap_ps %0d", int'(switch_gap_max * 1000.0));
     if (max_gap_in_reset > 0.0) begin
       $display("FIGURE core_gap_in_reset_ps %0d", int'(max_gap_in_reset * 1000.0));
       if (max_gap_in_reset > 20.0) fail("core clock stops during core reset");

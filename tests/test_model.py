@@ -237,6 +237,39 @@ def test_model_refuses_a_scenario_of_another_count(containers):
         hm.Model(sc)
 
 
+def test_fill_holds_at_the_signed_range():
+    st = hm.SlotState()
+    st.take(3000)
+    assert (st.cm, st.fill, st.seen) == (3000, 0, True)
+    st.take(14000)
+    assert st.fill == hm.FILL_MAX
+    st.take(3001)
+    assert st.fill == hm.FILL_MAX - 10999
+    low = hm.SlotState(cm=14000, fill=-100, seen=True)
+    low.take(2000)
+    assert low.fill == hm.FILL_MIN
+
+
+def decide_once(sim, state, slot, n=5):
+    """One decision for source slot `slot`, sent in a frame of another ingress slot."""
+    tr = hm.Tracked(0, 0, 0, 0, 0, 0, True, omfi_pred=slot + 6)
+    sim.sysmf[n] = (n, slot)
+    oh = sim.decide(n, 0, tr, state, {n: (slot, state[slot].copy())}, {}, 0)
+    return hm.jc_decode(oh["jc1"], oh["jc2"], oh["jc3"])
+
+
+def test_steps_drain_the_fill_through_write_back():
+    sim = hm.Sim(small_scenario(), next(hm.all_variants()))
+    sim.run()
+    state = [hm.SlotState() for _ in range(80)]
+    state[3] = hm.SlotState(cm=500, fill=-2, seen=True)
+    assert decide_once(sim, state, 3) == (499, 0, 1, True)
+    assert state[3].fill == -1
+    assert decide_once(sim, state, 3) == (499, 0, 1, True)
+    assert decide_once(sim, state, 3) == (500, 0, 0, True)
+    assert state[3].fill == 0
+
+
 def test_moved_slot_steps_toward_fill():
     sim = hm.Sim(small_scenario(), next(hm.all_variants()))
     sim.run()
@@ -247,6 +280,28 @@ def test_moved_slot_steps_toward_fill():
     oh = sim.decide(5, 0, tr, state, {5: (3, state[3].copy())}, {}, 0)
     assert (oh["jc1"], oh["jc2"], oh["jc3"]) == hm.jc_encode(501, inc=True)
     assert state[3].fill == 1
+
+
+def test_bad_crc_is_not_captured():
+    sc = small_scenario(leads=[2] + [0] * (hm.C - 1), frames=12)
+    gen_cases.bad_crc(sc, 0, 6)
+    gen_cases.bad_crc(sc, 0, 7, -5)
+    model = hm.Model(sc)
+    # frame 6 carried the first Cm of slot 8, frame 7 the first of slot 9
+    for n in (8, 9):
+        e = model.expect[(n, 0)]
+        assert e.kind == "D" and e.mask & 0b111000 == 0b111000
+        assert (e.oh["jc1"], e.oh["jc2"], e.oh["jc3"]) == hm.jc_encode(0)
+
+
+def test_slip_keeps_the_segment_to_its_last_frame():
+    sc = small_scenario(frames=6)
+    for delta in (150, -170):
+        gen_cases.slip(sc, 1, 3, delta)
+        stream = sc.streams[1]
+        seg = stream.segments[-1]
+        last = stream.frames[-1]
+        assert seg.q_start + seg.words - 1 == (last.pos + hm.FRAME_BYTES - 1) // hm.WORD_BYTES
 
 
 def test_map_words_round_trip():
@@ -260,8 +315,17 @@ def test_map_words_round_trip():
     assert (value >> (8 * ((2 * 80 + 9) % 8))) & 0x7F == 44
 
 
+BUILT = {}
+
+
+def built(name):
+    if name not in BUILT:
+        BUILT[name] = gen_cases.build(name)
+    return BUILT[name]
+
+
 def test_msi_case_reports_port_three():
-    sc, model = gen_cases.build("msi")
+    sc, model = built("msi")
     checked = 0
     for n in range(sc.frames):
         e = model.expect[(n, 2)]
@@ -274,13 +338,71 @@ def test_msi_case_reports_port_three():
 
 
 def test_map_case_moves_slot_zero_after_swap():
-    sc, model = gen_cases.build("map")
+    sc, model = built("map")
     boundary = [n for n in range(sc.frames) if (model.sims[0].sysmf[n] or (0, 1))[1] == 0]
     assert boundary
     e = model.expect[(boundary[0], 0)]
     assert e.kind == "D" and e.mask & 0b111000 == 0b111000
     cm = hm.jc_decode(*[f for f in sc.streams[0].frames if f.omfi == 5][0].jc)[0]
     assert (e.oh["jc1"], e.oh["jc2"], e.oh["jc3"]) == hm.jc_encode(cm)
+
+
+def test_search_case_acquires_every_byte_offset():
+    sc, model = built("search")
+    offsets = {}
+    for (n, c), e in model.expect.items():
+        if e.kind == "D":
+            offsets.setdefault(e.pos % hm.WORD_BYTES, set()).add(c)
+    assert sorted(offsets) == list(range(hm.WORD_BYTES))
+    for c in range(hm.C):
+        events = [kind for _, kind in model.sims[0].alarm_events[c]]
+        assert events.count("realign") == hm.WORD_BYTES // hm.C - 1
+        assert events.count("oof") >= events.count("realign")
+
+
+def jc_decisions(model, c, slot):
+    """Frame and step of every decision on source slot `slot` of container c."""
+    return [(n, entry[5] if entry[0] == "moved" else entry[0])
+            for (n, cc), entry in sorted(model.sims[0].jc_log.items()) if cc == c and entry[1] == slot]
+
+
+def test_mfoffset_case_steps_and_bad_crc():
+    sc, model = built("mfoffset")
+    leads = (1, 77, 5, 40)
+    for c in range(hm.C):
+        first = [(40 + leads[c] + k) % 80 for k in range(8, 13)]
+        # the step that answers the change, then the step one multiframe on
+        answers = [[1, 0], [-1, 0], [1, 0], [1, -1], [-1, 1]]
+        for slot, answer in zip(first, answers):
+            decisions = jc_decisions(model, c, slot)
+            steps = [step for _, step in decisions]
+            i = next(i for i, step in enumerate(steps) if step in (1, -1))
+            assert steps[i:i + 2] == answer, (c, slot, steps)
+            for n, _ in decisions[i:i + 2]:
+                assert model.expect[(n, c)].mask & 0b111000 == 0b111000
+        unseen = (40 + leads[c] + 20) % 80
+        assert "unseen" in [step for _, step in jc_decisions(model, c, unseen)[:2]]
+
+
+def test_resets_case_probes_the_reset_release_first():
+    _, model = built("resets")
+    lines = model.case_text().splitlines()
+    early = [line for line in lines if line.split()[0] in "WRXK" and line.split()[1] == "-1"]
+    assert early[:2] == ["X -1 7 20 3 0 0", "X -1 7 20 4 1 0"]
+
+
+def test_stopped_clocks_in_the_case_header():
+    assert built("half")[1].case_text().split()[5] == "1"
+    assert built("msi")[1].case_text().split()[5] == "2"
+    assert built("workload")[1].case_text().split()[5] == "0"
+
+
+def test_half_case_reads_the_map_back_to_back():
+    sc, model = built("half")
+    reads = [op for op in model.sims[0].ops if op.kind == "r" and op.args[0] in (0x038, 0x03C)]
+    values = [model.reads[op.index] for op in reads]
+    assert len(values) == 6 and all(mask == hm.M32 for _, mask in values)
+    assert len({value for value, _ in values}) == 6
 
 
 # CASE FILES
@@ -293,7 +415,7 @@ def test_case_file_is_current_and_well_formed(name):
     path = ROOT / "tests" / "cases" / f"{name}.case"
     assert path.exists(), f"{path} is missing: run model/gen_cases.py"
     text = path.read_text()
-    _, model = gen_cases.build(name)
+    _, model = built(name)
     assert text == model.case_text(), f"{path} is stale: run model/gen_cases.py"
     lines = text.splitlines()
     assert lines[0].startswith("H ") and lines[-1] == "Z"
