@@ -83,8 +83,8 @@ that covers it. Bench runs are named by their plusargs.
      - medium
      - Own STA script times the mux with its select live at SS and FF; the
        switch is simulated on the routed mux with its delays.
-     - own mux timing script and routed switch simulation (part of the first
-       full pass)
+     - ``test=switch`` (shortest core pulse on RTL); the live-select STA
+       script and the routed switch simulation are still open
    * - R9
      - Choosing the container count by cell count gives up capacity.
      - medium
@@ -107,21 +107,23 @@ that covers it. Bench runs are named by their plusargs.
      - Test mux merged into the AO222 output gate, ICGx4 root gates, BUFx8
        clock drivers, budget 60 + 50 + 45 + 195 ps, trial tree on the first
        placement.
-     - trial clock tree record in runs/
+     - trial clock tree in runs/placed_c4.rst: 527 to 840 ps and 313.5 ps of
+       skew at SS, both missed and open
    * - R12
      - The JC decision from the SRAM output (clock-to-output, 14-bit compare,
        Cm plus or minus one, CRC-8) needs about 720 ps against 477.
      - high
      - State prefetched a frame ahead, three encodings registered, only the
        compare and a 3:1 select in the word-0 cycle.
-     - placed setup on the JC path, named in the run record
+     - placed setup on the JC path in runs/placed_c4.rst (+20.3 ps at SS)
    * - R13
      - FAS byte compares, the 6-byte match, the 64-to-6 encode and the
        tracker update are about 15 levels in one stage.
      - medium
      - In-word compares ahead of the input register inside the 40% input
        budget; the registered match vector travels with the word.
-     - placed setup on the input and tracker paths
+     - placed setup on the input and tracker paths in runs/placed_c4.rst
+       (+83.7 and +45.4 ps at SS)
    * - S1
      - An 8-bit map entry names the source slot, but an MSI byte is an
        occupied bit and a tributary port. Built from the map, eight slots of
@@ -137,7 +139,8 @@ that covers it. Bench runs are named by their plusargs.
      - high
      - After ``core_rst_n`` has been low for 16 ``cfg_clk`` cycles the
        unselected source's enable is cleared asynchronously.
-     - ``test=resets`` (ln6 stopped); gate-level runs from an all-ones start
+     - ``test=half`` starts with ln6 stopped and ``test=msi`` with ln3
+       stopped; ``test=switch`` checks the hand-over time
    * - S3
      - The prefetch for frame 0 after a swap reads the old map, so the move
        shows a multiframe late in the one affected slot.

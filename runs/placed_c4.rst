@@ -121,3 +121,28 @@ are not a result.
 
 Not checked: routing, the clock tree's slew and the port budgets with the
 tree's reference pins. The six-container run's worst paths were not kept.
+
+Review paths
+============
+
+The paths that the design review singled out, at SS in ``full`` on the placed
+database (ideal clocks, placement parasitics), from a report_checks session on
+``9_placed.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - worst endpoint
+     - slack (ps)
+   * - JC decision (R12), into the JC1 byte of ``oh_data``
+     - u_just_unit.oh_data[386]
+     - 20.3
+   * - FAS byte compares ahead of the input register (R13)
+     - in_data[60] to u_ing_frame.fas_q[55]
+     - 83.7
+   * - frame tracker state (R13)
+     - u_ing_frame.state[0][0]
+     - 45.4
+
+These are placed figures, not signed off: no tree, no extracted parasitics.
