@@ -1,10 +1,10 @@
-run,containers,floorplan,stage,cells,std_cell_area_um2,utilization,full_ss_wns_ps,full_ss_tns_ps,half_ss_wns_ps,shift_ss_wns_ps,hold_ss_wns_ps,hold_ff_wns_ps,result
-synth-coarse-gates,6,,synthesis,121994,15500,,,,,,,,clock gates on coarse cells converted 8 flops
-synth,6,,synthesis,81484,11961,,,,,,,,113 clock gates
-synth,5,,synthesis,73862,10920,,,,,,,,97 clock gates
-synth,4,,synthesis,66570,9615,,,,,,,,80 clock gates
-scan-en-chain,6,partial channel blockages,repair,,,0.54,-2103.4,,,,,,scan_en chained by the placer; repair stopped
-scan-en-tree,6,partial channel blockages,repair,,,0.54,-12.2,,,,,,detailed placement failed on 2820 channel cells
-keepout,6,soft pin-edge keep-outs,detailed placement,,,0.535,-30.4,-327.6,467.6,4311.5,23.2,6.9,met the placed targets
-keepout,4,soft pin-edge keep-outs,detailed placement,68781,,0.54,1.6,0.0,474.1,4200.0,22.2,9.0,met the placed targets
-trial-tree,4,soft pin-edge keep-outs,clock tree,74598,,,,,,,,,ln6 insertion 527 to 840 ps and spread 313.5 ps at SS against 350 and 80
+run,containers,floorplan,stage,cells,std_cell_area_um2,utilization,full_ss_wns_ps,full_ss_tns_ps,half_ss_wns_ps,shift_ss_wns_ps,hold_ss_wns_ps,hold_ff_wns_ps,overflow,drc_count,result
+synth-coarse-gates,6,,synthesis,121994,15500,,,,,,,,not routed,not routed,clock gates on coarse cells converted 8 flops
+synth,6,,synthesis,81484,11961,,,,,,,,not routed,not routed,113 clock gates
+synth,5,,synthesis,73862,10920,,,,,,,,not routed,not routed,97 clock gates
+synth,4,,synthesis,66570,9615,,,,,,,,not routed,not routed,80 clock gates
+scan-en-chain,6,partial channel blockages,repair,,,0.54,-2103.4,,,,,,not routed,not routed,scan_en chained by the placer; repair stopped
+scan-en-tree,6,partial channel blockages,repair,,,0.54,-12.2,,,,,,not routed,not routed,detailed placement failed on 2820 channel cells
+keepout,6,soft pin-edge keep-outs,detailed placement,,,0.535,-30.4,-327.6,467.6,4311.5,23.2,6.9,not routed,not routed,met the placed targets
+keepout,4,soft pin-edge keep-outs,detailed placement,68781,11792,0.54,1.6,0.0,474.1,4200.0,22.2,9.0,not routed,not routed,met the placed targets
+trial-tree,4,soft pin-edge keep-outs,clock tree,74598,,,,,,,,,not routed,not routed,ln6 insertion 527 to 840 ps and spread 313.5 ps at SS against 350 and 80
