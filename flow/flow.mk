@@ -1,5 +1,7 @@
 # HOB slice physical flow, included by the top Makefile
 
+.DEFAULT_GOAL := synth
+
 DESIGN       := hob_slice
 CONTAINERS   ?= 6
 VARIANT      ?= main
@@ -64,9 +66,24 @@ build/flow/lib/%.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(@D)
 	@perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
 
+# SOURCE STAMPS
+# Stages depend on a stamp of each source file that changes only with its
+# content, so a fresh checkout over a kept build folder redoes only the stages
+# whose inputs really changed
+STAMPS := build/stamps
+src = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(RTL_FILES) flow/synth.tcl
+$(SYNTH_NETLIST): $(call src,$(RTL_FILES)) $(call src,flow/synth.tcl)
 	@mkdir -p $(@D)
 	@OUT_DIR=$(@D) RTL_FILES="$(RTL_FILES)" LIB_FILES="$(SYNTH_LIBS)" \
 	  yosys -c flow/synth.tcl -l $(@D)/synth.log > /dev/null
@@ -76,47 +93,47 @@ $(SYNTH_NETLIST): $(RTL_FILES) flow/synth.tcl
 # Each stage reads the database before it and writes its own, with a log of the same name
 run = $(1) > $(2) 2>&1 || (tail -30 $(2); false)
 FLOW_LIBS := $(call seq_libs,SS) $(call seq_libs,FF)
-STAGE_TCL := flow/load.tcl $(FLOW_LIBS)
+STAGE_TCL := $(call src,flow/load.tcl) $(FLOW_LIBS)
 
-$(FLOW_DIR)/1_netlist.odb: $(SYNTH_NETLIST) flow/netlist.tcl
+$(FLOW_DIR)/1_netlist.odb: $(SYNTH_NETLIST) $(call src,flow/netlist.tcl)
 	@$(call run,NETLIST=$< OUTPUT=$@ $(OPENROAD) flow/netlist.tcl,$(@:.odb=.log))
 
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_netlist.odb flow/floorplan.py flow/odb_common.py $(FLOW_SETTINGS)
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_netlist.odb $(call src,flow/floorplan.py) $(call src,flow/odb_common.py) $(call src,$(FLOW_SETTINGS))
 	@$(call run,$(ODB_PYTHON) flow/floorplan.py $< $@,$(@:.odb=.log))
 	@grep "^core\|^cells" $(@:.odb=.log)
 
-$(FLOW_DIR)/3_pins.odb: $(FLOW_DIR)/2_floorplan.odb flow/pins.py
+$(FLOW_DIR)/3_pins.odb: $(FLOW_DIR)/2_floorplan.odb $(call src,flow/pins.py)
 	@$(call run,$(ODB_PYTHON) flow/pins.py $< $@,$(@:.odb=.log))
 	@grep "^pins" $(@:.odb=.log)
 
-$(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/3_pins.odb flow/pdn.tcl $(STAGE_TCL)
+$(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/3_pins.odb $(call src,flow/pdn.tcl) $(STAGE_TCL)
 	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/pdn.tcl,$(@:.odb=.log))
 
-$(FLOW_DIR)/5_scan.odb: $(FLOW_DIR)/4_pdn.odb flow/scan_swap.py
+$(FLOW_DIR)/5_scan.odb: $(FLOW_DIR)/4_pdn.odb $(call src,flow/scan_swap.py)
 	@$(call run,$(ODB_PYTHON) flow/scan_swap.py $< $(SYNTH_NETLIST) $@,$(@:.odb=.log))
 	@grep "^scan flops" $(@:.odb=.log)
 
-$(FLOW_DIR)/6_global_place.odb: $(FLOW_DIR)/5_scan.odb flow/global_place.tcl $(STAGE_TCL) sdc/full.sdc sdc/common.sdc
+$(FLOW_DIR)/6_global_place.odb: $(FLOW_DIR)/5_scan.odb $(call src,flow/global_place.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
 	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/full.sdc $(OPENROAD) flow/global_place.tcl,$(@:.odb=.log))
 
-$(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/6_global_place.odb flow/scan_stitch.py
+$(FLOW_DIR)/7_stitch.odb: $(FLOW_DIR)/6_global_place.odb $(call src,flow/scan_stitch.py)
 	@$(call run,$(ODB_PYTHON) flow/scan_stitch.py $< $@ $(FLOW_DIR)/scan_chains.json,$(@:.odb=.log))
 
-$(FLOW_DIR)/8_repair.odb: $(FLOW_DIR)/7_stitch.odb flow/repair.tcl $(STAGE_TCL) sdc/full.sdc sdc/common.sdc
+$(FLOW_DIR)/8_repair.odb: $(FLOW_DIR)/7_stitch.odb $(call src,flow/repair.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
 	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/full.sdc $(OPENROAD) flow/repair.tcl,$(@:.odb=.log))
 
-$(FLOW_DIR)/9_placed.odb: $(FLOW_DIR)/8_repair.odb flow/detail_place.tcl $(STAGE_TCL)
+$(FLOW_DIR)/9_placed.odb: $(FLOW_DIR)/8_repair.odb $(call src,flow/detail_place.tcl) $(STAGE_TCL)
 	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/detail_place.tcl,$(@:.odb=.log))
 
-$(FLOW_DIR)/reports/placed_%.txt: $(FLOW_DIR)/9_placed.odb flow/report.tcl sdc/%.sdc sdc/common.sdc
+$(FLOW_DIR)/reports/placed_%.txt: $(FLOW_DIR)/9_placed.odb $(call src,flow/report.tcl) $(call src,sdc/%.sdc) $(call src,sdc/common.sdc)
 	@mkdir -p $(@D)
 	@$(call run,INPUT=$< MODE=$* SDC=sdc/$*.sdc $(OPENROAD) flow/report.tcl,$@)
 	@grep "^SUMMARY" $@
 
-$(FLOW_DIR)/10_cts.odb: $(FLOW_DIR)/9_placed.odb flow/cts.tcl $(STAGE_TCL) sdc/full.sdc sdc/common.sdc
+$(FLOW_DIR)/10_cts.odb: $(FLOW_DIR)/9_placed.odb $(call src,flow/cts.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
 	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/full.sdc $(OPENROAD) flow/cts.tcl,$(@:.odb=.log))
 
-$(FLOW_DIR)/reports/cts_%.txt: $(FLOW_DIR)/10_cts.odb flow/report.tcl sdc/%.sdc sdc/common.sdc
+$(FLOW_DIR)/reports/cts_%.txt: $(FLOW_DIR)/10_cts.odb $(call src,flow/report.tcl) $(call src,sdc/%.sdc) $(call src,sdc/common.sdc)
 	@mkdir -p $(@D)
 	@$(call run,INPUT=$< MODE=$* TREE_BUILT=1 SDC=sdc/$*.sdc $(OPENROAD) flow/report.tcl,$@)
 	@grep "^SUMMARY" $@
@@ -129,7 +146,7 @@ cts: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/cts_$(mode).txt)
 # CHECKS
 CHECK_ODB ?= $(FLOW_DIR)/9_placed.odb
 
-$(FLOW_DIR)/checks/timing_%.txt: $(FLOW_DIR)/7_stitch.odb flow/check_timing.tcl $(STAGE_TCL) sdc/%.sdc sdc/common.sdc
+$(FLOW_DIR)/checks/timing_%.txt: $(FLOW_DIR)/7_stitch.odb $(call src,flow/check_timing.tcl) $(STAGE_TCL) $(call src,sdc/%.sdc) $(call src,sdc/common.sdc)
 	@mkdir -p $(@D)
 	@$(call run,INPUT=$< MODE=$* SDC=sdc/$*.sdc $(OPENROAD) flow/check_timing.tcl,$@)
 	@grep "^PASS\|^FAIL" $@
