@@ -44,69 +44,30 @@ foreach inst $roots {
   puts "root [$inst getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
 }
 
-# SRAM CLOCK PINS
-# Off the tree while it is built, so the builder does not give them a macro tree of their own
-set sram_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    set source [lindex [lmap term [[$pin getNet] getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
-    lappend sram_pins [list $pin $source]
-    $pin disconnect
+# CORE MUX ENABLE CHAIN
+# These flops run on the line clocks ahead of the core mux. Left on the tree, they were
+# balanced against the whole core tree behind the mux with a chain of delay buffers, so
+# they come off the port nets while the tree is built and go back afterwards.
+set core_mux [$block findInst u_core_mux/u_out]
+set chain_pins {}
+foreach port {ln6_clk ln3_clk} {
+  foreach term [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$term getInst] eq $core_mux} continue
+    lappend chain_pins [list $term $port]
+    $term disconnect
   }
 }
 
 # TREE
+# SLVT buffers take about 60 ps off the insertion. The SRAM clock pins stay on the tree,
+# whose delay buffers balance them against the registers behind their own gate.
 detailed_placement
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr none
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -sink_clustering_enable -balance_levels -apply_ndr none
 
-# Each SRAM then hangs on the leaf net of the nearest buffer in its own branch
-proc branch_leaves {net} {
-  set leaves {}
-  set waiting [list $net]
-  while {[llength $waiting]} {
-    set waiting [lassign $waiting net]
-    set buffers {}
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} continue
-      set inst [$term getInst]
-      if {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]} {
-        # Dummy loads have no output net
-        set output [[lindex [lmap t [$inst getITerms] { expr {[$t isOutputSignal] ? $t : [continue]} }] 0] getNet]
-        if {$output ne "NULL"} {
-          lappend buffers $output
-        }
-      }
-    }
-    if {[llength $buffers]} {
-      lappend waiting {*}$buffers
-    } else {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-foreach entry $sram_pins {
-  lassign $entry pin source
-  set macro_box [[$pin getInst] getBBox]
-  set x [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
-  set y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
-  set best ""
-  set distance 1e12
-  foreach leaf [branch_leaves [$source getNet]] {
-    set leaf_driver [lindex [lmap t [$leaf getITerms] { expr {[$t isOutputSignal] ? $t : [continue]} }] 0]
-    if {$leaf_driver eq ""} continue
-    set box [[$leaf_driver getInst] getBBox]
-    set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set best $leaf
-    }
-  }
-  $pin connect $best
-  puts "[[$pin getInst] getName] clk on [$best getName], [expr {$distance / 1000.0}] um from its driver"
+foreach entry $chain_pins {
+  lassign $entry term port
+  $term connect [[$block findBTerm $port] getNet]
 }
 
 detailed_placement

@@ -81,6 +81,9 @@ $(STAMPS)/%.md5: % FORCE
 .PHONY: FORCE
 FORCE:
 
+# Stamps reached through pattern rules would otherwise be deleted as intermediate
+.PRECIOUS: $(STAMPS)/%.md5
+
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(call src,$(RTL_FILES)) $(call src,flow/synth.tcl)
