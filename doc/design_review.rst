@@ -107,8 +107,8 @@ that covers it. Bench runs are named by their plusargs.
      - Test mux merged into the AO222 output gate, ICGx4 root gates, BUFx8
        clock drivers, budget 60 + 50 + 45 + 195 ps, trial tree on the first
        placement.
-     - trial clock tree in runs/placed_c4.rst: 527 to 840 ps and 313.5 ps of
-       skew at SS, both missed and open
+     - clock tree records runs/placed_c4.rst and runs/tree_trial_c4.rst:
+       459 to 593 ps and 134 ps of skew at SS, both missed and open
    * - R12
      - The JC decision from the SRAM output (clock-to-output, 14-bit compare,
        Cm plus or minus one, CRC-8) needs about 720 ps against 477.

@@ -8,3 +8,4 @@ scan-en-tree,6,partial channel blockages,repair,,,0.54,-12.2,,,,,,not routed,not
 keepout,6,soft pin-edge keep-outs,detailed placement,,,0.535,-30.4,-327.6,467.6,4311.5,23.2,6.9,not routed,not routed,met the placed targets
 keepout,4,soft pin-edge keep-outs,detailed placement,68781,11792,0.54,1.6,0.0,474.1,4200.0,22.2,9.0,not routed,not routed,met the placed targets
 trial-tree,4,soft pin-edge keep-outs,clock tree,74598,,,,,,,,,not routed,not routed,ln6 insertion 527 to 840 ps and spread 313.5 ps at SS against 350 and 80
+tree-fix,4,soft pin-edge keep-outs,clock tree,,,,,,,,,,not routed,not routed,core insertion 459 to 593 ps and skew 134 ps at SS (mux chain off the port nets; SRAMs balanced with registers; SLVT clock buffers)

@@ -20,9 +20,9 @@ integration notes in `doc/integration.rst`.
 ## Status
 
 The design is **not signed off**. It is placed at full size on its floorplan and
-meets the placed timing targets in every mode. The trial clock tree misses its
+meets the placed timing targets in every mode. The clock tree misses its
 insertion and skew limits, and routing, GDS and the full sign-off run have not
-been done yet. Figures below come from commit `9223f09` and the run records it
+been done yet. Figures below come from commit `9838ccb` and the run records it
 names.
 
 | target | limit | measured | from |
@@ -33,8 +33,8 @@ names.
 | setup, placed, HALF at SS | WNS -81 ps or better | +474.1 ps | `runs/placed_c4.rst` |
 | setup, placed, shift at SS | met | +4,200 ps | `runs/placed_c4.rst` |
 | hold, placed, SS and FF | met | +22.2 ps, +9.0 ps | `runs/placed_c4.rst` |
-| core clock insertion at SS | at most 350 ps | 527 to 840 ps (trial tree, open) | `runs/placed_c4.rst` |
-| core clock skew at SS | at most 80 ps | 313.5 ps (trial tree, open) | `runs/placed_c4.rst` |
+| core clock insertion at SS | at most 350 ps | 459 to 593 ps (open; first trial 527 to 840) | `runs/tree_trial_c4.rst` |
+| core clock skew at SS | at most 80 ps | 134 ps (open; first trial 313.5) | `runs/tree_trial_c4.rst` |
 | shortest core clock pulse in a switch | at least 407 ps | 407 ps (RTL) | bench `test=switch` |
 | egress realignment after a switch | within two frames | 0 frames late | bench `test=switch` |
 | starting utilization, aspect | 53%, 1.4 to 1 | 53.0%, 1.40 (core 253.6 x 181.2 um) | `scripts/check_floorplan.py` |
@@ -56,7 +56,10 @@ detailed placement and a trial clock tree, with the placed targets met.
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Clock tree insertion and skew (527 to 840 ps, 313.5 ps against 350 and 80).
+- Clock tree insertion and skew (459 to 593 ps and 134 ps against 350 and 80).
+  The busiest ICGx1 gates drive about 1,000 registers across the die and the
+  AO222 takes 74 ps; splitting those gates by location is the next step.
+  `flow/latency.tcl` still counts the five mux-chain flops as ln6 sinks.
 - Timing repair after the tree, global and detailed routing, fill, GDS, and the
   whole `signoff run` in every mode.
 - Own scripts for insertion and skew, the live-select mux timing, the routed
