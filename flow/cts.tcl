@@ -166,9 +166,20 @@ detailed_placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable -apply_ndr none
 
+# Back on their port, behind one clock buffer a port beside the mux, so that no register
+# hangs on a clock pin's net with no tree between
+set chain_loads {ln6_clk {} ln3_clk {}}
 foreach entry $chain_pins {
   lassign $entry term port
   $term connect [[$block findBTerm $port] getNet]
+  dict lappend chain_loads $port "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+dict for {port loads} $chain_loads {
+  if {![llength $loads]} continue
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [[[$block findBTerm $port] getNet] getName] \
+    -load_pins $loads -location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns [expr {$mux_y - 1080}]]] \
+    -buffer_name ${port}_chain_buffer -net_name ${port}_chain
+  puts "$port: [llength $loads] enable chain clock pins behind ${port}_chain_buffer"
 }
 
 # REGISTER PORT TREE DELAY

@@ -7,6 +7,11 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 read_sdc $::env(SDC)
 
+if {$::env(STEP) eq "setup"} {
+  source flow/port_skew.tcl
+  estimate_parasitics -placement
+}
+
 # ELECTRICAL
 # scan_en is held by case analysis in every mode, and repair_design leaves constant nets
 # alone. The gate copies share their original's scan enable net, so it is released here

@@ -142,7 +142,7 @@ $(FLOW_DIR)/reports/cts_%.txt: $(FLOW_DIR)/10_cts.odb $(call src,flow/report.tcl
 	@$(call run,INPUT=$< MODE=$* TREE_BUILT=1 SDC=sdc/$*.sdc $(OPENROAD) flow/report.tcl,$@)
 	@grep "^SUMMARY" $@
 
-$(FLOW_DIR)/11_cts_repair.odb: $(FLOW_DIR)/10_cts.odb $(call src,flow/cts_repair.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/shift.sdc) $(call src,sdc/common.sdc)
+$(FLOW_DIR)/11_cts_repair.odb: $(FLOW_DIR)/10_cts.odb $(call src,flow/cts_repair.tcl) $(call src,flow/port_skew.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/shift.sdc) $(call src,sdc/common.sdc)
 	@$(call run,INPUT=$< OUTPUT=$(@:.odb=_full.odb) SDC=sdc/full.sdc STEP=setup $(OPENROAD) flow/cts_repair.tcl,$(@:.odb=_full.log))
 	@$(call run,INPUT=$(@:.odb=_full.odb) OUTPUT=$@ SDC=sdc/shift.sdc STEP=hold $(OPENROAD) flow/cts_repair.tcl,$(@:.odb=.log))
 
@@ -151,7 +151,7 @@ $(FLOW_DIR)/reports/repaired_%.txt: $(FLOW_DIR)/11_cts_repair.odb $(call src,flo
 	@$(call run,INPUT=$< MODE=$* TREE_BUILT=1 SDC=sdc/$*.sdc $(OPENROAD) flow/report.tcl,$@)
 	@grep "^SUMMARY" $@
 
-$(FLOW_DIR)/12_global_route.odb: $(FLOW_DIR)/11_cts_repair.odb $(call src,flow/global_route.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+$(FLOW_DIR)/12_global_route.odb: $(FLOW_DIR)/11_cts_repair.odb $(call src,flow/global_route.tcl) $(call src,flow/port_skew.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
 	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/full.sdc $(OPENROAD) flow/global_route.tcl,$(@:.odb=.log))
 	@grep "Total\|overflow" $(@:.odb=.log) | tail -3
 
@@ -165,11 +165,15 @@ $(FLOW_DIR)/14_trunks.odb: $(FLOW_DIR)/13_route.odb $(call src,flow/trunk_rerout
 	@grep "Number of violations" $(@:.odb=.log) | tail -1
 
 # Last timing repair on the extracted wires, routed again where it changed
-$(FLOW_DIR)/14_eco.odb: $(FLOW_DIR)/13_route.odb $(call src,flow/eco.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
-	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/full.sdc $(OPENROAD) flow/eco.tcl,$(@:.odb=.log))
+$(FLOW_DIR)/14_eco.odb: $(FLOW_DIR)/13_route.odb $(call src,flow/eco.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/shift.sdc) $(call src,sdc/common.sdc)
+	@$(call run,INPUT=$< OUTPUT=$(@:.odb=_full.odb) SDC=sdc/full.sdc STEP=setup $(OPENROAD) flow/eco.tcl,$(@:.odb=_full.log))
+	@grep "Number of violations\|worst slack" $(@:.odb=_full.log) | tail -4
+	@$(call run,INPUT=$(@:.odb=_full.odb) OUTPUT=$@ SDC=sdc/shift.sdc STEP=hold $(OPENROAD) flow/eco.tcl,$(@:.odb=.log))
 	@grep "Number of violations\|worst slack" $(@:.odb=.log) | tail -4
 
 # GDS
+# The last stage is the ECO on the routed wires; FINAL_STAGE=13_route streams the route itself
+FINAL_STAGE ?= 14_eco
 # The layer map's LEF paths count from the DEF's folder, so the map is written beside it
 GDS_FILES := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 $(FLOW_DIR)/def/klayout.lyt: $(call src,flow/flow.mk)
@@ -178,7 +182,7 @@ $(FLOW_DIR)/def/klayout.lyt: $(call src,flow/flow.mk)
 	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(abspath $(FLOW_DIR)/def) > $@.log 2>&1
 
 # The SRAM views are abstracts without layout
-$(FLOW_DIR)/$(DESIGN).gds: $(FLOW_DIR)/def/13_route.def $(FLOW_DIR)/def/klayout.lyt
+$(FLOW_DIR)/$(DESIGN).gds: $(FLOW_DIR)/def/$(FINAL_STAGE).def $(FLOW_DIR)/def/klayout.lyt
 	@$(call run,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
 	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/def/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,$(FLOW_DIR)/gds.log)
@@ -186,7 +190,7 @@ $(FLOW_DIR)/$(DESIGN).gds: $(FLOW_DIR)/def/13_route.def $(FLOW_DIR)/def/klayout.
 
 $(FLOW_DIR)/reports/routed_%.txt: $(VIEWS)/$(DESIGN).spef $(call src,flow/report.tcl) $(call src,sdc/%.sdc) $(call src,sdc/common.sdc)
 	@mkdir -p $(@D)
-	@$(call run,INPUT=$(FLOW_DIR)/13_route.odb SPEF=$< MODE=$* TREE_BUILT=1 SDC=sdc/$*.sdc $(OPENROAD) flow/report.tcl,$@)
+	@$(call run,INPUT=$(FLOW_DIR)/$(FINAL_STAGE).odb SPEF=$< MODE=$* TREE_BUILT=1 SDC=sdc/$*.sdc $(OPENROAD) flow/report.tcl,$@)
 	@grep "^SUMMARY\|^LATENCY" $@
 
 MODES := full half shift
@@ -195,12 +199,12 @@ MODES := full half shift
 # Netlist, abstract and parasitics of the routed block, and a timing model for each mode
 # and corner. The timing models are read against the parasitics extracted here.
 export DESIGN
-$(VIEWS)/$(DESIGN).spef: $(FLOW_DIR)/13_route.odb $(call src,flow/views.tcl)
+$(VIEWS)/$(DESIGN).spef: $(FLOW_DIR)/$(FINAL_STAGE).odb $(call src,flow/views.tcl)
 	@mkdir -p $(@D)
 	@$(call run,INPUT=$< VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl,$(VIEWS)/views.log)
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(call src,flow/timing_model.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/half.sdc) $(call src,sdc/shift.sdc) $(call src,sdc/common.sdc)
-	@$(call run,INPUT=$(FLOW_DIR)/13_route.odb SPEF=$< MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	@$(call run,INPUT=$(FLOW_DIR)/$(FINAL_STAGE).odb SPEF=$< MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  SDC=sdc/$(word 1,$(subst _, ,$*)).sdc OUTPUT=$@ $(OPENROAD) flow/timing_model.tcl,$(@:.lib=.log))
 
 views: $(FLOW_DIR)/$(DESIGN).gds $(VIEWS)/$(DESIGN).spef $(foreach mode,$(MODES),$(foreach corner,slow fast,$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
@@ -211,7 +215,7 @@ views: $(FLOW_DIR)/$(DESIGN).gds $(VIEWS)/$(DESIGN).spef $(foreach mode,$(MODES)
 # Targets of the statement of work that sign-off does not measure. Each prints its figure
 # and limit and fails on a miss or on a figure it can't read. A failing report is left
 # as .log, so that the next make runs it again.
-ROUTED      := $(FLOW_DIR)/13_route.odb
+ROUTED      := $(FLOW_DIR)/$(FINAL_STAGE).odb
 ROUTED_SPEF := $(VIEWS)/$(DESIGN).spef
 CHECKS_DIR  := $(FLOW_DIR)/checks
 
@@ -330,13 +334,13 @@ $(FLOW_DIR)/def/%.def: $(FLOW_DIR)/%.odb $(call src,flow/write_def.tcl)
 	@mkdir -p $(@D)
 	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/write_def.tcl,$(@:.def=.log))
 
-STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route
+STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route 14_eco
 
 floorplan: $(FLOW_DIR)/5_scan.odb
 place: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/placed_$(mode).txt)
 cts: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/cts_$(mode).txt)
 repaired: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/repaired_$(mode).txt)
-route: $(FLOW_DIR)/13_route.odb
+route: $(FLOW_DIR)/$(FINAL_STAGE).odb
 routed: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/routed_$(mode).txt)
 gds: $(FLOW_DIR)/$(DESIGN).gds
 defs: $(foreach stage,$(STAGES),$(FLOW_DIR)/def/$(stage).def)

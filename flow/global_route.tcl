@@ -47,6 +47,11 @@ foreach round {1 2} {
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
+  # Port registers checked again on routed clock wires; the next route takes the moved pins
+  if {$round == 1} {
+    source flow/port_skew.tcl
+    estimate_parasitics -global_routing
+  }
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
   repair_timing -hold -hold_margin 5 -max_buffer_percent 10

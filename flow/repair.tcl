@@ -3,6 +3,20 @@ load_stage $::env(INPUT)
 read_sdc $::env(SDC)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# PORT BUFFERS
+# Every signal port meets a buffer at its pin, so that the block's edge has one driver and
+# one load a port for the timing views and the integrator. buffer_ports skips the clock
+# inputs and scan_mode, which the SDC holds by case analysis: that one is buffered by name.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set block [ord::get_db_block]
+foreach port {scan_mode} {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 # ELECTRICAL
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H

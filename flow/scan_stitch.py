@@ -94,6 +94,10 @@ for chain in range(chains):
         if len(tie.getITerms()) == 1 and source is not None:
             odb.dbInst_destroy(source.getInst())
             odb.dbNet_destroy(tie)
+        elif block.findBTerm(tie.getName()) is not None:
+            # The tie cell still drives other constant loads: the net gives up the port's
+            # name, or the written netlist would drive the port from two nets
+            tie.rename(f"scan_tie_{chain}")
     rows.append({"chain": chain, "core": len(core_groups[chain]), "cfg": len(cfg_groups[chain]),
                  "lockup": lockup, "inverting": inversions % 2 == 1})
 

@@ -19,10 +19,42 @@ hierarchy -check -top $top
 foreach module $::env(KEEP_MODULES) {
   setattr -mod -set keep_hierarchy 1 $module\$*
 }
-synth -flatten -top $top -run :fine
-synth -top $top -noabc -run fine:
+
+# COARSE
+# The steps of synth, written out so that no flop is merged with a twin or tied to
+# its constant input (-keepdc). Flops without a reset start from any state, and the
+# RTL check compares every copy the RTL has.
+procs
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+
+# REGISTER ARRAYS
+# Mapped to flops word by word, as the RTL declares them. memory_share and
+# opt_mem_widen would pad an array to a power of two and fold its words into one
+# wide register, which renames the flops and adds words the RTL lacks.
+memory_collect
+opt_clean
+
+# FINE
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
 renames -wire
-opt -purge
+opt -purge -keepdc
 
 # CLOCK GATES
 # On single-bit flops, after the memories are mapped, so that every register array's

@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 variant = "main"
-stage = "13_route"
+stage = "14_eco"
 
 [files]
 synth = "build/flow/main/synth/hob_slice.v"
