@@ -591,10 +591,15 @@ Floorplan
 =========
 
 The outline follows from the synthesized area at the built count. At four
-containers the standard cells take 11,355 um2 with every flop swapped for its
+containers the standard cells take 11,375.7 um2 with every flop swapped for its
 scan twin (SDFHx1), and the eleven macros take 13,001.5 um2. At 53% starting
-utilization the core is 45,960 um2, which at 1.4 to 1 is 253.6 x 181.2 um, with
+utilization the core is 45,971 um2, which at 1.4 to 1 is 253.7 x 181.2 um, with
 a 2.16 um margin to the die.
+
+Synthesis keeps every register of the RTL under its own name. Equal registers
+without a reset are not merged, a register with a constant input is not
+replaced by that constant, and register arrays are mapped word by word. Every
+signal port meets a buffer at its pin.
 
 .. list-table::
    :header-rows: 1
@@ -652,8 +657,14 @@ The tree is built as follows.
   mean arrival. In the shift mode the scan clock reaches both trees, and the
   chains and the crossings between the core and the register port would
   otherwise see the whole core insertion as skew.
-* The tree nets above the leaves are routed on M5 and M6 at double width and
-  spacing.
+* The mux enable-chain flops run on the line clocks ahead of the mux, each
+  clock through one buffer placed beside the mux.
+* A port register more than 70% of its window from the mean arrival moves to a
+  clock net of the same gate whose arrival is near the mean, after the tree and
+  again on the first global route.
+* The tree nets above the leaves are routed on M5 and M6 at double spacing and
+  the default width. At double width their wires met the vias in shapes that
+  are not rectangles, which the kit forbids on those layers.
 
 Internal interfaces
 ===================
