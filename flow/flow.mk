@@ -134,8 +134,10 @@ $(FLOW_DIR)/reports/placed_%.txt: $(FLOW_DIR)/9_placed.odb $(call src,flow/repor
 	@$(call run,INPUT=$< MODE=$* SDC=sdc/$*.sdc $(OPENROAD) flow/report.tcl,$@)
 	@grep "^SUMMARY" $@
 
-$(FLOW_DIR)/10_cts.odb: $(FLOW_DIR)/9_placed.odb $(call src,flow/cts.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
-	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/full.sdc $(OPENROAD) flow/cts.tcl,$(@:.odb=.log))
+# CTS_TCL=flow/cts_grouped.tcl builds the grouped tree of runs/tree_grouped_c4.rst
+CTS_TCL ?= flow/cts.tcl
+$(FLOW_DIR)/10_cts.odb: $(FLOW_DIR)/9_placed.odb $(call src,$(CTS_TCL)) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/full.sdc $(OPENROAD) $(CTS_TCL),$(@:.odb=.log))
 
 $(FLOW_DIR)/reports/cts_%.txt: $(FLOW_DIR)/10_cts.odb $(call src,flow/report.tcl) $(call src,sdc/%.sdc) $(call src,sdc/common.sdc)
 	@mkdir -p $(@D)
@@ -164,12 +166,11 @@ $(FLOW_DIR)/14_trunks.odb: $(FLOW_DIR)/13_route.odb $(call src,flow/trunk_rerout
 	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/trunk_reroute.tcl,$(@:.odb=.log))
 	@grep "Number of violations" $(@:.odb=.log) | tail -1
 
-# Last timing repair on the extracted wires, routed again where it changed
-$(FLOW_DIR)/14_eco.odb: $(FLOW_DIR)/13_route.odb $(call src,flow/eco.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/shift.sdc) $(call src,sdc/common.sdc)
-	@$(call run,INPUT=$< OUTPUT=$(@:.odb=_full.odb) SDC=sdc/full.sdc STEP=setup $(OPENROAD) flow/eco.tcl,$(@:.odb=_full.log))
-	@grep "Number of violations\|worst slack" $(@:.odb=_full.log) | tail -4
-	@$(call run,INPUT=$(@:.odb=_full.odb) OUTPUT=$@ SDC=sdc/shift.sdc STEP=hold $(OPENROAD) flow/eco.tcl,$(@:.odb=.log))
-	@grep "Number of violations\|worst slack" $(@:.odb=.log) | tail -4
+# Last setup repair on the extracted wires, by threshold swaps that need no new wires
+$(FLOW_DIR)/14_eco.odb: $(FLOW_DIR)/13_route.odb $(call src,flow/eco.tcl) $(call src,flow/eco_apply.py) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+	@$(call run,INPUT=$< OUTPUT=$(@:.odb=_swaps.txt) SDC=sdc/full.sdc $(OPENROAD) flow/eco.tcl,$(@:.odb=.log))
+	@grep "worst slack\|eco:" $(@:.odb=.log)
+	@$(call run,$(ODB_PYTHON) flow/eco_apply.py $< $(@:.odb=_swaps.txt) $@,$(@:.odb=_apply.log))
 
 # GDS
 # The last stage is the ECO on the routed wires; FINAL_STAGE=13_route streams the route itself
