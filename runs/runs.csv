@@ -15,3 +15,4 @@ global-route,4,soft pin-edge keep-outs,global route,92012,14548,0.60,-12.7,,,,-3
 detail-route-64,4,soft pin-edge keep-outs,detailed route,92012,,,,,,,,,0,1424 after 11 iterations,stopped; fill step would fail on LVT rows
 detail-route-4,4,soft pin-edge keep-outs,detailed route and GDS,92012,14360,,-13.7,-45.2,465.7,4186.7,-40.7,-21.1,0,9346,sign-off FAIL: 19 passed and 10 failed; 8857 Rect Only on double-width trunks
 trunk-reroute,4,soft pin-edge keep-outs,trunks routed again,,,,,,,,,,0,not finished,stopped on DRT-1231 at a pin without an access point
+detail-route-eco,4,soft pin-edge keep-outs,detailed route ECO and GDS,93890,14595,,-10.8,-22.7,,,-6.6,-14.2,0,2,sign-off FAIL: 23 passed; open routing slack clocks electrical; lvs failed only on a stale pending row since removed

@@ -1,5 +1,21 @@
 name,figure,value
-hob_slice,cell_area_um2,14360.4
-hob_slice,core_area_um2,45951.6
-hob_slice,die_area_um2,47848.6
-hob_slice,synth_cells,67174
+hob_slice,bench_core_gap_in_reset_ps,814
+hob_slice,bench_core_pulse_min_ps,407
+hob_slice,bench_core_reset_pause_ps,4884
+hob_slice,bench_core_switch_gap_ps,3913
+hob_slice,bench_latency_cycles,13
+hob_slice,bench_recovery_frames,0
+hob_slice,bench_throughput_permille,1000
+hob_slice,cell_area_um2,14595.2
+hob_slice,core_area_um2,45971.2
+hob_slice,die_area_um2,47868.7
+hob_slice,excepted_endpoints,1214
+hob_slice,exceptions,26
+hob_slice,hold_slack_ns,-0.014217
+hob_slice,max_delays_ns,12.443
+hob_slice,period_ns,0.8143
+hob_slice,power_mw,132.474
+hob_slice,setup_slack_ns,-0.010844
+hob_slice,synth_cells,66757
+hob_slice,timed_endpoints,127561
+hob_slice,wire_length_um,712836
