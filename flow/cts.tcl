@@ -82,26 +82,8 @@ set gate_limit 24
 set gate_span 40000
 set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 
-proc split_group {sinks limit span} {
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $width + $height <= $span)} {
-    return [list $sinks]
-  }
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $index $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-    [split_group [lrange $sorted $half end] $limit $span]]
-}
-
-proc group_centre {group} {
-  set xs [lmap sink $group { lindex $sink 1 }]
-  set ys [lmap sink $group { lindex $sink 2 }]
-  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
+source flow/cts_groups.tcl
+set macro_boxes [macro_boxes $block]
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -119,7 +101,7 @@ foreach gate $gates {
     lappend sinks [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   $gate swapMaster $gate_master
-  set groups [split_group $sinks $gate_limit $gate_span]
+  set groups [split_sinks $macro_boxes $sinks $gate_limit $gate_span]
   set index 0
   foreach group $groups {
     if {$index == 0} {

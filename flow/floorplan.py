@@ -58,7 +58,10 @@ channel = config["channel_um"]
 buffer_width = microns(block, buffer[0].getMaster().getWidth())
 buffer_height = microns(block, buffer[0].getMaster().getHeight())
 column_width = max(microns(block, inst.getMaster().getWidth()) for inst in column)
-column_height = sum(microns(block, inst.getMaster().getHeight()) for inst in column)
+# The column's macros stand a small gap apart: abutted, the lowest read-data pin of one met
+# the obstruction of the one below it on M4 at less than the spacing rule
+column_gap = config["column_gap_um"]
+column_height = sum(microns(block, inst.getMaster().getHeight()) for inst in column) + column_gap * (len(column) - 1)
 core_east = margin + width
 row_width = 8 * buffer_width + 5 * channel + column_width
 if row_width > width or column_height > height - 2 * row:
@@ -83,9 +86,13 @@ for pair in range(4):
 
 # COLUMN
 y = margin
-for inst in column:
+for number, inst in enumerate(column):
     place(inst, column_x, y, "R0")
     y += microns(block, inst.getMaster().getHeight())
+    if number < len(column) - 1:
+        # No cell in the gap: its rows are too short for a tap and too narrow for access
+        odb.dbBlockage_create(block, dbu(block, column_x), dbu(block, y), dbu(block, core_east), dbu(block, y + column_gap))
+        y += column_gap
 pin_edges.append((column_x, "west", column_height))
 
 # PIN KEEP-OUTS

@@ -52,9 +52,13 @@ foreach round {1 2} {
     source flow/port_skew.tcl
     estimate_parasitics -global_routing
   }
+  # scan_en and scan_mode are held by case analysis, and repair_design leaves constant nets
+  # alone: released here, their routed nets had slews to 0.41 ns at the gate copies
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
   detailed_placement
 }
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose

@@ -6,10 +6,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # PORT BUFFERS
 # Every signal port meets a buffer at its pin, so that the block's edge has one driver and
 # one load a port for the timing views and the integrator. buffer_ports skips the clock
-# inputs and scan_mode, which the SDC holds by case analysis: that one is buffered by name.
+# inputs and the ports that the SDC holds by case analysis: scan_mode and scan_clk, whose
+# net meets the two test clock muxes, are buffered by name. The line and register clocks
+# get their buffers from the tree.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
-foreach port {scan_mode} {
+foreach port {scan_mode scan_clk} {
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] \

@@ -117,8 +117,9 @@ for pair in range(4):
 column_x = {inst.getBBox().xMin() for inst in column}
 judge("column orientation", " ".join(inst.getOrient() for inst in column), "R0", all(inst.getOrient() == "R0" for inst in column))
 judge("column aligned", len(column_x), 1, len(column_x) == 1)
+column_gap = int(round(config["column_gap_um"] * unit))
 stacked = column[0].getBBox().yMin() == core.yMin() and all(
-    column[k + 1].getBBox().yMin() == column[k].getBBox().yMax() for k in range(len(column) - 1))
+    abs(column[k + 1].getBBox().yMin() - column[k].getBBox().yMax() - column_gap) <= tolerance for k in range(len(column) - 1))
 judge("column stacked from the south edge", stacked, True, stacked)
 gap = min(column_x) - buffer[-1].getBBox().xMax()
 judge("column channel", f"{um(gap):.3f} um", f"{config['channel_um']} um", abs(gap - channel) <= tolerance)
