@@ -613,7 +613,8 @@ signal port meets a buffer at its pin.
        the hold buffers of the macro inputs
    * - east end of that row
      - the two 256x64 macros and the 128x64 macro in a column, pins facing west,
-       next to ``just_unit``, ``slot_map`` and ``egr_oh``
+       1.08 um (four rows, no cells) apart, next to ``just_unit``, ``slot_map``
+       and ``egr_oh``
    * - north band (about 95 um)
      - ingress units in the north-west near their pins, the pair queue and the
        read holds over the buffer, egress in the north-east
@@ -634,7 +635,9 @@ The core clock's insertion delay at SS is budgeted at 350 ps from the clock pin:
 about 60 ps for the port and the wire to the mux, 50 for the AO222 output gate,
 45 for an ICGx4 root gate and 195 for the tree. The skew budget is 80 ps over
 every core sink, macros included. The SRAM clock pins hang on the register tree,
-so the macros see the same insertion as the flops next to them. Port registers
+so the macros see the same insertion as the flops next to them. A clock gate
+copy or leaf group never takes sinks on both sides of a macro, since its leaf
+wire would run round the macro's end. Port registers
 stay within 5% of the period (40 ps) or 30 ps of the mean arrival, so the
 ingress and egress registers are part of the tree plan.
 

@@ -30,10 +30,9 @@ if {$::env(STEP) eq "setup"} {
 if {$::env(STEP) eq "setup"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
 }
-# The shift mode's scan paths lost up to 25 ps of hold between here and the routed wires,
-# where no later step repairs them in that mode
-set hold_margin [expr {$::env(STEP) eq "setup" ? 10 : 15}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+# The routed database's ECO mends the few shift hold misses left after routing
+# (flow/eco_hold_plan.tcl): 15 ps here took 11,301 buffers in shift against 3,401 at 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 report_design_area
 
 detailed_placement

@@ -1,57 +1,145 @@
+# Timing ECO on the routed database: setup and hold repair in FULL at both corners on the
+# extracted wires, and delay buffers at the scan inputs that the shift mode's plan lists
+# (flow/eco_hold_plan.tcl). Only new and changed cells move, only the nets whose pins
+# changed or moved get new global routes, and the block is routed again in detail.
 source flow/load.tcl
+source flow/extract.tcl
 load_stage $::env(INPUT)
 set block [ord::get_db_block]
-remove_fillers
+set reports [file dirname $::env(OUTPUT)]/reports
+file mkdir $reports
 
-# GLOBAL ROUTES
-# The global router follows every cell change through its database callback, which
-# crashes (signal 11 in addDirtyNet) unless the router holds routes of its own. The
-# resizer estimates the nets that it changes from placement, since it could not rebuild
-# some routed nets from their global routes (RSZ-0074). This session plans the changes
-# only; the routed database is never written from it.
+# INCREMENTAL GLOBAL ROUTE
+# The router holds the routed nets' guides and follows every cell change through its
+# callback, so that only the changed nets get new guides. Fillers go first: removed after
+# the parasitics were read, they left the estimator's state inconsistent (EST-0104).
+remove_fillers
 set_routing_layers -signal M2-M7 -clock M5-M6
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
-global_route -allow_congestion
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+global_route -start_incremental
 
 # PARASITICS OF THE ROUTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $::env(OUTPUT)].spef
-write_spef $spef
-# The kit has one set of extraction rules, read for each corner
+# Changed nets are estimated from placement; every other net keeps its extracted wires.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set spef [file rootname $::env(OUTPUT)]_start.spef
+extract_routed $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+puts "eco start"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# SETUP BY THRESHOLD SWAPS
-# The three flavours of a cell share one layout but for the implants, so a swap needs no
-# new wires. Size changes and new cells would need a detailed route of their own.
-set masters {}
+set before [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 2000 -sequence vt_swap
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
-set file [open $::env(OUTPUT) w]
-set swaps 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} continue
-  set before [dict get $masters $name]
-  set after [[$inst getMaster] getName]
-  if {$before eq $after} continue
-  if {[regsub {_ASAP7_75t_[A-Z]+$} $before ""] ne [regsub {_ASAP7_75t_[A-Z]+$} $after ""]} continue
-  puts $file "$name $after"
-  incr swaps
+# SHIFT HOLD
+# Each scan input below the margin in the shift mode gets delay buffers in front of it,
+# one for every 12 ps missing (a BUFx2 in RVT adds about that at the fast corner).
+set plan_margin $::env(HOLD_MARGIN_PS)
+set inserted 0
+set file [open $::env(HOLD_PLAN)]
+foreach line [split [read $file] "\n"] {
+  if {[string trim $line] eq ""} continue
+  lassign $line name slack
+  # The timer shows the brackets of flattened instance names unescaped; a pin's own
+  # name (a macro's bus pin) keeps them as they are
+  set split [string last / $name]
+  set pin [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]][string range $name $split end]
+  set count [expr {int(ceil(($plan_margin - $slack) / 12.0))}]
+  for {set k 0} {$k < $count} {incr k} {
+    set term [$block findITerm $pin]
+    if {$term eq "NULL"} {
+      error "eco: pin $pin of the hold plan is not in the database"
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$term getNet] getName] -load_pins [list $pin] \
+      -buffer_name eco_hold_$inserted -net_name eco_hold_${inserted}_net
+    incr inserted
+  }
 }
 close $file
-puts "eco: $swaps threshold swaps"
+puts "eco: $inserted shift hold buffers"
+
+# FULL MODE
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2000
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+puts "eco repaired (placement estimates on changed nets)"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# LEGALIZE
+# Cells that the repair left alone are locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# CHANGED NETS AND WIRES
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set dirty [$net getName] $net
+  }
+}
+# New guides for the changed nets; the router's callbacks saw each change
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# The detailed router, given the routed nets' wires with the changed nets' new guides,
+# went from 0 to 2,339,005 violations within its first iteration (stopped). Every signal
+# wire is therefore removed and the whole block is routed again on its kept guides.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $dirty] changed nets, $destroyed wires removed"
+
+# DETAILED ROUTE AND FILL
+detailed_route -output_drc $reports/eco_route_drc.rpt -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
+  -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/eco_antenna.rpt
+set fillers {}
+foreach flavour {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+write_db $::env(OUTPUT)
+
+# SLACK ON THE NEW WIRES
+set spef [file rootname $::env(OUTPUT)]_end.spef
+extract_routed $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+puts "eco end"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

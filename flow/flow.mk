@@ -166,11 +166,18 @@ $(FLOW_DIR)/14_trunks.odb: $(FLOW_DIR)/13_route.odb $(call src,flow/trunk_rerout
 	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/trunk_reroute.tcl,$(@:.odb=.log))
 	@grep "Number of violations" $(@:.odb=.log) | tail -1
 
-# Last setup repair on the extracted wires, by threshold swaps that need no new wires
-$(FLOW_DIR)/14_eco.odb: $(FLOW_DIR)/13_route.odb $(call src,flow/eco.tcl) $(call src,flow/eco_apply.py) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
-	@$(call run,INPUT=$< OUTPUT=$(@:.odb=_swaps.txt) SDC=sdc/full.sdc $(OPENROAD) flow/eco.tcl,$(@:.odb=.log))
-	@grep "worst slack\|eco:" $(@:.odb=.log)
-	@$(call run,$(ODB_PYTHON) flow/eco_apply.py $< $(@:.odb=_swaps.txt) $@,$(@:.odb=_apply.log))
+# Timing ECO on the extracted wires: the shift mode's hold plan, then repair in FULL, new
+# and changed cells legalized, their nets routed again
+# The plan's worst shift hold (-14.2 ps) equalled sign-off's on the same database; 4 ps
+# covers the nets that the ECO routes again
+ECO_HOLD_MARGIN_PS := 4
+$(FLOW_DIR)/14_eco_shift_hold.txt: $(FLOW_DIR)/13_route.odb $(call src,flow/eco_hold_plan.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/shift.sdc) $(call src,sdc/common.sdc)
+	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/shift.sdc HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(OPENROAD) flow/eco_hold_plan.tcl,$(@:.txt=.log))
+	@grep "eco plan" $(@:.txt=.log)
+
+$(FLOW_DIR)/14_eco.odb: $(FLOW_DIR)/13_route.odb $(FLOW_DIR)/14_eco_shift_hold.txt $(call src,flow/eco.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+	@$(call run,INPUT=$< OUTPUT=$@ HOLD_PLAN=$(FLOW_DIR)/14_eco_shift_hold.txt HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SDC=sdc/full.sdc $(OPENROAD) flow/eco.tcl,$(@:.odb=.log))
+	@grep "^eco\|worst slack\|Number of violations" $(@:.odb=.log) | tail -12
 
 # GDS
 # The last stage is the ECO on the routed wires; FINAL_STAGE=13_route streams the route itself
@@ -200,7 +207,7 @@ MODES := full half shift
 # Netlist, abstract and parasitics of the routed block, and a timing model for each mode
 # and corner. The timing models are read against the parasitics extracted here.
 export DESIGN
-$(VIEWS)/$(DESIGN).spef: $(FLOW_DIR)/$(FINAL_STAGE).odb $(call src,flow/views.tcl)
+$(VIEWS)/$(DESIGN).spef: $(FLOW_DIR)/$(FINAL_STAGE).odb $(call src,flow/views.tcl) $(call src,flow/extract.tcl)
 	@mkdir -p $(@D)
 	@$(call run,INPUT=$< VIEWS=$(VIEWS) $(OPENROAD) flow/views.tcl,$(VIEWS)/views.log)
 

@@ -58,7 +58,7 @@ foreach round {1 2} {
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
   detailed_placement
 }
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose

@@ -3,9 +3,8 @@ set views $::env(VIEWS)
 file mkdir $views
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $views/$::env(DESIGN).spef
+source flow/extract.tcl
+extract_routed $views/$::env(DESIGN).spef
 
 # NETLIST AND ABSTRACT
 write_verilog $views/$::env(DESIGN).v
