@@ -66,6 +66,13 @@ foreach line [split [read $file] "\n"] {
 close $file
 puts "eco: $inserted shift hold buffers"
 
+# ELECTRICAL
+# Slew and capacitance on the extracted wires, the scan enable nets included, which the
+# SDC holds constant and repair_design would otherwise leave alone
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
 # FULL MODE
 # The resizer estimates each net that it touches from placement, which was 16 ps kind to
 # the long clock gate enable nets once routed: the margin covers that
