@@ -613,7 +613,7 @@ signal port meets a buffer at its pin.
        the hold buffers of the macro inputs
    * - east end of that row
      - the two 256x64 macros and the 128x64 macro in a column, pins facing west,
-       1.08 um (four rows, no cells) apart, next to ``just_unit``, ``slot_map``
+       2.16 um (eight rows and 45 M4 tracks, no cells) apart, next to ``just_unit``, ``slot_map``
        and ``egr_oh``
    * - north band (about 95 um)
      - ingress units in the north-west near their pins, the pair queue and the

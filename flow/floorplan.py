@@ -59,8 +59,13 @@ buffer_width = microns(block, buffer[0].getMaster().getWidth())
 buffer_height = microns(block, buffer[0].getMaster().getHeight())
 column_width = max(microns(block, inst.getMaster().getWidth()) for inst in column)
 # The column's macros stand a small gap apart: abutted, the lowest read-data pin of one met
-# the obstruction of the one below it on M4 at less than the spacing rule
+# the obstruction of the one below it on M4 at less than the spacing rule. The gap keeps
+# the pins on their M4 tracks (0.048 um) and the rows (0.27 um), so it is a multiple of
+# 2.16 um: at 1.08 um the upper macros' pins fell between tracks and the router found no
+# path to them (DRT-0255).
 column_gap = config["column_gap_um"]
+if abs(column_gap / 2.16 - round(column_gap / 2.16)) > 1e-6:
+    fail(f"column gap {column_gap} um is not a multiple of 2.16 um (M4 track pitch and row height)")
 column_height = sum(microns(block, inst.getMaster().getHeight()) for inst in column) + column_gap * (len(column) - 1)
 core_east = margin + width
 row_width = 8 * buffer_width + 5 * channel + column_width

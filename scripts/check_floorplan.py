@@ -121,6 +121,10 @@ column_gap = int(round(config["column_gap_um"] * unit))
 stacked = column[0].getBBox().yMin() == core.yMin() and all(
     abs(column[k + 1].getBBox().yMin() - column[k].getBBox().yMax() - column_gap) <= tolerance for k in range(len(column) - 1))
 judge("column stacked from the south edge", stacked, True, stacked)
+# Macro pins stay on their M4 tracks only if the column moves by whole track pitches
+m4_pitch = int(round(0.048 * unit))
+on_tracks = all((inst.getBBox().yMin() - column[0].getBBox().yMin()) % m4_pitch == 0 for inst in column)
+judge("column macros on the M4 track pitch", on_tracks, True, on_tracks)
 gap = min(column_x) - buffer[-1].getBBox().xMax()
 judge("column channel", f"{um(gap):.3f} um", f"{config['channel_um']} um", abs(gap - channel) <= tolerance)
 
