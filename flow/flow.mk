@@ -61,7 +61,7 @@ VIEWS         := build/views
 OPENROAD      := openroad -no_init -exit
 ODB_PYTHON    := openroad -python -exit
 
-.PHONY: synth floorplan place cts repaired route routed gds defs views ci-flow check-latency-bad check-mux-live-bad check-switch-bad check-scan-flush-bad check-four-state-bad check-cell-mix-bad check-idle-power-bad check-floorplan check-floorplan-bad clean-flow
+.PHONY: synth floorplan place cts repaired route routed gds defs views ci-flow check-latency-bad check-mux-live-bad check-switch-bad check-scan-flush-bad check-four-state-bad check-cell-mix-bad check-idle-power-bad check-floorplan check-floorplan-bad check-floorplan-track-bad clean-flow
 
 build/flow/lib/%.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(@D)
@@ -331,7 +331,7 @@ check-switch-bad:
 	  echo "switch_sim.py passed a mux with its enable on the rising edge"; false; \
 	else grep "^SWITCH" $(CHECKS_DIR)/bad/switch.log; echo "switch_sim.py rejects the broken mux, as it must"; fi
 
-BAD_CHECKS := check-floorplan-bad check-cell-mix-bad check-idle-power-bad check-latency-bad check-mux-live-bad check-switch-bad check-scan-flush-bad check-four-state-bad
+BAD_CHECKS := check-floorplan-bad check-floorplan-track-bad check-cell-mix-bad check-idle-power-bad check-latency-bad check-mux-live-bad check-switch-bad check-scan-flush-bad check-four-state-bad
 
 # PICTURE
 $(FLOW_DIR)/$(DESIGN).png: $(FLOW_DIR)/$(DESIGN).gds $(call src,flow/gds_picture.py)
@@ -377,6 +377,21 @@ check-floorplan-bad:
 	  echo "check_floorplan.py passed a flipped macro"; false; \
 	else grep "MISS\|FAIL" $(FLOW_DIR)/bad/check.log; echo "check_floorplan.py rejects the flipped macro, as it must"; fi
 
+# The check must fail on a database with the slot map macro moved up by one row, off its M4 tracks
+check-floorplan-track-bad:
+	@mkdir -p $(FLOW_DIR)/bad
+	@printf '%s\n' 'import sys' 'from openroad import Design, Tech' 'tech = Tech()' 'design = Design(tech)' \
+	  'design.readDb(sys.argv[1])' \
+	  'macro = next(i for i in design.getBlock().getInsts() if i.getMaster().getName() == "fakeram7_128x64")' \
+	  'x, y = macro.getLocation()' 'macro.setPlacementStatus("PLACED")' 'macro.setLocation(x, y + 270)' 'macro.setPlacementStatus("FIRM")' 'design.writeDb(sys.argv[2])' > $(FLOW_DIR)/bad/shift.py
+	@$(ODB_PYTHON) $(FLOW_DIR)/bad/shift.py $(CHECK_ODB) $(FLOW_DIR)/bad/shifted.odb > $(FLOW_DIR)/bad/shift.log 2>&1
+	@if $(MAKE) -s check-floorplan CHECK_ODB=$(FLOW_DIR)/bad/shifted.odb > $(FLOW_DIR)/bad/check_shift.log 2>&1; then \
+	  echo "check_floorplan.py passed a macro off its M4 tracks"; false; \
+	elif grep -q "MISS column macros on the M4 track pitch" $(FLOW_DIR)/bad/check_shift.log; then \
+	  grep "MISS\|FAIL" $(FLOW_DIR)/bad/check_shift.log; echo "check_floorplan.py rejects the macro off its tracks, as it must"; \
+	else tail -5 $(FLOW_DIR)/bad/check_shift.log; false; fi
+
 ci-flow: $(foreach mode,$(MODES),$(FLOW_DIR)/checks/timing_$(mode).txt)
 	signoff run -j 4 signoff/hob_slice.toml --early $(FLOW_DIR)/7_stitch.odb --out build/signoff-early
 	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_DIR)/7_stitch.odb
+	$(MAKE) -s check-floorplan-bad check-floorplan-track-bad CHECK_ODB=$(FLOW_DIR)/7_stitch.odb
