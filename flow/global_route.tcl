@@ -48,8 +48,11 @@ foreach round {1 2} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   # Port registers checked again on routed clock wires; the next route takes the moved pins
+  # Moved clock pins leave their nets' global routes stale, and the estimator then stops the
+  # next repair (EST-0104): the block is routed again before the estimate
   if {$round == 1} {
     source flow/port_skew.tcl
+    global_route -congestion_iterations 100 -allow_congestion
     estimate_parasitics -global_routing
   }
   # scan_en and scan_mode are held by case analysis, and repair_design leaves constant nets
