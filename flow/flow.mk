@@ -179,9 +179,26 @@ $(FLOW_DIR)/14_eco.odb: $(FLOW_DIR)/13_route.odb $(FLOW_DIR)/14_eco_shift_hold.t
 	@$(call run,INPUT=$< OUTPUT=$@ HOLD_PLAN=$(FLOW_DIR)/14_eco_shift_hold.txt HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SDC=sdc/full.sdc $(OPENROAD) flow/eco.tcl,$(@:.odb=.log))
 	@grep "^eco\|worst slack\|Number of violations" $(@:.odb=.log) | tail -12
 
+# Threshold swaps on the ECO's extracted wires for the setup paths that its full route
+# moved below the margin: three rounds, then a last timing report
+SWAP_MARGIN_PS := 5
+$(FLOW_DIR)/15_swap.odb: $(FLOW_DIR)/14_eco.odb $(call src,flow/eco_swap_plan.tcl) $(call src,flow/eco_swap.py) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+	@cp $< $(@:.odb=_0.odb)
+	@for round in 1 2 3; do \
+	  INPUT=$(@:.odb=_$$((round - 1)).odb) SPEF=$(FLOW_DIR)/14_eco_end.spef SDC=sdc/full.sdc SETUP_MARGIN_PS=$(SWAP_MARGIN_PS) \
+	    OUTPUT=$(@:.odb=_$$round.paths) $(OPENROAD) flow/eco_swap_plan.tcl > $(@:.odb=_plan_$$round.log) 2>&1 || exit 1; \
+	  grep "worst slack" $(@:.odb=_plan_$$round.log); \
+	  $(ODB_PYTHON) flow/eco_swap.py $(@:.odb=_$$((round - 1)).odb) $(@:.odb=_$$round.paths) $(@:.odb=_$$round.odb) > $(@:.odb=_apply_$$round.log) 2>&1 || exit 1; \
+	  grep "^eco_swap" $(@:.odb=_apply_$$round.log); \
+	done
+	@INPUT=$(@:.odb=_3.odb) SPEF=$(FLOW_DIR)/14_eco_end.spef SDC=sdc/full.sdc SETUP_MARGIN_PS=0 \
+	  OUTPUT=$(@:.odb=_left.paths) $(OPENROAD) flow/eco_swap_plan.tcl > $(@:.odb=.log) 2>&1
+	@grep "worst slack" $(@:.odb=.log)
+	@mv $(@:.odb=_3.odb) $@
+
 # GDS
-# The last stage is the ECO on the routed wires; FINAL_STAGE=13_route streams the route itself
-FINAL_STAGE ?= 14_eco
+# The last stage is the threshold swaps after the ECO; FINAL_STAGE=13_route streams the route itself
+FINAL_STAGE ?= 15_swap
 # The layer map's LEF paths count from the DEF's folder, so the map is written beside it
 GDS_FILES := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 $(FLOW_DIR)/def/klayout.lyt: $(call src,flow/flow.mk)
@@ -342,7 +359,7 @@ $(FLOW_DIR)/def/%.def: $(FLOW_DIR)/%.odb $(call src,flow/write_def.tcl)
 	@mkdir -p $(@D)
 	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/write_def.tcl,$(@:.def=.log))
 
-STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route 14_eco
+STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route 14_eco 15_swap
 
 floorplan: $(FLOW_DIR)/5_scan.odb
 place: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/placed_$(mode).txt)

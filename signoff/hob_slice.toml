@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 variant = "main"
-stage = "14_eco"
+stage = "15_swap"
 
 [files]
 synth = "build/flow/main/synth/hob_slice.v"
