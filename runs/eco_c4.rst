@@ -59,3 +59,63 @@ Steps and what failed
 The stage of record does the last of these, and repairs slew and capacitance on
 the extracted wires (scan enable nets released from case analysis) before the
 timing repair; that step was added after this run.
+
+Threshold swaps after the route
+===============================
+
+The ECO's route moved setup by up to 15 ps either way, so the repair's +5.6 ps
+came out as -10.3 ps on the new wires (the flow's timer on the ECO's own
+extraction), at ingress frame registers behind four hold buffers each and at
+SRAM read data. Hold stayed at +2.8 ps in FULL and in shift. Threshold swaps
+change no wire, so the extraction stays valid: ``15_swap`` lists the setup
+paths below 5 ps (ten a endpoint), gives each of their combinational cells that
+is not yet SLVT its SLVT twin (flops, latches, clock gates and hold buffers
+keep theirs), and times again::
+
+    round 1: 106 paths, 192 cells on them, 62 swaps   -10.3 -> +0.5 ps (hold +1.5)
+    round 2:   4 paths,  32 cells on them,  2 swaps    +0.5 -> +1.7 ps
+    round 3:   1 path,   20 cells on it,    0 swaps
+
+One path a endpoint was not enough: the first run of the stage fixed the worst
+path of the worst endpoint and left its twin from the next input bit at the
+same slack.
+
+.. image:: eco_c4.png
+
+Metal layers M1 to M7 of the GDS of ``15_swap`` (flow/gds_picture.py).
+
+Sign-off on the ECO database
+============================
+
+``signoff run signoff/hob_slice.toml -D variant=ecodev -j 11 --out
+build/signoff-ecodev`` on ``15_swap`` (not recorded in runs/signoff.csv):
+
+* slack: every setup, hold, gating and pulse width item of the three modes at
+  SS, TT and FF passes; the check failed only on its pending row, removed
+  since.
+* lvs, drc, rtl, equiv, crossings, structure, gatesim, bench, coverage,
+  mutants, power, ir, grid, macros, placement, size, parasitics, corners,
+  exceptions, constrained and sdc pass.
+* electrical: slew up to 0.42 ns at 38 pins (SE pins of gate copies) and
+  ``scan_clk`` unbuffered, as on the route before; this ECO ran before its
+  slew repair step was added.
+* clocks: port skew 43.3 ps against 40.7 at ``u_cfg_regs.cfg_sys_mf_load``,
+  clock pin slew 105.7 ps at 12 pins at the typical corner.
+* routing: the two M4 spacing violations of the abutted column.
+
+Own checks on it (``make own-checks VARIANT=ecodev``): clock latency 391.7 to
+517.2 ps and 125.5 ps of skew in FULL, 386.3 to 514.2 ps and 128.0 ps in HALF
+(FAIL); switch simulation 397.7 ps at SS and 403.3 ps at FF against 407 (FAIL,
+no glitch); mux live +669.5 / +43.9 / +164.4 ps at SS, +722.7 / +21.1 /
++80.6 ps at FF, pulse 398.8 ps; scan flush 16 of 16; four-state 10 outputs
+none unknown; gated 97.6%; SLVT 12.6% of 94,046 cells; idle 5.46 mW against
+71.93 mW (7.6%).
+
+Provenance
+==========
+
+``13_route.odb`` comes from the flow at ``a41c1ac``; ``14_eco`` from
+flow/eco.tcl at ``6567b7a`` with a plan margin of 4 ps and a setup margin of
+5 ps; ``15_swap`` from the swap stage at ``60c1832``. The stage of record now
+repairs slew first and uses a setup margin of 20 ps; those settings have not
+been run.

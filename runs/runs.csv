@@ -16,3 +16,4 @@ detail-route-64,4,soft pin-edge keep-outs,detailed route,92012,,,,,,,,,0,1424 af
 detail-route-4,4,soft pin-edge keep-outs,detailed route and GDS,92012,14360,,-13.7,-45.2,465.7,4186.7,-40.7,-21.1,0,9346,sign-off FAIL: 19 passed and 10 failed; 8857 Rect Only on double-width trunks
 trunk-reroute,4,soft pin-edge keep-outs,trunks routed again,,,,,,,,,,0,not finished,stopped on DRT-1231 at a pin without an access point
 detail-route-eco,4,soft pin-edge keep-outs,detailed route ECO and GDS,93890,14595,,-10.8,-22.7,,,-6.6,-14.2,0,2,sign-off FAIL: 23 passed; open routing slack clocks electrical; lvs failed only on a stale pending row since removed
+detail-route-eco-cells,4,soft pin-edge keep-outs,ECO with new cells and threshold swaps on the route of detail-route-eco,94046,,,met,,met,met,met,met,0,2,sign-off (not recorded): slack passes in every mode and corner; open routing (2 M4 spacing) clocks electrical

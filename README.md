@@ -11,7 +11,7 @@ second 512-bit stream. It runs FULL on ln6, HALF on ln3 and scan shift on one
 layout and one clock tree. The slice is built for four containers, the legal
 count nearest the planned size (see `runs/synth_clock_gates.rst`).
 
-![Routed slice, four containers, metal layers](runs/routed_eco_c4.png)
+![Routed slice after the ECO, four containers, metal layers](runs/eco_c4.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
@@ -20,44 +20,53 @@ integration notes in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. It is rebuilt from synthesis, routed at full
-size to 2 router violations, repaired on its extracted wires by threshold
-swaps, and streamed to GDS. The whole sign-off run on it passes 23 checks,
-LVS, DRC, the RTL check and equivalence among them. Routing, slack, clocks and
-electrical stay open in `signoff/pending`, and LVS failed in that run only on
-its stale pending row, removed since. Figures below come from commit `a41c1ac`
-(the flow that made the layout), the sign-off run recorded in `runs/signoff.csv`
-at `85b1bc9`, and `runs/routed_eco_c4.rst`.
+The design is **not signed off**. The layout of record is the route of
+`runs/routed_eco_c4.rst` (flow at commit `a41c1ac`, 2 router violations)
+repaired by this flow's ECO stages in `build/flow/ecodev`: delay buffers at the
+scan inputs that the shift mode's hold plan lists, setup and hold repair in
+FULL on the extracted wires, the block routed again in detail on its kept
+guides (`flow/eco.tcl` at `6567b7a`), and threshold swaps for the setup paths
+that the new route moved (`flow/eco_swap.py` at `60c1832`); see
+`runs/eco_c4.rst`. A whole sign-off run on it (`build/signoff-ecodev`, not
+recorded in `runs/signoff.csv`) passes slack in every mode and corner for the
+first time, with LVS, DRC, the RTL check and equivalence; routing, clocks and
+electrical stay open in `signoff/pending`.
+
+The flow at this commit also holds the east column's macros 2.16 um apart, keeps
+clock leaf groups within one macro region, buffers `scan_clk` and repairs slew
+in the ECO. Those changes have not been routed yet (`runs/rebuild_gap_c4.rst`):
+`make signoff` rebuilds with them, so its result is not the layout of record.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput | 1,000 words per 1,000 cycles | 1,000 | sign-off bench check, `test=workload` |
 | latency beyond D + offset | at most 14 cycles | 13 (worst over all runs) | sign-off bench check |
-| setup, routed, FULL at SS | met | -10.8 ps at 3 clock gate enables (open) | sign-off slack check |
-| hold, routed | met | -14.2 ps at FF (22 endpoints), -6.6 ps at SS (open) | sign-off slack check |
-| core clock insertion at SS | at most 350 ps | 391.7 to 517.5 ps FULL, 386.3 to 514.6 ps HALF (open) | `scripts/clock_latency.tcl` |
-| core clock skew at SS | at most 80 ps | 125.8 ps FULL, 128.3 ps HALF (open) | `scripts/clock_latency.tcl` |
+| setup, routed, every mode and corner | met | met | sign-off slack check on the ECO database |
+| hold, routed, every mode and corner | met | met (+2.8 ps shift and FULL in the flow's timer after the ECO route, +1.5 ps FULL after the swaps) | sign-off slack check; `runs/eco_c4.rst` |
+| core clock insertion at SS | at most 350 ps | 391.7 to 517.2 ps FULL, 386.3 to 514.2 ps HALF (open) | `scripts/clock_latency.tcl` |
+| core clock skew at SS | at most 80 ps | 125.5 ps FULL, 128.0 ps HALF (open) | `scripts/clock_latency.tcl` |
 | shortest core clock pulse in a switch | at least 407 ps | 407.15 ps on the RTL; 397.7 ps SS and 403.3 ps FF on the routed mux, no glitch (open) | `scripts/switch_sim.py` |
 | egress realignment after a switch | within two frames | 0 frames late | sign-off bench check, `test=switch` |
-| live-select mux timing, SS and FF | met | setup, hold and gating met (+670.1, +43.7, +163.7 ps SS); pulse 398.8 ps (open) | `scripts/mux_live_sta.tcl` |
+| live-select mux timing, SS and FF | met | setup, hold and gating met (+669.5, +43.9, +164.4 ps SS; +722.7, +21.1, +80.6 ps FF); pulse 398.8 ps (open) | `scripts/mux_live_sta.tcl` |
 | scan chains | every chain flushes | 16 of 16 on the routed netlist | `scripts/scan_flush.py` |
 | control outputs after reset | none unknown | 10 outputs, none unknown | `scripts/four_state.py` |
 | gated flops | at least 90% | 97.6% | `scripts/cell_mix.py`, routed |
 | SLVT share | at most 32% | 12.6% | `scripts/cell_mix.py`, routed |
-| idle standard-cell power | at most 15% of FULL | 7.6% (5.46 mW against 71.89 mW) | `scripts/idle_power.py` |
+| idle standard-cell power | at most 15% of FULL | 7.6% (5.46 mW against 71.93 mW) | `scripts/idle_power.py` |
 | starting utilization, aspect | 53%, 1.4 to 1 | 53.0%, 1.40 | `scripts/check_floorplan.py` |
-| cells | about 50,000 | 93,890 routed, about 18,000 of them hold buffers (open) | `runs/routed_eco_c4.rst` |
+| cells | about 50,000 | 94,046 routed, about 18,000 of them hold buffers (open) | `scripts/cell_mix.py` |
 | coverage | 90% of lines and branches | pass | sign-off coverage check in CI |
 | mutants | 85% of 30, 70% of 20 in control | pass | sign-off mutants check |
 | global route overflow | none | none (22.3% usage) | `runs/routed_eco_c4.rst` |
 | routing DRC | clean | 2 M4 spacing at the abutted column macros (open) | sign-off routing check |
 | LVS, kit DRC deck | clean | clean | sign-off lvs and drc checks |
 | final netlist against the RTL | equal | every register, output and macro input proved | sign-off rtl check |
-| power, IR drop, grid, placement, macros, equivalence, gate-level bench, crossings, structure | pass | pass (132.5 mW at the workload) | sign-off run |
-| electrical | pass | slew to 0.41 ns at 38 pins, `scan_clk` unbuffered (open) | sign-off electrical check |
-| clocks | pass | port skew 43.8 ps against 40.7 at 1 register, clock pin slew 105 ps at 12 pins (open) | sign-off clocks check |
+| power, IR drop, grid, placement, macros, equivalence, gate-level bench, crossings, structure, exceptions, constraints | pass | pass | sign-off run on the ECO database |
+| electrical | pass | slew to 0.42 ns at 38 pins, `scan_clk` unbuffered (open) | sign-off electrical check |
+| clocks | pass | port skew 43.3 ps against 40.7 at 1 register, clock pin slew 105.7 ps at 12 pins (open) | sign-off clocks check |
 
-Figures that rest on the SRAM macros' timing come from their typical-only
+The own checks above ran on the ECO database (`make own-checks
+VARIANT=ecodev`, views extracted from it). Figures that rest on the SRAM macros' timing come from their typical-only
 Liberty views with a 10% derate, so they are estimates.
 
 ## RTL freeze
@@ -77,24 +86,27 @@ the self-checking bench (ten runs, about 5 s), coverage in CI, the constraints
 for `full`, `half` and `shift`, and the flow from synthesis through scan, clock
 tree, repair after the tree, global and detailed routing, fill, GDS and the
 hand-off views, with `make signoff` running sign-off and every own check.
+Timing on the routed wires is closed by the ECO stages (sign-off slack passes on
+the ECO database).
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Routing: 2 M4 spacing violations where the east column's macros abut. The
-  floorplan needs a gap between them.
-- Timing: setup -10.8 ps at 3 gate enables, hold -14.2 ps at FF. The ECO swaps
-  thresholds only, because the resizer's cell changes on the routed database
-  crashed the global router or reopened every net (`runs/routed_eco_c4.rst`).
-- Clock tree: insertion 386 to 518 ps against 350 and skew 126 to 128 ps
-  against 80. The tree builder moves the mux and the root gates. The grouped
-  tree (`CTS_TCL=flow/cts_grouped.tcl`, `runs/tree_grouped_c4.rst`) gives
-  296.5 to 386.0 ps and 89.5 ps at placement, not yet repaired or routed.
-- Clocks and electrical: one port register 43.8 ps from the mean, clock pin
-  slew 105 ps at 12 pins, data slew to 0.41 ns at 38 pins, `scan_clk` without a
-  port buffer.
+- Routing: 2 M4 spacing violations where the east column's macros abut in the
+  layout of record. The flow now leaves 2.16 um between them (1.08 um put the
+  pins between M4 tracks and stopped the router); not yet routed.
+- Clock tree: insertion 386 to 517 ps against 350 and skew 126 to 128 ps
+  against 80. Macro-bound gate copies give 387.0 to 485.9 ps and 98.9 ps at
+  placement; the grouped tree 289.0 to 399.5 ps but 90 ps of clock pin slew at
+  SS (`runs/rebuild_gap_c4.rst`).
+- Clocks and electrical: one port register 43.3 ps from the mean, clock pin
+  slew 105.7 ps at 12 pins on leaves that run round a buffer macro, data slew to
+  0.42 ns at 38 pins, `scan_clk` without a port buffer. Each has a flow change
+  that is not yet routed.
+- On the rebuilt floorplan the first global route put 233 west-edge port
+  registers about 48 ps after the mean; cause not yet found.
 - The routed mux passes a steady ln6 phase of 398 to 403 ps, below the 407 ps
   shortest pulse, from duty-cycle distortion (no glitch in any switch).
-- Cells: 93,890 against the planned 50,000, with about 18,000 hold buffers.
+- Cells: 94,046 against the planned 50,000, with about 18,000 hold buffers.
 - The locked limits file plans 100,000 cells while the statement of work plans
   50,000 (project row `lock_cells`).
 
@@ -130,10 +142,11 @@ The own checks, each with a failing case that `make bad-checks` shows:
 | `scripts/cell_mix.py` | flops behind a clock gate and the SLVT share |
 | `scripts/idle_power.py` | idle standard-cell power against FULL load at SS |
 
-`ROUTE_ITERATIONS=N` bounds the detailed router (default 64). The layout of
+`ROUTE_ITERATIONS=N` bounds the detailed router (default 64). The route of
 record was built in `build/flow/main` at `THREADS=8`, with `13_route` at
-`THREADS=10` and `14_eco` at `THREADS=12`. `FINAL_STAGE` (default `14_eco`)
-names the database that the GDS, views and own checks read.
+`THREADS=10`; its ECO (`14_eco`) ran at `THREADS=4` and the swaps (`15_swap`) at
+`THREADS=6` in `build/flow/ecodev`. `FINAL_STAGE` (default `15_swap`) names the
+database that the GDS, views and own checks read.
 
 `build/` holds every result and is not committed; each flow stage writes its
 database and DEF to `build/flow/VARIANT/`. `.ci/run` installs what it needs and
