@@ -88,7 +88,13 @@ Sign-off on the ECO database
 ============================
 
 ``signoff run signoff/hob_slice.toml -D variant=ecodev -j 11 --out
-build/signoff-ecodev`` on ``15_swap`` (not recorded in runs/signoff.csv):
+build/signoff-ecodev`` on ``15_swap`` (not recorded in runs/signoff.csv), 34 min
+beside other runs::
+
+    SIGNOFF FAIL hob_slice (not signed off): 25 passed; failed: slack; open:
+    routing, clocks, electrical; not applicable: frozen, antenna, rebuilt,
+    levels, faults
+
 
 * slack: every setup, hold, gating and pulse width item of the three modes at
   SS, TT and FF passes; the check failed only on its pending row, removed
