@@ -83,8 +83,9 @@ Global route and detailed route
   489 ps against a mean of 438.5 ps. The port register step moved 104 of them
   and found no leaf within 80 um for 129; the repair after it stopped with
   EST-0104, since the moved clock pins left their global routes stale. The
-  stage now routes again after the step. The rerun had not finished when this
-  record was written.
+  stage now routes again after the step; the rerun (commit ``4543925``, four
+  threads) moved the same 104, left the same 129, and stopped with EST-0104
+  again, now at the slew repair after the second route. Not yet solved.
 
 Still open
 ==========

@@ -103,7 +103,9 @@ Open, each with its figure and cause in `signoff/pending`:
   0.42 ns at 38 pins, `scan_clk` without a port buffer. Each has a flow change
   that is not yet routed.
 - On the rebuilt floorplan the first global route put 233 west-edge port
-  registers about 48 ps after the mean; cause not yet found.
+  registers about 48 ps after the mean; cause not yet found. After the port
+  register step moved 104 of them the repair stops with EST-0104, even with a
+  second global route between (`runs/rebuild_gap_c4.rst`).
 - The routed mux passes a steady ln6 phase of 398 to 403 ps, below the 407 ps
   shortest pulse, from duty-cycle distortion (no glitch in any switch).
 - Cells: 94,046 against the planned 50,000, with about 18,000 hold buffers.
