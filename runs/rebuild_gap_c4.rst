@@ -90,8 +90,13 @@ Global route and detailed route
 Still open
 ==========
 
-The west-edge ingress registers sit in the strip beside the first buffer
-macro, which is now its own region for the gate copies; why their clock comes
-about 48 ps after the mean on global routes, when the placement estimate held
-them within the window, is not yet known. Routing, the ECO, GDS and sign-off
+The west-edge ingress registers are ungated, so the tree builder clusters them
+itself. On ``11_cts_repair.odb`` of this floorplan, ``u_ing_frame.data_q[459]``
+hangs on ``clkbuf_leaf_13_clk_read_regs`` (BUFx8 at (35.9, 110.7)), whose 29
+sinks span x 2.5 to 40.1 um and y 102.3 to 159.3 um. Its leaf wire takes 60.1 ps
+at FF on the placement estimate (39.3 ps on global routes), against 10 to 15 ps
+for the gate copies' leaves; the builder's leaf clusters are not bounded as the
+gate copies are (24 sinks within 40 um). Bounding them (its cluster diameter,
+or group buffers as in flow/cts_grouped.tcl) is the next step; it has not been
+tried on this floorplan. Routing, the ECO, GDS and sign-off
 have not been run on this floorplan.
