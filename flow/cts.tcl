@@ -144,9 +144,16 @@ foreach port {ln6_clk ln3_clk} {
 # TREE
 # SLVT buffers take about 60 ps off the insertion. The SRAM clock pins stay on the tree,
 # whose delay buffers balance them against the registers behind their own gate.
+# Left to choose its own leaf clusters, the builder hung 29 ungated ingress registers along
+# the west edge on one leaf over 38 x 57 um, whose wire alone took 60 ps at FF; on the
+# first global route they came 48 ps after the mean arrival. Its leaves are bounded here as
+# the gate copies are.
+set sink_size [expr {[info exists ::env(CTS_SINK_SIZE)] ? $::env(CTS_SINK_SIZE) : 16}]
+set sink_diameter [expr {[info exists ::env(CTS_SINK_DIAMETER)] ? $::env(CTS_SINK_DIAMETER) : 30}]
+puts "leaf clusters: at most $sink_size sinks within $sink_diameter um"
 detailed_placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size $sink_size -sink_clustering_max_diameter $sink_diameter -apply_ndr none
 
 # Back on their port, behind one clock buffer a port beside the mux, so that no register
 # hangs on a clock pin's net with no tree between

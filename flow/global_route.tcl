@@ -16,7 +16,10 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # CLOCK RULE
 # Tree nets above the leaves take double spacing on M5 and M6. At double width their
 # wires met the vias in shapes that are not rectangles, which the kit forbids there.
-create_ndr -name clock_wide -spacing {M5:M6 *2}
+# The rule and its nets are kept in the database, so the second session finds them there
+if {[$block findNonDefaultRule clock_wide] eq "NULL"} {
+  create_ndr -name clock_wide -spacing {M5:M6 *2}
+}
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -36,25 +39,33 @@ foreach net [$block getNets] {
 }
 puts "clock trunk nets with the wide rule: $trunks"
 
-# ROUTE AND REPAIR
+# PORT REGISTERS (STEP skew)
+# Port registers are checked again on routed clock wires, and those outside their window
+# move to a leaf nearer the mean arrival. Their clock pins then leave the global routes
+# stale: the repair that followed in the same session stopped with EST-0104 even after the
+# block was routed again, so this session only writes the database and the repair runs in
+# a session of its own.
+set reports [file dirname $::env(OUTPUT)]/reports
+file mkdir $reports
+if {$::env(STEP) eq "skew"} {
+  global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_0.rpt -allow_congestion -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  source flow/port_skew.tcl
+  write_db $::env(OUTPUT)
+  exit
+}
+
+# ROUTE AND REPAIR (STEP repair)
 # Incremental routing during the repair overflowed its edge counters (GRT-0228), so each
 # round routes every net, repairs on those wires and legalizes. The second round sees the
 # first round's buffers on real routes, and a last route gives the guides.
-set reports [file dirname $::env(OUTPUT)]/reports
-file mkdir $reports
 foreach round {1 2} {
   global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_$round.rpt -allow_congestion -verbose
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-  # Port registers checked again on routed clock wires; the next route takes the moved pins
-  # Moved clock pins leave their nets' global routes stale, and the estimator then stops the
-  # next repair (EST-0104): the block is routed again before the estimate
-  if {$round == 1} {
-    source flow/port_skew.tcl
-    global_route -congestion_iterations 100 -allow_congestion
-    estimate_parasitics -global_routing
-  }
   # scan_en and scan_mode are held by case analysis, and repair_design leaves constant nets
   # alone: released here, their routed nets had slews to 0.41 ns at the gate copies
   unset_case_analysis [get_ports {scan_en scan_mode}]
