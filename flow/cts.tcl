@@ -180,6 +180,7 @@ dict for {port loads} $chain_loads {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/tree_trim.tcl
 set cfg_mux [$block findInst u_cfg_mux/u_mux]
 set mux_box [$cfg_mux getBBox]
 set delay_cells 0

@@ -136,7 +136,7 @@ $(FLOW_DIR)/reports/placed_%.txt: $(FLOW_DIR)/9_placed.odb $(call src,flow/repor
 
 # CTS_TCL=flow/cts_grouped.tcl builds the grouped tree of runs/tree_grouped_c4.rst
 CTS_TCL ?= flow/cts.tcl
-$(FLOW_DIR)/10_cts.odb: $(FLOW_DIR)/9_placed.odb $(call src,$(CTS_TCL)) $(call src,flow/cts_groups.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+$(FLOW_DIR)/10_cts.odb: $(FLOW_DIR)/9_placed.odb $(call src,$(CTS_TCL)) $(call src,flow/cts_groups.tcl) $(call src,flow/tree_trim.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
 	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/full.sdc $(OPENROAD) $(CTS_TCL),$(@:.odb=.log))
 
 $(FLOW_DIR)/reports/cts_%.txt: $(FLOW_DIR)/10_cts.odb $(call src,flow/report.tcl) $(call src,sdc/%.sdc) $(call src,sdc/common.sdc)
