@@ -154,9 +154,8 @@ $(FLOW_DIR)/reports/repaired_%.txt: $(FLOW_DIR)/11_cts_repair.odb $(call src,flo
 	@grep "^SUMMARY" $@
 
 $(FLOW_DIR)/12_global_route.odb: $(FLOW_DIR)/11_cts_repair.odb $(call src,flow/global_route.tcl) $(call src,flow/port_skew.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
-	@$(call run,INPUT=$< OUTPUT=$(@:.odb=_skew.odb) SDC=sdc/full.sdc STEP=skew $(OPENROAD) flow/global_route.tcl,$(@:.odb=_skew.log))
-	@grep "^port registers" $(@:.odb=_skew.log)
-	@$(call run,INPUT=$(@:.odb=_skew.odb) OUTPUT=$@ SDC=sdc/full.sdc STEP=repair $(OPENROAD) flow/global_route.tcl,$(@:.odb=.log))
+	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/full.sdc $(OPENROAD) flow/global_route.tcl,$(@:.odb=.log))
+	@grep "^port registers" $(@:.odb=.log)
 	@grep "Total\|overflow" $(@:.odb=.log) | tail -3
 
 $(FLOW_DIR)/13_route.odb: $(FLOW_DIR)/12_global_route.odb $(call src,flow/detail_route.tcl) $(STAGE_TCL)

@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # CLOCK RULE
 # Tree nets above the leaves take double spacing on M5 and M6. At double width their
 # wires met the vias in shapes that are not rectangles, which the kit forbids there.
-# The rule and its nets are kept in the database, so the second session finds them there
+# The rule and its nets are kept in the database, so a session on a routed database finds them there
 if {[$block findNonDefaultRule clock_wide] eq "NULL"} {
   create_ndr -name clock_wide -spacing {M5:M6 *2}
 }
@@ -39,46 +39,25 @@ foreach net [$block getNets] {
 }
 puts "clock trunk nets with the wide rule: $trunks"
 
-# PORT REGISTERS (STEP skew)
+# ROUTE AND PORT REGISTERS
 # Port registers are checked again on routed clock wires, and those outside their window
-# move to a leaf nearer the mean arrival. Their clock pins then leave the global routes
-# stale: the repair that followed in the same session stopped with EST-0104 even after the
-# block was routed again, so this session only writes the database and the repair runs in
-# a session of its own.
+# move to a leaf nearer the mean arrival, after which the block is routed again for the
+# moved clock pins.
+# Timing is repaired on the extracted wires of the detailed route (flow/eco.tcl), not here.
+# On global routes the worst setup read 150 to 500 ps below what the resizer saw while it
+# repaired on the same routes, and the second hold round of the former repair rounds
+# (4,209 endpoints) routed each buffer's nets again, at one buffer every few seconds; it
+# had not finished after 40 minutes.
 set reports [file dirname $::env(OUTPUT)]/reports
 file mkdir $reports
-if {$::env(STEP) eq "skew"} {
-  global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_0.rpt -allow_congestion -verbose
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  source flow/port_skew.tcl
-  write_db $::env(OUTPUT)
-  exit
-}
-
-# ROUTE AND REPAIR (STEP repair)
-# Incremental routing during the repair overflowed its edge counters (GRT-0228), so each
-# round routes every net, repairs on those wires and legalizes. The second round sees the
-# first round's buffers on real routes, and a last route gives the guides.
-foreach round {1 2} {
-  global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_$round.rpt -allow_congestion -verbose
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  # scan_en and scan_mode are held by case analysis, and repair_design leaves constant nets
-  # alone: released here, their routed nets had slews to 0.41 ns at the gate copies
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin 10 -cap_margin 10
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
-  repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-  detailed_placement
-}
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+source flow/port_skew.tcl
+if {$moved > 0} {
+  global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_moved.rpt -allow_congestion -verbose
+}
 report_design_area
 check_placement
 write_db $::env(OUTPUT)
