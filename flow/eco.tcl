@@ -76,7 +76,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # FULL MODE
 # The resizer estimates each net that it touches from placement, which was 16 ps kind to
 # the long clock gate enable nets once routed: the margin covers that
-repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 2000
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10000
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 puts "eco repaired (placement estimates on changed nets)"
 report_worst_slack -max -digits 1
