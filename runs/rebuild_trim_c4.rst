@@ -101,3 +101,86 @@ was reached) and 3,600 in shift (hold +10.0 ps); 60% utilization.
 
 Global route: no overflow, 21.79% usage, 855,202 um. Setup -143.3 ps and hold
 -20.1 ps on the global routes, before any repair there.
+
+Detailed route
+==============
+
+``13_route`` at 14 threads, 1 h 28 min (peak 18.2 GB): 29,324 / 3,789 / 2,570
+/ 41 / 0 violations over five iterations, 696,255 um of wire, 875,921 vias, no
+antenna violation, 124,296 fillers. The 2.16 um column gap left no M4 spacing
+violation where the east column's macros met before.
+
+.. image:: route_trim_c4.png
+
+Sign-off run on 13_route
+========================
+
+``signoff run signoff/hob_slice.toml -D variant=route13 -D stage=13_route -j 5
+--out build/signoff-route`` (the route copied to ``build/flow/route13``; not
+recorded in runs/signoff.csv; it ran beside the ECO). Excerpts:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  crossings    31 of 31 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  power        6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   10 of 19 items passed
+           fail slew/full/SS: 30 pins over; worst place6492/A 0.4752 ns (at most 0.32)
+   PASS  corners      14 of 14 items passed
+   FAIL  slack        57 of 63 items passed
+           fail setup/full/SS: -0.08796 ns, u_abuf_read.stage_cont[4][1]$_DFF_P_/QN to u_abuf_read.rd_data[96]$_DFF_P_/D; 188 of 41981 endpoints miss
+           fail hold/full/FF: -0.012391 ns, u_abuf_read.delay1_data[108]$_DFFE_PP_/QN to u_abuf_read.cap_data[127]$_DFFE_PP_/SI; 33 of 41961 endpoints miss
+           fail hold/shift/SS: -0.003655 ns, reg_wdata[13] to u_cfg_regs.sys_mf_q[13]$_SDFFE_PP0P_/D; 7 of 41969 endpoints miss
+   FAIL  routing      5 of 6 items passed
+           fail pending/*: nothing fails under the pending row hob_slice:routing: remove the row
+   PASS  equiv        6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  rtl          6 of 6 items passed
+
+Also passing: lock, design, size, structure, placement, grid, coverage. The
+routing row has been removed since. Setup and hold miss because no stage after
+the tree has repaired timing on this route yet; the flow's timer on the same
+extracted wires (``14_eco_shift_hold.log``, ``14_eco.log``) gave the same
+-88.0 ps setup and -12.4 ps hold.
+
+Own checks on 13_route
+======================
+
+``make -k -j2 own-checks VARIANT=route13 FINAL_STAGE=13_route
+VIEWS=build/views-route13``:
+
+.. code-block:: text
+
+   CLOCK_LATENCY full clock ln6 corner slow sinks 19350 srams 11 insertion 354.1 to 475.2 limit 350 skew 121.1 limit 80 FAIL
+   CLOCK_LATENCY half clock ln3 corner slow sinks 19350 srams 11 insertion 347.6 to 468.6 limit 350 skew 121.1 limit 80 FAIL
+   MUX_LIVE corner slow setup_wns 669.6 hold_wns 43.7 gating_wns 155.7
+   MUX_LIVE corner fast setup_wns 723.3 hold_wns 21.0 gating_wns 85.4
+   MUX_PULSE corner slow clock core_ln6 high 406.5 low 398.8 limit 407.0
+   MUX_PULSE corner fast clock core_ln6 high 405.9 low 403.5 limit 407.0
+   SWITCH routed_ss min_high 416.58 min_low 397.72 glitches 0
+   SWITCH routed_ff min_high 410.90 min_low 403.40 glitches 0
+   SWITCH bench recovery_frames 0
+   SCAN_FLUSH chains 16 pass 16 fail 0
+   FOUR_STATE outputs 10 unknown 0
+   GATED flops 19778 behind_gate 19294 share 0.976 limit 0.90
+   SLVT cells 91048 slvt 11175 share 0.123 limit 0.32
+   IDLE_POWER idle_mw 5.224 full_mw 66.966 ratio 0.078 limit 0.15
+
+Clock insertion on the routed wires is 354.1 to 475.2 ps, against 391.7 to
+517.2 ps on the earlier layout (runs/eco_c4.rst); skew 121.1 ps against 125.5.
+
+ECO
+===
+
+``14_eco`` on this route (``THREADS=10``): the shift mode's plan lists 89 hold
+endpoints below 4 ps (worst -12.4 ps) and the ECO put 95 delay buffers in
+front of them. On the extracted wires the ECO started at setup -88.0 ps and hold
+-12.4 ps in FULL; its repair reached +19.9 ps setup and +5.0 ps hold on its own
+estimates (placement estimates on the nets that it changed), with 727 changed
+nets. The block's 91,182 signal wires were then removed and the block is being
+routed again on its kept guides; that route, the swaps and their sign-off had
+not finished at this record's commit.

@@ -11,7 +11,7 @@ second 512-bit stream. It runs FULL on ln6, HALF on ln3 and scan shift on one
 layout and one clock tree. The slice is built for four containers, the legal
 count nearest the planned size (see `runs/synth_clock_gates.rst`).
 
-![Routed slice after the ECO, four containers, metal layers](runs/eco_c4.png)
+![Routed slice, four containers, metal layers (13_route of runs/rebuild_trim_c4.rst)](runs/route_trim_c4.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
@@ -20,54 +20,51 @@ integration notes in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. The layout of record is the route of
-`runs/routed_eco_c4.rst` (flow at commit `a41c1ac`, 2 router violations)
-repaired by this flow's ECO stages in `build/flow/ecodev`: delay buffers at the
-scan inputs that the shift mode's hold plan lists, setup and hold repair in
-FULL on the extracted wires, the block routed again in detail on its kept
-guides (`flow/eco.tcl` at `6567b7a`), and threshold swaps for the setup paths
-that the new route moved (`flow/eco_swap.py` at `60c1832`); see
-`runs/eco_c4.rst`. A whole sign-off run on it (`build/signoff-ecodev`, not
-recorded in `runs/signoff.csv`) passes slack in every mode and corner for the
-first time, with LVS, DRC, the RTL check and equivalence; routing, clocks and
-electrical stay open in `signoff/pending`.
-
-The flow at this commit also holds the east column's macros 2.16 um apart, keeps
-clock leaf groups within one macro region, buffers `scan_clk` and repairs slew
-in the ECO. Those changes have not been routed yet (`runs/rebuild_gap_c4.rst`):
-`make signoff` rebuilds with them, so its result is not the layout of record.
+The design is **not signed off**. The layout of record is `13_route` of
+`build/flow/main`, rebuilt from synthesis with the flow at commit `f358e7a`
+(`runs/rebuild_trim_c4.rst`): the east column's macros 2.16 um apart, tree
+leaves of at most 16 sinks within 30 um, the builder's balancing delay buffers
+above the late ingress port registers taken out, and no timing repair on global
+routes. Detailed routing ended with **no violations** after five iterations, and
+no antenna violations. A whole sign-off run on it (`build/signoff-route`, not
+recorded in `runs/signoff.csv`) passes routing, LVS and every check listed
+below, with the figures in the table; setup and hold miss, since this route
+has not yet had the ECO that repairs timing on its extracted wires
+(`14_eco`, `15_swap`). Its clocks, drc, mutants, sdc, constrained, exceptions
+and goals checks had not finished at this commit. That ECO is running on this route; its figures are not
+part of this commit.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput | 1,000 words per 1,000 cycles | 1,000 | sign-off bench check, `test=workload` |
 | latency beyond D + offset | at most 14 cycles | 13 (worst over all runs) | sign-off bench check |
-| setup, routed, every mode and corner | met | met | sign-off slack check on the ECO database |
-| hold, routed, every mode and corner | met | met (+2.8 ps shift and FULL in the flow's timer after the ECO route, +1.5 ps FULL after the swaps) | sign-off slack check; `runs/eco_c4.rst` |
-| core clock insertion at SS | at most 350 ps | 391.7 to 517.2 ps FULL, 386.3 to 514.2 ps HALF (open) | `scripts/clock_latency.tcl` |
-| core clock skew at SS | at most 80 ps | 125.5 ps FULL, 128.0 ps HALF (open) | `scripts/clock_latency.tcl` |
-| shortest core clock pulse in a switch | at least 407 ps | 407.15 ps on the RTL; 397.7 ps SS and 403.3 ps FF on the routed mux, no glitch (open) | `scripts/switch_sim.py` |
+| setup, routed, every mode and corner | met | -88.0 ps FULL SS on `13_route` before the ECO, 188 endpoints (open); the ECO's repair reached +19.9 ps on its estimates | sign-off slack check; `14_eco.log` |
+| hold, routed, every mode and corner | met | -12.4 ps FULL FF, -3.7 ps shift SS on `13_route` before the ECO (open) | sign-off slack check |
+| core clock insertion at SS | at most 350 ps | 354.1 to 475.2 ps FULL, 347.6 to 468.6 ps HALF (open) | `scripts/clock_latency.tcl` on `13_route` |
+| core clock skew at SS | at most 80 ps | 121.1 ps FULL and HALF (open) | `scripts/clock_latency.tcl` on `13_route` |
+| shortest core clock pulse in a switch | at least 407 ps | 407.15 ps on the RTL; 397.7 ps SS and 403.4 ps FF on the routed mux, no glitch (open) | `scripts/switch_sim.py` on `13_route` |
 | egress realignment after a switch | within two frames | 0 frames late | sign-off bench check, `test=switch` |
-| live-select mux timing, SS and FF | met | setup, hold and gating met (+669.5, +43.9, +164.4 ps SS; +722.7, +21.1, +80.6 ps FF); pulse 398.8 ps (open) | `scripts/mux_live_sta.tcl` |
-| scan chains | every chain flushes | 16 of 16 on the routed netlist | `scripts/scan_flush.py` |
+| live-select mux timing, SS and FF | met | setup, hold and gating met (+669.6, +43.7, +155.7 ps SS; +723.3, +21.0, +85.4 ps FF); pulse 398.8 ps (open) | `scripts/mux_live_sta.tcl` on `13_route` |
+| scan chains | every chain flushes | 16 of 16 on the routed netlist | `scripts/scan_flush.py` on `13_route` |
 | control outputs after reset | none unknown | 10 outputs, none unknown | `scripts/four_state.py` |
-| gated flops | at least 90% | 97.6% | `scripts/cell_mix.py`, routed |
-| SLVT share | at most 32% | 12.6% | `scripts/cell_mix.py`, routed |
-| idle standard-cell power | at most 15% of FULL | 7.6% (5.46 mW against 71.93 mW) | `scripts/idle_power.py` |
+| gated flops | at least 90% | 97.6% | `scripts/cell_mix.py` on `13_route` |
+| SLVT share | at most 32% | 12.3% | `scripts/cell_mix.py` on `13_route` |
+| idle standard-cell power | at most 15% of FULL | 7.8% (5.22 mW against 66.97 mW) | `scripts/idle_power.py` on `13_route` |
 | starting utilization, aspect | 53%, 1.4 to 1 | 53.0%, 1.40 | `scripts/check_floorplan.py` |
-| cells | about 50,000 | 94,046 routed, about 18,000 of them hold buffers (open) | `scripts/cell_mix.py` |
+| cells | about 50,000 | 91,048 routed, about 15,000 of them hold buffers (open) | `scripts/cell_mix.py` on `13_route` |
 | coverage | 90% of lines and branches | pass | sign-off coverage check in CI |
 | mutants | 85% of 30, 70% of 20 in control | pass | sign-off mutants check |
-| global route overflow | none | none (22.3% usage) | `runs/routed_eco_c4.rst` |
-| routing DRC | clean | 2 M4 spacing at the abutted column macros (open) | sign-off routing check |
-| LVS, kit DRC deck | clean | clean | sign-off lvs and drc checks |
-| final netlist against the RTL | equal | every register, output and macro input proved | sign-off rtl check |
-| power, IR drop, grid, placement, macros, equivalence, gate-level bench, crossings, structure, exceptions, constraints | pass | pass | sign-off run on the ECO database |
-| electrical | pass | slew to 0.42 ns at 38 pins, `scan_clk` unbuffered (open) | sign-off electrical check |
-| clocks | pass | port skew 43.3 ps against 40.7 at 1 register, clock pin slew 105.7 ps at 12 pins (open) | sign-off clocks check |
+| global route overflow | none | none (21.79% usage) | `runs/rebuild_trim_c4.rst` |
+| routing DRC | clean | clean: 0 violations after five iterations, 0 antenna | sign-off routing check on `13_route` |
+| port registers within 5% of the period of the mean arrival | all | all 1,300 on the global routes (none moved) | `flow/port_skew.tcl`; sign-off clocks check |
+| LVS | clean | clean | sign-off lvs check on `13_route` |
+| power, IR drop, grid, placement, macros, equivalence, gate-level bench, crossings, structure, corners, parasitics | pass | pass | sign-off run on `13_route` |
+| electrical | pass | slew to 0.48 ns at up to 30 pins on `13_route` before the ECO, whose slew repair has not yet been judged (open) | sign-off electrical check |
 
-The own checks above ran on the ECO database (`make own-checks
-VARIANT=ecodev`, views extracted from it). Figures that rest on the SRAM macros' timing come from their typical-only
-Liberty views with a 10% derate, so they are estimates.
+The own checks above ran on `13_route` (`make own-checks VARIANT=route13
+FINAL_STAGE=13_route VIEWS=build/views-route13`, with the route copied to
+`build/flow/route13`). Figures that rest on the SRAM macros' timing come from
+their typical-only Liberty views with a 10% derate, so they are estimates.
 
 ## RTL freeze
 
@@ -85,30 +82,23 @@ Closed: the specification and interface notes, the reference model, the RTL,
 the self-checking bench (ten runs, about 5 s), coverage in CI, the constraints
 for `full`, `half` and `shift`, and the flow from synthesis through scan, clock
 tree, repair after the tree, global and detailed routing, fill, GDS and the
-hand-off views, with `make signoff` running sign-off and every own check.
-Timing on the routed wires is closed by the ECO stages (sign-off slack passes on
-the ECO database).
+hand-off views, with `make signoff` running sign-off and every own check. The
+detailed route is clean, and the port registers sit within their window of the
+mean clock arrival.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Routing: 2 M4 spacing violations where the east column's macros abut in the
-  layout of record. The flow now leaves 2.16 um between them (1.08 um put the
-  pins between M4 tracks and stopped the router); not yet routed.
-- Clock tree: insertion 386 to 517 ps against 350 and skew 126 to 128 ps
-  against 80. Macro-bound gate copies give 387.0 to 485.9 ps and 98.9 ps at
-  placement; the grouped tree 289.0 to 399.5 ps but 90 ps of clock pin slew at
-  SS (`runs/rebuild_gap_c4.rst`).
-- Clocks and electrical: one port register 43.3 ps from the mean, clock pin
-  slew 105.7 ps at 12 pins on leaves that run round a buffer macro, data slew to
-  0.42 ns at 38 pins, `scan_clk` without a port buffer. Each has a flow change
-  that is not yet routed.
-- On the rebuilt floorplan the first global route put 233 west-edge port
-  registers about 48 ps after the mean; cause not yet found. After the port
-  register step moved 104 of them the repair stops with EST-0104, even with a
-  second global route between (`runs/rebuild_gap_c4.rst`).
+- Timing on the routed wires: the ECO stages (`14_eco`, `15_swap`), which
+  closed slack on the earlier layout (`runs/eco_c4.rst`), have not yet finished
+  on this route.
+- Clock tree: insertion 347.6 to 475.2 ps against 350 and skew 121.1 ps
+  against 80. The earliest sinks are `u_abuf.wdata_q` registers, the latest
+  `u_cfg_regs.snapshot_*` registers.
+- Electrical: data slew to 0.48 ns at up to 30 pins before the ECO's slew
+  repair.
 - The routed mux passes a steady ln6 phase of 398 to 403 ps, below the 407 ps
   shortest pulse, from duty-cycle distortion (no glitch in any switch).
-- Cells: 94,046 against the planned 50,000, with about 18,000 hold buffers.
+- Cells: 91,048 against the planned 50,000, with about 15,000 hold buffers.
 - The locked limits file plans 100,000 cells while the statement of work plans
   50,000 (project row `lock_cells`).
 
@@ -145,9 +135,9 @@ The own checks, each with a failing case that `make bad-checks` shows:
 | `scripts/idle_power.py` | idle standard-cell power against FULL load at SS |
 
 `ROUTE_ITERATIONS=N` bounds the detailed router (default 64). The route of
-record was built in `build/flow/main` at `THREADS=8`, with `13_route` at
-`THREADS=10`; its ECO (`14_eco`) ran at `THREADS=4` and the swaps (`15_swap`) at
-`THREADS=6` in `build/flow/ecodev`. `FINAL_STAGE` (default `15_swap`) names the
+record was built in `build/flow/main` at `THREADS=14` to detailed placement, the
+tree and global route at `THREADS=4` and `13_route` at `THREADS=14`; the ECO
+(`14_eco`) runs at `THREADS=10`. `FINAL_STAGE` (default `15_swap`) names the
 database that the GDS, views and own checks read.
 
 `build/` holds every result and is not committed; each flow stage writes its
