@@ -184,3 +184,29 @@ estimates (placement estimates on the nets that it changed), with 727 changed
 nets. The block's 91,182 signal wires were then removed and the block is being
 routed again on its kept guides; that route, the swaps and their sign-off had
 not finished at this record's commit.
+
+The rest of the sign-off run on 13_route
+========================================
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  26 of 26 items passed
+   OPEN  clocks       15 of 21 items passed
+           fail port_skew/full/SS/ln6: 0.064323 ns (at most 0.040715), u_cfg_regs.alarm_pending[14]$_SDFF_PP0_/CLK at 0.4716, mean 0.4073; 5 of 1126 port registers over
+           fail slew/full/TT: 78.432 ps (at most 60), u_abuf_read.rd_data[395]$_DFF_P_/CLK; 3 of 19778 pins over
+   PASS  sdc          32 of 32 items passed
+   PASS  goals        2 of 2 items passed
+   FAIL  record       19 of 22 items passed
+           fail power_mw: 127.43, recorded as 132.47 (within 2.65)
+           fail setup_slack_ns: -0.08796, recorded as -0.010844 (within 0.0163)
+           fail wire_length_um: 6.9626e+05, recorded as 7.1284e+05 (within 1.43e+04)
+   SIGNOFF FAIL hob_slice (not signed off): 24 passed; failed: routing, slack, record; open: clocks, electrical
+
+Sign-off's port skew takes a mean of 407.3 ps at SS on the extracted wires,
+while the flow's port register step read 435 to 439 ps on placement estimates
+and global routes: the step judges against a mean that sign-off does not see.
+The record check fails because this run was not recorded; the next whole run is
+to be made with ``--record``.

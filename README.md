@@ -30,8 +30,11 @@ no antenna violations. A whole sign-off run on it (`build/signoff-route`, not
 recorded in `runs/signoff.csv`) passes routing, LVS and every check listed
 below, with the figures in the table; setup and hold miss, since this route
 has not yet had the ECO that repairs timing on its extracted wires
-(`14_eco`, `15_swap`). Its clocks, drc, mutants, sdc, constrained, exceptions
-and goals checks had not finished at this commit. That ECO is running on this route; its figures are not
+(`14_eco`, `15_swap`). Its verdict: SIGNOFF FAIL, 24 passed (drc, mutants,
+sdc, constrained, exceptions and goals among them); failed routing (only on its
+stale pending row, removed since), slack and record (the run was not recorded,
+and its power, setup and wire length differ from the recorded run); open clocks
+and electrical. That ECO is running on this route; its figures are not
 part of this commit.
 
 | target | limit | measured | from |
@@ -56,8 +59,9 @@ part of this commit.
 | mutants | 85% of 30, 70% of 20 in control | pass | sign-off mutants check |
 | global route overflow | none | none (21.79% usage) | `runs/rebuild_trim_c4.rst` |
 | routing DRC | clean | clean: 0 violations after five iterations, 0 antenna | sign-off routing check on `13_route` |
-| port registers within 5% of the period of the mean arrival | all | all 1,300 on the global routes (none moved) | `flow/port_skew.tcl`; sign-off clocks check |
-| LVS | clean | clean | sign-off lvs check on `13_route` |
+| port registers within 5% of the period of the mean arrival (flow's own step) | all | all 1,300 on the global routes (none moved) | `flow/port_skew.tcl` |
+| LVS, kit DRC deck | clean | clean | sign-off lvs and drc checks on `13_route` |
+| clocks | pass | port skew 64.3 ps against 40.7 at 5 of 1,126 port registers (`u_cfg_regs.alarm_pending[14]` the worst, against sign-off's mean of 407.3 ps at SS); clock pin slew 78.4 ps against 60 at 3 pins (open) | sign-off clocks check on `13_route` |
 | power, IR drop, grid, placement, macros, equivalence, gate-level bench, crossings, structure, corners, parasitics | pass | pass | sign-off run on `13_route` |
 | electrical | pass | slew to 0.48 ns at up to 30 pins on `13_route` before the ECO, whose slew repair has not yet been judged (open) | sign-off electrical check |
 
@@ -96,6 +100,10 @@ Open, each with its figure and cause in `signoff/pending`:
   `u_cfg_regs.snapshot_*` registers.
 - Electrical: data slew to 0.48 ns at up to 30 pins before the ECO's slew
   repair.
+- Clocks: on the routed wires 5 port registers (`u_cfg_regs.alarm_pending`)
+  arrive up to 64.3 ps after sign-off's mean of 407.3 ps, against 40.7; the
+  flow's own step, on global routes and with its own mean (435 to 439 ps),
+  found none outside. Clock pin slew 78.4 ps at 3 pins.
 - The routed mux passes a steady ln6 phase of 398 to 403 ps, below the 407 ps
   shortest pulse, from duty-cycle distortion (no glitch in any switch).
 - Cells: 91,048 against the planned 50,000, with about 15,000 hold buffers.
