@@ -181,9 +181,23 @@ endpoints below 4 ps (worst -12.4 ps) and the ECO put 95 delay buffers in
 front of them. On the extracted wires the ECO started at setup -88.0 ps and hold
 -12.4 ps in FULL; its repair reached +19.9 ps setup and +5.0 ps hold on its own
 estimates (placement estimates on the nets that it changed), with 727 changed
-nets. The block's 91,182 signal wires were then removed and the block is being
-routed again on its kept guides; that route, the swaps and their sign-off had
-not finished at this record's commit.
+nets. The block's 91,182 signal wires were then removed and the block routed again on
+its kept guides at ten threads beside the sign-off run: 28,967 / 3,862 / 2,751 /
+.. / 2 / 0 violations, no violations left, in about two hours.
+
+On the ECO's own extraction of the new wires (``14_eco_end.spef``) setup is
+-84.2 ps in FULL at SS (73 endpoints) and hold -2.1 ps: the repair's +19.9 ps did
+not survive the route. The worst path is the one that led on 13_route
+(``u_abuf_read.stage_cont[4][1]`` to ``u_abuf_read.rd_data[123]``): after the
+placement buffer ``place6494`` (BUFx5, 22 loads, 41.1 fF) the arc into
+``_071892_`` (AO21x1, 1.0 fF of load) takes 241.7 ps, almost all of it the wire
+from ``place6494``, and ``place4603`` then takes 108.6 ps into 19.4 fF. The resizer
+estimates each net that it touches from placement, so it saw those wires short
+and counted the path as repaired. The next step is to find where that net runs
+(a detour round the buffer macros is the likely cause) and to repair it on its
+extracted wire, with the net split or its driver moved, before the ECO's route.
+The swap stage (``15_swap``) and a sign-off run on the ECO database were not run:
+threshold swaps cannot recover 84 ps.
 
 The rest of the sign-off run on 13_route
 ========================================

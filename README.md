@@ -30,12 +30,15 @@ no antenna violations. A whole sign-off run on it (`build/signoff-route`, not
 recorded in `runs/signoff.csv`) passes routing, LVS and every check listed
 below, with the figures in the table; setup and hold miss, since this route
 has not yet had the ECO that repairs timing on its extracted wires
-(`14_eco`, `15_swap`). Its verdict: SIGNOFF FAIL, 24 passed (drc, mutants,
+(`14_eco`, `15_swap`). The ECO then ran on this route: it routed clean again,
+but on its own extraction setup is still -84.2 ps (73 endpoints; hold -2.1 ps),
+since the repair estimated the nets that it touched from placement and one
+wire after a placement buffer takes about 200 ps (`runs/rebuild_trim_c4.rst`).
+The 13_route run's verdict: SIGNOFF FAIL, 24 passed (drc, mutants,
 sdc, constrained, exceptions and goals among them); failed routing (only on its
 stale pending row, removed since), slack and record (the run was not recorded,
 and its power, setup and wire length differ from the recorded run); open clocks
-and electrical. That ECO is running on this route; its figures are not
-part of this commit.
+and electrical. 
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -92,9 +95,10 @@ mean clock arrival.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Timing on the routed wires: the ECO stages (`14_eco`, `15_swap`), which
-  closed slack on the earlier layout (`runs/eco_c4.rst`), have not yet finished
-  on this route.
+- Timing on the routed wires: the ECO (`14_eco`), which closed slack on the
+  earlier layout (`runs/eco_c4.rst`), leaves setup at -84.2 ps on this route.
+  The worst path has a wire of about 200 ps after the placement buffer
+  `place6494`, which the repair saw only as a placement estimate.
 - Clock tree: insertion 347.6 to 475.2 ps against 350 and skew 121.1 ps
   against 80. The earliest sinks are `u_abuf.wdata_q` registers, the latest
   `u_cfg_regs.snapshot_*` registers.
@@ -145,7 +149,7 @@ The own checks, each with a failing case that `make bad-checks` shows:
 `ROUTE_ITERATIONS=N` bounds the detailed router (default 64). The route of
 record was built in `build/flow/main` at `THREADS=14` to detailed placement, the
 tree and global route at `THREADS=4` and `13_route` at `THREADS=14`; the ECO
-(`14_eco`) runs at `THREADS=10`. `FINAL_STAGE` (default `15_swap`) names the
+(`14_eco`) ran at `THREADS=10`. `FINAL_STAGE` (default `15_swap`) names the
 database that the GDS, views and own checks read.
 
 `build/` holds every result and is not committed; each flow stage writes its
