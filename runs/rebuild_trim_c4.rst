@@ -183,7 +183,7 @@ front of them. On the extracted wires the ECO started at setup -88.0 ps and hold
 estimates (placement estimates on the nets that it changed), with 727 changed
 nets. The block's 91,182 signal wires were then removed and the block routed again on
 its kept guides at ten threads beside the sign-off run: 28,967 / 3,862 / 2,751 /
-.. / 2 / 0 violations, no violations left, in about two hours.
+139 / 2 / 0 violations over six iterations, in 1 h 54 min (peak 20.1 GB).
 
 On the ECO's own extraction of the new wires (``14_eco_end.spef``) setup is
 -84.2 ps in FULL at SS (73 endpoints) and hold -2.1 ps: the repair's +19.9 ps did
