@@ -66,6 +66,22 @@ foreach line [split [read $file] "\n"] {
 close $file
 puts "eco: $inserted shift hold buffers"
 
+# LONG WIRES (flow/eco_split.tcl): nets whose extracted wire to a load takes more than
+# WIRE_SPLIT_PS on a setup path below the margin, or that break the slew limit, get a
+# buffer at each group of far loads within 15 um
+source flow/eco_split.tcl
+eco_split_nets 20 $::env(WIRE_SPLIT_PS) 15 BUFx4f_ASAP7_75t_R
+
+# CLOCK PINS
+# Registers hung far out on branch wires move to a near leaf (flow/clock_pins.tcl); then
+# port registers, scan chain ends included, are held near the mean arrival on the
+# extracted wires at both corners, the figures that sign-off judges
+# (flow/port_skew_eco.tcl)
+source flow/clock_pins.tcl
+clock_pins_from_branches ln6 25
+source flow/port_skew_eco.tcl
+port_skew_routed ln6
+
 # ELECTRICAL
 # Slew and capacitance on the extracted wires, the scan enable nets included, which the
 # SDC holds constant and repair_design would otherwise leave alone
@@ -77,10 +93,17 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # The resizer estimates each net that it touches from placement, which was 16 ps kind to
 # the long clock gate enable nets once routed: the margin covers that
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+# The full route after the last ECO moved hold by up to 7 ps (+5.0 estimated, -2.1 routed)
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 puts "eco repaired (placement estimates on changed nets)"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+if {[info exists ::env(ECO_PLAN_ONLY)]} {
+  report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -digits 1 -fields {fanout cap slew input_pins}
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  puts "eco: plan only, stopped before legalization"
+  exit
+}
 
 # LEGALIZE
 # Cells that the repair left alone are locked, so that only new and resized cells move

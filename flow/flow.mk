@@ -172,12 +172,15 @@ $(FLOW_DIR)/14_trunks.odb: $(FLOW_DIR)/13_route.odb $(call src,flow/trunk_rerout
 # The plan's worst shift hold (-14.2 ps) equalled sign-off's on the same database; 4 ps
 # covers the nets that the ECO routes again
 ECO_HOLD_MARGIN_PS := 4
+# A wire longer than this to one load, on a path below the ECO's margin, is split: the
+# worst wire of the last route took 215 ps where the placement estimate saw a met path
+WIRE_SPLIT_PS := 40
 $(FLOW_DIR)/14_eco_shift_hold.txt: $(FLOW_DIR)/13_route.odb $(call src,flow/eco_hold_plan.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/shift.sdc) $(call src,sdc/common.sdc)
 	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/shift.sdc HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(OPENROAD) flow/eco_hold_plan.tcl,$(@:.txt=.log))
 	@grep "eco plan" $(@:.txt=.log)
 
-$(FLOW_DIR)/14_eco.odb: $(FLOW_DIR)/13_route.odb $(FLOW_DIR)/14_eco_shift_hold.txt $(call src,flow/eco.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
-	@$(call run,INPUT=$< OUTPUT=$@ HOLD_PLAN=$(FLOW_DIR)/14_eco_shift_hold.txt HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SDC=sdc/full.sdc $(OPENROAD) flow/eco.tcl,$(@:.odb=.log))
+$(FLOW_DIR)/14_eco.odb: $(FLOW_DIR)/13_route.odb $(FLOW_DIR)/14_eco_shift_hold.txt $(call src,flow/eco.tcl) $(call src,flow/extract.tcl) $(call src,flow/eco_split.tcl) $(call src,flow/clock_pins.tcl) $(call src,flow/port_skew_eco.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+	@$(call run,INPUT=$< OUTPUT=$@ HOLD_PLAN=$(FLOW_DIR)/14_eco_shift_hold.txt HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) WIRE_SPLIT_PS=$(WIRE_SPLIT_PS) SDC=sdc/full.sdc $(OPENROAD) flow/eco.tcl,$(@:.odb=.log))
 	@grep "^eco\|worst slack\|Number of violations" $(@:.odb=.log) | tail -12
 
 # Threshold swaps on the ECO's extracted wires for the setup paths that its full route
