@@ -29,7 +29,7 @@ rtl-checks: $(CHECKS_DIR)/four_state.txt check-four-state-bad check-switch-bad
 
 signoff: gds views defs routed
 	@status=0; \
-	signoff run -j 8 signoff/hob_slice.toml --out build/signoff > build/signoff.out 2>&1 || status=1; \
+	signoff run -j 8 signoff/hob_slice.toml --record --out build/signoff > build/signoff.out 2>&1 || status=1; \
 	grep "^PASS\|^FAIL\|^ERROR\|^OPEN\|^SIGNOFF" build/signoff.out; \
 	$(MAKE) -k own-checks bad-checks || status=1; \
 	exit $$status

@@ -200,9 +200,19 @@ $(FLOW_DIR)/15_swap.odb: $(FLOW_DIR)/14_eco.odb $(call src,flow/eco_swap_plan.tc
 	@grep "worst slack" $(@:.odb=.log)
 	@mv $(@:.odb=_3.odb) $@
 
+# Hold ECO after the swaps: each mode's plan on the swapped database, then delay buffers
+# whose nets alone are routed again
+$(FLOW_DIR)/16_hold_%.txt: $(FLOW_DIR)/15_swap.odb $(call src,flow/eco_hold_plan.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/%.sdc) $(call src,sdc/common.sdc)
+	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/$*.sdc HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(OPENROAD) flow/eco_hold_plan.tcl,$(@:.txt=.log))
+	@grep "eco plan" $(@:.txt=.log)
+
+$(FLOW_DIR)/16_hold.odb: $(FLOW_DIR)/15_swap.odb $(foreach mode,full half shift,$(FLOW_DIR)/16_hold_$(mode).txt) $(call src,flow/eco_hold.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+	@$(call run,INPUT=$< OUTPUT=$@ HOLD_PLANS="$(foreach mode,full half shift,$(FLOW_DIR)/16_hold_$(mode).txt)" HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SDC=sdc/full.sdc $(OPENROAD) flow/eco_hold.tcl,$(@:.odb=.log))
+	@grep "^eco hold\|worst slack\|Number of violations" $(@:.odb=.log) | tail -12
+
 # GDS
-# The last stage is the threshold swaps after the ECO; FINAL_STAGE=13_route streams the route itself
-FINAL_STAGE ?= 15_swap
+# The last stage is the hold ECO after the swaps; FINAL_STAGE=13_route streams the route itself
+FINAL_STAGE ?= 16_hold
 # The layer map's LEF paths count from the DEF's folder, so the map is written beside it
 GDS_FILES := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 $(FLOW_DIR)/def/klayout.lyt: $(call src,flow/flow.mk)
@@ -363,7 +373,7 @@ $(FLOW_DIR)/def/%.def: $(FLOW_DIR)/%.odb $(call src,flow/write_def.tcl)
 	@mkdir -p $(@D)
 	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/write_def.tcl,$(@:.def=.log))
 
-STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route 14_eco 15_swap
+STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route 14_eco 15_swap 16_hold
 
 floorplan: $(FLOW_DIR)/5_scan.odb
 place: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/placed_$(mode).txt)
