@@ -11,7 +11,7 @@ second 512-bit stream. It runs FULL on ln6, HALF on ln3 and scan shift on one
 layout and one clock tree. The slice is built for four containers, the legal
 count nearest the planned size (see `runs/synth_clock_gates.rst`).
 
-![Routed slice, four containers, metal layers (13_route of runs/rebuild_trim_c4.rst)](runs/route_trim_c4.png)
+![Routed slice, four containers, metal layers (16_hold of runs/eco_split_c4.rst)](runs/eco_split_c4.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
@@ -20,32 +20,30 @@ integration notes in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. The layout of record is `13_route` of
-`build/flow/main`, rebuilt from synthesis with the flow at commit `f358e7a`
-(`runs/rebuild_trim_c4.rst`): the east column's macros 2.16 um apart, tree
-leaves of at most 16 sinks within 30 um, the builder's balancing delay buffers
-above the late ingress port registers taken out, and no timing repair on global
-routes. Detailed routing ended with **no violations** after five iterations, and
-no antenna violations. A whole sign-off run on it (`build/signoff-route`, not
-recorded in `runs/signoff.csv`) passes routing, LVS and every check listed
-below, with the figures in the table; setup and hold miss, since this route
-has not yet had the ECO that repairs timing on its extracted wires
-(`14_eco`, `15_swap`). The ECO then ran on this route: it routed clean again,
-but on its own extraction setup is still -84.2 ps (73 endpoints; hold -2.1 ps),
-since the repair estimated the nets that it touched from placement and one
-wire after a placement buffer takes about 200 ps (`runs/rebuild_trim_c4.rst`).
-The 13_route run's verdict: SIGNOFF FAIL, 24 passed (drc, mutants,
-sdc, constrained, exceptions and goals among them); failed routing (only on its
-stale pending row, removed since), slack and record (the run was not recorded,
-and its power, setup and wire length differ from the recorded run); open clocks
-and electrical. 
+The design is **not signed off**. The layout of record is `16_hold` of
+`build/flow/main`: the clean route of `runs/rebuild_trim_c4.rst` (flow at
+`f358e7a`) taken through the ECO with long extracted wires split, clock pins on
+branch wires mended and port registers held to the mean on the routed wires
+(`14_eco`, flow at `3aeb17c`), threshold swaps (`15_swap`) and a hold ECO that
+keeps the wires (`16_hold`, flow at `c9e5740`); `runs/eco_split_c4.rst`. Both
+routes ended with **no violations**.
+
+The whole sign-off run on it (`signoff run -j 12 signoff/hob_slice.toml
+--record`, figures in `runs/signoff.csv`) gave SIGNOFF FAIL with 25 checks
+passed. The three that failed, slack, clocks and electrical, failed only on
+their own pending rows ("nothing fails under the pending row"): every item of
+theirs passed (setup +7.8 ps and hold +4.2 ps at worst over every mode and
+corner, port skew 28.4 ps against 40.7 at SS, clock pin slew 51.2 ps against 60,
+no slew or capacitance over). The rows are removed since; a whole run after
+that removal has not been made. The own checks below were not run again on
+`16_hold`: their figures are from `13_route`.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput | 1,000 words per 1,000 cycles | 1,000 | sign-off bench check, `test=workload` |
 | latency beyond D + offset | at most 14 cycles | 13 (worst over all runs) | sign-off bench check |
-| setup, routed, every mode and corner | met | -88.0 ps FULL SS on `13_route` before the ECO, 188 endpoints (open); the ECO's repair reached +19.9 ps on its estimates | sign-off slack check; `14_eco.log` |
-| hold, routed, every mode and corner | met | -12.4 ps FULL FF, -3.7 ps shift SS on `13_route` before the ECO (open) | sign-off slack check |
+| setup, routed, every mode and corner | met | +7.8 ps worst (FULL SS) | sign-off slack check on `16_hold` |
+| hold, routed, every mode and corner | met | +4.2 ps worst | sign-off slack check on `16_hold` |
 | core clock insertion at SS | at most 350 ps | 354.1 to 475.2 ps FULL, 347.6 to 468.6 ps HALF (open) | `scripts/clock_latency.tcl` on `13_route` |
 | core clock skew at SS | at most 80 ps | 121.1 ps FULL and HALF (open) | `scripts/clock_latency.tcl` on `13_route` |
 | shortest core clock pulse in a switch | at least 407 ps | 407.15 ps on the RTL; 397.7 ps SS and 403.4 ps FF on the routed mux, no glitch (open) | `scripts/switch_sim.py` on `13_route` |
@@ -61,12 +59,12 @@ and electrical.
 | coverage | 90% of lines and branches | pass | sign-off coverage check in CI |
 | mutants | 85% of 30, 70% of 20 in control | pass | sign-off mutants check |
 | global route overflow | none | none (21.79% usage) | `runs/rebuild_trim_c4.rst` |
-| routing DRC | clean | clean: 0 violations after five iterations, 0 antenna | sign-off routing check on `13_route` |
-| port registers within 5% of the period of the mean arrival (flow's own step) | all | all 1,300 on the global routes (none moved) | `flow/port_skew.tcl` |
-| LVS, kit DRC deck | clean | clean | sign-off lvs and drc checks on `13_route` |
-| clocks | pass | port skew 64.3 ps against 40.7 at 5 of 1,126 port registers (`u_cfg_regs.alarm_pending[14]` the worst, against sign-off's mean of 407.3 ps at SS); clock pin slew 78.4 ps against 60 at 3 pins (open) | sign-off clocks check on `13_route` |
-| power, IR drop, grid, placement, macros, equivalence, gate-level bench, crossings, structure, corners, parasitics | pass | pass | sign-off run on `13_route` |
-| electrical | pass | slew to 0.48 ns at up to 30 pins on `13_route` before the ECO, whose slew repair has not yet been judged (open) | sign-off electrical check |
+| routing DRC | clean | clean: 0 violations (ECO route after seven iterations, hold ECO after two), 0 antenna | sign-off routing check on `16_hold` |
+| port registers within 5% of the period of the mean arrival (flow's own step on the extracted wires) | all | 1,330 of 1,331 (the one left is the mux chain's reset flop on the port clock, which sign-off does not count) | `flow/port_skew_eco.tcl` in `14_eco` |
+| LVS, kit DRC deck | clean | clean | sign-off lvs and drc checks on `16_hold` |
+| clocks | pass | every item passed: port skew 28.4 ps against 40.7 at SS (none of 1,126 port registers over), clock pin slew 51.2 ps against 60 (failed only on its stale pending row, removed since) | sign-off clocks check on `16_hold` |
+| power, IR drop, grid, placement, macros, equivalence, gate-level bench, crossings, structure, corners, parasitics | pass | pass (power 127.5 mW) | sign-off run on `16_hold` |
+| electrical | pass | every item passed: worst slew 0.297 ns against 0.32 (failed only on its stale pending row, removed since) | sign-off electrical check on `16_hold` |
 
 The own checks above ran on `13_route` (`make own-checks VARIANT=route13
 FINAL_STAGE=13_route VIEWS=build/views-route13`, with the route copied to
@@ -90,29 +88,25 @@ the self-checking bench (ten runs, about 5 s), coverage in CI, the constraints
 for `full`, `half` and `shift`, and the flow from synthesis through scan, clock
 tree, repair after the tree, global and detailed routing, fill, GDS and the
 hand-off views, with `make signoff` running sign-off and every own check. The
-detailed route is clean, and the port registers sit within their window of the
-mean clock arrival.
+detailed route is clean; setup, hold, port skew, clock pin slew and the
+electrical limits pass sign-off on the routed wires in every mode and corner.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Timing on the routed wires: the ECO (`14_eco`), which closed slack on the
-  earlier layout (`runs/eco_c4.rst`), leaves setup at -84.2 ps on this route.
-  The worst path has a wire of about 200 ps after the placement buffer
-  `place6494`, which the repair saw only as a placement estimate.
+- A whole sign-off run after the stale slack, clocks and electrical rows were
+  removed, and the own checks on `16_hold`.
 - Clock tree: insertion 347.6 to 475.2 ps against 350 and skew 121.1 ps
-  against 80. The earliest sinks are `u_abuf.wdata_q` registers, the latest
-  `u_cfg_regs.snapshot_*` registers.
-- Electrical: data slew to 0.48 ns at up to 30 pins before the ECO's slew
-  repair.
-- Clocks: on the routed wires 5 port registers (`u_cfg_regs.alarm_pending`)
-  arrive up to 64.3 ps after sign-off's mean of 407.3 ps, against 40.7; the
-  flow's own step, on global routes and with its own mean (435 to 439 ps),
-  found none outside. Clock pin slew 78.4 ps at 3 pins.
+  against 80 (on `13_route`; the flow's report on `16_hold` gives 353.7 to
+  475.7 ps and 122.0 ps in FULL at SS).
 - The routed mux passes a steady ln6 phase of 398 to 403 ps, below the 407 ps
   shortest pulse, from duty-cycle distortion (no glitch in any switch).
-- Cells: 91,048 against the planned 50,000, with about 15,000 hold buffers.
+- Cells: 91,048 on `13_route` against the planned 50,000 (sign-off counts
+  61,961 without buffers and ties), with about 15,000 hold buffers.
 - The locked limits file plans 100,000 cells while the statement of work plans
   50,000 (project row `lock_cells`).
+- The flow's own routed timing report (`reports/routed_*.txt`, on the views'
+  extraction) reads hold -2.9 ps in HALF at FF where sign-off reads +4.2 ps
+  at worst; the cause is not yet found.
 
 ## Tools
 
@@ -149,7 +143,7 @@ The own checks, each with a failing case that `make bad-checks` shows:
 `ROUTE_ITERATIONS=N` bounds the detailed router (default 64). The route of
 record was built in `build/flow/main` at `THREADS=14` to detailed placement, the
 tree and global route at `THREADS=4` and `13_route` at `THREADS=14`; the ECO
-(`14_eco`) ran at `THREADS=10`. `FINAL_STAGE` (default `15_swap`) names the
+(`14_eco`) and the hold ECO (`16_hold`) at `THREADS=14`. `FINAL_STAGE` (default `16_hold`) names the
 database that the GDS, views and own checks read.
 
 `build/` holds every result and is not committed; each flow stage writes its
