@@ -115,3 +115,21 @@ made. The own checks (scripts/) were not run on 16_hold.
 The flow's own routed report on the views' extraction (reports/routed_*.txt)
 reads hold -2.9 ps in HALF at FF, where sign-off and the hold ECO's own
 extraction read +4.2 ps at worst; the difference is not explained yet.
+
+Second whole sign-off run, after the rows were removed
+======================================================
+
+``signoff run -j 11 signoff/hob_slice.toml --record --out build/signoff`` on
+16_hold at commit ``6978203``: **SIGNOFF PASS, 28 passed** (not applicable:
+frozen, antenna, rebuilt, levels, faults, record). Figures in runs/signoff.csv
+(setup +7.788 ps, hold +4.162 ps, power 127.52 mW, 696,750 um of wire).
+
+Own checks on 16_hold (``make own-checks bad-checks``, beside the sign-off run
+at two threads): clock latency FAIL, 353.7 to 475.7 ps and skew 122.0 ps in
+FULL, 347.4 to 469.4 ps and 122.0 ps in HALF, against 350 and 80; mux live
+setup, hold and gating met (+669.6 / +43.7 / +151.3 ps SS, +723.3 / +21.0 /
++87.7 ps FF), pulse slack -8.2 ps SS and -3.5 ps FF (FAIL); switch FAIL on the
+routed mux, 397.7 ps SS and 403.4 ps FF against 407, no glitch, 0 frames late;
+scan flush 16 of 16; four-state 10 outputs, none unknown; gated 97.6%; SLVT
+12.4% of 91,502 cells; idle 7.8% (5.26 / 67.09 mW). Each bad case failed as it
+must.

@@ -20,7 +20,8 @@ integration notes in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. The layout of record is `16_hold` of
+The design passes sign-off (**SIGNOFF PASS**, below); the statement of work's
+clock-tree, mux-pulse and cell-count targets are still open. The layout of record is `16_hold` of
 `build/flow/main`: the clean route of `runs/rebuild_trim_c4.rst` (flow at
 `f358e7a`) taken through the ECO with long extracted wires split, clock pins on
 branch wires mended and port registers held to the mean on the routed wires
@@ -28,15 +29,16 @@ branch wires mended and port registers held to the mean on the routed wires
 keeps the wires (`16_hold`, flow at `c9e5740`); `runs/eco_split_c4.rst`. Both
 routes ended with **no violations**.
 
-The whole sign-off run on it (`signoff run -j 12 signoff/hob_slice.toml
---record`, figures in `runs/signoff.csv`) gave SIGNOFF FAIL with 25 checks
-passed. The three that failed, slack, clocks and electrical, failed only on
-their own pending rows ("nothing fails under the pending row"): every item of
-theirs passed (setup +7.8 ps and hold +4.2 ps at worst over every mode and
-corner, port skew 28.4 ps against 40.7 at SS, clock pin slew 51.2 ps against 60,
-no slew or capacitance over). The rows are removed since; a whole run after
-that removal has not been made. The own checks below were not run again on
-`16_hold`: their figures are from `13_route`.
+A first whole sign-off run on it (`--record`) gave SIGNOFF FAIL with 25
+passed: slack, clocks and electrical failed only on their own stale pending
+rows, every item of theirs passing. With those rows removed (commit
+`6978203`), the second whole run, `signoff run -j 11 signoff/hob_slice.toml
+--record --out build/signoff`, gave **SIGNOFF PASS: 28 passed** (not
+applicable: frozen, antenna, rebuilt, levels, faults, record), with its figures
+recorded in `runs/signoff.csv`. The statement of work's own targets that
+sign-off does not measure are still missed in part (clock insertion and skew,
+the laid-out mux pulse, the cell count): see below. The own checks ran on
+`16_hold` (`make own-checks`).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -44,18 +46,18 @@ that removal has not been made. The own checks below were not run again on
 | latency beyond D + offset | at most 14 cycles | 13 (worst over all runs) | sign-off bench check |
 | setup, routed, every mode and corner | met | +7.8 ps worst (FULL SS) | sign-off slack check on `16_hold` |
 | hold, routed, every mode and corner | met | +4.2 ps worst | sign-off slack check on `16_hold` |
-| core clock insertion at SS | at most 350 ps | 354.1 to 475.2 ps FULL, 347.6 to 468.6 ps HALF (open) | `scripts/clock_latency.tcl` on `13_route` |
-| core clock skew at SS | at most 80 ps | 121.1 ps FULL and HALF (open) | `scripts/clock_latency.tcl` on `13_route` |
-| shortest core clock pulse in a switch | at least 407 ps | 407.15 ps on the RTL; 397.7 ps SS and 403.4 ps FF on the routed mux, no glitch (open) | `scripts/switch_sim.py` on `13_route` |
+| core clock insertion at SS | at most 350 ps | 353.7 to 475.7 ps FULL, 347.4 to 469.4 ps HALF (open) | `scripts/clock_latency.tcl` on `16_hold` |
+| core clock skew at SS | at most 80 ps | 122.0 ps FULL and HALF (open) | `scripts/clock_latency.tcl` on `16_hold` |
+| shortest core clock pulse in a switch | at least 407 ps | 407.15 ps on the RTL; 397.7 ps SS and 403.4 ps FF on the routed mux, no glitch (open) | `scripts/switch_sim.py` on `16_hold` |
 | egress realignment after a switch | within two frames | 0 frames late | sign-off bench check, `test=switch` |
-| live-select mux timing, SS and FF | met | setup, hold and gating met (+669.6, +43.7, +155.7 ps SS; +723.3, +21.0, +85.4 ps FF); pulse 398.8 ps (open) | `scripts/mux_live_sta.tcl` on `13_route` |
-| scan chains | every chain flushes | 16 of 16 on the routed netlist | `scripts/scan_flush.py` on `13_route` |
+| live-select mux timing, SS and FF | met | setup, hold and gating met (+669.6, +43.7, +151.3 ps SS; +723.3, +21.0, +87.7 ps FF); pulse slack -8.2 ps SS, -3.5 ps FF (open) | `scripts/mux_live_sta.tcl` on `16_hold` |
+| scan chains | every chain flushes | 16 of 16 on the routed netlist | `scripts/scan_flush.py` on `16_hold` |
 | control outputs after reset | none unknown | 10 outputs, none unknown | `scripts/four_state.py` |
-| gated flops | at least 90% | 97.6% | `scripts/cell_mix.py` on `13_route` |
-| SLVT share | at most 32% | 12.3% | `scripts/cell_mix.py` on `13_route` |
-| idle standard-cell power | at most 15% of FULL | 7.8% (5.22 mW against 66.97 mW) | `scripts/idle_power.py` on `13_route` |
+| gated flops | at least 90% | 97.6% | `scripts/cell_mix.py` on `16_hold` |
+| SLVT share | at most 32% | 12.4% of 91,502 cells | `scripts/cell_mix.py` on `16_hold` |
+| idle standard-cell power | at most 15% of FULL | 7.8% (5.26 mW against 67.09 mW) | `scripts/idle_power.py` on `16_hold` |
 | starting utilization, aspect | 53%, 1.4 to 1 | 53.0%, 1.40 | `scripts/check_floorplan.py` |
-| cells | about 50,000 | 91,048 routed, about 15,000 of them hold buffers (open) | `scripts/cell_mix.py` on `13_route` |
+| cells | about 50,000 | 91,502 routed, about 15,000 of them hold buffers (open) | `scripts/cell_mix.py` on `16_hold` |
 | coverage | 90% of lines and branches | pass | sign-off coverage check in CI |
 | mutants | 85% of 30, 70% of 20 in control | pass | sign-off mutants check |
 | global route overflow | none | none (21.79% usage) | `runs/rebuild_trim_c4.rst` |
@@ -66,9 +68,8 @@ that removal has not been made. The own checks below were not run again on
 | power, IR drop, grid, placement, macros, equivalence, gate-level bench, crossings, structure, corners, parasitics | pass | pass (power 127.5 mW) | sign-off run on `16_hold` |
 | electrical | pass | every item passed: worst slew 0.297 ns against 0.32 (failed only on its stale pending row, removed since) | sign-off electrical check on `16_hold` |
 
-The own checks above ran on `13_route` (`make own-checks VARIANT=route13
-FINAL_STAGE=13_route VIEWS=build/views-route13`, with the route copied to
-`build/flow/route13`). Figures that rest on the SRAM macros' timing come from
+The own checks above ran on `16_hold` (`make own-checks bad-checks`, each
+failing case seen to fail). Figures that rest on the SRAM macros' timing come from
 their typical-only Liberty views with a 10% derate, so they are estimates.
 
 ## RTL freeze
@@ -93,14 +94,11 @@ electrical limits pass sign-off on the routed wires in every mode and corner.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- A whole sign-off run after the stale slack, clocks and electrical rows were
-  removed, and the own checks on `16_hold`.
-- Clock tree: insertion 347.6 to 475.2 ps against 350 and skew 121.1 ps
-  against 80 (on `13_route`; the flow's report on `16_hold` gives 353.7 to
-  475.7 ps and 122.0 ps in FULL at SS).
+- Clock tree: insertion 347.4 to 475.7 ps against 350 and skew 122.0 ps
+  against 80 (`scripts/clock_latency.tcl` on `16_hold`).
 - The routed mux passes a steady ln6 phase of 398 to 403 ps, below the 407 ps
   shortest pulse, from duty-cycle distortion (no glitch in any switch).
-- Cells: 91,048 on `13_route` against the planned 50,000 (sign-off counts
+- Cells: 91,502 on `16_hold` against the planned 50,000 (sign-off counts
   61,961 without buffers and ties), with about 15,000 hold buffers.
 - The locked limits file plans 100,000 cells while the statement of work plans
   50,000 (project row `lock_cells`).
