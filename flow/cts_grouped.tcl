@@ -78,7 +78,7 @@ foreach inst [concat [list $core_mux] $roots] {
 # copies of at most 24 sinks within 40 um, placed at their group's centre, so that every
 # gate sits near the leaves of its root gate's tree and the gated branches have about the
 # depth of the ungated ones.
-set gate_limit 24
+set gate_limit [expr {[info exists ::env(CTS_GATE_LIMIT)] ? $::env(CTS_GATE_LIMIT) : 24}]
 set gate_span 40000
 set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 
@@ -157,6 +157,25 @@ set core_side [[[[$block findITerm [lindex $side_loads 0]] getNet] getFirstOutpu
 [[$core_side findITerm Y] getNet] setSigType CLOCK
 puts "core net: [llength $side_loads] sinks behind [$core_side getName]"
 
+# TRUNK DRIVER
+# The AO222 drove the 80 um trunk to the centre itself, with a 100 ps edge at SS, and the
+# builder's first buffer there took 45 ps on that edge. A BUFx16f just below the mux drives
+# the trunk instead.
+set trunk_driver ""
+if {![info exists ::env(CTS_TRUNK_DRIVER)] || $::env(CTS_TRUNK_DRIVER)} {
+  set trunk_loads {}
+  foreach term [$core_net getITerms] {
+    if {![$term isInputSignal]} continue
+    lappend trunk_loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [$core_net getName] -load_pins $trunk_loads \
+    -location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns [expr {$mux_y - 2160}]]] \
+    -buffer_name core_trunk_driver -net_name core_trunk
+  set trunk_driver [[[[$block findITerm [lindex $trunk_loads 0]] getNet] getFirstOutput] getInst]
+  [[$trunk_driver findITerm Y] getNet] setSigType CLOCK
+  puts "trunk driver [$trunk_driver getName] for [llength $trunk_loads] loads"
+}
+
 # REGISTER GROUPS
 # The registers that hang on a root gate or on the core side buffer go behind buffers of
 # their own, grouped like the gate copies, so every branch of a root gate's tree ends in one
@@ -203,6 +222,9 @@ detailed_placement
 # The builder's gate cloning moves every gate driver, the AO222 and the root gates included,
 # to the centre of its sinks. Holding them firm keeps the placement above.
 set held [concat [list $core_mux $core_side] $roots]
+if {$trunk_driver ne ""} {
+  lappend held $trunk_driver
+}
 foreach inst $held {
   $inst setPlacementStatus FIRM
 }
@@ -223,8 +245,12 @@ foreach inst [$block getInsts] {
   incr leaf_nets
 }
 puts "leaf nets left to their driver: $leaf_nets"
+set cluster_size [expr {[info exists ::env(CTS_SINK_SIZE)] ? $::env(CTS_SINK_SIZE) : 16}]
+set cluster_diameter [expr {[info exists ::env(CTS_SINK_DIAMETER)] ? $::env(CTS_SINK_DIAMETER) : 40}]
+puts "builder: clusters of $cluster_size within $cluster_diameter um"
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_buffer BUFx12_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 -apply_ndr none
+  -sink_clustering_buffer BUFx12_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter -apply_ndr none
 
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -255,6 +281,9 @@ dict for {port loads} $chain_loads {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {![info exists ::env(CTS_BALANCE)] || $::env(CTS_BALANCE)} {
+  source flow/tree_balance.tcl
+}
 set cfg_mux [$block findInst u_cfg_mux/u_mux]
 set mux_box [$cfg_mux getBBox]
 set delay_cells 0

@@ -134,10 +134,15 @@ $(FLOW_DIR)/reports/placed_%.txt: $(FLOW_DIR)/9_placed.odb $(call src,flow/repor
 	@$(call run,INPUT=$< MODE=$* SDC=sdc/$*.sdc $(OPENROAD) flow/report.tcl,$@)
 	@grep "^SUMMARY" $@
 
-# CTS_TCL=flow/cts_grouped.tcl builds the grouped tree of runs/tree_grouped_c4.rst
+# CTS_TCL=flow/cts_grouped.tcl builds the grouped and balanced tree of runs/tree_balanced_c4.rst
 CTS_TCL ?= flow/cts.tcl
-$(FLOW_DIR)/10_cts.odb: $(FLOW_DIR)/9_placed.odb $(call src,$(CTS_TCL)) $(call src,flow/cts_groups.tcl) $(call src,flow/tree_trim.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
-	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/full.sdc $(OPENROAD) $(CTS_TCL),$(@:.odb=.log))
+# With the grouped tree, the scan chains are walked again leaf by leaf (flow/scan_reorder.py)
+CTS_GROUPED := $(filter flow/cts_grouped.tcl,$(CTS_TCL))
+CTS_DEPS := $(if $(CTS_GROUPED),$(call src,flow/tree_balance.tcl) $(call src,flow/scan_reorder.py))
+$(FLOW_DIR)/10_cts.odb: $(FLOW_DIR)/9_placed.odb $(call src,$(CTS_TCL)) $(call src,flow/cts_groups.tcl) $(call src,flow/tree_trim.tcl) $(CTS_DEPS) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+	@$(call run,INPUT=$< OUTPUT=$(if $(CTS_GROUPED),$(@:.odb=_tree.odb),$@) SDC=sdc/full.sdc $(OPENROAD) $(CTS_TCL),$(@:.odb=.log))
+	$(if $(CTS_GROUPED),@$(call run,$(ODB_PYTHON) flow/scan_reorder.py $(@:.odb=_tree.odb) $@ $(FLOW_DIR)/scan_chains.json,$(@:.odb=_reorder.log)))
+	$(if $(CTS_GROUPED),@grep "^scan reorder" $(@:.odb=_reorder.log))
 
 $(FLOW_DIR)/reports/cts_%.txt: $(FLOW_DIR)/10_cts.odb $(call src,flow/report.tcl) $(call src,sdc/%.sdc) $(call src,sdc/common.sdc)
 	@mkdir -p $(@D)

@@ -9,7 +9,10 @@ if {[info exists ::env(TREE_BUILT)]} {
 }
 # Parasitics before the SDC, whose port budgets measure the tree
 if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
+  # One read for each corner: read once, the fast corner kept the slow corner's
+  # parasitics and its hold read up to 7 ps off sign-off's
+  read_spef -corner slow $::env(SPEF)
+  read_spef -corner fast $::env(SPEF)
 } else {
   estimate_parasitics -placement
 }
