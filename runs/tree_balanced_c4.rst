@@ -1,0 +1,180 @@
+=======================================================
+Balanced grouped tree and leaf-ordered scan chains, 4 containers
+=======================================================
+
+These runs look for the core clock insertion (at most 350 ps at SS) and skew (at
+most 80 ps) that the layout of record misses (353.7 to 475.7 ps, 122.0 ps on
+``16_hold``), and for the hold buffers behind most of its cell count. Each starts
+from the ``9_placed.odb`` of the layout of record (``build/flow/main``) and
+changes only the tree step, with ``CTS_TCL=flow/cts_grouped.tcl`` (commit
+``5a24d31``). The trees were built at ``THREADS=3`` or ``4``, repair and global
+route at ``THREADS=8``. Latencies are at SS, midway between early and late
+arrival at each core register, lockup latch and SRAM clock pin (the active edge,
+as the sign-off port budgets take it), on the placement estimate with the clock
+wires on M5; the five mux enable-chain flops are left out. None of these trees
+has been routed in detail yet.
+
+Causes found on the routed tree of record
+=========================================
+
+Read from the routed ``16_hold`` with its extraction (full clock paths of the
+earliest, the latest and the median sink):
+
+* The builder balances the four root gates' trees and the ungated registers
+  against the latest branch with chains of delay buffers: 16 BUFx12 in a row
+  (330 ps) ahead of the ungated register group that holds ``u_cfg_regs`` and
+  ``u_sys_phase``, which then arrive at 450 to 476 ps, the tail of 729 sinks.
+* A gated branch passes the root gate, a five-level tree under it, the gate
+  copy and a two-level tree under the copy: about 400 ps.
+
+The grouped tree (``runs/tree_grouped_c4.rst``) takes the per-copy trees and the
+delay chains out. On this placement it gave 262.8 to 398.0 ps and 135.2 ps of
+skew (run 0 below), for these reasons, read from its paths and from every leaf
+driver's input arrival and load:
+
+* The AO222 drove the 80 um trunk to the centre itself: 16.8 fF, a 96 to 104 ps
+  edge, 53 to 60 ps in the AO222 and 42 to 48 ps in the builder's first buffer
+  on that edge.
+* The leaf drivers' clock inputs spread from 243 to 333 ps between and within
+  the root gates' trees, and the leaf stage (a gate copy or group buffer and its
+  1 to 24 sinks) took 15 to 65 ps with its load.
+* The scan lockup latches open on the falling edge, about 25 ps after the
+  rising one, and were the latest sinks.
+
+Changes
+=======
+
+* A BUFx16f just below the core mux drives the trunk (``core_trunk_driver``).
+* ``flow/tree_balance.tcl``, after the builder:
+
+  1. each lockup latch takes its clock from its leaf driver's input;
+  2. leaf drivers whose sinks arrive over 15 ps after the median are sized up,
+     one size a round, two rounds (193 drivers);
+  3. from the top of each root tree down, a clock node whose every sink has
+     spare time to the latest sink gets BUFx2 (SLVT) delay buffers at its input,
+     one per 16 ps of the smallest spare less what its ancestors took, and a
+     sink that is still early gets them at its own pin.
+
+* ``flow/scan_reorder.py``: each chain keeps its flops, its first flop, its
+  lockup latch and its register port segment, and its core flops are walked
+  leaf by leaf (leaves in nearest-neighbour order from the first flop, flops of a
+  leaf in nearest-neighbour order from the walk's entry). The latch follows the
+  new last core flop and takes its leaf driver's input as clock. The traced
+  chain is compared with the written order for every chain.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - insertion SS (ps)
+     - skew SS (ps)
+     - delay buffers
+   * - 0
+     - flow/cts_grouped.tcl as of ``0e447bc``
+     - 262.8 to 398.0
+     - 135.2
+     - 
+   * - 1
+     - run 0, trunk driver, builder clusters of 8 within 30 um
+     - 245.1 to 379.9
+     - 134.8
+     - 
+   * - 3
+     - run 1, gate copies of at most 16 sinks
+     - 248.4 to 375.4
+     - 126.9
+     - 
+   * - 4
+     - trunk driver, balance steps 1 to 3 without sink pins, two rounds of step 3
+     - 273.7 to 326.9
+     - 53.1
+     - 1,352
+   * - 5
+     - run 4 with sink pins in step 3
+     - 298.7 to 338.7
+     - 40.0
+     - 2,302
+   * - 6
+     - run 5 with one round of step 3 (the committed defaults)
+     - 293.0 to 339.0 (FF 187.3 to 233.2)
+     - 46.0 (FF 45.9)
+     - 1,254
+   * - 7
+     - run 6, builder clusters of 8 within 30 um
+     - 318.0 to 351.9 (FF 203.5 to 249.5)
+     - 33.9 (FF 46.1)
+     - 1,353
+
+Run 2 (run 1 with ``-balance_levels``) gave exactly run 1. The second round of
+step 3 in run 5 took 1,048 more buffers for 4.2 ps less spread at the balance
+step and 6 ps at the end; run 6 keeps one round. Run 7's smaller clusters made
+the tree deeper and 13 ps later. The latencies that the balance step prints are
+3 to 15 ps below the final ones: the register port's delay chain and the
+legalisation of the delay buffers come after it.
+
+Repair after the tree and global route
+=======================================
+
+Run 6 and run 6 with the scan reorder (``build/flow/tree6r``), against the
+layout of record at the same stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - record (``main``)
+     - run 6
+     - run 6 and reorder
+   * - hops between leaves in the chains
+     - 
+     - 15,161
+     - 3,019
+   * - scan wire (hop length sum)
+     - 
+     - 30.6 mm
+     - 59.2 mm
+   * - FULL endpoints with hold misses after the tree
+     - 10,547
+     - 9,676
+     - 2,912
+   * - hold buffers, FULL then shift
+     - 11,150 + 3,600
+     - 11,722 + 645
+     - 4,104 + 277
+   * - global route
+     - 0 overflow
+     - 0 overflow, 827,642 um
+     - 0 overflow, 846,319 um
+   * - port registers outside the window after global route
+     - 
+     - 0 of 1,300
+     - 0 of 1,300
+   * - cells at global route (fill and taps aside)
+     - 91,059
+     - 
+     - 77,143 (5,590 hold, 1,254 balance delay)
+
+``scripts/clock_latency.tcl`` on ``tree6r/12_global_route.odb`` (placement
+estimate): FULL 278.9 to 327.6 ps, skew 48.7 ps; HALF 278.5 to 326.7 ps, skew
+48.2 ps; both PASS at this stage.
+
+Why hold buffers fell
+=====================
+
+A direct QN-to-SI hop between flops on two leaves carries the on-chip
+variation of both clock paths below their common point (5% of about 80 ps at
+FF), the 8 ps hold uncertainty, the SI hold time (7.7 ps) and the repair's 10 ps
+margin, against a clock-to-output of about 30 ps: most such hops took a buffer.
+Within one leaf the paths share everything but the leaf wire, and the hop
+passes unaided. The tighter tree alone did not lower the count (run 6: 11,722
+against 11,150), the leaf order did.
+
+Not yet done
+============
+
+Detailed route of ``tree6r`` (started at ``THREADS=14``), the ECO stages, GDS,
+sign-off and the own checks on it. The routed layout of record is unchanged.
