@@ -57,7 +57,8 @@ export BUFFER_CELL     := BUFx2_ASAP7_75t_L A Y
 export KEEP_MODULES    := sram_256x128 sram_256x64 sram_128x64 clk_core_mux clk_gate clk_test_mux sync_2ff rst_sync
 
 SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN).v
-VIEWS         := build/views
+# The views of the layout of record; a variant keeps its own beside its databases
+VIEWS         := $(if $(filter main,$(VARIANT)),build/views,$(FLOW_DIR)/views)
 OPENROAD      := openroad -no_init -exit
 ODB_PYTHON    := openroad -python -exit
 

@@ -102,9 +102,24 @@ Open, each with its figure and cause in `signoff/pending`:
   61,961 without buffers and ties), with about 15,000 hold buffers.
 - The locked limits file plans 100,000 cells while the statement of work plans
   50,000 (project row `lock_cells`).
-- The flow's own routed timing report (`reports/routed_*.txt`, on the views'
-  extraction) reads hold -2.9 ps in HALF at FF where sign-off reads +4.2 ps
-  at worst; the cause is not yet found.
+
+In progress: a balanced tree with leaf-ordered scan chains
+(`CTS_TCL=flow/cts_grouped.tcl`, variant `tree6r`, `runs/tree_balanced_c4.rst`,
+commit `5a24d31`). At global route, on the placement estimate,
+`scripts/clock_latency.tcl` reads 278.9 to 327.6 ps and 48.7 ps of skew in
+FULL (278.5 to 326.7 ps, 48.2 ps in HALF), and the repair after the tree took
+4,381 hold buffers where the layout of record took 14,750 (77,143 cells at
+global route against 91,059). Its detailed route, ECO stages, sign-off and own
+checks have not run to the end; the layout of record stays `16_hold` of
+`build/flow/main` until they pass.
+
+Resolved: the flow's own routed report (`reports/routed_*.txt`) read HALF hold
+-2.9 ps at FF where sign-off reads +4.2 ps. Its extraction in `build/views`
+was left over from `15_swap` (16 nets changed since, STA-1651 warnings); on a
+fresh extraction from `16_hold`, with the parasitics read for each corner, it
+reads +4.2 ps, as sign-off does. The own checks ran again on that extraction
+with unchanged figures. The timing views are now written without the ports'
+driving cells, which the model otherwise counts into every arc.
 
 ## Tools
 
@@ -121,7 +136,8 @@ Yosys with `read_slang`, OpenROAD, KLayout, Verilator 5, Icarus Verilog, Python
     make cts           # clock tree and its latency report per mode
     make route         # repair after the tree, global and detailed routing, fill
     make gds views     # GDS, netlist, LEF, SPEF, SDC and a Liberty model per
-                       # mode and corner in build/views
+                       # mode and corner in build/views (a variant's in its
+                       # own build/flow/VARIANT/views)
     make signoff       # all of the above from a clean checkout, the sign-off
                        # run and every own check with its failing case
 
