@@ -173,8 +173,43 @@ Within one leaf the paths share everything but the leaf wire, and the hop
 passes unaided. The tighter tree alone did not lower the count (run 6: 11,722
 against 11,150), the leaf order did.
 
+Detailed route
+==============
+
+``13_route`` of ``tree6r`` (``THREADS=14``, the flow's 64-iteration route):
+25,781, 3,558, 2,360, 62 and 0 violations in five iterations, 41.8 minutes
+(the layout of record's took 1 h 28 min); 697,471 um of wire; no antenna
+violation.
+
+``scripts/clock_latency.tcl`` on ``13_route`` with its OpenRCX extraction (the
+ECO's ``14_eco_start.spef``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - insertion SS (ps)
+     - skew SS (ps)
+     - verdict
+   * - FULL
+     - 258.7 to 312.1
+     - 53.4
+     - PASS
+   * - HALF
+     - 258.0 to 310.8
+     - 52.7
+     - PASS
+
+against 353.7 to 475.7 ps and 122.0 ps on the layout of record.
+
+The ECO (``14_eco``, ``THREADS=14``) read worst setup -56.1 ps and hold -1.6 ps
+on the extracted wires before its changes: 31 shift hold buffers from the plan
+(32 endpoints below 4 ps), 18 nets split by 51 buffers (23 nets with a wire
+over 40 ps on 275 paths below 20 ps), then repair to +20.5 ps setup and
++8.0 ps hold on the estimate, 642 nets changed.
+
 Not yet done
 ============
 
-Detailed route of ``tree6r`` (started at ``THREADS=14``), the ECO stages, GDS,
-sign-off and the own checks on it. The routed layout of record is unchanged.
+The ECO's route, the swaps, the hold ECO, GDS, sign-off and the own checks on
+``tree6r``. The routed layout of record is unchanged.
