@@ -208,8 +208,14 @@ on the extracted wires before its changes: 31 shift hold buffers from the plan
 over 40 ps on 275 paths below 20 ps), then repair to +20.5 ps setup and
 +8.0 ps hold on the estimate, 642 nets changed.
 
+The ECO's full route on the kept guides: 26,078, 3,579, 2,349, 75, 2, 1, 1 and
+0 violations (55 minutes for the stage). On its own extraction: setup -8.3 ps,
+hold +5.7 ps (FULL). The swaps (``15_swap``): 40 threshold swaps on 63 cells
+of 116 paths in the first round, none in the next two; setup +7.9 ps, hold
++5.7 ps.
+
 Not yet done
 ============
 
-The ECO's route, the swaps, the hold ECO, GDS, sign-off and the own checks on
-``tree6r``. The routed layout of record is unchanged.
+The hold ECO, GDS, sign-off and the own checks on ``tree6r``. The routed
+layout of record is unchanged.
