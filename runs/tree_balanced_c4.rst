@@ -214,8 +214,71 @@ hold +5.7 ps (FULL). The swaps (``15_swap``): 40 threshold swaps on 63 cells
 of 116 paths in the first round, none in the next two; setup +7.9 ps, hold
 +5.7 ps.
 
+Hold ECO, sign-off and own checks
+=================================
+
+The hold plans on ``15_swap`` found no endpoint below 4 ps in FULL or HALF and
+one in shift (``u_ing_frame.data_q[57]`` at +3.9 ps): one buffer, two nets
+routed again with every other wire kept, 27, 11, 1 and 0 violations (36
+minutes for the stage); setup +7.9 ps, hold +5.7 ps on its extraction. 77,372
+cells (``scripts/cell_mix.py``), against 91,502 on the earlier layout.
+
+Whole sign-off run on this ``16_hold`` (``signoff run -j 12``, 36 minutes):
+**SIGNOFF FAIL, 27 passed; failed: clocks** (not applicable: frozen, antenna,
+rebuilt, levels, faults, record). Slack passed all 63 items (setup and hold in
+every mode and corner), and drc, lvs, routing, electrical, power, ir, equiv,
+gatesim, crossings and the rest passed. The clocks check failed on clock pin
+slew at TT only: 64.4 ps against 60 at ``u_abuf_write.hold_word[1][77]``, 103
+of 19,778 clock pins over, in all three modes. The leaf drivers here drive up
+to 24 sinks over 40 um with no tree below them, where the earlier layout had a
+two-level tree under each gate copy; the balance step sized up only the leaf
+drivers that arrived late. The run was recorded with ``--record``; since it did
+not sign off, ``runs/signoff.csv`` was set back to the record of the layout of
+record, and the figures stand here.
+
+Own checks on this ``16_hold`` (its own extraction in its views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - verdict
+   * - ``scripts/clock_latency.tcl`` FULL
+     - 258.3 to 313.3 ps, skew 55.1 ps
+     - PASS
+   * - ``scripts/clock_latency.tcl`` HALF
+     - 257.6 to 312.0 ps, skew 54.4 ps
+     - PASS
+   * - ``scripts/switch_sim.py``
+     - RTL 407.15 ps; routed 394.4 ps SS (high 419.9), 401.3 ps FF (high
+       413.0), no glitch, 0 frames late
+     - FAIL (407 ps)
+   * - ``scripts/mux_live_sta.tcl``
+     - setup, hold, gating +669.5, +43.8, +143.2 ps SS and +723.2, +21.0,
+       +68.9 ps FF; pulse slack -12.9 ps SS, -5.9 ps FF
+     - FAIL (pulse)
+   * - ``scripts/scan_flush.py``
+     - 16 of 16 chains
+     - PASS
+   * - ``scripts/four_state.py``
+     - 10 outputs, none unknown
+     - PASS
+   * - ``scripts/cell_mix.py``
+     - gated 97.6%, SLVT 10.2% of 77,372 cells
+     - PASS
+   * - ``scripts/idle_power.py``
+     - 4.8% (2.54 mW against 53.26 mW)
+     - PASS
+
+Every failing case of ``make bad-checks`` failed as it must.
+
 Not yet done
 ============
 
-The hold ECO, GDS, sign-off and the own checks on ``tree6r``. The routed
-layout of record is unchanged.
+Clock pin slew at TT on the leaf nets: the next step sizes or splits the leaf
+drivers by their sinks' slew in the tree step (or as an ECO on the routed
+database), and runs the flow and sign-off again. Until it signs off, the
+layout of record stays the earlier ``16_hold`` of ``build/flow/main`` (flow
+default ``CTS_TCL=flow/cts.tcl``); this layout is kept in
+``build/flow/balanced``.

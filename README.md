@@ -104,14 +104,15 @@ Open, each with its figure and cause in `signoff/pending`:
   50,000 (project row `lock_cells`).
 
 In progress: a balanced tree with leaf-ordered scan chains
-(`CTS_TCL=flow/cts_grouped.tcl`, variant `tree6r`, `runs/tree_balanced_c4.rst`,
-commit `5a24d31`). At global route, on the placement estimate,
-`scripts/clock_latency.tcl` reads 278.9 to 327.6 ps and 48.7 ps of skew in
-FULL (278.5 to 326.7 ps, 48.2 ps in HALF), and the repair after the tree took
-4,381 hold buffers where the layout of record took 14,750 (77,143 cells at
-global route against 91,059). Its detailed route, ECO stages, sign-off and own
-checks have not run to the end; the layout of record stays `16_hold` of
-`build/flow/main` until they pass.
+(`CTS_TCL=flow/cts_grouped.tcl`, `runs/tree_balanced_c4.rst`, flow at
+`5a24d31`), taken to a routed, clean `16_hold` in `build/flow/balanced`. It
+meets the clock targets (`scripts/clock_latency.tcl`: 258.3 to 313.3 ps and
+55.1 ps of skew in FULL, 257.6 to 312.0 ps and 54.4 ps in HALF) with 77,372
+cells, but its whole sign-off run gave SIGNOFF FAIL with 27 passed: clock pin
+slew at TT is 64.4 ps against 60 on 103 of 19,778 pins, at leaf drivers that
+drive up to 24 sinks with no tree below them. Slack, drc, lvs, routing and
+the rest passed. The layout of record stays the one above until this one
+signs off.
 
 Resolved: the flow's own routed report (`reports/routed_*.txt`) read HALF hold
 -2.9 ps at FF where sign-off reads +4.2 ps. Its extraction in `build/views`
