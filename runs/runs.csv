@@ -18,3 +18,4 @@ trunk-reroute,4,soft pin-edge keep-outs,trunks routed again,,,,,,,,,,0,not finis
 detail-route-eco,4,soft pin-edge keep-outs,detailed route ECO and GDS,93890,14595,,-10.8,-22.7,,,-6.6,-14.2,0,2,sign-off FAIL: 23 passed; open routing slack clocks electrical; lvs failed only on a stale pending row since removed
 detail-route-eco-cells,4,soft pin-edge keep-outs,ECO with new cells and threshold swaps on the route of detail-route-eco,94046,,,met,,met,met,met,met,0,2,sign-off (not recorded): slack passes in every mode and corner; open routing (2 M4 spacing) clocks electrical
 eco-split-hold,4,soft pin-edge keep-outs,ECO with split wires and port taps then hold ECO on kept wires,,14361,,7.8,0.0,,,,4.2,0,0,sign-off FAIL: 25 passed; slack clocks electrical failed only on stale pending rows (all items pass)
+balanced-tree,4,soft pin-edge keep-outs,grouped balanced tree with leaf-ordered scan chains through the ECO stages,77372,,,7.9,0.0,,,,5.7,0,0,sign-off FAIL: 27 passed; clocks failed on clock pin slew at TT (64.4 ps; 103 pins); own clock insertion and skew met
