@@ -36,6 +36,8 @@ CELL_LEFS    := $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1
 export DESIGN CONTAINERS THREADS FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS
 export SLOW_LIBS := $(call corner_libs,SS) $(call seq_libs,SS) $(MACRO_LIBS)
 export FAST_LIBS := $(call corner_libs,FF) $(call seq_libs,FF) $(MACRO_LIBS)
+# The typical corner, at which sign-off holds the clock pin slew
+export TYPICAL_LIBS := $(call corner_libs,TT) $(call seq_libs,TT) $(MACRO_LIBS)
 export FLOW_SETTINGS := flow/floorplan.json
 
 # SYNTHESIS SETTINGS
@@ -71,14 +73,27 @@ build/flow/lib/%.lib: $(LIB_DIR)/%.lib
 # SOURCE STAMPS
 # Stages depend on a stamp of each source file that changes only with its
 # content, so a fresh checkout over a kept build folder redoes only the stages
-# whose inputs really changed
+# whose inputs really changed. The stamps of the project's sources are brought up
+# to date when the makefile is read, before any rule is weighed: a stamp rule
+# whose recipe ran in the same make counted as changed for the second target that
+# read it, which then ran again with nothing changed (a hold plan of the routed
+# layout, and every stage after it).
 STAMPS := build/stamps
 src = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+STAMPED := $(wildcard rtl/*.sv flow/* sdc/*.sdc scripts/* tb/*.sv)
+STAMPS_UPDATED := $(shell for f in $(STAMPED); do [ -f $$f ] || continue; s=$(STAMPS)/$$f.md5; mkdir -p $${s%/*}; \
+  md5sum < $$f > $$s.new; if cmp -s $$s.new $$s; then rm $$s.new; else mv $$s.new $$s; fi; done)
 
-$(STAMPS)/%.md5: % FORCE
+# A generated source (the stand-in top level) is stamped when a stage needs it
+$(STAMPS)/build/%.md5: build/% FORCE
 	@mkdir -p $(@D)
 	@md5sum < $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Every other stamp was written above; a source outside those folders is stamped once
+$(STAMPS)/%.md5: | %
+	@mkdir -p $(@D)
+	@md5sum < $* > $@
 
 .PHONY: FORCE
 FORCE:
@@ -135,8 +150,9 @@ $(FLOW_DIR)/reports/placed_%.txt: $(FLOW_DIR)/9_placed.odb $(call src,flow/repor
 	@$(call run,INPUT=$< MODE=$* SDC=sdc/$*.sdc $(OPENROAD) flow/report.tcl,$@)
 	@grep "^SUMMARY" $@
 
-# CTS_TCL=flow/cts_grouped.tcl builds the grouped and balanced tree of runs/tree_balanced_c4.rst
-CTS_TCL ?= flow/cts.tcl
+# The grouped and balanced tree of runs/tree_balanced_c4.rst; CTS_TCL=flow/cts.tcl builds the
+# builder-balanced tree of the earlier layouts (runs/eco_split_c4.rst)
+CTS_TCL ?= flow/cts_grouped.tcl
 # With the grouped tree, the scan chains are walked again leaf by leaf (flow/scan_reorder.py)
 CTS_GROUPED := $(filter flow/cts_grouped.tcl,$(CTS_TCL))
 CTS_DEPS := $(if $(CTS_GROUPED),$(call src,flow/tree_balance.tcl) $(call src,flow/scan_reorder.py))
@@ -216,9 +232,36 @@ $(FLOW_DIR)/16_hold.odb: $(FLOW_DIR)/15_swap.odb $(foreach mode,full half shift,
 	@$(call run,INPUT=$< OUTPUT=$@ HOLD_PLANS="$(foreach mode,full half shift,$(FLOW_DIR)/16_hold_$(mode).txt)" HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SDC=sdc/full.sdc $(OPENROAD) flow/eco_hold.tcl,$(@:.odb=.log))
 	@grep "^eco hold\|worst slack\|Number of violations" $(@:.odb=.log) | tail -12
 
+# Leaf drivers sized up for clock pin slew at TT on the routed wires; sign-off's limit is
+# 60 ps, and 8 ps is kept for the leaf nets' new routes and the tree's later ECOs
+CLOCK_SLEW_TARGET_PS := 52
+$(FLOW_DIR)/17_clock_slew_plan.txt: $(FLOW_DIR)/16_hold.odb $(call src,flow/eco_clock_slew_plan.tcl) $(call src,flow/extract.tcl) $(call seq_libs,TT) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+	@$(call run,INPUT=$< OUTPUT=$@ CLOCK_SLEW_TARGET_PS=$(CLOCK_SLEW_TARGET_PS) SDC=sdc/full.sdc $(OPENROAD) flow/eco_clock_slew_plan.tcl,$(@:.txt=.log))
+	@grep "^clock slew: [0-9]* sizings" $(@:.txt=.log)
+
+$(FLOW_DIR)/17_clock_slew.odb: $(FLOW_DIR)/16_hold.odb $(FLOW_DIR)/17_clock_slew_plan.txt $(call src,flow/eco_clock_slew.tcl) $(STAGE_TCL)
+	@$(call run,INPUT=$< OUTPUT=$@ SLEW_PLAN=$(FLOW_DIR)/17_clock_slew_plan.txt $(OPENROAD) flow/eco_clock_slew.tcl,$(@:.odb=.log))
+	@grep "^clock slew: [0-9]* drivers sized\|Number of violations" $(@:.odb=.log) | tail -3
+
+# Hold ECO after the slew sizing, as after the swaps; with no endpoint below the margin in
+# any mode the database is kept as it is
+$(FLOW_DIR)/18_hold_%.txt: $(FLOW_DIR)/17_clock_slew.odb $(call src,flow/eco_hold_plan.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/%.sdc) $(call src,sdc/common.sdc)
+	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/$*.sdc HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(OPENROAD) flow/eco_hold_plan.tcl,$(@:.txt=.log))
+	@grep "eco plan" $(@:.txt=.log)
+
+HOLD_PLANS_18 := $(foreach mode,full half shift,$(FLOW_DIR)/18_hold_$(mode).txt)
+$(FLOW_DIR)/18_hold.odb: $(FLOW_DIR)/17_clock_slew.odb $(HOLD_PLANS_18) $(call src,flow/eco_hold.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+	@if [ -z "$$(cat $(HOLD_PLANS_18) | tr -d '[:space:]')" ]; then \
+	  echo "18_hold: no hold endpoint below $(ECO_HOLD_MARGIN_PS) ps in any mode, 17_clock_slew kept" | tee $(@:.odb=.log); \
+	  cp $< $@; \
+	else \
+	  $(call run,INPUT=$< OUTPUT=$@ HOLD_PLANS="$(HOLD_PLANS_18)" HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SDC=sdc/full.sdc $(OPENROAD) flow/eco_hold.tcl,$(@:.odb=.log)) || exit 1; \
+	  grep "^eco hold\|worst slack\|Number of violations" $(@:.odb=.log) | tail -12; \
+	fi
+
 # GDS
-# The last stage is the hold ECO after the swaps; FINAL_STAGE=13_route streams the route itself
-FINAL_STAGE ?= 16_hold
+# The last stage is the hold ECO after the clock slew sizing; FINAL_STAGE=13_route streams the route itself
+FINAL_STAGE ?= 18_hold
 # The layer map's LEF paths count from the DEF's folder, so the map is written beside it
 GDS_FILES := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 $(FLOW_DIR)/def/klayout.lyt: $(call src,flow/flow.mk)
@@ -379,7 +422,7 @@ $(FLOW_DIR)/def/%.def: $(FLOW_DIR)/%.odb $(call src,flow/write_def.tcl)
 	@mkdir -p $(@D)
 	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/write_def.tcl,$(@:.def=.log))
 
-STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route 14_eco 15_swap 16_hold
+STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route 14_eco 15_swap 16_hold 17_clock_slew 18_hold
 
 floorplan: $(FLOW_DIR)/5_scan.odb
 place: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/placed_$(mode).txt)

@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 variant = "main"
-stage = "16_hold"
+stage = "18_hold"
 
 [files]
 synth = "build/flow/main/synth/hob_slice.v"

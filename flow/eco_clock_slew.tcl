@@ -1,0 +1,88 @@
+# CLOCK PIN SLEW ECO on the routed database
+# The leaf drivers that flow/eco_clock_slew_plan.tcl sized for clock pin slew at TT take
+# their new cells; only they move, and only their nets lose their wires and are routed
+# again; every other wire stays. The hold plans after this stage take the earlier leaf
+# arrivals.
+source flow/load.tcl
+load_stage $::env(INPUT)
+set block [ord::get_db_block]
+set reports [file dirname $::env(OUTPUT)]/reports
+file mkdir $reports
+
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M5-M6
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -start_incremental
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+set sized 0
+set file [open $::env(SLEW_PLAN)]
+foreach line [split [read $file] "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {[llength $line] != 2} { error "clock slew: unparsed line in $::env(SLEW_PLAN): $line" }
+  lassign $line name master
+  set inst [$block findInst $name]
+  set cell [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $cell eq "NULL"} { error "clock slew: $name or $master of the plan is not in the database" }
+  puts "clock slew: $name [[$inst getMaster] getName] -> $master"
+  $inst swapMaster $cell
+  incr sized
+}
+close $file
+puts "clock slew: $sized drivers sized"
+
+# LEGALIZE: cells that stayed as they were are locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set dirty [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set dirty [$net getName] $net
+  }
+}
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_clock_slew_congestion.rpt
+puts "clock slew: [dict size $dirty] changed nets routed again, every other wire kept"
+
+detailed_route -output_drc $reports/eco_clock_slew_route_drc.rpt -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
+  -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/eco_clock_slew_antenna.rpt
+set fillers {}
+foreach flavour {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+write_db $::env(OUTPUT)
+
