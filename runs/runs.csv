@@ -19,3 +19,4 @@ detail-route-eco,4,soft pin-edge keep-outs,detailed route ECO and GDS,93890,1459
 detail-route-eco-cells,4,soft pin-edge keep-outs,ECO with new cells and threshold swaps on the route of detail-route-eco,94046,,,met,,met,met,met,met,0,2,sign-off (not recorded): slack passes in every mode and corner; open routing (2 M4 spacing) clocks electrical
 eco-split-hold,4,soft pin-edge keep-outs,ECO with split wires and port taps then hold ECO on kept wires,,14361,,7.8,0.0,,,,4.2,0,0,sign-off FAIL: 25 passed; slack clocks electrical failed only on stale pending rows (all items pass)
 balanced-tree,4,soft pin-edge keep-outs,grouped balanced tree with leaf-ordered scan chains through the ECO stages,77372,,,7.9,0.0,,,,5.7,0,0,sign-off FAIL: 27 passed; clocks failed on clock pin slew at TT (64.4 ps; 103 pins); own clock insertion and skew met
+clock-slew-eco,4,soft pin-edge keep-outs,balanced tree with 38 leaf clock gates sized for TT clock pin slew on the routed wires (17_clock_slew; 18_hold kept it),77372,12675,56.3,7.9,0.0,432.6,4205.0,6.8,4.6,0,0,SIGNOFF PASS: 28 passed; clock pin slew 55.1 ps at TT; own clock insertion 258.5 to 313.1 ps and skew 54.6 ps met
