@@ -282,3 +282,9 @@ database), and runs the flow and sign-off again. Until it signs off, the
 layout of record stays the earlier ``16_hold`` of ``build/flow/main`` (flow
 default ``CTS_TCL=flow/cts.tcl``); this layout is kept in
 ``build/flow/balanced``.
+
+Since then: the clock pin slew was fixed by an ECO on this layout's routed
+wires (``17_clock_slew``, ``18_hold``), which then signed off and became the
+layout of record in ``build/flow/main``, with ``CTS_TCL=flow/cts_grouped.tcl``
+the flow's default (``runs/clock_slew_c4.rst``). The earlier tree's layout is
+kept aside in ``build/flow/oldtree``.
