@@ -1,5 +1,5 @@
-# Built at four containers, the count nearest the planned size (see runs/)
-CONTAINERS ?= 4
+# Six containers fill the 1,434-cycle ODU4 frame; the RTL refuses any other count
+CONTAINERS := 6
 
 include flow/flow.mk
 

@@ -3,9 +3,10 @@
 .DEFAULT_GOAL := synth
 
 DESIGN       := hob_slice
-CONTAINERS   ?= 6
+CONTAINERS   := 6
 VARIANT      ?= main
-THREADS      ?= 8
+# One thread count for every stage, so that a rebuild gives the same layout
+THREADS      := 12
 FLOW_DIR     := build/flow/$(VARIANT)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM

@@ -294,7 +294,7 @@ def resets():
     sc.special(None, 7, 32, 3, 0)
     sc.special(None, 7, 32, 4, 1)
     config(sc, mf=(0, 0))
-    standard_streams(sc, frames + 2, 0, 0, leads=(2, 9, 41, 75))
+    standard_streams(sc, frames + 2, 0, 0, leads=(2, 9, 41, 75, 20, 63))
     u = sc.at
 
     # core resets in each phase of ln6 and ln3
@@ -512,7 +512,7 @@ def search():
     it is in frame, and it acquires the new offset after five misses. A few of
     those candidates are followed by a miss. Slips go alternately later and
     earlier, which keeps the frames inside the offset window."""
-    per = hm.WORD_BYTES // hm.C
+    per = -(-hm.WORD_BYTES // hm.C)
     spacing = 10
     order = offset_order(113)
     plans = []
@@ -522,7 +522,7 @@ def search():
         plan = []
         for i in range(1, per):
             failed = i % 5 == 1 + c % 3
-            plan.append((n, order[c + hm.C * i], i % 2 == 1, failed))
+            plan.append((n, order[(c + hm.C * i) % hm.WORD_BYTES], i % 2 == 1, failed))
             n += spacing + (2 if failed else 0)
         plans.append(plan)
         end = max(end, n)

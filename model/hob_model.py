@@ -3,8 +3,8 @@ import itertools
 from dataclasses import dataclass, field
 
 # SIZES
-BUILT_CONTAINERS = 4
-MAX_CONTAINERS = 6          # register map and tags leave room for six
+BUILT_CONTAINERS = 6
+MAX_CONTAINERS = 6
 WORD_BYTES = 64
 ROW_BYTES = 3824
 FRAME_BYTES = 4 * ROW_BYTES
@@ -16,8 +16,8 @@ CFG_CYCLE = 10.0 / 0.8143
 # A register effect reaches the core between LAT_MIN and LAT_MAX FULL cycles
 # after the bench starts the transfer: a cfg edge and up to four cycles to
 # reg_ack, then the copy. Status read back is up to one copy time old.
-# The copy is bounded by 0.5 us, shorter than the 0.78 us frame at four
-# containers, so that a write made early in a frame lands at the next pulse.
+# The copy is bounded by 0.5 us, well inside the 1.1677 us frame, so that a
+# write made early in a frame lands at the next pulse.
 COPY_CYCLES = 614
 LAT_MIN = 30
 LAT_MAX = 65 + COPY_CYCLES
@@ -36,11 +36,12 @@ ERR_BITS = {"tag": 0, "fp": 1, "cmd_dropped": 8}
 
 
 def set_containers(count):
-    """Size the model for a container count; every size below follows from it."""
+    """Size the model for the built count; every size below follows from it."""
     global C, PERIOD, REGION_PAIRS, LARGEST_OFFSET, D_MIN, D_MAX, DECISION_PHASE
     global ID_VALUE, PROV_MASK, CFG_FIELDS, MAP_WORDS
-    if not 4 <= count <= 6:
-        raise ValueError(f"container count {count} is outside 4 to 6")
+    # The system frame is one ODU4 frame (1,434 ln6 cycles) only at six containers
+    if count != BUILT_CONTAINERS:
+        raise ValueError(f"container count {count} is not the built count of {BUILT_CONTAINERS}")
     C = count
     PERIOD = C * FRAME_WORDS
     REGION_PAIRS = 256 // C

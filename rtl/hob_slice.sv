@@ -1,6 +1,6 @@
 // Top of the HOB slice: clocking, resets, register port and the datapath units.
 module hob_slice #(
-  parameter int CONTAINERS = 4
+  parameter int CONTAINERS = 6
 ) (
   // Ingress
   input  logic         in_valid,
@@ -50,6 +50,12 @@ module hob_slice #(
 );
 
   localparam int C = CONTAINERS;
+
+  // The system frame is 239 words for each of six containers, 1,434 ln6 cycles
+  // or one ODU4 frame (1.1677 us), so no other count can be built.
+  if (CONTAINERS != 6) begin : g_count_check
+    $error("hob_slice is built for six containers, not %0d", CONTAINERS);
+  end
 
   // CLOCKS AND RESETS
   logic clk_cfg;

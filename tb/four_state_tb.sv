@@ -3,7 +3,7 @@
 
 module four_state_tb;
 
-  localparam int C = 4;
+  localparam int C = 6;
   localparam int PERIOD = C * 239;
   localparam int FRAMES = 3;
   localparam int SIGNALS = 38;

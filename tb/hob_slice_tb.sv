@@ -3,7 +3,7 @@
 
 module hob_slice_tb;
 
-  localparam int C = 4;
+  localparam int C = 6;
   localparam int WORDS = 239;
   localparam int PERIOD = C * WORDS;
   localparam int MAXS = 1024;

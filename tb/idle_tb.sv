@@ -3,7 +3,7 @@
 
 module idle_tb;
 
-  localparam int C = 4;
+  localparam int C = 6;
   localparam int PERIOD = C * 239;
 
   // DUT PORTS

@@ -84,8 +84,7 @@ def test_frame_geometry():
     assert hm.FRAME_WORDS == 239
 
 
-@pytest.mark.parametrize("count, period, d_min, d_max, pairs", [
-    (4, 956, 16, 258, 64), (5, 1195, 20, 196, 51), (6, 1434, 24, 130, 42)])
+@pytest.mark.parametrize("count, period, d_min, d_max, pairs", [(6, 1434, 24, 130, 42)])
 def test_sizes_follow_the_count(containers, count, period, d_min, d_max, pairs):
     containers(count)
     assert (hm.C, hm.PERIOD, hm.D_MIN, hm.D_MAX, hm.REGION_PAIRS) == (count, period, d_min, d_max, pairs)
@@ -95,11 +94,16 @@ def test_sizes_follow_the_count(containers, count, period, d_min, d_max, pairs):
 
 
 def test_built_count_is_the_default():
-    assert hm.C == hm.BUILT_CONTAINERS == 4
-    assert hm.ID_VALUE == 0x484F0104
+    assert hm.C == hm.BUILT_CONTAINERS == 6
+    assert hm.ID_VALUE == 0x484F0106
 
 
-@pytest.mark.parametrize("count", [3, 7])
+def test_frame_period_is_one_odu4_frame():
+    assert hm.PERIOD == 1434
+    assert hm.PERIOD * 0.8143 == pytest.approx(1167.7, abs=0.1)
+
+
+@pytest.mark.parametrize("count", [3, 4, 5, 7])
 def test_count_outside_the_legal_range_is_refused(containers, count):
     with pytest.raises(ValueError):
         containers(count)
@@ -209,8 +213,8 @@ def test_multiframe_offset_rewrites_jc_from_state():
         assert e.oh["psi"] == gen_cases.client_msi(0, n - 2)
 
 
-@pytest.mark.parametrize("count", [4, 6])
-def test_short_scenario_at_each_count(containers, count):
+@pytest.mark.parametrize("count", [6])
+def test_short_scenario_at_the_built_count(containers, count):
     containers(count)
     sc = small_scenario(leads=[0] * (count - 1) + [2], frames=12)
     model = hm.Model(sc)
@@ -230,9 +234,9 @@ def test_short_scenario_at_each_count(containers, count):
     assert sum(1 for line in lines if line.startswith("E ")) == 12 * count
 
 
-def test_model_refuses_a_scenario_of_another_count(containers):
+def test_model_refuses_a_scenario_of_another_count():
     sc = small_scenario()
-    containers(6)
+    sc.containers = 4
     with pytest.raises(ValueError):
         hm.Model(sc)
 
@@ -356,7 +360,7 @@ def test_search_case_acquires_every_byte_offset():
     assert sorted(offsets) == list(range(hm.WORD_BYTES))
     for c in range(hm.C):
         events = [kind for _, kind in model.sims[0].alarm_events[c]]
-        assert events.count("realign") == hm.WORD_BYTES // hm.C - 1
+        assert events.count("realign") == -(-hm.WORD_BYTES // hm.C) - 1
         assert events.count("oof") >= events.count("realign")
 
 
@@ -368,7 +372,7 @@ def jc_decisions(model, c, slot):
 
 def test_mfoffset_case_steps_and_bad_crc():
     sc, model = built("mfoffset")
-    leads = (1, 77, 5, 40)
+    leads = (1, 77, 5, 40, 2, 17)
     for c in range(hm.C):
         first = [(40 + leads[c] + k) % 80 for k in range(8, 13)]
         # the step that answers the change, then the step one multiframe on
