@@ -76,7 +76,8 @@
       "+test=map",
       "+test=delay",
       "+test=msi",
-      "+test=search"
+      "+test=search",
+      "+test=fplate"
     ]
   },
   "spec": "doc/plan.rst",

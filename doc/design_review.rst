@@ -87,12 +87,22 @@ that covers it. Bench runs are named by their plusargs.
        ``scripts/mux_live_sta.tcl`` at SS and FF and ``scripts/switch_sim.py``
        on the laid-out mux, both run by ``make signoff`` (runs/routed_c4.rst)
    * - R9
-     - Choosing the container count by cell count gives up capacity.
-     - medium
-     - Not adopted: the statement of work accepts 4 to 6 containers at about
-       50,000 cells, and throughput is measured on a full stream at the built
-       count.
-     - ``test=workload`` throughput figure; first synthesis record in runs/
+     - Choosing the container count by cell count gives up capacity, and below
+       six it breaks the frame rate. At four containers the system frame was
+       239 x 4 = 956 ln6 cycles, but an ODU4 frame is 1,434 cycles (1.1677 us)
+       at every count. A framer carrying four ODU4 at line rate sends 956 words
+       in every 1,434 cycles and the pulse source pulses every 1,434 cycles, so
+       the slice read each container 1.5 times faster than it was written. The
+       bench passed because it drove the same wrong period.
+     - high
+     - Adopted. The slice is built at six containers, the RTL stops at
+       elaboration on any other count, and the model refuses other counts. The
+       planned size is corrected to 82,000 cells from the first synthesis at
+       six. The plan states what a four- or five-container derivative must
+       keep.
+     - ``test=workload`` at six: 1,000 words per 1,000 cycles over whole
+       frames with every container provisioned; model test of the 1,434-cycle
+       period; ``runs/six_containers.rst``
    * - R10
      - After HALF to FULL, returning containers need FAS, multiframe lock, a
        buffer fill and two frames of BIP history, more than two frames.

@@ -180,8 +180,7 @@ effect in the core within 0.5 us of its ``reg_ack`` (PROV, DELAY and PT then at
 the next system frame start). Status is sampled in the core and copied to the
 cfg side the same way, so a read returns a value at most 0.5 us old. After a
 core reset, containers are provisioned again from the first system frame start
-after the configuration copy arrives. STATUS and ALARM of containers at or above
-the built count read 0, and map words 10C to 59 are unused when C is below 6.
+after the configuration copy arrives.
 
 Register map
 ============
@@ -197,13 +196,12 @@ Register map
    * - 0x000
      - ID
      - RO
-     - [31:0] 0x484F_0106 (the low byte is the built count)
+     - [31:0] 0x484F_0106 (the low byte is the container count)
      - constant
    * - 0x004
      - PROV
      - RW
-     - [5:0] container provisioned (bit c for container c); bits at or above
-       the built count are ignored and read 0
+     - [5:0] container provisioned (bit c for container c)
      - 0
    * - 0x008
      - DELAY

@@ -2,16 +2,13 @@
 HOB slice: the design
 =====================
 
-The HOB slice (``hob_slice``) switches up to C ODU4 containers between a line
+The HOB slice (``hob_slice``) switches six ODU4 containers between a line
 framer and the fabric adapter of an OTN switch chip. It takes the containers on
 a 512-bit word stream, finds each container's frame, aligns every frame to the
 system frame pulse in an SRAM buffer, rewrites the justification control of
 moved tributary slots, renumbers the multiframe indicators, regenerates the PSI,
 recomputes the path BIP-8 and sends the containers on a second 512-bit stream.
-Payload bytes pass unchanged. The slice is planned for six containers (600 Gb/s)
-and built for four (400 Gb/s), the count whose synthesized size comes nearest
-the planned 50,000 cells: 81,500 cells at six and 66,600 at four (first
-synthesis record in runs/).
+Payload bytes pass unchanged. The slice carries 600 Gb/s.
 
 The slice is one flat block in ASAP7 at 1.228 GHz. Ports and registers are
 specified in the interface note, and chip integration in the integration note.
@@ -19,15 +16,17 @@ specified in the interface note, and chip integration in the integration note.
 Sizes and rates
 ===============
 
-``CONTAINERS`` (C below) is the build parameter, legal from 4 to 6 and built at
-4. The figures below are for six and for the built four.
+An ODU4 frame lasts 1.1677 us, which is 1,434 cycles of the 1.228 GHz ln6
+clock. Six containers of 239 words fill exactly that period, so the slice is
+built for six and the system frame is one ODU4 frame. ``CONTAINERS`` (C below)
+is kept as a name in the RTL, and elaboration stops on any value but 6.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - rule
-     - at C = 6
+     - value
    * - word
      - 512 bits
      - 64 bytes
@@ -36,34 +35,57 @@ Sizes and rates
      - 239 words
    * - frame period P (FULL)
      - C x 239 cycles of ln6
-     - 1,434 cycles, 1.1677 us (C = 4: 956, 0.7785 us)
+     - 1,434 cycles, 1.1677 us
    * - frame period (HALF)
      - P / 2 cycles of ln3
-     - 717 cycles (C = 4: 478)
+     - 717 cycles, 1.1677 us
    * - containers in HALF
      - C / 2 (containers 0 to C/2 - 1)
-     - 3 (C = 4: 2)
+     - 3
    * - tributary slots
      - 80 per container
-     - 480 (C = 4: 320)
+     - 480
    * - multiframe
      - 80 frames (OMFI), 256 frames (MFAS)
      -
    * - buffer region
      - R = floor(256 / C) pairs, 2R words
-     - 42 pairs, 84 words (C = 4: 64, 128)
+     - 42 pairs, 84 words
    * - largest offset
      - 60 words of the container (one row, rounded up)
-     - 360 cycles (C = 4: 240)
+     - 360 cycles
    * - ``D_MIN``
      - 4C
-     - 24 cycles (C = 4: 16)
+     - 24 cycles
    * - ``D_MAX``
      - C x (2R - 60) - 14
-     - 130 cycles (C = 4: 258)
+     - 130 cycles
 
-At the built count every cycle of a full ingress stream carries a word, so the
-throughput is one word per cycle in both modes.
+Every cycle of a full ingress stream carries a word, so the throughput is one
+word per cycle in both modes.
+
+Planned size
+------------
+
+The statement of work estimates about 50,000 cells. The first synthesis at six
+containers gives 81,191 cells (``runs/six_containers.rst``), so the planned size
+is corrected to 82,000. The difference is mostly flops: the 512-bit datapath is
+registered at the input, after each rotator stage, at the buffer inputs and
+outputs and at the output, and every container has its own residual, first-word
+and second-word holds of 512 bits. Of the 81,191 cells, 24,646 are flops, and a
+large share of the rest are the multiplexers and buffers that feed them.
+
+Derivatives with fewer containers
+---------------------------------
+
+A four- or five-container slice must keep the system frame at 1,434 FULL cycles,
+because the framer and the pulse source run at the ODU4 frame rate. The
+derivative keeps the six-slot round, with the slots of the missing containers
+idle at ingress and egress, the buffer regions and ``D_MIN`` and ``D_MAX`` of
+the six-container build, and the register map with the PROV bits of the missing
+containers reading 0. Only the count check in ``hob_slice`` and the ID register's
+count field change. A build whose round is shorter than six cycles would read
+each container faster than the framer writes it.
 
 Frame format
 ============
@@ -225,8 +247,7 @@ read side. ``abuf_write`` holds the first word of a pair in a per-container
 register, and a completed pair waits in the pair queue for a write slot. An
 entry holds both words, because a container's next first word can arrive one
 cycle after its second word. The queue has (C + 1)/2 + 1 entries; under the
-stated interleave its measured occupancy never exceeded 4 at C = 6 and 3 at
-C = 4. At acquisition A_n continues from the container's write pointer, one
+stated interleave its measured occupancy never exceeded 4. At acquisition A_n continues from the container's write pointer, one
 word later if the parity rule needs it. When the pairing breaks, a lone word
 is written alone in a normal write slot.
 
@@ -284,7 +305,7 @@ cycle of its aligned word w (HALF: 3 in place of C). A word leaves at most
 13 cycles after its ingress cycle + D + offset(c) under the stated interleave
 (exactly 13 for round robin), for every D from ``D_MIN`` to ``D_MAX``. The
 smallest end-to-end latency is therefore ``D_MIN`` + 13 cycles for a container
-whose frame starts at the pulse: 29 cycles (23.6 ns) at four containers.
+whose frame starts at the pulse: 37 cycles (30.1 ns).
 
 A container whose ingress stops at a frame end (deprovisioning) may lose the
 last word of that final frame, because it waits in the first-word hold for a
@@ -590,11 +611,11 @@ byte compares sit ahead of the input register for the same reason.
 Floorplan
 =========
 
-The outline follows from the synthesized area at the built count. At four
-containers the standard cells take 11,375.7 um2 with every flop swapped for its
-scan twin (SDFHx1), and the eleven macros take 13,001.5 um2. At 53% starting
-utilization the core is 45,971 um2, which at 1.4 to 1 is 253.7 x 181.2 um, with
-a 2.16 um margin to the die.
+The outline follows from the synthesized area. The standard cells take
+14,006.8 um2 with every flop swapped for its scan twin (SDFHx1), and the eleven
+macros take 13,001.5 um2. At 53% starting utilization the core is 50,984 um2,
+which at 1.4 to 1 is 267.084 x 190.890 um, with a 2.16 um margin to the die
+(271.404 x 195.210 um, 52,981 um2).
 
 Synthesis keeps every register of the RTL under its own name. Equal registers
 without a reset are not merged, a register with a constant input is not
@@ -615,7 +636,7 @@ signal port meets a buffer at its pin.
      - the two 256x64 macros and the 128x64 macro in a column, pins facing west,
        2.16 um (eight rows and 45 M4 tracks, no cells) apart, next to ``just_unit``, ``slot_map``
        and ``egr_oh``
-   * - north band (about 95 um)
+   * - north band (about 105 um)
      - ingress units in the north-west near their pins, the pair queue and the
        read holds over the buffer, egress in the north-east
    * - north edge, centre

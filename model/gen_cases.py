@@ -545,9 +545,26 @@ def search():
     return sc
 
 
+def fplate():
+    """Every container at full load, and one system frame pulse ten cycles late.
+
+    The free-running wrap starts a frame and the late pulse a second, short one,
+    so every container's word pairs break once while the write slots are all in
+    use."""
+    frames = 24
+    sc = Scenario("fplate", frames, seed=71)
+    config(sc, mf=(0, 0))
+    standard_streams(sc, frames + 2, 0, 0)
+    sc.pulse_shift[10] = 10
+    clear_sticky(sc, sc.at(3, 20))
+    sc.read(sc.at(12, 20), "ERR", 0x2, 0x3)
+    read_status(sc, sc.at(frames - 3, 20))
+    return sc
+
+
 SCENARIOS = {"workload": workload, "half": half, "switch": switch, "resets": resets,
              "errors": errors, "mfoffset": mfoffset, "map": map_case, "delay": delay, "msi": msi,
-             "search": search}
+             "search": search, "fplate": fplate}
 
 
 def build(name):

@@ -10,6 +10,7 @@ ROW_BYTES = 3824
 FRAME_BYTES = 4 * ROW_BYTES
 FRAME_WORDS = FRAME_BYTES // WORD_BYTES
 EGRESS_LATENCY = 13
+LATE_PULSE = 3              # FULL cycles after a wrap that a pulse may still restart it
 FAS = bytes([0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28])
 CFG_CYCLE = 10.0 / 0.8143
 
@@ -641,6 +642,10 @@ class Sim:
     def thresh_at(self, t):
         return self.copy_at(t)["JC_THRESH"]
 
+    def late_pulse(self, n):
+        bound = 2 * LATE_PULSE if self.sc.half_at(self.fp[n] - 30) else LATE_PULSE
+        return self.sc.pulse_shift.get(n, 0) > bound
+
     def build_system_counters(self):
         n_all = len(self.fp)
         loads = {}
@@ -659,7 +664,10 @@ class Sim:
             if n in loads:
                 mf = loads[n]
             elif mf is not None:
-                mf = ((mf[0] + 1) % 256, (mf[1] + 1) % 80)
+                # A pulse more than three cycles after the free-running wrap starts a
+                # second frame, a short one that no container fills
+                step = 2 if self.late_pulse(n) else 1
+                mf = ((mf[0] + step) % 256, (mf[1] + step) % 80)
             self.sysmf[n] = mf
 
     def build_maps(self):
@@ -1220,6 +1228,10 @@ def apply_transitions(sim):
         if delta:
             mark(n - 1, "X")
             mark(n, "R")
+        # The short frame breaks each container's word pairs, and the lone word is
+        # dropped, which can be word 0 of the frame after
+        if sim.late_pulse(n):
+            mark(n + 1, "X")
     for n in sc.xframes:
         mark(n, "X")
     for (n, c), out in sim.outcomes.items():

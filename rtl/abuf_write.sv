@@ -112,6 +112,7 @@ module abuf_write #(
   logic         insert;
   logic [7:0]   ins_entry;
   logic         hold;
+  logic         broken;
 
   always_comb begin
     word0    = aw_emit && aw_word == 8'd0;
@@ -129,7 +130,12 @@ module abuf_write #(
     end
     next_entry = pos_entry == sel_last ? sel_base : pos_entry + 8'd1;
 
-    insert    = aw_valid && (sel_full || (keep && pos_odd));
+    // A pair broken while the container writes without a gap would cost a write
+    // slot, and every slot is used at full load. So the lone word is dropped
+    // instead: the held last word of the old frame, or a new word 0 at an odd
+    // position.
+    broken    = take && sel_assigned && (sel_full ? !need_odd : need_odd);
+    insert    = aw_valid && !broken && (sel_full || (keep && pos_odd));
     ins_entry = sel_full ? sel_hold_entry : pos_entry;
     hold      = aw_valid && keep && !pos_odd;
   end
