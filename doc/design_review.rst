@@ -3,8 +3,9 @@ Design review
 =============
 
 Each row below is a case in which the plan failed, found by working concrete
-cases through it before design work (R1 to R13) and in a second reading of the
-plan against the requirements (S1 to S4). A row gives the case, its severity,
+cases through it before design work (R1 to R13), in a second reading of the
+plan against the requirements (S1 to S4), and in a reading of the plan after
+it was fixed at six containers (T1 to T5). A row gives the case, its severity,
 the fix now in the design (or the reason for none), and the bench run or script
 that covers it. Bench runs are named by their plusargs.
 
@@ -168,3 +169,59 @@ that covers it. Bench runs are named by their plusargs.
      - Output ``core_clk`` after the mux and before the root gates; the
        framer, adapter and pulse source use it.
      - ``test=switch``: the bench drives the ingress from ``core_clk``
+   * - T1
+     - At six containers every write slot carries a pair (6 x 239 pairs in
+       1,434 slots every two frames). A pulse ten cycles late starts a short
+       frame, each container's frame moves on by two system frames and its
+       pairs break. Each lone word took a write slot, so the four-entry pair
+       queue overfilled, and containers 1 and 3 came out wrong in every later
+       frame.
+     - high
+     - A pair broken while the container writes without a gap drops its lone
+       word. Only the frame that loses the word goes unchecked.
+     - ``test=fplate``: 5,736 mismatches on the earlier RTL, none now
+   * - T2
+     - The plan said the egress phase stays the same across a mode switch. In
+       HALF the 13 pipeline cycles run on ln3, so at D = 60 word 0 leaves
+       73 ln6 cycles (59.4 ns) after the pulse in FULL and 70.0 ns in HALF.
+     - low
+     - Plan corrected: HALF egress is 13 FULL cycles (10.6 ns) later.
+     - ``test=switch`` checks egress against the model in both modes
+   * - T3
+     - The plan's derivative with fewer containers changed only the count
+       check. Built with ``CONTAINERS`` at 4, the phase wraps at 956 cycles
+       and pulses every 1,434 cycles give two frame starts per pulse.
+     - medium
+     - Plan corrected: a derivative is the six-container RTL with the PROV
+       bits of the missing containers held at 0.
+     - Elaboration stops on any count but 6; model test of the refused counts
+   * - T4
+     - The read schedule text used C for the round and said HALF frames
+       alternate between rows of the table. At M = 3 every first word is on
+       an even grid position, so no row changes.
+     - low
+     - Plan restated in terms of the round length M.
+     - ``test=half``
+   * - T5
+     - The plan addressed the justification state at 80c + slot, which is
+       399 for container 4, slot 79, past a 256-entry macro.
+     - low
+     - Plan corrected to 80 (c mod 3) + slot, as the RTL does.
+     - ``test=map`` and ``test=mfoffset`` on containers 3 to 5
+
+The reading at six containers also worked these cases through, and they hold:
+
+* Frame phase: FULL egress slots run from D + 13 to D + 13 + 1,433 after the
+  pulse and the next frame starts at 1,434. The 11-bit phase holds 1,433, and
+  in HALF it wraps from 1,432 to 0.
+* Pair grid: the region is 84 words, which is even, and 239 is odd, so the
+  parity rule survives the wrap of the region. A pair is one entry, so no pair
+  straddles the region end. Entries 252 to 255 are unused.
+* ``D_MIN`` and ``D_MAX``: 11 + 8 + 3 = 22 is below 24, and
+  6 x (84 - 60) - 14 = 130. A timing model of the buffer with offsets from 0
+  to 360 cycles kept at least 11 cycles between write and read at ``D_MIN``
+  and 15 cycles before an overwrite at ``D_MAX`` (7 and 9 in HALF).
+* HALF at three containers: first words fall on grid positions 0, 4 and 2,
+  so three pairs are read in every six cycles, one word per cycle.
+* Mode switch: the shortest high pulse is one ln6 high phase, 407.15 ps, and
+  the hand-over takes 8 ln3 cycles (13.0 ns).

@@ -82,9 +82,9 @@ A four- or five-container slice must keep the system frame at 1,434 FULL cycles,
 because the framer and the pulse source run at the ODU4 frame rate. The
 derivative keeps the six-slot round, with the slots of the missing containers
 idle at ingress and egress, the buffer regions and ``D_MIN`` and ``D_MAX`` of
-the six-container build, and the register map with the PROV bits of the missing
-containers reading 0. Only the count check in ``hob_slice`` and the ID register's
-count field change. A build whose round is shorter than six cycles would read
+the six-container build. It is the six-container RTL with the PROV bits of the
+missing containers held at 0 in ``cfg_regs`` and its own count in the ID
+register, so ``CONTAINERS`` stays 6. A build whose round is shorter than six cycles would read
 each container faster than the framer writes it.
 
 Frame format
@@ -247,9 +247,18 @@ read side. ``abuf_write`` holds the first word of a pair in a per-container
 register, and a completed pair waits in the pair queue for a write slot. An
 entry holds both words, because a container's next first word can arrive one
 cycle after its second word. The queue has (C + 1)/2 + 1 entries; under the
-stated interleave its measured occupancy never exceeded 4. At acquisition A_n continues from the container's write pointer, one
-word later if the parity rule needs it. When the pairing breaks, a lone word
-is written alone in a normal write slot.
+stated interleave its measured occupancy never exceeded 4. At acquisition A_n
+continues from the container's write pointer, one word later if the parity rule
+needs it, and a lone word is written alone in a write slot that the container
+left free before it acquired.
+
+At full load every write slot carries a pair, 6 x 239 pairs in 1,434 slots every
+two frames. A pair that breaks while the container writes without a gap, as
+after a short system frame, would therefore leave the queue one entry fuller for
+good, and a break in every container would overfill it. So such a lone word is
+dropped: the held last word of the old frame, or word 0 of the new frame at an
+odd position. The frame that loses a word is not checked at egress, and the
+queue never holds more than its steady four entries.
 
 Egress schedule
 ===============
@@ -267,23 +276,26 @@ number of words. Slots of containers that are not provisioned carry
 
 ``D`` is the DELAY register in FULL cycles in both modes. The system phase
 counts FULL cycles, by one per cycle in FULL and by two per cycle in HALF, so
-the buffer fill and the egress phase stay the same across a mode switch.
+the buffer fill stays the same across a mode switch. The 13 pipeline cycles
+after the buffer run on the core clock, so in HALF a word leaves 13 FULL cycles
+(10.6 ns) later against ``sys_fp`` than in FULL.
 
 Read schedule
 -------------
 
-Each read slot reads one pair. The first word of a pair of container c falls due
-on the grid C j + c, where j counts the container's words over frames and every
-pair starts at a j of the parity of c. These due cycles are spread over the
-2C-cycle grid, so each container's pair can be read in its own read slot, at
-most two cycles before the slot that its first word needs. The first word waits
-those cycles in a shared two-stage delay, and the second word waits in the
-container's second-word hold until its own slot C cycles later.
+Each read slot reads one pair. M is the round length, C in FULL and C/2 in
+HALF. The first word of a pair of container c falls due on the grid M j + c,
+where j counts the container's words over frames and every pair starts at a j
+of the parity of c. These due cycles are spread over the 2M-cycle grid, so each
+container's pair can be read in its own read slot, at most two cycles before the
+slot that its first word needs. The first word waits those cycles in a shared
+two-stage delay, and the second word waits in the container's second-word hold
+until its own slot M cycles later.
 
 .. list-table::
    :header-rows: 1
 
-   * - case (M is C in FULL, C/2 in HALF)
+   * - case
      - early cycles of the first word
    * - M odd
      - 0 or 1, by the parity of its grid position
@@ -292,9 +304,9 @@ container's second-word hold until its own slot C cycles later.
    * - M even, odd positions on the read parity
      - 1 for even c, 2 for odd c
 
-The schedule depends only on the system phase, the frame parity and D. In HALF
-the frame has an odd number of cycles, so frames alternate between the rows of
-the table; the grid itself runs on through the frame edge.
+The schedule depends only on the system phase, the frame parity and D. The grid
+runs on through the frame edge. In HALF (M = 3) every first word falls on an
+even grid position, so each container keeps its row of the table.
 
 Latency
 -------
@@ -344,12 +356,14 @@ first pulse after reset or after a mode change. Without pulses the phase runs
 free and wraps. A pulse up to three cycles after a wrap, as the first pulse on
 the new clock after a mode switch arrives, restarts the phase without a second
 frame start, so the frame parity and the multiframe counters advance exactly
-once per system frame.
+once per system frame. A pulse later than that starts a second, short frame,
+so the counters advance twice and every container's frame moves on by two
+system frames, which breaks its word pairs once (see the pair queue above).
 
 At egress, the MFAS byte gets the system MFAS and the OMFI byte the system OMFI
 of the frame. The remaining processing uses the justification state, 64 bits
 per slot in two 256x64 macros (containers 0 to 2 in one, 3 to 5 in the other,
-entry 80c + slot):
+entry 80 (c mod 3) + slot):
 
 .. list-table::
    :header-rows: 1
