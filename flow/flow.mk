@@ -65,7 +65,7 @@ VIEWS         := $(if $(filter main,$(VARIANT)),build/views,$(FLOW_DIR)/views)
 OPENROAD      := openroad -no_init -exit
 ODB_PYTHON    := openroad -python -exit
 
-.PHONY: synth floorplan place cts repaired route routed gds defs views ci-flow check-latency-bad check-mux-live-bad check-switch-bad check-scan-flush-bad check-four-state-bad check-cell-mix-bad check-idle-power-bad check-floorplan check-floorplan-bad check-floorplan-track-bad clean-flow
+.PHONY: check-handoff-sdc-bad synth floorplan place cts repaired route routed gds defs views ci-flow check-latency-bad check-mux-live-bad check-switch-bad check-scan-flush-bad check-four-state-bad check-cell-mix-bad check-idle-power-bad check-floorplan check-floorplan-bad check-floorplan-track-bad clean-flow
 
 build/flow/lib/%.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(@D)
@@ -296,9 +296,15 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(call src,flow/timing_model.t
 	@$(call run,INPUT=$(FLOW_DIR)/$(FINAL_STAGE).odb SPEF=$< MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  SDC=sdc/$(word 1,$(subst _, ,$*)).sdc OUTPUT=$@ $(OPENROAD) flow/timing_model.tcl,$(@:.lib=.log))
 
-views: $(FLOW_DIR)/$(DESIGN).gds $(VIEWS)/$(DESIGN).spef $(foreach mode,$(MODES),$(foreach corner,slow fast,$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+# One standalone SDC per mode for chip integration, with the port budgets counted from the
+# routed block's mean clock arrivals
+HANDOFF_SDCS := $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef $(call src,flow/handoff_sdc.tcl) $(call src,sdc/%.sdc) $(call src,sdc/common.sdc) $(FLOW_LIBS)
+	@$(call run,INPUT=$(FLOW_DIR)/$(FINAL_STAGE).odb SPEF=$< MODE=$* OUTPUT=$@ $(OPENROAD) flow/handoff_sdc.tcl,$(@:.sdc=_sdc.log))
+	@grep "^HANDOFF_SDC" $(@:.sdc=_sdc.log)
+
+views: $(FLOW_DIR)/$(DESIGN).gds $(VIEWS)/$(DESIGN).spef $(HANDOFF_SDCS) $(foreach mode,$(MODES),$(foreach corner,slow fast,$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 	@cp $(FLOW_DIR)/$(DESIGN).gds $(VIEWS)/
-	@cp sdc/*.sdc $(VIEWS)/
 
 # OWN CHECKS OF THE ROUTED BLOCK
 # Targets of the statement of work that sign-off does not measure. Each prints its figure
@@ -366,7 +372,31 @@ check-idle-power-bad: $(CHECKS_DIR)/idle_power.txt
 	  echo "idle_power.py passed FULL activity as idle"; false; \
 	else grep "^IDLE_POWER\|^MISS" $(CHECKS_DIR)/bad/power.log; echo "idle_power.py rejects FULL activity as idle, as it must"; fi
 
-OWN_CHECKS := $(CHECKS_DIR)/cell_mix.txt $(CHECKS_DIR)/idle_power.txt \
+# Each hand-off SDC read alone by OpenSTA on the routed netlist
+$(CHECKS_DIR)/handoff_sdc_%.txt: $(VIEWS)/$(DESIGN)_%.sdc $(call src,scripts/check_handoff_sdc.tcl) $(FLOW_LIBS)
+	@mkdir -p $(@D)
+	@$(call run,NETLIST=$(VIEWS)/$(DESIGN).v LIBS="$(SLOW_LIBS)" SDC=$< sta -no_init -exit scripts/check_handoff_sdc.tcl,$@.log)
+	@mv $@.log $@
+	@grep "^HANDOFF_SDC" $@
+
+# The SDC check must fail on a copy of the full SDC that sources common.sdc and on one with sys_fp misspelt
+check-handoff-sdc-bad: $(VIEWS)/$(DESIGN)_full.sdc
+	@mkdir -p $(CHECKS_DIR)/bad
+	@sed '3a source sdc/common.sdc' $< > $(CHECKS_DIR)/bad/handoff_source.sdc
+	@sed 's/\[get_ports sys_fp\]/[get_ports sys_pf]/' $< > $(CHECKS_DIR)/bad/handoff_port.sdc
+	@grep -q "^source" $(CHECKS_DIR)/bad/handoff_source.sdc && grep -q sys_pf $(CHECKS_DIR)/bad/handoff_port.sdc
+	@for copy in source port; do \
+	  if NETLIST=$(VIEWS)/$(DESIGN).v LIBS="$(SLOW_LIBS)" SDC=$(CHECKS_DIR)/bad/handoff_$$copy.sdc \
+	      sta -no_init -exit scripts/check_handoff_sdc.tcl > $(CHECKS_DIR)/bad/handoff_$$copy.log 2>&1; then \
+	    echo "check_handoff_sdc.tcl passed the $$copy copy"; exit 1; \
+	  elif grep -q "^HANDOFF_SDC FAIL" $(CHECKS_DIR)/bad/handoff_$$copy.log; then \
+	    grep "^HANDOFF_SDC FAIL" $(CHECKS_DIR)/bad/handoff_$$copy.log; \
+	  else tail -5 $(CHECKS_DIR)/bad/handoff_$$copy.log; exit 1; fi; \
+	done
+	@echo "check_handoff_sdc.tcl rejects both copies, as it must"
+
+OWN_CHECKS := $(foreach mode,$(MODES),$(CHECKS_DIR)/handoff_sdc_$(mode).txt) \
+  $(CHECKS_DIR)/cell_mix.txt $(CHECKS_DIR)/idle_power.txt \
   $(foreach mode,full half,$(CHECKS_DIR)/clock_latency_$(mode).txt) \
   $(foreach corner,slow fast,$(CHECKS_DIR)/mux_live_$(corner).txt) $(CHECKS_DIR)/switch_sim.txt \
   $(CHECKS_DIR)/scan_flush.txt $(CHECKS_DIR)/four_state.txt
@@ -412,7 +442,7 @@ check-switch-bad:
 	  echo "switch_sim.py passed a mux with its enable on the rising edge"; false; \
 	else grep "^SWITCH" $(CHECKS_DIR)/bad/switch.log; echo "switch_sim.py rejects the broken mux, as it must"; fi
 
-BAD_CHECKS := check-floorplan-bad check-floorplan-track-bad check-cell-mix-bad check-idle-power-bad check-latency-bad check-mux-live-bad check-switch-bad check-scan-flush-bad check-four-state-bad
+BAD_CHECKS := check-handoff-sdc-bad check-floorplan-bad check-floorplan-track-bad check-cell-mix-bad check-idle-power-bad check-latency-bad check-mux-live-bad check-switch-bad check-scan-flush-bad check-four-state-bad
 
 # PICTURE
 $(FLOW_DIR)/$(DESIGN).png: $(FLOW_DIR)/$(DESIGN).gds $(call src,flow/gds_picture.py)
