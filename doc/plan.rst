@@ -68,11 +68,11 @@ Planned size
 ------------
 
 The statement of work estimates about 50,000 cells. The first synthesis at six
-containers gives 81,191 cells (``runs/six_containers.rst``), so the planned size
+containers gives 82,506 cells (``runs/six_containers.rst``), so the planned size
 is corrected to 82,000. The difference is mostly flops: the 512-bit datapath is
 registered at the input, after each rotator stage, at the buffer inputs and
 outputs and at the output, and every container has its own residual, first-word
-and second-word holds of 512 bits. Of the 81,191 cells, 24,646 are flops, and a
+and second-word holds of 512 bits. Of the 82,506 cells, 24,660 are flops, and a
 large share of the rest are the multiplexers and buffers that feed them.
 
 Derivatives with fewer containers
@@ -626,10 +626,10 @@ Floorplan
 =========
 
 The outline follows from the synthesized area. The standard cells take
-14,006.8 um2 with every flop swapped for its scan twin (SDFHx1), and the eleven
-macros take 13,001.5 um2. At 53% starting utilization the core is 50,984 um2,
-which at 1.4 to 1 is 267.084 x 190.890 um, with a 2.16 um margin to the die
-(271.404 x 195.210 um, 52,981 um2).
+14,097.2 um2 with every flop swapped for its scan twin (SDFHx1), and the eleven
+macros take 13,001.5 um2. At 53% starting utilization the core is 51,149 um2,
+which at 1.4 to 1 is 267.570 x 191.160 um, with a 2.16 um margin to the die
+(271.890 x 195.480 um, 53,149 um2).
 
 Synthesis keeps every register of the RTL under its own name. Equal registers
 without a reset are not merged, a register with a constant input is not
