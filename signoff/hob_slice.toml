@@ -11,6 +11,13 @@ synth = "build/flow/main/synth/hob_slice.v"
 odb = "build/flow/$variant/$stage.odb"
 gds = "build/flow/$variant/hob_slice.gds"
 
+# OUTLINE
+# Die of the RTL freeze: 53% starting utilization at 1.4 to 1 on its synthesis
+
+[[goal]]
+figure = "die_area_um2"
+max = 53149.06
+
 # MODES
 
 [[mode]]
