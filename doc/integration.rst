@@ -3,8 +3,36 @@ HOB slice: integration
 =======================
 
 The chip holds eight slices, each between a line framer (west) and the fabric
-adapter (east). A slice is delivered as GDS, LEF, a Liberty timing model per
-mode, the netlist, SPEF and one SDC per mode.
+adapter (east). A slice is a hard block of 271.890 x 195.480 um. It is
+delivered as the views below, all written by ``make views`` from the routed
+database into ``build/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - content
+   * - GDS
+     - ``hob_slice.gds``
+     - routed and filled block, with the SRAM macros as abstracts
+   * - LEF
+     - ``hob_slice.lef``
+     - abstract with pins on their layers and edges, obstructions, and the
+       supply pins on the M7 straps
+   * - Liberty
+     - ``hob_slice_MODE_CORNER.lib``
+     - one timing model per mode (``full``, ``half``, ``shift``) and corner
+       (``slow``, ``fast``), from the extracted routed block
+   * - netlist
+     - ``hob_slice.v``, ``hob_slice_power.v``
+     - routed gate netlist, without and with supply pins
+   * - SPEF
+     - ``hob_slice.spef``
+     - parasitics of the routed block
+   * - SDC
+     - ``hob_slice_MODE.sdc``
+     - one standalone file per mode
 
 Clocks
 ======
@@ -36,15 +64,31 @@ The framer, the adapter and the frame-pulse source must take ``core_clk`` at
 this boundary. Their own mux would resolve a mode switch at another edge, and
 the slice has no backpressure, so a word would be lost or taken twice. Each
 clock input is driven by a BUFx8 or stronger, and the clock pins sit at the
-centre of the north edge.
+centre of the north edge. ``core_clk`` leaves the mux before the root clock
+gates, so the neighbours see the core clock at the mux output, and the port
+budgets below count from the mean arrival at the slice's registers behind the
+root gates.
 
 Resets
 ======
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and each is
-released inside the slice through its own synchronizer. The shortest low times
-are 32 ``cfg_clk`` cycles for ``core_rst_n`` (with ``cfg_clk`` running) and 8
-for ``cfg_rst_n``. Either may be asserted alone.
+released inside the slice through its own synchronizer. Either may be asserted
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - shortest low time
+     - what the neighbours see
+   * - ``core_rst_n``
+     - 32 ``cfg_clk`` cycles (320 ns), with ``cfg_clk`` running
+     - ``out_valid`` low at once, ingress words dropped, ``core_clk`` misses
+       two line cycles and then runs on
+   * - ``cfg_rst_n``
+     - 8 ``cfg_clk`` cycles (80 ns)
+     - ``reg_ack`` low, requests not taken
 
 Modes
 =====
@@ -61,7 +105,7 @@ Modes
      - 0
      - 0
      - 0
-     - up to 6 on ln6
+     - 0 to 5 on ln6
    * - HALF
      - 1
      - 0
@@ -73,13 +117,27 @@ Modes
      - 1
      - none
 
-``mode_half`` is asynchronous. Before FULL goes to HALF, containers 3 to 5 are
-deprovisioned by software.
+``mode_half`` is asynchronous. Before FULL goes to HALF, software deprovisions
+containers 3 to 5. The mux then hands the core over to the other line clock
+within eight ln3 cycles (13 ns), with no core pulse shorter than half an ln6
+period, and the carried containers are correct at egress again within two
+frames. A container returning after HALF to FULL carries data within five
+frames of valid ingress. The steps are in the design note.
+
+Scan
+====
+
+Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]`` on ``scan_clk`` with
+``scan_mode`` and ``scan_en`` high. Each chain passes from the core section to
+the register port section through a lockup latch. ``scan_mode`` replaces the
+core and register clocks by ``scan_clk`` and must be static in every mode.
 
 Port timing
 ===========
 
-Budgets count from the mean clock arrival at the slice's registers.
+Budgets count from the mean clock arrival at the slice's registers. The
+standalone SDC of each mode gives them as plain delays against the clock at
+the port, with that mean arrival folded in and named in a comment.
 
 .. list-table::
    :header-rows: 1
@@ -109,9 +167,14 @@ Budgets count from the mean clock arrival at the slice's registers.
      - 40% in, 50% out in shift
      - 4 fF
 
-Pins
-====
+The Liberty model of a mode is written from that mode's constraints, without
+the ports' driving cells, so the top level times the ports with its own
+drivers. The slow model is at SS, 0.63 V, 100 C and the fast one at FF.
+
+Pins and supply
+===============
 
 Ingress pins are on the west edge on M4 and M6, egress pins on the east edge on
 M4 and M6, and everything else on the north edge on M5, with the clock pins at
-its centre. Signals use M1 to M7. The block's supply pins are its M7 straps.
+its centre. Signals use M1 to M7. The block's supply pins are its M7 straps,
+and the top grid connects to them from M8 down.
