@@ -40,8 +40,13 @@ def frame(box, colour):
         pixels[y][x1] = pixels[y][x2] = colour
 
 
-# CELLS AS DENSITY
+# CELLS AS DENSITY, COLOURED BY UNIT
+# Ingress red, alignment buffer blue, justification and slot map green, egress
+# orange, everything else grey
+UNITS = [(("u_ing_frame", "u_ing_rotate"), (200, 40, 40)), (("u_abuf",), (40, 80, 220)),
+         (("u_just_unit", "u_slot_map"), (30, 150, 60)), (("u_egr_oh",), (230, 140, 0))]
 pixel_area = (1 / scale) ** 2
+unit_area = [[{} for _ in range(width)] for _ in range(height)]
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock() or not inst.isPlaced():
@@ -49,23 +54,34 @@ for inst in block.getInsts():
     box = inst.getBBox()
     x = min(width - 1, int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale))
     y = min(height - 1, int((die.yMax() - (box.yMin() + box.yMax()) / 2) * scale))
-    density[y][x] += master.getWidth() * master.getHeight() / pixel_area
+    area = master.getWidth() * master.getHeight() / pixel_area
+    density[y][x] += area
+    name = inst.getName()
+    unit = next((k for k, (prefixes, _) in enumerate(UNITS) if name.startswith(prefixes)), None)
+    unit_area[y][x][unit] = unit_area[y][x].get(unit, 0) + area
 bin_size = 4
 for y0 in range(0, height, bin_size):
     for x0 in range(0, width, bin_size):
         cells = [(y, x) for y in range(y0, min(height, y0 + bin_size)) for x in range(x0, min(width, x0 + bin_size))]
         value = sum(density[y][x] for y, x in cells) / len(cells)
         if value > 0:
-            shade = int(235 - 200 * min(1.0, value))
+            share = {}
             for y, x in cells:
-                pixels[y][x] = (shade, shade, shade)
+                for unit, area in unit_area[y][x].items():
+                    share[unit] = share.get(unit, 0) + area
+            unit = max(share, key=share.get)
+            base = (120, 120, 120) if unit is None else UNITS[unit][1]
+            weight = 0.25 + 0.75 * min(1.0, value)
+            colour = tuple(int(255 - (255 - c) * weight) for c in base)
+            for y, x in cells:
+                pixels[y][x] = colour
 
 # MACROS, BLOCKAGES, CORE AND PINS
 for blockage in block.getBlockages():
     frame(blockage.getBBox(), (220, 60, 160))
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
-        fill(inst.getBBox(), (90, 120, 200))
+        fill(inst.getBBox(), (200, 205, 225))
         frame(inst.getBBox(), (20, 40, 120))
         # Pin edge in orange
         box = inst.getBBox()
