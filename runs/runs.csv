@@ -20,3 +20,4 @@ detail-route-eco-cells,4,soft pin-edge keep-outs,ECO with new cells and threshol
 eco-split-hold,4,soft pin-edge keep-outs,ECO with split wires and port taps then hold ECO on kept wires,,14361,,7.8,0.0,,,,4.2,0,0,sign-off FAIL: 25 passed; slack clocks electrical failed only on stale pending rows (all items pass)
 balanced-tree,4,soft pin-edge keep-outs,grouped balanced tree with leaf-ordered scan chains through the ECO stages,77372,,,7.9,0.0,,,,5.7,0,0,sign-off FAIL: 27 passed; clocks failed on clock pin slew at TT (64.4 ps; 103 pins); own clock insertion and skew met
 clock-slew-eco,4,soft pin-edge keep-outs,balanced tree with 38 leaf clock gates sized for TT clock pin slew on the routed wires (17_clock_slew; 18_hold kept it),77372,12675,56.3,7.9,0.0,432.6,4205.0,6.8,4.6,0,0,SIGNOFF PASS: 28 passed; clock pin slew 55.1 ps at TT; own clock insertion 258.5 to 313.1 ps and skew 54.6 ps met
+six-containers,6,soft pin-edge keep-outs,global route,94579,14097,0.53,0.0,,,,,,0,not routed,RTL 064949c with the pair drop; tree spread 36.1 ps on its estimate; no overflow; all 1314 port registers inside their window

@@ -1,0 +1,90 @@
+========================================
+Rebuild at six containers, RTL freeze
+========================================
+
+The slice was rebuilt from synthesis at six containers, the count whose system
+frame is one ODU4 frame (1,434 ln6 cycles). The build folder started empty,
+every OpenROAD stage ran at ``THREADS=12`` (pinned in ``flow/flow.mk``), and one
+``make signoff`` drives the whole chain. The RTL is that of commit ``064949c``,
+which adds the pair drop of review finding T1 to the six-container build.
+
+A first start of the same chain on the RTL before the pair drop (``4740e14``)
+was stopped during global placement, when the review at six containers showed
+the pair queue fault. Nothing from it is kept.
+
+Synthesis and floorplan
+=======================
+
+.. code-block:: text
+
+   cells 82495, cell area 14097.2 um2 with scan flops, macro area 13001.5 um2
+   core 267.570 x 191.160 um, utilization 0.530
+   pins placed: west 517, east 517, north 122, total 1156
+   scan flops 24634, left as plain flops 12 (synchronizers, resets, clock mux), clock gates joined to scan_en 114
+
+Synthesis gives 82,506 cells (24,660 flops). The statement of work estimated
+about 50,000, so the planned size is corrected to 82,000 (see the plan). The
+die is 271.890 x 195.480 um, 53,149.06 um2, the area that the sign-off goal
+holds from the RTL freeze on.
+
+Placement
+=========
+
+Global placement took 34 minutes, mostly in its routability passes (weighted
+congestion 1.14 to 1.16 over seven passes) and in the resizer runs inside the
+timing-driven passes. Repair at placement started at -203.7 ps on the buffer
+read data (``u_abuf_read.rd_data[293]``) and ended at +0.8 ps on the placement
+estimate, with 1,093 hold buffers on the buffer macro inputs.
+
+Clock tree
+==========
+
+The grouped tree balanced 24,226 sinks with 1,612 delay buffers to a spread of
+36.1 ps on its own estimate. The flow's report on ``10_cts`` (placement
+estimate, SS) gives:
+
+.. code-block:: text
+
+   LATENCY ln6 slow sinks 24226 insertion_max 343.7 insertion_min 286.0 skew 57.7 p1 304.7 p99 333.2
+   LATENCY ln6 slow srams 11 from 308.1 to 321.1
+   LATENCY cfg slow sinks 451 insertion_max 323.2 insertion_min 301.8 skew 21.4
+
+The report's -1,457 ps setup on that database is the pair queue's write-slot
+clock gate: the tree split it into 82 copies, and their enable net hung on one
+NOR2x1 (195 fF, 3 ns slew) until the repair after the tree buffered it. The
+scan chains were walked again leaf by leaf, which cut cross-leaf hops from
+19,883 to 3,932.
+
+Repair and global route
+=======================
+
+Repair after the tree met setup on the estimate (+0.001 ps) with 5,237 hold
+buffers in FULL and 322 more in shift. Global route had no overflow (23.39% of
+the resources, 1,051,734 um), and every one of the 1,314 port registers stayed
+inside its window, so none was moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - minutes from the start of synthesis
+   * - ``9_placed``
+     - 84,794
+     - 43
+   * - ``10_cts``
+     - 88,643
+     - 61
+   * - ``11_cts_repair``
+     - 94,579
+     - 74
+   * - ``12_global_route``
+     - 94,579
+     - 81
+
+Not yet run
+===========
+
+Detailed routing started 84 minutes after synthesis. The ECO stages, the views, the whole
+sign-off run and the own checks of the routed layout had not run when this
+record was written.
