@@ -46,6 +46,26 @@ def frame(box, colour):
 UNITS = [(("u_ing_frame", "u_ing_rotate"), (200, 40, 40)), (("u_abuf",), (40, 80, 220)),
          (("u_just_unit", "u_slot_map"), (30, 150, 60)), (("u_egr_oh",), (230, 140, 0))]
 pixel_area = (1 / scale) ** 2
+
+
+def named_unit(name):
+    return next((k for k, (prefixes, _) in enumerate(UNITS) if name.startswith(prefixes)), None)
+
+
+# Synthesized gates carry no unit in their names, so each takes the unit of a
+# neighbour on its nets, over a few rounds from the named flops outwards
+unit_of = {inst.getName(): named_unit(inst.getName()) for inst in block.getInsts()}
+for _ in range(4):
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or len(net.getITerms()) > 64:
+            continue
+        names = [iterm.getInst().getName() for iterm in net.getITerms()]
+        known = next((unit_of[name] for name in names if unit_of[name] is not None), None)
+        if known is None:
+            continue
+        for name in names:
+            if unit_of[name] is None and name.startswith("_"):
+                unit_of[name] = known
 unit_area = [[{} for _ in range(width)] for _ in range(height)]
 for inst in block.getInsts():
     master = inst.getMaster()
@@ -56,8 +76,7 @@ for inst in block.getInsts():
     y = min(height - 1, int((die.yMax() - (box.yMin() + box.yMax()) / 2) * scale))
     area = master.getWidth() * master.getHeight() / pixel_area
     density[y][x] += area
-    name = inst.getName()
-    unit = next((k for k, (prefixes, _) in enumerate(UNITS) if name.startswith(prefixes)), None)
+    unit = unit_of[inst.getName()]
     unit_area[y][x][unit] = unit_area[y][x].get(unit, 0) + area
 bin_size = 4
 for y0 in range(0, height, bin_size):
