@@ -501,7 +501,10 @@ Mode switch
 1. Software deprovisions containers 3 to 5 (PROV) before FULL goes to HALF.
 2. ``mode_half`` changes. The mux stops the old clock at its low phase and
    starts the new one a few line cycles later. No core pulse is shorter than
-   half an ln6 period (407 ps).
+   half an ln6 period (407 ps). The pulse is measured at the output of the
+   mux gate ``u_core_mux/u_out``, the root of the core clock ahead of the
+   trunk driver, in a simulation of the laid-out mux cells with their
+   extracted delays, each arc taken in the pin states that the mode reaches.
 3. The framer, the adapter and the pulse source run on ``core_clk``, so no
    ingress word is lost or repeated in the gap.
 4. The carried containers keep frame and multiframe lock, their justification

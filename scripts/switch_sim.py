@@ -2,6 +2,7 @@
 import argparse
 import concurrent.futures
 import glob
+import itertools
 import os
 import re
 import shlex
@@ -15,6 +16,10 @@ PHASES = 8
 RTL_PULSE_LIMIT_PS = 407.0
 LAID_OUT_PULSE_LIMIT_PS = 407.0
 INPUT_PORTS = ["ln6_clk", "ln3_clk", "scan_clk", "scan_mode", "mode_half", "core_rst_n", "clear_ln6", "clear_ln3"]
+# Outputs of the ln6 and ln3 select gates in the states that each run of the laid-out mux
+# passes through. The switch also holds both selects low between the two line clocks.
+MODES = {"full": [(1, 0)], "half": [(0, 1)], "switch": [(1, 0), (0, 0), (0, 1)]}
+SELECTS = sorted({state for states in MODES.values() for state in states})
 RUN_LINE = re.compile(
     r"^SWITCH_RUN phase (\d+) events (\d+) pulses (\d+) min_high ([\d.]+) min_low ([\d.]+) glitches (\d+) "
     r"stalls (\d+) wrong (\d+) steady_ln6 ([\d.]+) ([\d.]+) steady_ln3 ([\d.]+) ([\d.]+)$")
@@ -113,6 +118,24 @@ dict for {name inst} $members {
   }
 }
 dict for {net port} $ports { puts $dump "PORT $net $port" }
+
+# Constant pins of each state, from the SDC's case analysis and the state's selects
+set ln6_select [get_pins -quiet u_core_mux/u_ln6_select/Y]
+set ln3_select [get_pins -quiet u_core_mux/u_ln3_select/Y]
+if {![llength $ln6_select] || ![llength $ln3_select]} { error "no select gates u_ln6_select and u_ln3_select" }
+foreach {ln6 ln3} {SELECTS} {
+  set_case_analysis $ln6 $ln6_select
+  set_case_analysis $ln3 $ln3_select
+  dict for {name inst} $members {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [[$iterm getMTerm] getName]
+      set value [sta::pin_sim_logic_value [get_pins "$name/$pin"]]
+      if {$value in {0 1}} { puts $dump "CASE $ln6 $ln3 $name $pin $value" }
+    }
+  }
+  unset_case_analysis [concat $ln6_select $ln3_select]
+}
 set out [[[$block findInst u_core_mux/u_out] findITerm Y] getNet]
 puts $dump "OUT [$out getName]"
 close $dump
@@ -126,6 +149,7 @@ def sanitize(name):
 
 def read_dump(path):
     cells, pins, ports, out = {}, [], {}, None
+    values = {state: {} for state in SELECTS}
     with open(path) as dump:
         for line in dump:
             fields = line.split()
@@ -139,6 +163,8 @@ def read_dump(path):
                 ports[fields[1]] = fields[2]
             elif fields[0] == "OUT" and len(fields) == 2:
                 out = fields[1]
+            elif fields[0] == "CASE" and len(fields) == 6 and all(x in ("0", "1") for x in fields[1:3] + fields[5:]):
+                values[(int(fields[1]), int(fields[2]))].setdefault(fields[3], {})[fields[4]] = int(fields[5])
             else:
                 raise Failure(f"{path}: unparsed line {line.strip()!r}")
     if not cells or out is None:
@@ -146,7 +172,11 @@ def read_dump(path):
     unknown = sorted(set(ports.values()) - set(INPUT_PORTS))
     if unknown:
         raise Failure(f"{path}: mux inputs {unknown} are no ports of clk_core_mux")
-    return cells, pins, ports, out
+    for state in SELECTS:
+        gate = values[state].get("u_core_mux/u_out", {})
+        if (gate.get("A2"), gate.get("B2")) != state:
+            raise Failure(f"{path}: selects {state[0]} {state[1]} give u_out A2 {gate.get('A2')} B2 {gate.get('B2')}")
+    return cells, pins, ports, out, values
 
 
 def write_netlist(path, cells, pins, ports, out):
@@ -185,7 +215,7 @@ def platform_models(platform):
 def write_models(path, masters, platform):
     # The kit's specify blocks list state-dependent paths, which Icarus does not tell apart.
     # Each model keeps the kit's function and gets one path from every input to every
-    # output, annotated from the SDF's unconditional IOPATHs.
+    # output, annotated with the IOPATH that filter_sdf picks for the state simulated.
     modules, primitives = platform_models(platform)
     texts = []
     for master in sorted(masters):
@@ -213,6 +243,68 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+# CONDITIONS
+COND_TOKEN = re.compile(r"\s*(1'b[01]|'b[01]|[01](?![\w'])|[A-Za-z_]\w*|==|!=|&&|\|\||[~!&|^()])")
+COND_LEVELS = [("||",), ("&&",), ("|",), ("^",), ("&",), ("==", "!=")]
+COND_OPERATORS = {"||": lambda a, b: a | b, "&&": lambda a, b: a & b, "|": lambda a, b: a | b,
+                  "^": lambda a, b: a ^ b, "&": lambda a, b: a & b, "==": lambda a, b: int(a == b),
+                  "!=": lambda a, b: int(a != b)}
+
+
+def condition_holds(text, inputs, values):
+    """Whether an SDF condition can be true with the pins in values fixed and every other input free."""
+    tokens, position = [], 0
+    while text[position:].strip():
+        match = COND_TOKEN.match(text, position)
+        if match is None:
+            raise Failure(f"COND {text!r}: cannot parse {text[position:].strip()!r}")
+        tokens.append(match.group(1))
+        position = match.end()
+
+    def binary(level, index):
+        if level == len(COND_LEVELS):
+            return unary(index)
+        left, index = binary(level + 1, index)
+        while index < len(tokens) and tokens[index] in COND_LEVELS[level]:
+            right, after = binary(level + 1, index + 1)
+            left, index = (tokens[index], left, right), after
+        return left, index
+
+    def unary(index):
+        token = tokens[index] if index < len(tokens) else None
+        if token in ("~", "!"):
+            operand, index = unary(index + 1)
+            return ("~", operand), index
+        if token == "(":
+            node, index = binary(0, index + 1)
+            if index >= len(tokens) or tokens[index] != ")":
+                raise Failure(f"COND {text!r}: unbalanced parentheses")
+            return node, index + 1
+        if token is not None and re.match(r"^(1?'b)?[01]$", token):
+            return int(token[-1]), index + 1
+        if token is not None and re.match(r"^[A-Za-z_]\w*$", token):
+            if token not in inputs:
+                raise Failure(f"COND {text!r}: {token} is no input of the cell")
+            return token, index + 1
+        raise Failure(f"COND {text!r}: cannot parse at {token!r}")
+
+    def evaluate(node, pins):
+        if isinstance(node, int):
+            return node
+        if isinstance(node, str):
+            return pins[node]
+        if node[0] == "~":
+            return 1 - evaluate(node[1], pins)
+        return COND_OPERATORS[node[0]](evaluate(node[1], pins), evaluate(node[2], pins))
+
+    tree, end = binary(0, 0)
+    if end != len(tokens):
+        raise Failure(f"COND {text!r}: cannot parse at {tokens[end]!r}")
+    free = sorted({token for token in tokens if re.match(r"^[A-Za-z_]", token)} - set(values))
+    return any(evaluate(tree, {**values, **dict(zip(free, bits))})
+               for bits in itertools.product((0, 1), repeat=len(free)))
+
+
 def cell_blocks(path):
     """Lines of each CELL of an SDF, as write_sdf lays them out."""
     block, depth = None, 0
@@ -230,13 +322,31 @@ def cell_blocks(path):
         raise Failure(f"{path}: unbalanced parentheses")
 
 
-def filter_sdf(source, target, cells):
-    """The mux cells' unconditional delays, in ns, each with the wire into its input added."""
+def filter_sdf(source, target, cells, inputs, states):
+    """The mux cells' delays in the given pin states, in ns, each with the wire into its input added."""
     # Icarus takes SDF numbers in the module's time unit whatever the TIMESCALE says, and
     # loses the clocks with -ginterconnect, so every value is written in ns and each wire
     # is folded into the delays of the cell input that it drives.
+    # Icarus does not tell state-dependent paths apart either. A path with COND entries gets,
+    # for each output edge, the latest of those whose condition can hold with the constant
+    # pins of one of the states. A path that none of them fits cannot move the output in
+    # those states and keeps its unconditional IOPATH.
     triple = re.compile(r"\(([-\d.]*):([-\d.]*):([-\d.]*)\)")
     number = re.compile(r"\((-?[\d.]+)\)")
+    iopath = re.compile(r"^\(IOPATH (\S+) (\S+) (.*)\)$")
+    conditional = re.compile(r'^\(COND (?:"[^"]*" )?(.*?) ?\(IOPATH (\S+) (\S+) (.*)\)\)$')
+
+    def edges(delays):
+        fields = re.findall(r"\(([^()]*)\)", delays)
+        if len(fields) == 1:
+            fields *= 2
+        if len(fields) != 2:
+            raise Failure(f"{source}: IOPATH delays {delays!r} are not one rise and one fall")
+        return [float(x) if x else None for x in fields]
+
+    def latest(chosen, edge):
+        found = [delays[edge] for delays in chosen if delays[edge] is not None]
+        return f"({max(found):.3f})" if found else "()"
 
     def late(text):
         def pick(match):
@@ -244,7 +354,7 @@ def filter_sdf(source, target, cells):
             return f"({max(values):.3f})" if values else "()"
         return triple.sub(pick, text)
 
-    wire_delay, kept = {}, {}
+    wire_delay, kept, conditioned = {}, {}, 0
     for block in cell_blocks(source):
         instance = next((re.match(r"^\s*\(INSTANCE\s*(.*?)\)\s*$", line) for line in block
                          if line.strip().startswith("(INSTANCE")), None)
@@ -263,17 +373,54 @@ def filter_sdf(source, target, cells):
             continue
         if name not in cells:
             continue
-        lines, depth, skip = [], 0, None
+        lines, paths, depth, skip, group = [], {}, 0, None, None
         for line in block:
             stripped = line.strip()
-            if skip is None and (stripped.startswith("(TIMINGCHECK") or stripped.startswith("(COND")):
-                skip = depth
-            if skip is None:
+            if skip is None and group is None:
+                if stripped.startswith("(TIMINGCHECK"):
+                    skip = depth
+                elif stripped.startswith("(COND"):
+                    group, start = [], depth
+            match = iopath.match(stripped) if skip is None and group is None else None
+            if group is not None:
+                group.append(late(stripped))
+            elif match:
+                if match.group(1, 2) not in paths:
+                    paths[match.group(1, 2)] = {"plain": [], "conditional": []}
+                    lines.append(match.group(1, 2))
+                paths[match.group(1, 2)]["plain"].append(late(line))
+            elif skip is None:
                 lines.append(f"  (INSTANCE {sanitize(name)})" if stripped.startswith("(INSTANCE") else late(line))
             depth += line.count("(") - line.count(")")
+            if group is not None and depth <= start:
+                entry = conditional.match(" ".join(group))
+                if entry is None:
+                    raise Failure(f"{source}: {name}: cannot parse {' '.join(group)!r}")
+                if entry.group(2, 3) not in paths:
+                    paths[entry.group(2, 3)] = {"plain": [], "conditional": []}
+                    lines.append(entry.group(2, 3))
+                try:
+                    holds = any(condition_holds(entry.group(1), inputs.get(name, set()), state.get(name, {}))
+                                for state in states)
+                except Failure as error:
+                    raise Failure(f"{source}: {name}: {error}")
+                paths[entry.group(2, 3)]["conditional"].append((holds, edges(entry.group(4))))
+                group = None
             if skip is not None and depth <= skip:
                 skip = None
-        kept[name] = lines
+        kept[name] = []
+        for line in lines:
+            if isinstance(line, str):
+                kept[name].append(line)
+                continue
+            plain, entries = paths[line]["plain"], paths[line]["conditional"]
+            held = [delays for holds, delays in entries if holds]
+            if not held and (plain or not entries):
+                kept[name] += plain
+                continue
+            chosen = held or [delays for _, delays in entries]
+            conditioned += 1
+            kept[name].append(f"    (IOPATH {line[0]} {line[1]} {latest(chosen, 0)} {latest(chosen, 1)})")
     # Tie cells have no arcs
     missing = sorted(name for name in set(cells) - set(kept) if not cells[name].startswith("TIE"))
     if missing:
@@ -290,7 +437,7 @@ def filter_sdf(source, target, cells):
     text.append(")")
     with open(target, "w") as sdf:
         sdf.write("\n".join(text) + "\n")
-    return len(kept), len(wire_delay)
+    return len(kept), len(wire_delay), conditioned
 
 
 # SIMULATION
@@ -347,8 +494,9 @@ def report(label, figures, limit):
     problems = []
     if figures["events"] != PHASES * 32:
         problems.append(f"{figures['events']} of {PHASES * 32} events ran")
-    if min(figures["min_high"], figures["min_low"]) < limit:
-        problems.append(f"pulse of {min(figures['min_high'], figures['min_low']):.1f} ps, below {limit:.1f} ps")
+    shortest = min(figures["min_high"], figures["min_low"], figures["steady_ln6"], figures["steady_ln3"])
+    if shortest < limit:
+        problems.append(f"pulse of {shortest:.1f} ps, below {limit:.1f} ps")
     for name in ("glitches", "stalls", "wrong"):
         if figures[name]:
             problems.append(f"{figures[name]} {name}")
@@ -364,7 +512,8 @@ def routed(label, corner, args, settings, out_dir):
     script = EXTRACT_TCL
     for key, text in {"{LIBS}": "{" + libs + "}", "{ODB}": args.odb, "{PLATFORM}": settings["PLATFORM_DIR"],
                       "{SPEF}": spef or "", "{TREE}": "1" if args.tree_built else "0", "{SDF}": full_sdf,
-                      "{DUMP}": dump, "{PORTS}": "{" + " ".join(INPUT_PORTS) + "}"}.items():
+                      "{DUMP}": dump, "{PORTS}": "{" + " ".join(INPUT_PORTS) + "}",
+                      "{SELECTS}": "{" + " ".join(f"{ln6} {ln3}" for ln6, ln3 in SELECTS) + "}"}.items():
         script = script.replace(key, text)
     tcl = os.path.join(out_dir, "extract.tcl")
     with open(tcl, "w") as handle:
@@ -375,17 +524,43 @@ def routed(label, corner, args, settings, out_dir):
             os.remove(stale)
     if run(["openroad", "-no_init", "-exit", tcl], log) != 0 or not os.path.exists(dump) or not os.path.exists(full_sdf):
         raise Failure(f"{label}: extraction failed, see {log}")
-    cells, pins, ports, out = read_dump(dump)
+    cells, pins, ports, out, values = read_dump(dump)
+    inputs = {}
+    for inst, pin, direction, _ in pins:
+        if direction == "in":
+            inputs.setdefault(inst, set()).add(pin)
     netlist = os.path.join(out_dir, "clk_core_mux.v")
     models = os.path.join(out_dir, "cells.v")
-    sdf = os.path.join(out_dir, "clk_core_mux.sdf")
+    sdfs = {mode: os.path.join(out_dir, "clk_core_mux.sdf" if mode == "switch" else f"clk_core_mux_{mode}.sdf")
+            for mode in MODES}
     write_netlist(netlist, cells, pins, ports, out)
     write_models(models, set(cells.values()), settings["PLATFORM_DIR"])
-    kept, wires = filter_sdf(full_sdf, sdf, cells)
+    conditioned = {}
+    for mode, sdf in sdfs.items():
+        kept, wires, conditioned[mode] = filter_sdf(full_sdf, sdf, cells, inputs, [values[x] for x in MODES[mode]])
     os.remove(full_sdf)
     print(f"  {label}: {len(cells)} cells from {args.odb}, {kept} with delays, {wires} wires folded into them, "
           f"parasitics {'SPEF ' + spef if spef else 'placement estimate'}")
-    return simulate(label, [models, netlist], out_dir, sdf=sdf, specify=True)
+    print(f"  {label}: paths timed by their conditions, "
+          + ", ".join(f"{count} in {mode}" for mode, count in conditioned.items()))
+
+    # The switch run gives the pulses of the whole sequence, hand-over included. Each steady
+    # state is taken from a run in its own state, in which the other line's leg keeps its
+    # unconditional arcs.
+    figures = simulate(label, [models, netlist], out_dir, sdf=sdfs["switch"], specify=True)
+    runs = {"switch": dict(figures)}
+    for mode, steady in (("full", "steady_ln6"), ("half", "steady_ln3")):
+        runs[mode] = simulate(f"{label} {mode}", [models, netlist], os.path.join(out_dir, mode), sdf=sdfs[mode],
+                              specify=True)
+        if runs[mode]["events"] != figures["events"]:
+            raise Failure(f"{label} {mode}: {runs[mode]['events']} events, the switch run {figures['events']}")
+        figures[steady] = runs[mode][steady]
+        for name in ("glitches", "stalls", "wrong"):
+            figures[name] += runs[mode][name]
+    for mode, own in runs.items():
+        print(f"  {label} {mode}: min_high {own['min_high']:.2f} min_low {own['min_low']:.2f}, steady ln6 phase "
+              f"{own['steady_ln6']:.2f} ps, steady ln3 phase {own['steady_ln3']:.2f} ps, glitches {own['glitches']}")
+    return figures
 
 
 # EGRESS REALIGNMENT
