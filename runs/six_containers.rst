@@ -82,9 +82,29 @@ inside its window, so none was moved.
      - 94,579
      - 81
 
+Detailed route
+==============
+
+Detailed routing started 84 minutes after synthesis and routed clean in six
+iterations, 71 minutes at 12 threads (peak 20.1 GB):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 36129.
+   [INFO DRT-0199]   Number of violations = 5645.
+   [INFO DRT-0199]   Number of violations = 3847.
+   [INFO DRT-0199]   Number of violations = 128.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   Total wire length = 864250 um.
+
+The ECO's hold plan on the extracted wires of ``13_route`` found 192 shift
+hold endpoints below its 4 ps margin (worst -12.8 ps), as the four-container
+route had (89 endpoints, -14.2 ps), and the ECO stage started on it.
+
 Not yet run
 ===========
 
-Detailed routing started 84 minutes after synthesis. The ECO stages, the views, the whole
-sign-off run and the own checks of the routed layout had not run when this
-record was written.
+The ECO stages after the hold plan, the views, the whole sign-off run and the
+own checks of the routed layout had not run when this record was written.
