@@ -11,7 +11,7 @@ fabric adapter on a second 512-bit stream. It runs FULL on ln6, HALF on ln3 and
 scan shift on one layout and one clock tree. The system frame is one ODU4
 frame, 1,434 ln6 cycles (1.1677 us), which six containers fill exactly.
 
-![Six-container slice at global route: ingress red, alignment buffer blue, justification and slot map green, egress orange, macros pale blue with their pin edges in orange (12_global_route of runs/six_containers.rst)](runs/placed_c6.png)
+![Routed six-container slice: ingress red, alignment buffer blue, justification and slot map green, egress orange, macros pale blue with their pin edges in orange (13_route of runs/six_containers.rst)](runs/routed_c6.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings in `doc/design_review.rst` and the
