@@ -103,8 +103,35 @@ The ECO's hold plan on the extracted wires of ``13_route`` found 192 shift
 hold endpoints below its 4 ps margin (worst -12.8 ps), as the four-container
 route had (89 endpoints, -14.2 ps), and the ECO stage started on it.
 
+Sign-off items on the route
+===========================
+
+Before the ECO, we ran the slack, clocks and electrical checks on ``13_route``
+(``signoff run -j 2 --only slack,clocks,electrical -D stage=13_route --out
+build/signoff-route``, not recorded). Slack and electrical failed, as they did
+on the four-container route before its ECO:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 19 items passed, 1497 s
+           fail slew/full/SS: 43 pins over; worst _130172__copy45/ENA 0.4175 ns (at most 0.32)
+   FAIL  slack        53 of 63 items passed, 1501 s
+           fail setup/full/SS: -0.12311 ns (at least 0), u_abuf_read.cap_valid$_SDFF_PP0_/QN to u_abuf_read.rd_data[83]$_DFF_P_/D; 343 of 52230 endpoints miss
+           fail hold/half/FF: -0.012778 ns (at least 0), u_slot_map.ram_wdata[21]$_DFFE_PP_/QN to u_abuf_read.second[4][478]$_DFFE_PP_/SI; 42 of 52210 endpoints miss
+
+The worst setup path loses 203 ps in one buffer, ``place7825`` (BUFx10, 22
+loads), whose routed wire the repair had estimated from placement. It is the
+same class as the four-container route's worst path (``runs/eco_split_c4.rst``),
+and the ECO splits such wires on the extracted parasitics. Its split step
+found 35 nets and added 107 buffers, and its repair then reached +14.8 ps
+setup and +8.0 ps hold on its estimates over 2,152 changed nets. The slew
+misses are the enables of the pair queue's write-slot gate copies, which the
+ECO's slew repair covers. The hold misses are on scan inputs, which the ECO's
+shift hold plan covers. The clocks check had not finished when this record
+was written.
+
 Not yet run
 ===========
 
-The ECO stages after the hold plan, the views, the whole sign-off run and the
+The ECO stages after its route, the views, the whole sign-off run and the
 own checks of the routed layout had not run when this record was written.
