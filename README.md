@@ -20,8 +20,10 @@ integration notes in `doc/integration.rst`.
 ## Status
 
 The slice is being rebuilt at six containers. The design is **not signed
-off**: the six-container layout is not yet routed, and no whole sign-off run
-has been made on it. The function checks pass at six containers (below). The
+off**: the six-container layout is routed clean (`13_route`, no violation, no
+antenna violation) but its ECO stages have not finished, and no whole sign-off
+run has been made on it. The function checks pass at six containers (below).
+The rebuild is recorded in `runs/six_containers.rst`. The
 earlier build carried four containers with a 956-cycle system frame, which is
 not the ODU4 frame rate (review finding R9), and its layout, which passed
 sign-off, is superseded. Its figures are kept in `runs/` as a record.
@@ -36,11 +38,14 @@ sign-off, is superseded. Its figures are kept in `runs/` as a record.
 | coverage | 90% of lines and branches | pass | sign-off coverage check (`064949c`) |
 | mutants | 26 of 30, 14 of 20 in control | pass, 3 control survivors explained in `runs/mutants_c6.rst` | sign-off mutants check (`064949c`) |
 | cells at synthesis | planned 82,000 (statement of work about 50,000) | 82,506 | synthesis log, `build/flow/main/synth` (`064949c`) |
-| setup, hold, clocks, electrical, routing, DRC, LVS, IR drop | sign-off limits | not yet measured | |
+| routing DRC, antennas | clean | 0 violations, 0 antenna violations on `13_route` | detailed router, `runs/six_containers.rst` (`064949c`) |
+| global route overflow | none | none | `runs/six_containers.rst` |
+| setup and hold before the ECO | met after the ECO | setup -123.1 ps FULL SS, hold -12.8 ps FF on `13_route` (the ECO stages repair these) | sign-off slack check on `13_route`, not recorded |
+| setup, hold, clocks, electrical, DRC deck, LVS, IR drop on the final stage | sign-off limits | not yet measured | |
 | core clock insertion and skew at SS | 350 ps, 80 ps | not yet measured | `scripts/clock_latency.tcl` |
 | idle standard-cell power | at most 15% of FULL | not yet measured | `scripts/idle_power.py` |
 | gated flops, SLVT share | at least 90%, at most 32% | not yet measured | `scripts/cell_mix.py` |
-| laid-out mux pulse | at least 407 ps | not yet measured (394.4 ps SS on the four-container layout, open) | `scripts/switch_sim.py` |
+| shortest core clock pulse, laid-out mux | at least 407 ps | 400.19 ps SS, 404.65 ps FF on `10_cts` with estimated wires; 405.41 and 406.48 ps with the best of three attempts on a copy (open) | `scripts/switch_sim.py`, `runs/core_mux_pulse_c6.rst` |
 
 Figures that rest on the SRAM macros' timing come from their typical-only
 Liberty views with a 10% derate, so they are estimates.
@@ -66,10 +71,16 @@ and the hand-off views.
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- The six-container layout and its whole sign-off run.
-- The laid-out core mux pulse: on the four-container layout the routed mux
-  passed a steady ln6 phase of 394.4 ps at SS against the 407 ps shortest
-  pulse, which is the ideal half period (407.15 ps).
+- The six-container layout's ECO stages, views and whole sign-off run, and the
+  own checks of the routed layout (clock insertion and skew, idle power, cell
+  mix, scan flush).
+- The laid-out core mux pulse: 400.19 ps at SS against the 407 ps shortest
+  pulse, which is the ideal half period (407.15 ps). The ln3 clock toggling on
+  the unselected AO222 leg distorts the ln6 phase. Three attempts missed, the
+  best (an AND2 that holds that leg low in FULL) by 1.6 ps at SS.
+- CI takes 53 minutes on a clean clone, against an aim of 20. Global placement
+  takes 34 of them, mostly in the resizer runs inside the timing-driven
+  passes.
 - `flow/port_skew.tcl` at the tree and global route leaves out scan chain ends
   and `reg_` outputs; the ECO step (`flow/port_skew_eco.tcl`) covers them.
 
