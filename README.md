@@ -65,7 +65,8 @@ report, a review finding or a failing test, written in its commit.
 Closed: the specification and interface notes at six containers, the reference
 model, the RTL, the self-checking bench (eleven runs), coverage and mutants in
 CI, the constraints for `full`, `half` and `shift`, the standalone hand-off SDC
-per mode, and the flow from synthesis through scan, the balanced clock tree,
+writer and its check (run so far on the superseded four-container layout only),
+and the flow from synthesis through scan, the balanced clock tree,
 repair after the tree, global and detailed routing, the ECO stages, fill, GDS
 and the hand-off views.
 
