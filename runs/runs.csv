@@ -22,3 +22,4 @@ balanced-tree,4,soft pin-edge keep-outs,grouped balanced tree with leaf-ordered 
 clock-slew-eco,4,soft pin-edge keep-outs,balanced tree with 38 leaf clock gates sized for TT clock pin slew on the routed wires (17_clock_slew; 18_hold kept it),77372,12675,56.3,7.9,0.0,432.6,4205.0,6.8,4.6,0,0,SIGNOFF PASS: 28 passed; clock pin slew 55.1 ps at TT; own clock insertion 258.5 to 313.1 ps and skew 54.6 ps met
 six-containers,6,soft pin-edge keep-outs,global route,94579,14097,0.53,0.0,,,,,,0,not routed,RTL 064949c with the pair drop; tree spread 36.1 ps on its estimate; no overflow; all 1314 port registers inside their window
 six-containers-route,6,soft pin-edge keep-outs,detailed route,,,,,,,,,,0,0,routed clean in six iterations (71 min at 12 threads); 0 antenna; ECO hold plan 192 shift endpoints below 4 ps (worst -12.8 ps)
+six-containers-swap,6,soft pin-edge keep-outs,ECO and threshold swaps (15_swap),,,,9.1,,,,1.0,,0,0,ECO route 0 violations; setup -27.1 ps after the ECO, +9.1 ps after 177 swaps, on the flow's extraction

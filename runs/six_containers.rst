@@ -130,8 +130,48 @@ ECO's slew repair covers. The hold misses are on scan inputs, which the ECO's
 shift hold plan covers. The clocks check had not finished when this record
 was written.
 
+ECO and threshold swaps
+=======================
+
+The ECO (``14_eco``) changed 2,152 nets and routed the block again on its kept
+guides: 35,621 / 5,425 / 4,287 / 194 / 4 / 0 violations in about 70 minutes.
+On its own extraction setup was -27.1 ps and hold +1.4 ps, worse on setup than
+the four-container ECO (-10.3 ps). The threshold swaps (``15_swap``) took 177
+cells on 209 paths to their SLVT twins in the first round, and the second round
+found nothing left below the 5 ps margin:
+
+.. code-block:: text
+
+   15_swap_plan_1.log: worst slack max -27.1
+   15_swap_plan_2.log: worst slack max 9.1
+   15_swap.log:        worst slack max 9.1
+   15_swap.log:        worst slack min 1.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - router violations
+   * - ``13_route``, sign-off check
+     - -123.1 (FULL SS)
+     - -12.8 (FF)
+     - 0
+   * - ``14_eco``, own extraction
+     - -27.1
+     - +1.4
+     - 0
+   * - ``15_swap``, own extraction
+     - +9.1
+     - +1.0
+     - 0
+
+The hold ECO (``16_hold``) plans each mode on ``15_swap`` next, since hold is
+below its 4 ps margin.
+
 Not yet run
 ===========
 
-The ECO stages after its route, the views, the whole sign-off run and the
+The hold ECO and the stages after it, the views, the whole sign-off run and the
 own checks of the routed layout had not run when this record was written.
