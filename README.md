@@ -21,7 +21,8 @@ integration notes in `doc/integration.rst`.
 
 The slice is being rebuilt at six containers. The design is **not signed
 off**: the six-container layout is routed clean (`13_route`, no violation, no
-antenna violation) but its ECO stages have not finished, and no whole sign-off
+antenna violation) and taken through the routed ECO and the threshold swaps
+(`15_swap`), but the hold and clock slew ECOs have not finished, and no whole sign-off
 run has been made on it. The function checks pass at six containers (below).
 The rebuild is recorded in `runs/six_containers.rst`. The
 earlier build carried four containers with a 956-cycle system frame, which is
@@ -41,6 +42,7 @@ sign-off, is superseded. Its figures are kept in `runs/` as a record.
 | routing DRC, antennas | clean | 0 violations, 0 antenna violations on `13_route` | detailed router, `runs/six_containers.rst` (`064949c`) |
 | global route overflow | none | none | `runs/six_containers.rst` |
 | setup and hold before the ECO | met after the ECO | setup -123.1 ps FULL SS, hold -12.8 ps FF on `13_route` (the ECO stages repair these) | sign-off slack check on `13_route`, not recorded |
+| setup and hold after the ECO and swaps | met | setup +9.1 ps, hold +1.0 ps on `15_swap` (the hold ECO is next) | flow's own extraction, `runs/six_containers.rst` |
 | setup, hold, clocks, electrical, DRC deck, LVS, IR drop on the final stage | sign-off limits | not yet measured | |
 | core clock insertion and skew at SS | 350 ps, 80 ps | not yet measured | `scripts/clock_latency.tcl` |
 | idle standard-cell power | at most 15% of FULL | not yet measured | `scripts/idle_power.py` |
