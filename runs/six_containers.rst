@@ -167,8 +167,10 @@ found nothing left below the 5 ps margin:
      - +1.0
      - 0
 
-The hold ECO (``16_hold``) plans each mode on ``15_swap`` next, since hold is
-below its 4 ps margin.
+The hold ECO (``16_hold``) planned each mode on ``15_swap``, since hold was
+below its 4 ps margin. Each plan found two endpoints below 4 ps, with worst
+hold +1.0 ps in FULL, +0.5 ps in HALF and -1.5 ps in shift, and the stage then
+routed the changed nets again.
 
 Not yet run
 ===========
