@@ -170,7 +170,10 @@ found nothing left below the 5 ps margin:
 The hold ECO (``16_hold``) planned each mode on ``15_swap``, since hold was
 below its 4 ps margin. Each plan found two endpoints below 4 ps, with worst
 hold +1.0 ps in FULL, +0.5 ps in HALF and -1.5 ps in shift, and the stage then
-routed the changed nets again.
+placed two delay buffers (``u_ing_frame.data_q[32]`` at -1.5 ps and
+``scan_lockup_0`` at +2.8 ps) and began to route their four nets again, with
+every other wire kept. That route had not finished when this record was
+written.
 
 Not yet run
 ===========
