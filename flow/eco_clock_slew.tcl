@@ -1,7 +1,8 @@
 # CLOCK PIN SLEW ECO on the routed database
 # The leaf drivers that flow/eco_clock_slew_plan.tcl sized for clock pin slew at TT take
-# their new cells; only they move, and only their nets lose their wires and are routed
-# again; every other wire stays. The hold plans after this stage take the earlier leaf
+# their new cells, and each planned copy of a leaf buffer is placed on the input net of the
+# buffer it copies and takes its sinks; only these cells move, and only their nets and the
+# leaf nets that lost sinks lose their wires and are routed again; every other wire stays. The hold plans after this stage take the earlier leaf
 # arrivals.
 source flow/load.tcl
 load_stage $::env(INPUT)
@@ -22,9 +23,46 @@ foreach inst [$block getInsts] {
 }
 
 set sized 0
+set copies 0
+# Nets whose pins change without a cell moving: the leaf nets that lose sinks to a copy
+set split_nets [dict create]
 set file [open $::env(SLEW_PLAN)]
 foreach line [split [read $file] "\n"] {
   if {[string trim $line] eq ""} continue
+  if {[lindex $line 0] eq "split"} {
+    if {[llength $line] < 6} { error "clock slew: unparsed line in $::env(SLEW_PLAN): $line" }
+    lassign $line - name copy x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$block findInst $copy] ne "NULL"} { error "clock slew: $name missing or $copy already in the database" }
+    set in ""; set out ""
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} { set in $term }
+      if {[$term isOutputSignal]} { set out $term }
+    }
+    if {$in eq "" || $out eq "" || [$in getNet] eq "NULL" || [$out getNet] eq "NULL"} { error "clock slew: $name has no input or output net" }
+    set leaf [$out getNet]
+    set new_inst [odb::dbInst_create $block [$inst getMaster] $copy]
+    $new_inst setLocation $x $y
+    $new_inst setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${copy}_net]
+    $new_net setSigType CLOCK
+    foreach term [$new_inst getITerms] {
+      if {[$term isInputSignal]} { $term connect [$in getNet] }
+      if {[$term isOutputSignal]} { $term connect $new_net }
+    }
+    foreach pin [lrange $line 5 end] {
+      set cut [string last / $pin]
+      set sink [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      set term [expr {$sink eq "NULL" ? "NULL" : [$sink findITerm [string range $pin [expr {$cut + 1}] end]]}]
+      if {$term eq "NULL" || [$term getNet] ne $leaf} { error "clock slew: $pin is not a sink of [$leaf getName]" }
+      $term disconnect
+      $term connect $new_net
+    }
+    dict set split_nets [$leaf getName] $leaf
+    puts "clock slew: $copy copies $name at ([expr {$x / double([$block getDbUnitsPerMicron])}], [expr {$y / double([$block getDbUnitsPerMicron])}]) and takes [expr {[llength $line] - 5}] sinks of [$leaf getName]"
+    incr copies
+    continue
+  }
   if {[llength $line] != 2} { error "clock slew: unparsed line in $::env(SLEW_PLAN): $line" }
   lassign $line name master
   set inst [$block findInst $name]
@@ -35,7 +73,7 @@ foreach line [split [read $file] "\n"] {
   incr sized
 }
 close $file
-puts "clock slew: $sized drivers sized"
+puts "clock slew: $sized drivers sized, $copies leaf buffer copies"
 
 # LEGALIZE: cells that stayed as they were are locked
 set locked {}
@@ -64,6 +102,9 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set dirty [$net getName] $net
   }
+}
+dict for {name net} $split_nets {
+  dict set dirty $name $net
 }
 dict for {name net} $dirty {
   set wire [$net getWire]

@@ -236,9 +236,13 @@ $(FLOW_DIR)/16_hold.odb: $(FLOW_DIR)/15_swap.odb $(foreach mode,full half shift,
 # Leaf drivers sized up for clock pin slew at TT on the routed wires; sign-off's limit is
 # 60 ps, and 8 ps is kept for the leaf nets' new routes and the tree's later ECOs
 CLOCK_SLEW_TARGET_PS := 52
+# A leaf buffer of the largest size still above 56 ps is copied, each copy taking a group of
+# its slow sinks linked within 10 um (a leaf cluster spans about 20 um)
+CLOCK_SLEW_SPLIT_PS := 56
+CLOCK_SLEW_LINK_UM := 10
 $(FLOW_DIR)/17_clock_slew_plan.txt: $(FLOW_DIR)/16_hold.odb $(call src,flow/eco_clock_slew_plan.tcl) $(call src,flow/extract.tcl) $(call seq_libs,TT) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
-	@$(call run,INPUT=$< OUTPUT=$@ CLOCK_SLEW_TARGET_PS=$(CLOCK_SLEW_TARGET_PS) SDC=sdc/full.sdc $(OPENROAD) flow/eco_clock_slew_plan.tcl,$(@:.txt=.log))
-	@grep "^clock slew: [0-9]* sizings" $(@:.txt=.log)
+	@$(call run,INPUT=$< OUTPUT=$@ CLOCK_SLEW_TARGET_PS=$(CLOCK_SLEW_TARGET_PS) CLOCK_SLEW_SPLIT_PS=$(CLOCK_SLEW_SPLIT_PS) CLOCK_SLEW_LINK_UM=$(CLOCK_SLEW_LINK_UM) SDC=sdc/full.sdc $(OPENROAD) flow/eco_clock_slew_plan.tcl,$(@:.txt=.log))
+	@grep "^clock slew: [0-9]* sizings\|^clock slew: split\|copies planned\|not split" $(@:.txt=.log)
 
 $(FLOW_DIR)/17_clock_slew.odb: $(FLOW_DIR)/16_hold.odb $(FLOW_DIR)/17_clock_slew_plan.txt $(call src,flow/eco_clock_slew.tcl) $(STAGE_TCL)
 	@$(call run,INPUT=$< OUTPUT=$@ SLEW_PLAN=$(FLOW_DIR)/17_clock_slew_plan.txt $(OPENROAD) flow/eco_clock_slew.tcl,$(@:.odb=.log))
