@@ -248,25 +248,46 @@ $(FLOW_DIR)/17_clock_slew.odb: $(FLOW_DIR)/16_hold.odb $(FLOW_DIR)/17_clock_slew
 	@$(call run,INPUT=$< OUTPUT=$@ SLEW_PLAN=$(FLOW_DIR)/17_clock_slew_plan.txt $(OPENROAD) flow/eco_clock_slew.tcl,$(@:.odb=.log))
 	@grep "^clock slew: [0-9]* drivers sized\|Number of violations" $(@:.odb=.log) | tail -3
 
-# Hold ECO after the slew sizing, as after the swaps; with no endpoint below the margin in
-# any mode the database is kept as it is
+# Last hold and pin slew ECO after the clock slew sizing: each mode's hold plan on
+# 17_clock_slew, and the nets with a pin above SLEW_SPLIT_PS on the full plan's extraction
+# split into buffered groups of at most SLEW_SPLIT_LOADS loads; the Liberty limit is 320 ps
+# and 30 ps are kept for the new routes and the other corners
+SLEW_SPLIT_PS := 290
+SLEW_SPLIT_LOADS := 24
 $(FLOW_DIR)/18_hold_%.txt: $(FLOW_DIR)/17_clock_slew.odb $(call src,flow/eco_hold_plan.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/%.sdc) $(call src,sdc/common.sdc)
 	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/$*.sdc HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(OPENROAD) flow/eco_hold_plan.tcl,$(@:.txt=.log))
 	@grep "eco plan" $(@:.txt=.log)
 
+# The full plan writes its extraction beside its list
+$(FLOW_DIR)/18_hold_full.spef: $(FLOW_DIR)/18_hold_full.txt
+	@test -s $@
+
 HOLD_PLANS_18 := $(foreach mode,full half shift,$(FLOW_DIR)/18_hold_$(mode).txt)
-$(FLOW_DIR)/18_hold.odb: $(FLOW_DIR)/17_clock_slew.odb $(HOLD_PLANS_18) $(call src,flow/eco_hold.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
-	@if [ -z "$$(cat $(HOLD_PLANS_18) | tr -d '[:space:]')" ]; then \
-	  echo "18_hold: no hold endpoint below $(ECO_HOLD_MARGIN_PS) ps in any mode, 17_clock_slew kept" | tee $(@:.odb=.log); \
-	  cp $< $@; \
-	else \
-	  $(call run,INPUT=$< OUTPUT=$@ HOLD_PLANS="$(HOLD_PLANS_18)" HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SDC=sdc/full.sdc $(OPENROAD) flow/eco_hold.tcl,$(@:.odb=.log)) || exit 1; \
-	  grep "^eco hold\|worst slack\|Number of violations" $(@:.odb=.log) | tail -12; \
-	fi
+$(FLOW_DIR)/18_hold.odb: $(FLOW_DIR)/17_clock_slew.odb $(HOLD_PLANS_18) $(FLOW_DIR)/18_hold_full.spef $(call src,flow/eco_hold_slew.tcl) $(call src,flow/eco_slew_split.tcl) $(call src,flow/eco_split.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+	@$(call run,INPUT=$< OUTPUT=$@ HOLD_PLANS="$(HOLD_PLANS_18)" HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SLEW_SPEF=$(FLOW_DIR)/18_hold_full.spef \
+	  SLEW_SPLIT_PS=$(SLEW_SPLIT_PS) SLEW_SPLIT_LOADS=$(SLEW_SPLIT_LOADS) SDC=sdc/full.sdc $(OPENROAD) flow/eco_hold_slew.tcl,$(@:.odb=.log))
+	@grep "^eco hold\|^slew split: [0-9]\|worst slack\|Number of violations" $(@:.odb=.log) | tail -14
+
+# Threshold swaps on the last ECO's extraction for the setup paths below the margin, as in
+# 15_swap; a swap between flavours keeps every pin and wire, so no routing follows
+$(FLOW_DIR)/19_swap.odb: $(FLOW_DIR)/18_hold.odb $(call src,flow/eco_swap_plan.tcl) $(call src,flow/eco_swap.py) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+	@cp $< $(@:.odb=_0.odb)
+	@for round in 1 2 3; do \
+	  INPUT=$(@:.odb=_$$((round - 1)).odb) SPEF=$(FLOW_DIR)/18_hold.spef SDC=sdc/full.sdc SETUP_MARGIN_PS=$(SWAP_MARGIN_PS) \
+	    OUTPUT=$(@:.odb=_$$round.paths) $(OPENROAD) flow/eco_swap_plan.tcl > $(@:.odb=_plan_$$round.log) 2>&1 || exit 1; \
+	  grep "worst slack" $(@:.odb=_plan_$$round.log); \
+	  $(ODB_PYTHON) flow/eco_swap.py $(@:.odb=_$$((round - 1)).odb) $(@:.odb=_$$round.paths) $(@:.odb=_$$round.odb) > $(@:.odb=_apply_$$round.log) 2>&1 || exit 1; \
+	  grep "^eco_swap" $(@:.odb=_apply_$$round.log); \
+	done
+	@INPUT=$(@:.odb=_3.odb) SPEF=$(FLOW_DIR)/18_hold.spef SDC=sdc/full.sdc SETUP_MARGIN_PS=0 \
+	  OUTPUT=$(@:.odb=_left.paths) $(OPENROAD) flow/eco_swap_plan.tcl > $(@:.odb=.log) 2>&1
+	@grep "worst slack" $(@:.odb=.log)
+	@mv $(@:.odb=_3.odb) $@
 
 # GDS
-# The last stage is the hold ECO after the clock slew sizing; FINAL_STAGE=13_route streams the route itself
-FINAL_STAGE ?= 18_hold
+# The last stage is the threshold swap after the last hold and slew ECO; FINAL_STAGE=13_route
+# streams the route itself
+FINAL_STAGE ?= 19_swap
 # The layer map's LEF paths count from the DEF's folder, so the map is written beside it
 GDS_FILES := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 $(FLOW_DIR)/def/klayout.lyt: $(call src,flow/flow.mk)
@@ -457,7 +478,7 @@ $(FLOW_DIR)/def/%.def: $(FLOW_DIR)/%.odb $(call src,flow/write_def.tcl)
 	@mkdir -p $(@D)
 	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/write_def.tcl,$(@:.def=.log))
 
-STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route 14_eco 15_swap 16_hold 17_clock_slew 18_hold
+STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route 14_eco 15_swap 16_hold 17_clock_slew 18_hold 19_swap
 
 floorplan: $(FLOW_DIR)/5_scan.odb
 place: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/placed_$(mode).txt)

@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 variant = "main"
-stage = "18_hold"
+stage = "19_swap"
 
 [files]
 synth = "build/flow/main/synth/hob_slice.v"
