@@ -23,3 +23,6 @@ clock-slew-eco,4,soft pin-edge keep-outs,balanced tree with 38 leaf clock gates 
 six-containers,6,soft pin-edge keep-outs,global route,94579,14097,0.53,0.0,,,,,,0,not routed,RTL 064949c with the pair drop; tree spread 36.1 ps on its estimate; no overflow; all 1314 port registers inside their window
 six-containers-route,6,soft pin-edge keep-outs,detailed route,,,,,,,,,,0,0,routed clean in six iterations (71 min at 12 threads); 0 antenna; ECO hold plan 192 shift endpoints below 4 ps (worst -12.8 ps)
 six-containers-swap,6,soft pin-edge keep-outs,ECO and threshold swaps (15_swap),,,,9.1,,,,1.0,,0,0,ECO route 0 violations; setup -27.1 ps after the ECO, +9.1 ps after 177 swaps, on the flow's extraction
+six-containers-hold16,6,soft pin-edge keep-outs,hold ECO (16_hold),,,,9.1,,,,,5.1,0,0,2 hold buffers; route 22 then 0 violations; flow's extraction
+six-containers-slew17,6,soft pin-edge keep-outs,clock slew sizing only (first 17_clock_slew),,,,8.8,,,,,3.7,0,0,sign-off --only clocks FAIL: clock pin slew 70.949 ps at TT on scan_lockup_1/CLK (1 pin); 71 data pins over 320 ps (net21410); replaced
+six-containers-copies17,6,soft pin-edge keep-outs,clock slew sizing and six leaf buffer copies (17_clock_slew),,,,0.7,,,,,-6.6,0,0,route 2850 to 0 violations in 32 min; setup and hold on the 18_hold plans' extraction

@@ -6,16 +6,4 @@ hob_slice,bench_core_switch_gap_ps,3913
 hob_slice,bench_latency_cycles,13
 hob_slice,bench_recovery_frames,0
 hob_slice,bench_throughput_permille,1000
-hob_slice,cell_area_um2,12675
-hob_slice,core_area_um2,45971.2
-hob_slice,die_area_um2,47868.7
-hob_slice,excepted_endpoints,1214
-hob_slice,exceptions,26
-hob_slice,hold_slack_ns,0.00463
-hob_slice,max_delays_ns,12.443
-hob_slice,period_ns,0.8143
-hob_slice,power_mw,116.379
-hob_slice,setup_slack_ns,0.007909
-hob_slice,synth_cells,66757
-hob_slice,timed_endpoints,127651
-hob_slice,wire_length_um,698126
+hob_slice,synth_cells,82495

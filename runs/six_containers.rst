@@ -171,12 +171,141 @@ The hold ECO (``16_hold``) planned each mode on ``15_swap``, since hold was
 below its 4 ps margin. Each plan found two endpoints below 4 ps, with worst
 hold +1.0 ps in FULL, +0.5 ps in HALF and -1.5 ps in shift, and the stage then
 placed two delay buffers (``u_ing_frame.data_q[32]`` at -1.5 ps and
-``scan_lockup_0`` at +2.8 ps) and began to route their four nets again, with
-every other wire kept. That route had not finished when this record was
-written.
+``scan_lockup_0`` at +2.8 ps) and routed their four nets again, with every
+other wire kept. The first attempt stopped with the session; ``make signoff``
+then continued from ``15_swap``, since every earlier stage's inputs were
+unchanged (the stamps compare content), and the route ended with 22 and then
+0 violations:
 
-Not yet run
-===========
+.. code-block:: text
 
-The hold ECO and the stages after it, the views, the whole sign-off run and the
-own checks of the routed layout had not run when this record was written.
+   16_hold.log: eco hold: 2 endpoints, 2 buffers
+   16_hold.log: eco hold: 4 changed nets routed again, every other wire kept
+   16_hold.log: worst slack max 9.1
+   16_hold.log: worst slack min 5.1
+
+Clock pin slew
+==============
+
+The clock slew plan (``17_clock_slew_plan``) extracts the routed wires and times
+every register, clock gate and macro clock pin at TT, as sign-off does against
+its 60 ps limit. On ``16_hold`` the worst pin was 70.9 ps and 100 leaf drivers
+were above the 52 ps target. Two rounds of sizing took 93 of them one or two
+steps up (ICGx3 to ICGx4 or ICGx5, 97 sizings), and seven drivers stayed above
+the target with no larger size:
+
+.. list-table::
+   :header-rows: 1
+
+   * - driver
+     - cell
+     - worst sink slew (ps)
+     - slew at its own output (ps)
+   * - ``clkbuf_leaf_9_clk_ingress``
+     - BUFx12
+     - 70.9
+     - 35.8
+   * - ``clkbuf_leaf_20_clk_ingress``
+     - BUFx12
+     - 66.5
+     - 41.8
+   * - ``core_trunk_driver13474``
+     - BUFx16f
+     - 57.9
+     - 9.5
+   * - ``clkbuf_leaf_47_clk_read``
+     - BUFx12
+     - 56.2
+     - 41.0
+   * - ``clkbuf_leaf_24_clk_write``
+     - BUFx12
+     - 55.1
+     - 36.2
+   * - ``clkbuf_leaf_39_clk_read``, ``clkbuf_leaf_2_clk_read``
+     - BUFx12
+     - 52.4, 52.2
+     -
+
+The two ingress leaves break the limit, and the slew at their drivers' own
+outputs is 36 to 42 ps, so the wire makes the rest. ``clknet_leaf_9_clk_ingress``
+spans 25.7 x 20.0 um but was routed on 15 um of M2, 36 um of M3 and 25 um of
+M4 with 64 vias to 18 sinks in two directions (the scan lockup latch and two
+port group buffers 20 um east at 70 to 72 ps, seven port group buffers
+to the south-west at 60 to 65 ps). ``clknet_leaf_20_clk_ingress`` spans 63.2 x
+23.5 um (140 um of M5 and M6) from seven clock gate copies at its west end
+(59 to 66.5 ps) to two balance buffers at its east end (57.5 ps). A larger
+driver does not shorten a wire, so the plan now copies such a leaf buffer: the
+sinks above 56 ps are grouped by single linkage within 10 um, and each group
+gets a copy of the buffer on the same input net at the centroid of the sinks
+nearest to it (``flow/eco_clock_slew_plan.tcl``). Trunk drivers and clock
+gates are never copied, since a copy there would unbalance the tree. On
+``16_hold`` the plan made six copies:
+
+.. code-block:: text
+
+   clock slew: split clkbuf_leaf_9_clk_ingress at 70.9 ps: copy ..._split1 at (5.0, 126.2) takes 5 of 18 sinks
+   clock slew: split clkbuf_leaf_9_clk_ingress at 70.9 ps: copy ..._split2 at (26.6, 131.2) takes 3 of 18 sinks
+   clock slew: core_trunk_driver13474 at 57.9 ps is not a leaf buffer and is not split
+   clock slew: split clkbuf_leaf_47_clk_read at 56.2 ps: copy ..._split1 at (44.7, 11.4) takes 4 of 18 sinks
+   clock slew: split clkbuf_leaf_20_clk_ingress at 66.5 ps: copy ..._split1 at (143.3, 125.8) takes 3 of 17 sinks
+   clock slew: split clkbuf_leaf_20_clk_ingress at 66.5 ps: copy ..._split2 at (146.9, 138.3) takes 5 of 17 sinks
+   clock slew: split clkbuf_leaf_20_clk_ingress at 66.5 ps: copy ..._split3 at (200.8, 133.0) takes 2 of 17 sinks
+   clock slew: 6 leaf buffer copies planned
+
+A first ``17_clock_slew`` and ``18_hold`` had been built with the sizings
+alone before the copies were added; that ``make signoff`` was stopped in the
+hold ECO's extraction, and its databases were replaced. Sign-off's clocks check
+on that sizing-only ``17_clock_slew`` (``signoff run --only clocks -D
+stage=17_clock_slew``, not recorded, 104 minutes at ``-j 2``) confirmed the
+cause: it counts register, latch and macro clock pins, and one of them, the
+scan lockup latch on ``clknet_leaf_9_clk_ingress``, was over the limit:
+
+.. code-block:: text
+
+   FAIL  clocks       18 of 21 items passed, 6244 s
+     fail slew/full/TT: 70.949 ps (at most 60), scan_lockup_1/CLK; 1 of 24676 pins over
+
+The same run's timing reports gave setup +8.8 ps (FULL SS) and hold +3.7 ps
+(FF), within 0.3 ps of the flow's own figures on ``16_hold``, and pins over
+the 320 ps Liberty slew limit at every corner (below).
+
+With the copies, ``17_clock_slew`` sized 93 drivers, placed six copies and
+routed the changed nets with 2,850, 81, 38, 6, 1 and 0 violations in 32
+minutes. The hold plans on it (``18_hold_MODE``) found worst hold -6.6 ps in
+every mode, on scan inputs near the copied leaves, with seven endpoints below
+the 4 ps margin in FULL and HALF and eight in shift, and setup on the same
+extraction was +0.7 ps.
+
+Pin slew of data nets
+=====================
+
+Sign-off's timing of the sizing-only ``17_clock_slew`` and the flow's timing
+of the copied one (its hold plan's extraction, both corners) list the same pins
+over the 320 ps limit, 71 in the second, 66 of them on one net: ``net21410``, driven by the ECO repair's buffer
+``wire21426`` (BUFx24) to 121 loads (NAND2 and OA211 inputs) in an 8.2 x 22.4
+um box. Its driver's output has 14 ps of slew and its far loads 394 ps at FF,
+354 ps at SS: the 18 fF of wire is mostly M1 and M2 with 9.5 kohm of
+resistance in all, which the repair's placement estimate did not see. The
+others were two buffers of the ECO's long-wire split (330 ps) and three clock
+gate scan enables at 320.1 ps. The last ECO (``18_hold``,
+``flow/eco_hold_slew.tcl``) now reads the full hold plan's extraction first,
+lists every pin above 290 ps at either corner, and cuts each such net's loads
+along the longer side of their box into groups of at most 24, each behind a
+BUFx4f at its centroid (``flow/eco_slew_split.tcl``), before the hold buffers:
+
+.. code-block:: text
+
+   slew split: 103 pins over 290 ps on 5 nets
+   slew split: net15082, 12 loads, 2 buffers
+   slew split: net15372, 60 loads, 3 buffers
+   slew split: net15376, 51 loads, 3 buffers
+   slew split: net21410, 121 loads, 6 buffers
+   slew split: net8125, 63 loads, 3 buffers
+   eco hold: u_ing_rotate.aw_data[431]$_DFF_P_/SI at -6.6 ps, 1 buffers
+   eco hold: 8 endpoints, 8 buffers
+   eco hold: 38 changed nets routed again, every other wire kept
+
+Since the copies left only +0.7 ps of setup, a last threshold swap stage
+(``19_swap``) repeats the swaps of ``15_swap`` on ``18_hold``'s extraction; a
+swap between flavours keeps every pin and wire, so nothing is routed again.
+``19_swap`` is the stage that sign-off reads.

@@ -19,15 +19,19 @@ integration notes in `doc/integration.rst`.
 
 ## Status
 
-The slice is being rebuilt at six containers. The design is **not signed
-off**: the six-container layout is routed clean (`13_route`, no violation, no
-antenna violation) and taken through the routed ECO and the threshold swaps
-(`15_swap`), but the hold and clock slew ECOs have not finished, and no whole sign-off
-run has been made on it. The function checks pass at six containers (below).
-The rebuild is recorded in `runs/six_containers.rst`. The
-earlier build carried four containers with a 956-cycle system frame, which is
-not the ODU4 frame rate (review finding R9), and its layout, which passed
-sign-off, is superseded. Its figures are kept in `runs/` as a record.
+Release 1.0 is not yet made, and the design is **not signed off**. The
+six-container layout is routed clean through the ECO stages up to
+`17_clock_slew` (`runs/six_containers.rst`), and its last ECO (`18_hold`, hold
+buffers and pin slew splits) and threshold swaps (`19_swap`) were running when
+this README was written; no whole sign-off run has been made on it. The
+function checks pass at six containers (below). Sign-off's checks run so far
+on the six-container layout, each with `--only` and not recorded, are the
+slack, clocks and electrical checks on `13_route` and the clocks check on the
+sizing-only `17_clock_slew`; the faults they found (setup, hold, clock pin
+slew, data pin slew) are each fixed by a scripted ECO stage since. The earlier
+build carried four containers with a 956-cycle system frame, which is not the
+ODU4 frame rate (review finding R9), and its layout, which passed sign-off, is
+superseded; its figures are kept in `runs/` as a record.
 
 | target | limit | measured at six containers | from |
 |---|---|---|---|
@@ -39,14 +43,14 @@ sign-off, is superseded. Its figures are kept in `runs/` as a record.
 | coverage | 90% of lines and branches | pass | sign-off coverage check (`064949c`) |
 | mutants | 26 of 30, 14 of 20 in control | pass, 3 control survivors explained in `runs/mutants_c6.rst` | sign-off mutants check (`064949c`) |
 | cells at synthesis | planned 82,000 (statement of work about 50,000) | 82,506 | synthesis log, `build/flow/main/synth` (`064949c`) |
-| routing DRC, antennas | clean | 0 violations, 0 antenna violations on `13_route` | detailed router, `runs/six_containers.rst` (`064949c`) |
 | global route overflow | none | none | `runs/six_containers.rst` |
-| setup and hold before the ECO | met after the ECO | setup -123.1 ps FULL SS, hold -12.8 ps FF on `13_route` (the ECO stages repair these) | sign-off slack check on `13_route`, not recorded |
-| setup and hold after the ECO and swaps | met | setup +9.1 ps, hold +1.0 ps on `15_swap` (the hold ECO is next) | flow's own extraction, `runs/six_containers.rst` |
+| routing DRC, antennas | clean | 0 violations, 0 antenna violations on `13_route`, and 0 after each ECO route up to `17_clock_slew` | detailed router, `runs/six_containers.rst` |
+| setup and hold | no negative slack | setup +8.8 ps FULL SS, hold +3.7 ps FF on the sizing-only `17_clock_slew` | sign-off timing reports of `--only clocks`, not recorded |
+| clock pin slew at TT | 60 ps | 70.949 ps at one pin on the sizing-only `17_clock_slew`; leaf copies added since | sign-off clocks check, `--only`, not recorded |
+| flops behind clock gates, SLVT share | at least 90%, at most 32% | 97.9%, 10.9% on `16_hold` | `scripts/cell_mix.py`, by hand |
 | setup, hold, clocks, electrical, DRC deck, LVS, IR drop on the final stage | sign-off limits | not yet measured | |
 | core clock insertion and skew at SS | 350 ps, 80 ps | not yet measured | `scripts/clock_latency.tcl` |
 | idle standard-cell power | at most 15% of FULL | not yet measured | `scripts/idle_power.py` |
-| gated flops, SLVT share | at least 90%, at most 32% | not yet measured | `scripts/cell_mix.py` |
 | shortest core clock pulse, laid-out mux | at least 407 ps | 400.19 ps SS, 404.65 ps FF on `10_cts` with estimated wires; 405.41 and 406.48 ps with the best of three attempts on a copy (open) | `scripts/switch_sim.py`, `runs/core_mux_pulse_c6.rst` |
 
 Figures that rest on the SRAM macros' timing come from their typical-only
@@ -74,9 +78,10 @@ and the hand-off views.
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- The six-container layout's ECO stages, views and whole sign-off run, and the
-  own checks of the routed layout (clock insertion and skew, idle power, cell
-  mix, scan flush).
+- The six-container layout's last ECO and swap stages, views and whole sign-off
+  run, and the own checks of the routed layout (clock insertion and skew, idle
+  power, cell mix, scan flush, the laid-out switchover). Release 1.0 waits on
+  them.
 - The laid-out core mux pulse: 400.19 ps at SS against the 407 ps shortest
   pulse, which is the ideal half period (407.15 ps). The ln3 clock toggling on
   the unselected AO222 leg distorts the ln6 phase. Three attempts missed, the
@@ -126,7 +131,7 @@ The own checks, each with a failing case that `make bad-checks` shows:
 | `scripts/idle_power.py` | idle standard-cell power against FULL load at SS |
 
 `ROUTE_ITERATIONS=N` bounds the detailed router (default 64). `FINAL_STAGE`
-(default `18_hold`) names the database that the GDS, views and own checks read;
+(default `19_swap`) names the database that the GDS, views and own checks read;
 `CTS_TCL` (default `flow/cts_grouped.tcl`) the tree step.
 
 `build/` holds every result and is not committed; each flow stage writes its
