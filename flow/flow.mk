@@ -258,12 +258,10 @@ $(FLOW_DIR)/18_hold_%.txt: $(FLOW_DIR)/17_clock_slew.odb $(call src,flow/eco_hol
 	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/$*.sdc HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(OPENROAD) flow/eco_hold_plan.tcl,$(@:.txt=.log))
 	@grep "eco plan" $(@:.txt=.log)
 
-# The full plan writes its extraction beside its list
-$(FLOW_DIR)/18_hold_full.spef: $(FLOW_DIR)/18_hold_full.txt
-	@test -s $@
-
 HOLD_PLANS_18 := $(foreach mode,full half shift,$(FLOW_DIR)/18_hold_$(mode).txt)
-$(FLOW_DIR)/18_hold.odb: $(FLOW_DIR)/17_clock_slew.odb $(HOLD_PLANS_18) $(FLOW_DIR)/18_hold_full.spef $(call src,flow/eco_hold_slew.tcl) $(call src,flow/eco_slew_split.tcl) $(call src,flow/eco_split.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+# The full plan writes its extraction (18_hold_full.spef) beside its list, which the slew
+# split reads
+$(FLOW_DIR)/18_hold.odb: $(FLOW_DIR)/17_clock_slew.odb $(HOLD_PLANS_18) $(call src,flow/eco_hold_slew.tcl) $(call src,flow/eco_slew_split.tcl) $(call src,flow/eco_split.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
 	@$(call run,INPUT=$< OUTPUT=$@ HOLD_PLANS="$(HOLD_PLANS_18)" HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SLEW_SPEF=$(FLOW_DIR)/18_hold_full.spef \
 	  SLEW_SPLIT_PS=$(SLEW_SPLIT_PS) SLEW_SPLIT_LOADS=$(SLEW_SPLIT_LOADS) SDC=sdc/full.sdc $(OPENROAD) flow/eco_hold_slew.tcl,$(@:.odb=.log))
 	@grep "^eco hold\|^slew split: [0-9]\|worst slack\|Number of violations" $(@:.odb=.log) | tail -14
