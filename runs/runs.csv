@@ -26,3 +26,5 @@ six-containers-swap,6,soft pin-edge keep-outs,ECO and threshold swaps (15_swap),
 six-containers-hold16,6,soft pin-edge keep-outs,hold ECO (16_hold),,,,9.1,,,,,5.1,0,0,2 hold buffers; route 22 then 0 violations; flow's extraction
 six-containers-slew17,6,soft pin-edge keep-outs,clock slew sizing only (first 17_clock_slew),,,,8.8,,,,,3.7,0,0,sign-off --only clocks FAIL: clock pin slew 70.949 ps at TT on scan_lockup_1/CLK (1 pin); 71 data pins over 320 ps (net21410); replaced
 six-containers-copies17,6,soft pin-edge keep-outs,clock slew sizing and six leaf buffer copies (17_clock_slew),,,,0.7,,,,,-6.6,0,0,route 2850 to 0 violations in 32 min; setup and hold on the 18_hold plans' extraction
+six-containers-hold18,6,soft pin-edge keep-outs,last hold and pin slew ECO (18_hold),,,,0.7,,,,,4.1,0,0,5 nets over 290 ps split by 17 buffers; 8 hold buffers; route 298 to 0 violations in 27 min
+six-containers-swap19,6,soft pin-edge keep-outs,threshold swaps (19_swap),,,,5.3,,,,,4.1,0,0,20 swaps on 17 paths; on 18_hold's extraction; final stage

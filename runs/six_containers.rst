@@ -305,7 +305,54 @@ BUFx4f at its centroid (``flow/eco_slew_split.tcl``), before the hold buffers:
    eco hold: 8 endpoints, 8 buffers
    eco hold: 38 changed nets routed again, every other wire kept
 
+The route of the 38 changed nets ran 298, 12 and 0 violations in 27 minutes.
+On ``18_hold``'s own extraction setup was +0.7 ps and hold +4.1 ps, and no pin
+was left over the slew limit at either corner.
+
 Since the copies left only +0.7 ps of setup, a last threshold swap stage
 (``19_swap``) repeats the swaps of ``15_swap`` on ``18_hold``'s extraction; a
 swap between flavours keeps every pin and wire, so nothing is routed again.
-``19_swap`` is the stage that sign-off reads.
+``19_swap`` is the stage that sign-off reads:
+
+.. code-block:: text
+
+   19_swap_plan_1.log:  worst slack max 0.7
+   19_swap_apply_1.log: eco_swap: 17 paths, 35 cells on them, 20 threshold swaps
+   19_swap_plan_2.log:  worst slack max 5.3
+   19_swap.log:         worst slack max 5.3
+   19_swap.log:         worst slack min 4.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - router violations
+   * - ``16_hold``, own extraction
+     - +9.1
+     - +5.1
+     - 0
+   * - ``17_clock_slew``, sizing only, sign-off timing
+     - +8.8
+     - +3.7
+     - 0
+   * - ``17_clock_slew`` with the copies, hold plans' extraction
+     - +0.7
+     - -6.6
+     - 0
+   * - ``18_hold``, own extraction
+     - +0.7
+     - +4.1
+     - 0
+   * - ``19_swap``, ``18_hold``'s extraction
+     - +5.3
+     - +4.1
+     - 0
+
+The GDS was streamed from ``19_swap``. Its views, the whole sign-off run and
+the own checks were started from it together: the sign-off run with the
+command of ``make signoff`` (``signoff run -j 8 signoff/hob_slice.toml
+--record --out build/signoff``), and beside it ``make -k -j3 THREADS=2 views
+defs routed own-checks bad-checks``, with every stage up to ``19_swap`` up to
+date (``make -n`` listed no stage), so the two thread counts change no layout.

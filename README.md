@@ -20,10 +20,10 @@ integration notes in `doc/integration.rst`.
 ## Status
 
 Release 1.0 is not yet made, and the design is **not signed off**. The
-six-container layout is routed clean through the ECO stages up to
-`17_clock_slew` (`runs/six_containers.rst`), and its last ECO (`18_hold`, hold
-buffers and pin slew splits) and threshold swaps (`19_swap`) were running when
-this README was written; no whole sign-off run has been made on it. The
+six-container layout is routed clean through every ECO stage to its final
+stage `19_swap`, with setup +5.3 ps and hold +4.1 ps on the flow's own
+extraction (`runs/six_containers.rst`, commit `5ca0453`); its whole sign-off
+run and own checks were running when this README was written. The
 function checks pass at six containers (below). Sign-off's checks run so far
 on the six-container layout, each with `--only` and not recorded, are the
 slack, clocks and electrical checks on `13_route` and the clocks check on the
@@ -44,7 +44,8 @@ superseded; its figures are kept in `runs/` as a record.
 | mutants | 26 of 30, 14 of 20 in control | pass, 3 control survivors explained in `runs/mutants_c6.rst` | sign-off mutants check (`064949c`) |
 | cells at synthesis | planned 82,000 (statement of work about 50,000) | 82,506 | synthesis log, `build/flow/main/synth` (`064949c`) |
 | global route overflow | none | none | `runs/six_containers.rst` |
-| routing DRC, antennas | clean | 0 violations, 0 antenna violations on `13_route`, and 0 after each ECO route up to `17_clock_slew` | detailed router, `runs/six_containers.rst` |
+| routing DRC, antennas | clean | 0 violations, 0 antenna violations on `13_route`, and 0 after each ECO route up to `18_hold` | detailed router, `runs/six_containers.rst` |
+| setup and hold on the final stage, flow's extraction | no negative slack | setup +5.3 ps, hold +4.1 ps on `19_swap` | `19_swap.log`, `runs/six_containers.rst` (`5ca0453`) |
 | setup and hold | no negative slack | setup +8.8 ps FULL SS, hold +3.7 ps FF on the sizing-only `17_clock_slew` | sign-off timing reports of `--only clocks`, not recorded |
 | clock pin slew at TT | 60 ps | 70.949 ps at one pin on the sizing-only `17_clock_slew`; leaf copies added since | sign-off clocks check, `--only`, not recorded |
 | flops behind clock gates, SLVT share | at least 90%, at most 32% | 97.9%, 10.9% on `16_hold` | `scripts/cell_mix.py`, by hand |
