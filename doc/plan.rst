@@ -707,6 +707,71 @@ The tree is built as follows.
   the default width. At double width their wires met the vias in shapes that
   are not rectangles, which the kit forbids on those layers.
 
+Results
+=======
+
+The results below are measured on the routed six-container layout of record,
+final stage ``19_swap`` (flow commit ``5ca0453``, RTL ``064949c``), by the own
+checks of ``make own-checks``; the run record is the six-container rebuild
+record in ``runs/``.
+
+Switchover
+----------
+
+``scripts/switch_sim.py`` switches FULL to HALF and back on the RTL mux and on
+the laid-out mux cells with their extracted delays, each arc timed in the pin
+states that its mode reaches, and runs the bench's ``test=switch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - shortest high (ps)
+     - shortest low (ps)
+     - glitches
+   * - RTL mux
+     - 407.15
+     - 407.15
+     - 0
+   * - laid-out mux, SS
+     - 414.20
+     - 400.10
+     - 0
+   * - laid-out mux, FF
+     - 409.69
+     - 404.61
+     - 0
+
+The egress of the carried containers is realigned 0 frames after the switch,
+against the two frames allowed (bench ``test=switch``, recovery 0 frames).
+The laid-out mux misses the 407 ps shortest pulse by 6.9 ps at SS and 2.4 ps
+at FF: the low phase of the steady ln6 clock is shortened by the AO222's A1
+arc while ln3 toggles on the unselected B1 leg. This stands open, with its
+cause, in the sign-off pending list.
+
+Clock tree
+----------
+
+``scripts/clock_latency.tcl`` at SS on the extracted layout, 24,226 core sinks
+with the 11 SRAM macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - insertion (ps)
+     - skew (ps)
+   * - FULL (ln6)
+     - 270.6 to 324.2
+     - 53.6
+   * - HALF (ln3)
+     - 269.6 to 323.7
+     - 54.0
+
+Both are within the 350 ps insertion and 80 ps skew budgets. Of 24,676 flops,
+24,157 (97.9%) sit behind a clock gate, and 10,379 of 95,376 logic cells
+(10.9%) are SLVT (``scripts/cell_mix.py``).
+
 Internal interfaces
 ===================
 

@@ -6,4 +6,16 @@ hob_slice,bench_core_switch_gap_ps,3913
 hob_slice,bench_latency_cycles,13
 hob_slice,bench_recovery_frames,0
 hob_slice,bench_throughput_permille,1000
+hob_slice,cell_area_um2,15727.1
+hob_slice,core_area_um2,51148.7
+hob_slice,die_area_um2,53149.1
+hob_slice,excepted_endpoints,1294
+hob_slice,exceptions,26
+hob_slice,hold_slack_ns,0.004071
+hob_slice,max_delays_ns,12.443
+hob_slice,period_ns,0.8143
+hob_slice,power_mw,126.534
+hob_slice,setup_slack_ns,0.005305
 hob_slice,synth_cells,82495
+hob_slice,timed_endpoints,158398
+hob_slice,wire_length_um,865433
