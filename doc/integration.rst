@@ -124,6 +124,13 @@ period, and the carried containers are correct at egress again within two
 frames. A container returning after HALF to FULL carries data within five
 frames of valid ingress. The steps are in the design note.
 
+On the laid-out mux the shortest core clock pulse is 400.10 ps at SS and
+404.61 ps at FF, below the 407 ps of the requirement (the RTL mux gives
+407.15 ps). The low phase of the steady ln6 clock is shortened while ln3
+toggles on the mux gate's unselected leg. No glitch was seen in any switch.
+This is open. Until it is closed, the neighbours' core clock pins must accept
+a 400 ps phase.
+
 Scan
 ====
 
@@ -178,3 +185,49 @@ Ingress pins are on the west edge on M4 and M6, egress pins on the east edge on
 M4 and M6, and everything else on the north edge on M5, with the clock pins at
 its centre. Signals use M1 to M7. The block's supply pins are its M7 straps,
 and the top grid connects to them from M8 down.
+
+Power and supply drop
+=====================
+
+From the sign-off run on the routed layout (final stage ``19_swap``) at SS,
+with the workload bench's activity and no glitch power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - standard cells (clock 16.18, sequential 18.11, combinational 16.50)
+     - 50.79
+   * - of it leakage
+     - 3.22
+   * - SRAM macros, from their Liberty views and the assumed 4, 2 and 1 mW per
+       256x128, 256x64 and 128x64 macro (estimate)
+     - 75.74
+   * - total (estimate)
+     - 126.53
+
+The idle slice, with no container provisioned and the clocks and frame pulses running,
+draws 3.373 mW of standard-cell power against 59.469 mW under FULL load at SS
+(5.7%), from ``scripts/idle_power.py`` on the gate-level activity of the
+routed netlist. That check's window starts at 8,000 ns of the workload bench,
+so its FULL figure differs from sign-off's.
+
+The static supply drop is 9.862 mV (1.565%) on the worse rail, with ideal
+supplies on the block's M7 pin shapes (25 for VDD, 26 for VSS) and the same
+assumed macro powers, so it is an estimate. The top level's own grid and bumps
+come on top.
+
+Timing models and SRAM views
+============================
+
+The SRAM macros have typical-only Liberty views, read at every corner with a
+10% derate. Every figure on a path through a macro, the macros' power and the
+supply drop are therefore estimates. The block's Liberty models carry those
+estimates into the top level.
+
+Views on this machine
+=====================
+
+``make views`` wrote every view of the table above from the routed database
+of record. No view had to be left out.

@@ -356,3 +356,84 @@ command of ``make signoff`` (``signoff run -j 8 signoff/hob_slice.toml
 --record --out build/signoff``), and beside it ``make -k -j3 THREADS=2 views
 defs routed own-checks bad-checks``, with every stage up to ``19_swap`` up to
 date (``make -n`` listed no stage), so the two thread counts change no layout.
+
+Sign-off and own checks
+=======================
+
+Whole sign-off run on ``19_swap`` (``signoff run -j 8 signoff/hob_slice.toml
+--record --out build/signoff``, signoff 1.6d, flow commit ``5ca0453``, 65
+minutes): **SIGNOFF PASS: 28 passed** (not applicable: frozen, antenna,
+rebuilt, levels, faults, record). Excerpts of its printout and of
+``report.json``:
+
+.. code-block:: text
+
+   PASS  clocks       21 of 21 items passed       clock pin slew 57.631 ps at TT (at most 60); port skew 19.8 ps
+   PASS  slack        63 of 63 items passed       setup +5.305 ps (full SS), hold +4.071 ps (FF, every mode)
+   PASS  electrical   19 of 19 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 112 of the die's 560 windows; --seed draws others
+           note: 46212 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  lvs          7 of 7 items passed
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  power        6 of 6 items passed         126.53 mW at SS, of it 75.74 mW macros (estimate), 16.18 mW clock
+   PASS  ir           2 of 2 items passed         9.862 mV, 1.565% (at most 2%)
+           note: static, with ideal supplies: VDD over its 25 pin shapes on M7; VSS over its 26 pin shapes on M7
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 25 of 75912 compare points rest on 20000 random cycles
+   SIGNOFF PASS hob_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The power, IR drop and macro path figures rest on the SRAMs' typical-only
+views and the assumed macro powers, so they are estimates.
+
+The own checks ran beside it (``make -k -j3 THREADS=2 views defs routed
+own-checks bad-checks``). Every failing case was rejected, as it must be.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - result
+   * - ``scripts/clock_latency.tcl`` FULL, SS
+     - insertion 270.6 to 324.2 ps, skew 53.6 ps, 24,226 sinks and 11 SRAMs
+     - pass (350, 80)
+   * - ``scripts/clock_latency.tcl`` HALF, SS
+     - insertion 269.6 to 323.7 ps, skew 54.0 ps
+     - pass
+   * - ``scripts/idle_power.py`` at SS
+     - idle 3.373 mW against FULL 59.469 mW of standard cells, 5.7%
+     - pass (15%)
+   * - ``scripts/cell_mix.py``
+     - 24,157 of 24,676 flops behind a gate (97.9%); 10,379 of 95,376 cells SLVT (10.9%)
+     - pass (90%, 32%)
+   * - ``scripts/scan_flush.py``
+     - 16 chains of 1,538 to 1,540 stages flushed, 3,208 shift cycles
+     - pass
+   * - ``scripts/four_state.py``
+     - 10 control outputs, none unknown
+     - pass
+   * - ``scripts/check_handoff_sdc.tcl``
+     - each mode's hand-off SDC read alone on the routed netlist
+     - pass in full, half and shift
+   * - ``scripts/switch_sim.py``
+     - RTL 407.15 ps; laid-out SS 400.10 ps, FF 404.61 ps; no glitch; egress realigned 0 frames late
+     - **fail** (407 ps), the pending row ``core_pulse_laid_out``
+   * - ``scripts/mux_live_sta.tcl``
+     - setup, hold and gating met at SS and FF; pulse low 394.1 ps SS, 401.1 ps FF on the unconditional arcs
+     - **fail** on the pulse only, the same cause
+
+The idle check's FULL figure (59.5 mW) and sign-off's standard-cell power
+(126.53 - 75.74 = 50.8 mW) come from different activity: the own check takes
+the workload bench's gate-level activity from 8,000 ns to its end, and
+sign-off its own run of the bench without cell delays.
+
+The views of ``make views`` were all written from ``19_swap``: GDS, LEF,
+netlists with and without supply pins, SPEF, a standalone SDC per mode and
+six Liberty models. Each model was written in a session of one corner, and
+the slow and fast models differ as they should (``out_valid`` rise from the
+clock, first entry: 626.2 ps slow, 371.8 ps fast).
+
+.. image:: final_c6.png
+

@@ -11,51 +11,67 @@ fabric adapter on a second 512-bit stream. It runs FULL on ln6, HALF on ln3 and
 scan shift on one layout and one clock tree. The system frame is one ODU4
 frame, 1,434 ln6 cycles (1.1677 us), which six containers fill exactly.
 
-![Routed six-container slice: ingress red, alignment buffer blue, justification and slot map green, egress orange, macros pale blue with their pin edges in orange (13_route of runs/six_containers.rst)](runs/routed_c6.png)
+![Routed six-container slice, final stage 19_swap: ingress red, alignment buffer blue, justification and slot map green, egress orange, macros pale blue with their pin edges in orange](runs/final_c6.png)
 
-The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, the review findings in `doc/design_review.rst` and the
-integration notes in `doc/integration.rst`.
+The specification is `doc/plan.rst` (its results section gives the switchover
+and clock tree figures), the ports and registers are in `doc/interface.rst`,
+the review findings in `doc/design_review.rst` and the integration notes, with
+the power and supply drop figures, in `doc/integration.rst`.
 
-## Status
+## Release 1.0
 
-Release 1.0 is not yet made, and the design is **not signed off**. The
-six-container layout is routed clean through every ECO stage to its final
-stage `19_swap`, with setup +5.3 ps and hold +4.1 ps on the flow's own
-extraction (`runs/six_containers.rst`, commit `5ca0453`); its whole sign-off
-run and own checks were running when this README was written. The
-function checks pass at six containers (below). Sign-off's checks run so far
-on the six-container layout, each with `--only` and not recorded, are the
-slack, clocks and electrical checks on `13_route` and the clocks check on the
-sizing-only `17_clock_slew`; the faults they found (setup, hold, clock pin
-slew, data pin slew) are each fixed by a scripted ECO stage since. The earlier
-build carried four containers with a 956-cycle system frame, which is not the
-ODU4 frame rate (review finding R9), and its layout, which passed sign-off, is
-superseded; its figures are kept in `runs/` as a record.
+Release 1.0 is the commit tagged `v1.0`. Its layout of record is the
+six-container block at final stage `19_swap`, built by `make signoff` at the
+pinned thread count from flow commit `5ca0453` and RTL `064949c`, and
+**`signoff run --record` on it gives SIGNOFF PASS: 28 passed** (not
+applicable: frozen, antenna, rebuilt, levels, faults, record). One target of
+the statement of work stays open: the laid-out core mux pulse (below, and in
+`signoff/pending`). The release run and its figures are recorded in
+`runs/six_containers.rst`; `signoff run --release` on the same layout printed
+RELEASE_VERDICT.
 
-| target | limit | measured at six containers | from |
+How the layout of record was built: one build folder, linked to an empty
+folder, was filled by `make signoff` from a clean checkout, and make resumed
+it after each stop, redoing a stage only when the content of its inputs
+changed. Stages `17_clock_slew` to `19_swap` were built again when their
+scripts changed for the faults that sign-off found (clock pin slew, data pin
+slew). The sign-off run and the own checks of that `make signoff` were
+started by hand with the same commands, side by side, once every stage was up
+to date. No single uninterrupted clean-checkout `make signoff` has been made
+at one commit; on this machine it takes longer than a working session.
+
+| target | limit | release figure | from |
 |---|---|---|---|
-| throughput | 1,000 words per 1,000 cycles | 1,000 | sign-off bench check, `test=workload` (commit `064949c`) |
-| latency beyond D + offset | at most 14 cycles | 13 | sign-off bench check, all eleven runs (`064949c`) |
-| egress realignment after a switch | within two frames | 0 frames late | sign-off bench check, `test=switch` (`064949c`) |
-| shortest core clock pulse in a switch, RTL | at least 407 ps | 407.15 ps, no glitch | `scripts/switch_sim.py --only rtl` (`064949c`) |
-| control outputs after reset | none unknown | 10 outputs, none unknown | `scripts/four_state.py` (`064949c`) |
-| coverage | 90% of lines and branches | pass | sign-off coverage check (`064949c`) |
-| mutants | 26 of 30, 14 of 20 in control | pass, 3 control survivors explained in `runs/mutants_c6.rst` | sign-off mutants check (`064949c`) |
-| cells at synthesis | planned 82,000 (statement of work about 50,000) | 82,506 | synthesis log, `build/flow/main/synth` (`064949c`) |
-| global route overflow | none | none | `runs/six_containers.rst` |
-| routing DRC, antennas | clean | 0 violations, 0 antenna violations on `13_route`, and 0 after each ECO route up to `18_hold` | detailed router, `runs/six_containers.rst` |
-| setup and hold on the final stage, flow's extraction | no negative slack | setup +5.3 ps, hold +4.1 ps on `19_swap` | `19_swap.log`, `runs/six_containers.rst` (`5ca0453`) |
-| setup and hold | no negative slack | setup +8.8 ps FULL SS, hold +3.7 ps FF on the sizing-only `17_clock_slew` | sign-off timing reports of `--only clocks`, not recorded |
-| clock pin slew at TT | 60 ps | 70.949 ps at one pin on the sizing-only `17_clock_slew`; leaf copies added since | sign-off clocks check, `--only`, not recorded |
-| flops behind clock gates, SLVT share | at least 90%, at most 32% | 97.9%, 10.9% on `16_hold` | `scripts/cell_mix.py`, by hand |
-| setup, hold, clocks, electrical, DRC deck, LVS, IR drop on the final stage | sign-off limits | not yet measured | |
-| core clock insertion and skew at SS | 350 ps, 80 ps | not yet measured | `scripts/clock_latency.tcl` |
-| idle standard-cell power | at most 15% of FULL | not yet measured | `scripts/idle_power.py` |
-| shortest core clock pulse, laid-out mux | at least 407 ps | 400.19 ps SS, 404.65 ps FF on `10_cts` with estimated wires; 405.41 and 406.48 ps with the best of three attempts on a copy (open) | `scripts/switch_sim.py`, `runs/core_mux_pulse_c6.rst` |
+| setup, full, half, shift, SS, TT and FF, extracted, 5% OCV | no negative slack | +5.305 ps (full SS); half +427.6 ps, shift +4.243 ns | sign-off slack |
+| hold, every mode and corner | no negative slack | +4.071 ps (FF, every mode) | sign-off slack |
+| port budgets, port skew | locked limits | met; port skew 19.8 ps against 40.7 ps | sign-off timing, clocks |
+| clock pin slew at TT | 60 ps | 57.631 ps | sign-off clocks |
+| core clock insertion at SS | at most 350 ps in full and half | 270.6 to 324.2 ps full, 269.6 to 323.7 ps half; shift 346.0 ps (sign-off's scan clock arrival figure at SS) | `scripts/clock_latency.tcl`; sign-off clocks |
+| core clock skew at SS | at most 80 ps in full and half | 53.6 ps full, 54.0 ps half | `scripts/clock_latency.tcl` |
+| idle standard-cell power at SS | at most 15% of FULL | 3.373 against 59.469 mW, 5.7% | `scripts/idle_power.py` |
+| flops behind clock gates | at least 90% | 97.9% (24,157 of 24,676) | `scripts/cell_mix.py` |
+| SLVT share | at most 32% | 10.9% | `scripts/cell_mix.py` |
+| static IR drop, 4, 2 and 1 mW per macro | at most 2% | 1.565% (9.862 mV), estimate | sign-off ir |
+| power at SS, workload | figure | 126.53 mW, of it 75.74 mW macros (estimate) | sign-off power |
+| routing DRC, antennas, LVS, kit DRC deck | clean | pass (the deck on 112 of 560 windows; the kit has no antenna rules and no LVS deck, see `runs/six_containers.rst`) | sign-off routing, drc, lvs |
+| electrical (slew, capacitance) | Liberty and SDC limits | pass | sign-off electrical |
+| scan flush, 16 chains | pass | pass, 1,538 to 1,540 stages each | `scripts/scan_flush.py` |
+| four-state reset | none unknown | 10 outputs, none unknown | `scripts/four_state.py` |
+| throughput | 1000 per mille | 1000 | sign-off bench |
+| latency beyond D + offset | at most 14 cycles | 13 | sign-off bench |
+| realignment after a switch | at most 2 frames | 0 | sign-off bench |
+| shortest core clock pulse, RTL mux | at least 407 ps | 407.15 ps, no glitch | `scripts/switch_sim.py` |
+| shortest core clock pulse, laid-out mux | at least 407 ps | **400.10 ps SS, 404.61 ps FF (open)** | `scripts/switch_sim.py` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 in control | pass (3 control survivors explained in `runs/mutants_c6.rst`) | sign-off coverage, mutants |
+| cells at synthesis | 1.5 times the planned 82,000 | 82,495 without the 11 macros (statement of work about 50,000) | sign-off size |
+| die area | goal 53,149.06 um2 | 53,149.1 um2 | sign-off goals |
 
-Figures that rest on the SRAM macros' timing come from their typical-only
-Liberty views with a 10% derate, so they are estimates.
+Every figure above comes from the release run on `19_swap` (flow
+`5ca0453`). Figures on paths through the SRAM macros, the macros' power and
+the supply drop rest on the macros' typical-only Liberty views with a 10%
+derate, so they are estimates. The four-container layout of the earlier
+build, with a 956-cycle system frame that is not the ODU4 frame rate (review
+finding R9), is superseded; its records stay in `runs/`.
 
 ## RTL freeze
 
@@ -71,27 +87,34 @@ report, a review finding or a failing test, written in its commit.
 
 Closed: the specification and interface notes at six containers, the reference
 model, the RTL, the self-checking bench (eleven runs), coverage and mutants in
-CI, the constraints for `full`, `half` and `shift`, the standalone hand-off SDC
-writer and its check (run so far on the superseded four-container layout only),
-and the flow from synthesis through scan, the balanced clock tree,
-repair after the tree, global and detailed routing, the ECO stages, fill, GDS
-and the hand-off views.
+CI, the constraints for `full`, `half` and `shift`, the flow from synthesis
+through scan, the balanced clock tree, repair after the tree, global and
+detailed routing, the scripted ECO stages (long wires, hold, threshold swaps,
+clock pin slew with leaf copies, data pin slew), fill and GDS, the hand-off
+views with a standalone SDC per mode, and sign-off (SIGNOFF PASS) with every
+own check but the laid-out mux pulse.
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- The six-container layout's last ECO and swap stages, views and whole sign-off
-  run, and the own checks of the routed layout (clock insertion and skew, idle
-  power, cell mix, scan flush, the laid-out switchover). Release 1.0 waits on
-  them.
-- The laid-out core mux pulse: 400.19 ps at SS against the 407 ps shortest
-  pulse, which is the ideal half period (407.15 ps). The ln3 clock toggling on
-  the unselected AO222 leg distorts the ln6 phase. Three attempts missed, the
-  best (an AND2 that holds that leg low in FULL) by 1.6 ps at SS.
+- The laid-out core mux pulse: 400.10 ps at SS and 404.61 ps at FF against
+  the 407 ps shortest pulse, which is the ideal half period (407.15 ps). The
+  ln3 clock toggling on the unselected AO222 leg distorts the ln6 phase.
+  Three recorded attempts missed, the best (an AND2 that holds that leg low
+  in FULL) by 1.6 ps at SS on a copy; it would need an RTL change and a new
+  layout. The own checks `scripts/switch_sim.py` and the pulse part of
+  `scripts/mux_live_sta.tcl` (394.1 ps SS with the unconditional arcs) fail
+  on it, so `make signoff` exits with an error after SIGNOFF PASS.
+- No uninterrupted clean-checkout `make signoff` at one commit (above).
 - CI takes 53 minutes on a clean clone, against an aim of 20. Global placement
   takes 34 of them, mostly in the resizer runs inside the timing-driven
   passes.
 - `flow/port_skew.tcl` at the tree and global route leaves out scan chain ends
   and `reg_` outputs; the ECO step (`flow/port_skew_eco.tcl`) covers them.
+- Sign-off's notes on the release run: the kit DRC deck ran on 112 of the
+  die's 560 windows, 46,212 markers in 16 rules that stock blocks also break
+  are not judged, LVS traces metal and vias to the cells' pins with no device
+  extraction, the IR drop is static with ideal supplies on the M7 pins, and
+  25 of 75,912 equivalence points rest on random simulation.
 
 ## Tools
 
