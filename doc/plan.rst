@@ -749,6 +749,17 @@ at FF: the low phase of the steady ln6 clock is shortened by the AO222's A1
 arc while ln3 toggles on the unselected B1 leg. This stands open, with its
 cause, in the sign-off pending list.
 
+Idle power
+----------
+
+``scripts/idle_power.py`` simulates the routed gate netlist with the workload
+bench (every container provisioned, full ingress) and the idle bench (clocks
+and frame pulses running, no container provisioned) side by side, and times
+their activity from 8,000 ns to the end of the workload at SS. The idle slice
+draws 3.373 mW of standard-cell power against 59.469 mW under FULL load, 5.7%,
+within the 15% allowed. The macros (37.900 mW under load, 1.418 mW idle) are
+left out of both; their figures rest on typical-only views and are estimates.
+
 Clock tree
 ----------
 

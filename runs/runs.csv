@@ -28,3 +28,4 @@ six-containers-slew17,6,soft pin-edge keep-outs,clock slew sizing only (first 17
 six-containers-copies17,6,soft pin-edge keep-outs,clock slew sizing and six leaf buffer copies (17_clock_slew),,,,0.7,,,,,-6.6,0,0,route 2850 to 0 violations in 32 min; setup and hold on the 18_hold plans' extraction
 six-containers-hold18,6,soft pin-edge keep-outs,last hold and pin slew ECO (18_hold),,,,0.7,,,,,4.1,0,0,5 nets over 290 ps split by 17 buffers; 8 hold buffers; route 298 to 0 violations in 27 min
 six-containers-swap19,6,soft pin-edge keep-outs,threshold swaps (19_swap),,,,5.3,,,,,4.1,0,0,20 swaps on 17 paths; on 18_hold's extraction; final stage
+six-containers-signoff,6,soft pin-edge keep-outs,sign-off on 19_swap (flow 5ca0453),82495,15727,,5.3,,427.6,4243.1,11.3,4.1,0,0,SIGNOFF PASS: 28 passed; clock pin slew 57.6 ps; IR 1.565%; insertion 270.6 to 324.2 ps and skew 53.6 ps; idle 5.7%; laid-out mux pulse 400.10 ps SS (open)
