@@ -435,5 +435,13 @@ six Liberty models. Each model was written in a session of one corner, and
 the slow and fast models differ as they should (``out_valid`` rise from the
 clock, first entry: 626.2 ps slow, 371.8 ps fast).
 
+Release run: ``signoff run -j 10 signoff/hob_slice.toml --release --out
+build/signoff-release`` on the same ``19_swap``, 69 minutes:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS hob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 .. image:: final_c6.png
 

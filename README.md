@@ -27,8 +27,8 @@ pinned thread count from flow commit `5ca0453` and RTL `064949c`, and
 applicable: frozen, antenna, rebuilt, levels, faults, record). One target of
 the statement of work stays open: the laid-out core mux pulse (below, and in
 `signoff/pending`). The release run and its figures are recorded in
-`runs/six_containers.rst`; `signoff run --release` on the same layout printed
-RELEASE_VERDICT.
+`runs/six_containers.rst`; `signoff run --release` on the same layout printed `SIGNOFF PASS hob_slice: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults` (its record check compared the 22 recorded figures).
 
 How the layout of record was built: one build folder, linked to an empty
 folder, was filled by `make signoff` from a clean checkout, and make resumed
