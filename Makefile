@@ -8,9 +8,14 @@ include flow/flow.mk
 # global placement with the early sign-off and the floorplan check
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
-.PHONY: test model-test function rtl-checks
+.PHONY: test test-parts model-test function rtl-checks
 
-test: model-test function rtl-checks ci-flow
+# The bench run and the flow share no file, so they run side by side, each
+# target's output kept together
+test:
+	$(MAKE) -j4 --output-sync=target test-parts
+
+test-parts: model-test function rtl-checks ci-flow
 
 model-test:
 	/usr/bin/python3 -m pytest -q tests

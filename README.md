@@ -26,7 +26,9 @@ pinned thread count from flow commit `5ca0453` and RTL `064949c`, and
 **`signoff run --record` on it gives SIGNOFF PASS: 28 passed** (not
 applicable: frozen, antenna, rebuilt, levels, faults, record). One target of
 the statement of work stays open: the laid-out core mux pulse (below, and in
-`signoff/pending`). The release run and its figures are recorded in
+`signoff/pending`). Its own check fails after three recorded attempts, so the
+design is not signed off, and the release goes out from this layout with that
+target listed. The release run and its figures are recorded in
 `runs/six_containers.rst`; `signoff run --release` on the same layout printed `SIGNOFF PASS hob_slice: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults` (its record check compared the 22 recorded figures).
 
