@@ -107,9 +107,13 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   `scripts/mux_live_sta.tcl` (394.1 ps SS with the unconditional arcs) fail
   on it, so `make signoff` exits with an error after SIGNOFF PASS.
 - No uninterrupted clean-checkout `make signoff` at one commit (above).
-- CI takes 53 minutes on a clean clone, against an aim of 20. Global placement
-  takes 34 of them, mostly in the resizer runs inside the timing-driven
-  passes.
+- CI takes 47 minutes (2,819 s for `.ci/run` on a clean clone of `bbefe3d`,
+  with an empty HOME), against an aim of 20. The bench, coverage and mutants
+  now run beside synthesis and placement, which saved 6 minutes against the
+  53 of the serial run. Global placement takes 31 of the 47, mostly in the
+  resizer runs inside the timing-driven passes, and the early sign-off run on
+  the placed database another 8. A faster placement changes the layout, so it
+  waits for the next release.
 - `flow/port_skew.tcl` at the tree and global route leaves out scan chain ends
   and `reg_` outputs; the ECO step (`flow/port_skew_eco.tcl`) covers them.
 - Sign-off's notes on the release run: the kit DRC deck ran on 112 of the
