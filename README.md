@@ -108,7 +108,7 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   on it, so `make signoff` exits with an error after SIGNOFF PASS.
 - No uninterrupted clean-checkout `make signoff` at one commit (above).
 - CI takes 47 minutes (2,819 s for `.ci/run` on a clean clone of `bbefe3d`,
-  with an empty HOME), against an aim of 20. The bench, coverage and mutants
+  with an empty HOME, beside another flow run), against an aim of 20. The bench, coverage and mutants
   now run beside synthesis and placement, which saved 6 minutes against the
   53 of the serial run. Global placement takes 31 of the 47, mostly in the
   resizer runs inside the timing-driven passes, and the early sign-off run on
