@@ -28,16 +28,21 @@ rtl-checks: $(CHECKS_DIR)/four_state.txt check-four-state-bad check-switch-bad
 	/usr/bin/python3 scripts/switch_sim.py --only rtl --out $(CHECKS_DIR)/switch_rtl
 
 # SIGN-OFF
-# Rebuilds the design to GDS and its hand-off views, runs sign-off and then every own check
+# Rebuilds the design to GDS and its hand-off views, runs sign-off and every own check
 # of the targets that sign-off does not measure, and fails if any of them fails.
 .PHONY: signoff own-checks bad-checks
 
+# The own checks read only the flow's views, so they run beside the sign-off run.
+# Only the line that names $(MAKE) runs under make -n, so the sign-off run has
+# a line of its own and leaves its exit status in a file.
 signoff: gds views defs routed
-	@status=0; \
-	signoff run -j 8 signoff/hob_slice.toml --record --out build/signoff > build/signoff.out 2>&1 || status=1; \
+	@rm -f build/signoff.status; \
+	(signoff run -j 8 signoff/hob_slice.toml --record --out build/signoff > build/signoff.out 2>&1; \
+	echo $$? > build/signoff.status) &
+	@$(MAKE) -k -j3 own-checks bad-checks; echo $$? > build/own-checks.status
+	@while [ ! -s build/signoff.status ]; do sleep 30; done; \
 	grep "^PASS\|^FAIL\|^ERROR\|^OPEN\|^SIGNOFF" build/signoff.out; \
-	$(MAKE) -k own-checks bad-checks || status=1; \
-	exit $$status
+	test "$$(cat build/signoff.status)" = 0 && test "$$(cat build/own-checks.status)" = 0
 
 own-checks: $(OWN_CHECKS)
 

@@ -7,6 +7,9 @@ CONTAINERS   := 6
 VARIANT      ?= main
 # One thread count for every stage, so that a rebuild gives the same layout
 THREADS      := 12
+# Python's string hash is seeded per process, and a set walked in that order once
+# made the scan reorder stage differ between two clean builds
+export PYTHONHASHSEED := 0
 FLOW_DIR     := build/flow/$(VARIANT)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM

@@ -204,7 +204,7 @@ for row in chains:
 
 # Buffers that only carried a scan connection are left without loads
 removed = 0
-waiting = list(left_nets)
+waiting = sorted(left_nets)
 while waiting:
     net = block.findNet(waiting.pop())
     if net is None or net.getBTerms() or any(term.isInputSignal() for term in net.getITerms()):
