@@ -22,10 +22,11 @@ balanced-tree,4,soft pin-edge keep-outs,grouped balanced tree with leaf-ordered 
 clock-slew-eco,4,soft pin-edge keep-outs,balanced tree with 38 leaf clock gates sized for TT clock pin slew on the routed wires (17_clock_slew; 18_hold kept it),77372,12675,56.3,7.9,0.0,432.6,4205.0,6.8,4.6,0,0,SIGNOFF PASS: 28 passed; clock pin slew 55.1 ps at TT; own clock insertion 258.5 to 313.1 ps and skew 54.6 ps met
 six-containers,6,soft pin-edge keep-outs,global route,94579,14097,0.53,0.0,,,,,,0,not routed,RTL 064949c with the pair drop; tree spread 36.1 ps on its estimate; no overflow; all 1314 port registers inside their window
 six-containers-route,6,soft pin-edge keep-outs,detailed route,,,,,,,,,,0,0,routed clean in six iterations (71 min at 12 threads); 0 antenna; ECO hold plan 192 shift endpoints below 4 ps (worst -12.8 ps)
-six-containers-swap,6,soft pin-edge keep-outs,ECO and threshold swaps (15_swap),,,,9.1,,,,1.0,,0,0,ECO route 0 violations; setup -27.1 ps after the ECO, +9.1 ps after 177 swaps, on the flow's extraction
+six-containers-swap,6,soft pin-edge keep-outs,ECO and threshold swaps (15_swap),,,,9.1,,,,1.0,,0,0,"ECO route 0 violations; setup -27.1 ps after the ECO, +9.1 ps after 177 swaps, on the flow's extraction"
 six-containers-hold16,6,soft pin-edge keep-outs,hold ECO (16_hold),,,,9.1,,,,,5.1,0,0,2 hold buffers; route 22 then 0 violations; flow's extraction
 six-containers-slew17,6,soft pin-edge keep-outs,clock slew sizing only (first 17_clock_slew),,,,8.8,,,,,3.7,0,0,sign-off --only clocks FAIL: clock pin slew 70.949 ps at TT on scan_lockup_1/CLK (1 pin); 71 data pins over 320 ps (net21410); replaced
 six-containers-copies17,6,soft pin-edge keep-outs,clock slew sizing and six leaf buffer copies (17_clock_slew),,,,0.7,,,,,-6.6,0,0,route 2850 to 0 violations in 32 min; setup and hold on the 18_hold plans' extraction
 six-containers-hold18,6,soft pin-edge keep-outs,last hold and pin slew ECO (18_hold),,,,0.7,,,,,4.1,0,0,5 nets over 290 ps split by 17 buffers; 8 hold buffers; route 298 to 0 violations in 27 min
 six-containers-swap19,6,soft pin-edge keep-outs,threshold swaps (19_swap),,,,5.3,,,,,4.1,0,0,20 swaps on 17 paths; on 18_hold's extraction; final stage
 six-containers-signoff,6,soft pin-edge keep-outs,sign-off on 19_swap (flow 5ca0453),82495,15727,,5.3,,427.6,4243.1,11.3,4.1,0,0,SIGNOFF PASS: 28 passed; clock pin slew 57.6 ps; IR 1.565%; insertion 270.6 to 324.2 ps and skew 53.6 ps; idle 5.7%; laid-out mux pulse 400.10 ps SS (open)
+clean-rebuild-v1.0,6,soft pin-edge keep-outs,stopped in 13_route,82495,,,,,,,,,,,"synthesis to 9_placed and the tree step equal to the record by MD5; scan reorder and every stage after it differ (hash-ordered buffer removal, fixed in 2a18432)"

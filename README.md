@@ -39,8 +39,16 @@ changed. Stages `17_clock_slew` to `19_swap` were built again when their
 scripts changed for the faults that sign-off found (clock pin slew, data pin
 slew). The sign-off run and the own checks of that `make signoff` were
 started by hand with the same commands, side by side, once every stage was up
-to date. No single uninterrupted clean-checkout `make signoff` has been made
-at one commit; on this machine it takes longer than a working session.
+to date. A second sign-off run on the same layout, at 17:37 UTC on the release
+day, gave SIGNOFF PASS with 28 passed and left `runs/signoff.csv` unchanged.
+
+A clean-checkout rebuild at `v1.0` does not repeat this layout bit for bit
+(`runs/clean_rebuild_c6.rst`). Every stage up to the clock tree came out
+equal, but the scan reorder after the tree removed its unloaded buffers in
+the order of Python's per-process string hash, and every stage after it
+differed slightly. Commit `2a18432` fixes that order. A clean-checkout
+`make signoff` at `2a18432` is under way and, if it passes, gives the figures
+of the next release; the table below stays that of release 1.0 until then.
 
 | target | limit | release figure | from |
 |---|---|---|---|
@@ -106,7 +114,9 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   layout. The own checks `scripts/switch_sim.py` and the pulse part of
   `scripts/mux_live_sta.tcl` (394.1 ps SS with the unconditional arcs) fail
   on it, so `make signoff` exits with an error after SIGNOFF PASS.
-- No uninterrupted clean-checkout `make signoff` at one commit (above).
+- No clean-checkout `make signoff` at one commit has given the release
+  figures yet. The rebuild at `v1.0` showed that its layout cannot be
+  repeated (above); the run at `2a18432` is under way.
 - CI takes 47 minutes (2,819 s for `.ci/run` on a clean clone of `bbefe3d`,
   with an empty HOME, beside another flow run), against an aim of 20. The bench, coverage and mutants
   now run beside synthesis and placement, which saved 6 minutes against the
@@ -143,7 +153,8 @@ in `$FLOW_HOME`.
                        # run and every own check with its failing case
 
 Every OpenROAD stage runs at the one thread count `THREADS` in
-`flow/flow.mk` (12), so a rebuild from a clean checkout repeats the layout.
+`flow/flow.mk` (12), and Python's string hash seed is fixed there, so a
+rebuild from a clean checkout repeats the layout from commit `2a18432` on.
 Yosys runs on one thread.
 
 The own checks, each with a failing case that `make bad-checks` shows:
