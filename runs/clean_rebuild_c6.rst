@@ -81,3 +81,59 @@ same verdict as the recorded run, and its ``--record`` left
 
 So sign-off repeats on one layout, while the flow, before ``2a18432``, did
 not repeat the layout.
+
+A second source in 11_cts_repair
+================================
+
+The side build at ``2a18432`` with ``PYTHONHASHSEED=1`` came out equal to the
+clean run up to ``10_cts.odb`` (``0f8aecab...``, the database of the fixed
+reorder above), and differed again from ``11_cts_repair`` on. To find the
+step, we ran the setup half of ``flow/cts_repair.tcl`` twice more on that
+``10_cts.odb``, side by side, writing the database after the hold repair and
+after ``detailed_placement``.
+
+.. list-table:: The setup half of 11_cts_repair on one 10_cts.odb, four runs
+   :header-rows: 1
+
+   * - run
+     - after hold repair
+     - after detailed placement
+     - cells mirrored by ``optimize_mirroring``
+     - HPWL after, um
+   * - clean run
+     - not written
+     - not written
+     - 26,200
+     - 745,922.9
+   * - side build
+     - not written
+     - not written
+     - 26,197
+     - 745,923.6
+   * - A
+     - ``185ab49a...``
+     - ``18a3bfa6...``
+     - 26,198
+     - 745,923.4
+   * - B
+     - ``185ab49a...``
+     - ``18a3bfa6...``
+     - 26,196
+     - 745,923.3
+
+Every step up to the detailed placement repeats, and OpenROAD's
+``optimize_mirroring`` in the same session does not. Run alone on the
+database written after the detailed placement, in a new process, it mirrored
+26,198 cells and wrote the same database four times out of four (twice at one
+thread, twice at 12). So its result depends on the session's memory state
+after the repair, not on the thread count. The same command in ``9_placed``
+repeated in all four builds so far.
+
+This is left open for release 1.1. The clean run at ``2a18432`` goes on, and
+its figures will be those of the release, since they come from a
+clean-checkout ``make signoff`` at one commit. A rebuild at that commit can
+give a layout that differs in the mirroring of a few of the 94,246 cells and
+in every stage after it. The planned fix writes the database after the
+detailed placement and mirrors it in a process of its own, which repeated in
+the runs above; it changes the layout, so it waits for the run after the
+release.

@@ -46,9 +46,12 @@ A clean-checkout rebuild at `v1.0` does not repeat this layout bit for bit
 (`runs/clean_rebuild_c6.rst`). Every stage up to the clock tree came out
 equal, but the scan reorder after the tree removed its unloaded buffers in
 the order of Python's per-process string hash, and every stage after it
-differed slightly. Commit `2a18432` fixes that order. A clean-checkout
-`make signoff` at `2a18432` is under way and, if it passes, gives the figures
-of the next release; the table below stays that of release 1.0 until then.
+differed slightly. Commit `2a18432` fixes that order. A second rebuild beside
+it then showed that OpenROAD's `optimize_mirroring`, run in the session of
+the repair after the tree, mirrors a few cells differently each time (26,196
+to 26,200). A clean-checkout `make signoff` at `2a18432` is under way and, if
+it passes, gives the figures of the next release; the table below stays that
+of release 1.0 until then.
 
 | target | limit | release figure | from |
 |---|---|---|---|
@@ -117,6 +120,10 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
 - No clean-checkout `make signoff` at one commit has given the release
   figures yet. The rebuild at `v1.0` showed that its layout cannot be
   repeated (above); the run at `2a18432` is under way.
+- `optimize_mirroring` in `flow/cts_repair.tcl` does not repeat from run to
+  run, so a rebuild repeats the layout only up to `10_cts`. Mirroring the
+  database in a process of its own repeated four times out of four; that fix
+  changes the layout, so it follows the release run.
 - CI takes 47 minutes (2,819 s for `.ci/run` on a clean clone of `bbefe3d`,
   with an empty HOME, beside another flow run), against an aim of 20. The bench, coverage and mutants
   now run beside synthesis and placement, which saved 6 minutes against the
@@ -153,9 +160,10 @@ in `$FLOW_HOME`.
                        # run and every own check with its failing case
 
 Every OpenROAD stage runs at the one thread count `THREADS` in
-`flow/flow.mk` (12), and Python's string hash seed is fixed there, so a
-rebuild from a clean checkout repeats the layout from commit `2a18432` on.
-Yosys runs on one thread.
+`flow/flow.mk` (12), and Python's string hash seed is fixed there. A rebuild
+from a clean checkout repeats every stage up to `10_cts`. The mirroring step
+at the end of `11_cts_repair` does not repeat (open, below), so later stages
+can differ slightly from one rebuild to the next. Yosys runs on one thread.
 
 The own checks, each with a failing case that `make bad-checks` shows:
 
