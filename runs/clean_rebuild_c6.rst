@@ -137,3 +137,25 @@ in every stage after it. The planned fix writes the database after the
 detailed placement and mirrors it in a process of its own, which repeated in
 the runs above; it changes the layout, so it waits for the run after the
 release.
+
+The run at 2a18432 so far
+=========================
+
+Its detailed route (``13_route``) ended clean, close to the record's:
+
+.. list-table:: 13_route, clean run at 2a18432 against the layout of record
+   :header-rows: 1
+
+   * - build
+     - violations after each iteration
+     - wire length, um
+   * - clean run at ``2a18432``
+     - 36,651, 5,448, 3,994, 101, 7, 0
+     - 864,103
+   * - layout of record
+     - 36,129, 5,645, 3,847, 128, 1, 0
+     - 864,250
+
+Its global route had no overflow (1,051,706 um). The stages from ``14_eco``
+on, the sign-off run and the own checks had not run when this record was
+written.
