@@ -5,6 +5,7 @@
 # leaf nets that lost sinks lose their wires and are routed again; every other wire stays. The hold plans after this stage take the earlier leaf
 # arrivals.
 source flow/load.tcl
+source flow/eco_route.tcl
 load_stage $::env(INPUT)
 set block [ord::get_db_block]
 set reports [file dirname $::env(OUTPUT)]/reports
@@ -113,8 +114,7 @@ dict for {name net} $dirty {
 global_route -end_incremental -congestion_report_file $reports/eco_clock_slew_congestion.rpt
 puts "clock slew: [dict size $dirty] changed nets routed again, every other wire kept"
 
-detailed_route -output_drc $reports/eco_clock_slew_route_drc.rpt -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
-  -droute_end_iter 64 -verbose 1
+eco_detailed_route $reports/eco_clock_slew_route_drc.rpt [file rootname $::env(OUTPUT)].log
 check_antennas -report_file $reports/eco_clock_slew_antenna.rpt
 set fillers {}
 foreach flavour {R L SL} {

@@ -5,6 +5,7 @@
 # -7.3 ps at three endpoints behind the registers that the port register step fed
 # earlier, and FULL and HALF missed by 3 ps at one input port register.
 source flow/load.tcl
+source flow/eco_route.tcl
 source flow/extract.tcl
 load_stage $::env(INPUT)
 set block [ord::get_db_block]
@@ -97,8 +98,7 @@ dict for {name net} $dirty {
 global_route -end_incremental -congestion_report_file $reports/eco_hold_congestion.rpt
 puts "eco hold: [dict size $dirty] changed nets routed again, every other wire kept"
 
-detailed_route -output_drc $reports/eco_hold_route_drc.rpt -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
-  -droute_end_iter 64 -verbose 1
+eco_detailed_route $reports/eco_hold_route_drc.rpt [file rootname $::env(OUTPUT)].log
 check_antennas -report_file $reports/eco_hold_antenna.rpt
 set fillers {}
 foreach flavour {R L SL} {

@@ -5,6 +5,7 @@
 # ECOs left a 121-load net at 394 ps against the 320 ps limit. Only the new cells move,
 # and only the nets whose pins changed or moved lose their wires and are routed again.
 source flow/load.tcl
+source flow/eco_route.tcl
 source flow/extract.tcl
 source flow/eco_split.tcl
 source flow/eco_slew_split.tcl
@@ -107,8 +108,7 @@ dict for {name net} $dirty {
 global_route -end_incremental -congestion_report_file $reports/eco_hold_slew_congestion.rpt
 puts "eco hold: [dict size $dirty] changed nets routed again, every other wire kept"
 
-detailed_route -output_drc $reports/eco_hold_slew_route_drc.rpt -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
-  -droute_end_iter 64 -verbose 1
+eco_detailed_route $reports/eco_hold_slew_route_drc.rpt [file rootname $::env(OUTPUT)].log
 check_antennas -report_file $reports/eco_hold_slew_antenna.rpt
 set fillers {}
 foreach flavour {R L SL} {

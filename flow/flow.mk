@@ -232,7 +232,7 @@ $(FLOW_DIR)/16_hold_%.txt: $(FLOW_DIR)/15_swap.odb $(call src,flow/eco_hold_plan
 	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/$*.sdc HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(OPENROAD) flow/eco_hold_plan.tcl,$(@:.txt=.log))
 	@grep "eco plan" $(@:.txt=.log)
 
-$(FLOW_DIR)/16_hold.odb: $(FLOW_DIR)/15_swap.odb $(foreach mode,full half shift,$(FLOW_DIR)/16_hold_$(mode).txt) $(call src,flow/eco_hold.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+$(FLOW_DIR)/16_hold.odb: $(FLOW_DIR)/15_swap.odb $(foreach mode,full half shift,$(FLOW_DIR)/16_hold_$(mode).txt) $(call src,flow/eco_hold.tcl) $(call src,flow/extract.tcl) $(call src,flow/eco_route.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
 	@$(call run,INPUT=$< OUTPUT=$@ HOLD_PLANS="$(foreach mode,full half shift,$(FLOW_DIR)/16_hold_$(mode).txt)" HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SDC=sdc/full.sdc $(OPENROAD) flow/eco_hold.tcl,$(@:.odb=.log))
 	@grep "^eco hold\|worst slack\|Number of violations" $(@:.odb=.log) | tail -12
 
@@ -247,7 +247,7 @@ $(FLOW_DIR)/17_clock_slew_plan.txt: $(FLOW_DIR)/16_hold.odb $(call src,flow/eco_
 	@$(call run,INPUT=$< OUTPUT=$@ CLOCK_SLEW_TARGET_PS=$(CLOCK_SLEW_TARGET_PS) CLOCK_SLEW_SPLIT_PS=$(CLOCK_SLEW_SPLIT_PS) CLOCK_SLEW_LINK_UM=$(CLOCK_SLEW_LINK_UM) SDC=sdc/full.sdc $(OPENROAD) flow/eco_clock_slew_plan.tcl,$(@:.txt=.log))
 	@grep "^clock slew: [0-9]* sizings\|^clock slew: split\|copies planned\|not split" $(@:.txt=.log)
 
-$(FLOW_DIR)/17_clock_slew.odb: $(FLOW_DIR)/16_hold.odb $(FLOW_DIR)/17_clock_slew_plan.txt $(call src,flow/eco_clock_slew.tcl) $(STAGE_TCL)
+$(FLOW_DIR)/17_clock_slew.odb: $(FLOW_DIR)/16_hold.odb $(FLOW_DIR)/17_clock_slew_plan.txt $(call src,flow/eco_clock_slew.tcl) $(call src,flow/eco_route.tcl) $(STAGE_TCL)
 	@$(call run,INPUT=$< OUTPUT=$@ SLEW_PLAN=$(FLOW_DIR)/17_clock_slew_plan.txt $(OPENROAD) flow/eco_clock_slew.tcl,$(@:.odb=.log))
 	@grep "^clock slew: [0-9]* drivers sized\|Number of violations" $(@:.odb=.log) | tail -3
 
@@ -264,7 +264,7 @@ $(FLOW_DIR)/18_hold_%.txt: $(FLOW_DIR)/17_clock_slew.odb $(call src,flow/eco_hol
 HOLD_PLANS_18 := $(foreach mode,full half shift,$(FLOW_DIR)/18_hold_$(mode).txt)
 # The full plan writes its extraction (18_hold_full.spef) beside its list, which the slew
 # split reads
-$(FLOW_DIR)/18_hold.odb: $(FLOW_DIR)/17_clock_slew.odb $(HOLD_PLANS_18) $(call src,flow/eco_hold_slew.tcl) $(call src,flow/eco_slew_split.tcl) $(call src,flow/eco_split.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+$(FLOW_DIR)/18_hold.odb: $(FLOW_DIR)/17_clock_slew.odb $(HOLD_PLANS_18) $(call src,flow/eco_hold_slew.tcl) $(call src,flow/eco_slew_split.tcl) $(call src,flow/eco_split.tcl) $(call src,flow/extract.tcl) $(call src,flow/eco_route.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
 	@$(call run,INPUT=$< OUTPUT=$@ HOLD_PLANS="$(HOLD_PLANS_18)" HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SLEW_SPEF=$(FLOW_DIR)/18_hold_full.spef \
 	  SLEW_SPLIT_PS=$(SLEW_SPLIT_PS) SLEW_SPLIT_LOADS=$(SLEW_SPLIT_LOADS) SDC=sdc/full.sdc $(OPENROAD) flow/eco_hold_slew.tcl,$(@:.odb=.log))
 	@grep "^eco hold\|^slew split: [0-9]\|worst slack\|Number of violations" $(@:.odb=.log) | tail -14
