@@ -236,6 +236,21 @@ $(FLOW_DIR)/16_hold.odb: $(FLOW_DIR)/15_swap.odb $(foreach mode,full half shift,
 	@$(call run,INPUT=$< OUTPUT=$@ HOLD_PLANS="$(foreach mode,full half shift,$(FLOW_DIR)/16_hold_$(mode).txt)" HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SDC=sdc/full.sdc $(OPENROAD) flow/eco_hold.tcl,$(@:.odb=.log))
 	@grep "^eco hold\|worst slack\|Number of violations" $(@:.odb=.log) | tail -12
 
+# After each ECO route, the nets left in violation are routed again on their own
+DRC_CLEAN_DEPS := $(call src,flow/drc_clean.tcl) $(call src,flow/eco_route.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL)
+$(FLOW_DIR)/16_clean.odb: $(FLOW_DIR)/16_hold.odb $(DRC_CLEAN_DEPS)
+	@$(call run,INPUT=$< OUTPUT=$@ DRC_REPORT=$(FLOW_DIR)/reports/eco_hold_route_drc.rpt $(OPENROAD) flow/drc_clean.tcl,$(@:.odb=.log))
+	@grep "^drc clean\|Number of violations" $(@:.odb=.log) | tail -3
+
+$(FLOW_DIR)/17_clean.odb: $(FLOW_DIR)/17_clock_slew.odb $(DRC_CLEAN_DEPS)
+	@$(call run,INPUT=$< OUTPUT=$@ DRC_REPORT=$(FLOW_DIR)/reports/eco_clock_slew_route_drc.rpt $(OPENROAD) flow/drc_clean.tcl,$(@:.odb=.log))
+	@grep "^drc clean\|Number of violations" $(@:.odb=.log) | tail -3
+
+# The last clean stage extracts its wires for the threshold swaps
+$(FLOW_DIR)/18_clean.odb: $(FLOW_DIR)/18_hold.odb $(DRC_CLEAN_DEPS)
+	@$(call run,INPUT=$< OUTPUT=$@ SPEF=$(@:.odb=.spef) DRC_REPORT=$(FLOW_DIR)/reports/eco_hold_slew_route_drc.rpt $(OPENROAD) flow/drc_clean.tcl,$(@:.odb=.log))
+	@grep "^drc clean\|Number of violations" $(@:.odb=.log) | tail -3
+
 # Leaf drivers sized up for clock pin slew at TT on the routed wires; sign-off's limit is
 # 60 ps, and 8 ps is kept for the leaf nets' new routes and the tree's later ECOs
 CLOCK_SLEW_TARGET_PS := 52
@@ -243,11 +258,11 @@ CLOCK_SLEW_TARGET_PS := 52
 # its slow sinks linked within 10 um (a leaf cluster spans about 20 um)
 CLOCK_SLEW_SPLIT_PS := 56
 CLOCK_SLEW_LINK_UM := 10
-$(FLOW_DIR)/17_clock_slew_plan.txt: $(FLOW_DIR)/16_hold.odb $(call src,flow/eco_clock_slew_plan.tcl) $(call src,flow/extract.tcl) $(call seq_libs,TT) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+$(FLOW_DIR)/17_clock_slew_plan.txt: $(FLOW_DIR)/16_clean.odb $(call src,flow/eco_clock_slew_plan.tcl) $(call src,flow/extract.tcl) $(call seq_libs,TT) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
 	@$(call run,INPUT=$< OUTPUT=$@ CLOCK_SLEW_TARGET_PS=$(CLOCK_SLEW_TARGET_PS) CLOCK_SLEW_SPLIT_PS=$(CLOCK_SLEW_SPLIT_PS) CLOCK_SLEW_LINK_UM=$(CLOCK_SLEW_LINK_UM) SDC=sdc/full.sdc $(OPENROAD) flow/eco_clock_slew_plan.tcl,$(@:.txt=.log))
 	@grep "^clock slew: [0-9]* sizings\|^clock slew: split\|copies planned\|not split" $(@:.txt=.log)
 
-$(FLOW_DIR)/17_clock_slew.odb: $(FLOW_DIR)/16_hold.odb $(FLOW_DIR)/17_clock_slew_plan.txt $(call src,flow/eco_clock_slew.tcl) $(call src,flow/eco_route.tcl) $(STAGE_TCL)
+$(FLOW_DIR)/17_clock_slew.odb: $(FLOW_DIR)/16_clean.odb $(FLOW_DIR)/17_clock_slew_plan.txt $(call src,flow/eco_clock_slew.tcl) $(call src,flow/eco_route.tcl) $(STAGE_TCL)
 	@$(call run,INPUT=$< OUTPUT=$@ SLEW_PLAN=$(FLOW_DIR)/17_clock_slew_plan.txt $(OPENROAD) flow/eco_clock_slew.tcl,$(@:.odb=.log))
 	@grep "^clock slew: [0-9]* drivers sized\|Number of violations" $(@:.odb=.log) | tail -3
 
@@ -257,30 +272,30 @@ $(FLOW_DIR)/17_clock_slew.odb: $(FLOW_DIR)/16_hold.odb $(FLOW_DIR)/17_clock_slew
 # and 30 ps are kept for the new routes and the other corners
 SLEW_SPLIT_PS := 290
 SLEW_SPLIT_LOADS := 24
-$(FLOW_DIR)/18_hold_%.txt: $(FLOW_DIR)/17_clock_slew.odb $(call src,flow/eco_hold_plan.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/%.sdc) $(call src,sdc/common.sdc)
+$(FLOW_DIR)/18_hold_%.txt: $(FLOW_DIR)/17_clean.odb $(call src,flow/eco_hold_plan.tcl) $(call src,flow/extract.tcl) $(STAGE_TCL) $(call src,sdc/%.sdc) $(call src,sdc/common.sdc)
 	@$(call run,INPUT=$< OUTPUT=$@ SDC=sdc/$*.sdc HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(OPENROAD) flow/eco_hold_plan.tcl,$(@:.txt=.log))
 	@grep "eco plan" $(@:.txt=.log)
 
 HOLD_PLANS_18 := $(foreach mode,full half shift,$(FLOW_DIR)/18_hold_$(mode).txt)
 # The full plan writes its extraction (18_hold_full.spef) beside its list, which the slew
 # split reads
-$(FLOW_DIR)/18_hold.odb: $(FLOW_DIR)/17_clock_slew.odb $(HOLD_PLANS_18) $(call src,flow/eco_hold_slew.tcl) $(call src,flow/eco_slew_split.tcl) $(call src,flow/eco_split.tcl) $(call src,flow/extract.tcl) $(call src,flow/eco_route.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+$(FLOW_DIR)/18_hold.odb: $(FLOW_DIR)/17_clean.odb $(HOLD_PLANS_18) $(call src,flow/eco_hold_slew.tcl) $(call src,flow/eco_slew_split.tcl) $(call src,flow/eco_split.tcl) $(call src,flow/extract.tcl) $(call src,flow/eco_route.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
 	@$(call run,INPUT=$< OUTPUT=$@ HOLD_PLANS="$(HOLD_PLANS_18)" HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SLEW_SPEF=$(FLOW_DIR)/18_hold_full.spef \
 	  SLEW_SPLIT_PS=$(SLEW_SPLIT_PS) SLEW_SPLIT_LOADS=$(SLEW_SPLIT_LOADS) SDC=sdc/full.sdc $(OPENROAD) flow/eco_hold_slew.tcl,$(@:.odb=.log))
 	@grep "^eco hold\|^slew split: [0-9]\|worst slack\|Number of violations" $(@:.odb=.log) | tail -14
 
 # Threshold swaps on the last ECO's extraction for the setup paths below the margin, as in
 # 15_swap; a swap between flavours keeps every pin and wire, so no routing follows
-$(FLOW_DIR)/19_swap.odb: $(FLOW_DIR)/18_hold.odb $(call src,flow/eco_swap_plan.tcl) $(call src,flow/eco_swap.py) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+$(FLOW_DIR)/19_swap.odb: $(FLOW_DIR)/18_clean.odb $(call src,flow/eco_swap_plan.tcl) $(call src,flow/eco_swap.py) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
 	@cp $< $(@:.odb=_0.odb)
 	@for round in 1 2 3; do \
-	  INPUT=$(@:.odb=_$$((round - 1)).odb) SPEF=$(FLOW_DIR)/18_hold.spef SDC=sdc/full.sdc SETUP_MARGIN_PS=$(SWAP_MARGIN_PS) \
+	  INPUT=$(@:.odb=_$$((round - 1)).odb) SPEF=$(FLOW_DIR)/18_clean.spef SDC=sdc/full.sdc SETUP_MARGIN_PS=$(SWAP_MARGIN_PS) \
 	    OUTPUT=$(@:.odb=_$$round.paths) $(OPENROAD) flow/eco_swap_plan.tcl > $(@:.odb=_plan_$$round.log) 2>&1 || exit 1; \
 	  grep "worst slack" $(@:.odb=_plan_$$round.log); \
 	  $(ODB_PYTHON) flow/eco_swap.py $(@:.odb=_$$((round - 1)).odb) $(@:.odb=_$$round.paths) $(@:.odb=_$$round.odb) > $(@:.odb=_apply_$$round.log) 2>&1 || exit 1; \
 	  grep "^eco_swap" $(@:.odb=_apply_$$round.log); \
 	done
-	@INPUT=$(@:.odb=_3.odb) SPEF=$(FLOW_DIR)/18_hold.spef SDC=sdc/full.sdc SETUP_MARGIN_PS=0 \
+	@INPUT=$(@:.odb=_3.odb) SPEF=$(FLOW_DIR)/18_clean.spef SDC=sdc/full.sdc SETUP_MARGIN_PS=0 \
 	  OUTPUT=$(@:.odb=_left.paths) $(OPENROAD) flow/eco_swap_plan.tcl > $(@:.odb=.log) 2>&1
 	@grep "worst slack" $(@:.odb=.log)
 	@mv $(@:.odb=_3.odb) $@
