@@ -30,3 +30,7 @@ six-containers-hold18,6,soft pin-edge keep-outs,last hold and pin slew ECO (18_h
 six-containers-swap19,6,soft pin-edge keep-outs,threshold swaps (19_swap),,,,5.3,,,,,4.1,0,0,20 swaps on 17 paths; on 18_hold's extraction; final stage
 six-containers-signoff,6,soft pin-edge keep-outs,sign-off on 19_swap (flow 5ca0453),82495,15727,,5.3,,427.6,4243.1,11.3,4.1,0,0,SIGNOFF PASS: 28 passed; clock pin slew 57.6 ps; IR 1.565%; insertion 270.6 to 324.2 ps and skew 53.6 ps; idle 5.7%; laid-out mux pulse 400.10 ps SS (open)
 clean-rebuild-v1.0,6,soft pin-edge keep-outs,stopped in 13_route,82495,,,,,,,,,,,"synthesis to 9_placed and the tree step equal to the record by MD5; scan reorder and every stage after it differ (hash-ordered buffer removal, fixed in 2a18432)"
+clean-v11-route,6,soft pin-edge keep-outs,13_route,,,,,,,,,,0,0,"clean checkout of 2a18432 in an empty folder; 864,103 um"
+clean-v11-swap15,6,soft pin-edge keep-outs,threshold swaps (15_swap),,,,6.2,,,,,,,0,"486 swaps; flow extraction, hold +0.3 ps at the worse corner"
+clean-v11-hold16,6,soft pin-edge keep-outs,hold ECO (16_hold),,,,6.2,,,,,,,11,"stopped on DRT-1231 at an untouched scan enable pin (fixed in dfd172e), then 11 violations at the west edge pins kept by 60 iterations; hold +4.4 ps"
+clean-v11-clean16,6,soft pin-edge keep-outs,violation clean (16_clean),,,,,,,,,,,0,"six nets routed again, 11 to 6 to 0 violations (stage added in 1d01308)"

@@ -49,9 +49,15 @@ the order of Python's per-process string hash, and every stage after it
 differed slightly. Commit `2a18432` fixes that order. A second rebuild beside
 it then showed that OpenROAD's `optimize_mirroring`, run in the session of
 the repair after the tree, mirrors a few cells differently each time (26,196
-to 26,200). A clean-checkout `make signoff` at `2a18432` is under way and, if
-it passes, gives the figures of the next release; the table below stays that
-of release 1.0 until then.
+to 26,200). A clean-checkout `make signoff` started at `2a18432` stopped twice on
+faults of the hold ECO's route that the layout of record never met: a pin
+left without an access point next to the new cells, and 11 violations at the
+west edge pins that the router kept for 60 iterations. Commits `dfd172e` and
+`1d01308` fix both (a second route attempt, and a stage after each ECO route
+that routes the nets left in violation again), and make resumed the same
+build folder from the hold ECO (`runs/clean_run_v11.rst`). That run is under
+way and, if it passes, gives the figures of the next release; the table below
+stays that of release 1.0 until then.
 
 | target | limit | release figure | from |
 |---|---|---|---|
@@ -103,7 +109,8 @@ model, the RTL, the self-checking bench (eleven runs), coverage and mutants in
 CI, the constraints for `full`, `half` and `shift`, the flow from synthesis
 through scan, the balanced clock tree, repair after the tree, global and
 detailed routing, the scripted ECO stages (long wires, hold, threshold swaps,
-clock pin slew with leaf copies, data pin slew), fill and GDS, the hand-off
+clock pin slew with leaf copies, data pin slew, and after each ECO route a
+second route of the nets it left in violation), fill and GDS, the hand-off
 views with a standalone SDC per mode, and sign-off (SIGNOFF PASS) with every
 own check but the laid-out mux pulse.
 
@@ -111,15 +118,19 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
 
 - The laid-out core mux pulse: 400.10 ps at SS and 404.61 ps at FF against
   the 407 ps shortest pulse, which is the ideal half period (407.15 ps). The
-  ln3 clock toggling on the unselected AO222 leg distorts the ln6 phase.
-  Three recorded attempts missed, the best (an AND2 that holds that leg low
-  in FULL) by 1.6 ps at SS on a copy; it would need an RTL change and a new
-  layout. The own checks `scripts/switch_sim.py` and the pulse part of
+  single AO222 stage adds its fall minus rise delay to the ln6 phase, and ln3
+  toggling on its unselected leg makes that worse. Three recorded attempts
+  missed (`runs/core_mux_pulse_c6.rst`). A fourth, NAND2 legs joined by a
+  NAND3 so that the two levels' differences cancel, gave 406.96 ps at SS and
+  407.04 ps at FF on a copy with estimated wires, 0.04 ps short
+  (`runs/core_mux_nand_c6.rst`). It needs an RTL change, a stage that picks
+  the two cells on the routed wires, and a new layout. The own checks `scripts/switch_sim.py` and the pulse part of
   `scripts/mux_live_sta.tcl` (394.1 ps SS with the unconditional arcs) fail
   on it, so `make signoff` exits with an error after SIGNOFF PASS.
 - No clean-checkout `make signoff` at one commit has given the release
   figures yet. The rebuild at `v1.0` showed that its layout cannot be
-  repeated (above); the run at `2a18432` is under way.
+  repeated (above); the run started at `2a18432` and resumed at `1d01308` is
+  under way (`runs/clean_run_v11.rst`).
 - `optimize_mirroring` in `flow/cts_repair.tcl` does not repeat from run to
   run, so a rebuild repeats the layout only up to `10_cts`. Mirroring the
   database in a process of its own repeated four times out of four; that fix
