@@ -91,8 +91,9 @@ after the second (``16_clean``, 50 minutes, 865,073 um).
      - not timed
 
 The clock slew ECO that followed (``17_clock_slew``, six leaf copies planned)
-also ended its first iterations with 9 violations that stayed, which
-``17_clean`` now takes. The run goes on from there.
+held 9 violations over several iterations too, but its router cleared them
+(3,070, 129, 73, 9, 9 and on to 0), so ``17_clean`` finds an empty report. The
+run goes on from there.
 
 What is not yet known: the stages from ``17_clean`` on, the sign-off run and
 the own checks of this run. The layout of record never met either fault,
