@@ -92,9 +92,27 @@ after the second (``16_clean``, 50 minutes, 865,073 um).
 
 The clock slew ECO that followed (``17_clock_slew``, six leaf copies planned)
 held 9 violations over several iterations too, but its router cleared them
-(3,070, 129, 73, 9, 9 and on to 0), so ``17_clean`` finds an empty report. The
-run goes on from there.
+(3,070, 129, 73, 9, 9 and on to 0), so ``17_clean`` found an empty report.
+The last hold ECO (``18_hold``) added 7 delay buffers, and its route ended with
+0 violations too. ``19_swap`` found no setup path below its margin.
 
-What is not yet known: the stages from ``17_clean`` on, the sign-off run and
-the own checks of this run. The layout of record never met either fault,
+.. list-table:: Last stages, flow's own extraction at both corners in FULL
+   :header-rows: 1
+
+   * - stage
+     - violations
+     - setup (ps)
+     - hold (ps)
+   * - ``18_hold`` and ``18_clean``
+     - 0
+     - +9.6
+     - +4.3
+   * - ``19_swap``
+     - 0
+     - +9.6
+     - +4.3
+
+GDS, views and the routed reports followed, and the sign-off run was started.
+
+What is not yet known: the sign-off run and the own checks of this run. The layout of record never met either fault,
 because its hold and slew ECOs placed their cells elsewhere.
