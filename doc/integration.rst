@@ -31,8 +31,9 @@ database into ``build/views``.
      - ``hob_slice.spef``
      - parasitics of the routed block
    * - SDC
-     - ``hob_slice_MODE.sdc``
-     - one standalone file per mode
+     - ``hob_slice_MODE_CORNER.sdc``
+     - one standalone file per mode and corner, to be read with the Liberty
+       model of the same corner
 
 Clocks
 ======
@@ -143,8 +144,10 @@ Port timing
 ===========
 
 Budgets count from the mean clock arrival at the slice's registers. The
-standalone SDC of each mode gives them as plain delays against the clock at
-the port, with that mean arrival folded in and named in a comment.
+standalone SDC of each mode and corner gives them as plain delays against the
+clock at the port, with that corner's mean arrival folded in and named in a
+comment. The tree is about a third faster at FF than at SS, so the port delays
+of one corner's file do not hold at the other.
 
 .. list-table::
    :header-rows: 1

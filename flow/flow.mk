@@ -337,11 +337,12 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).spef $(call src,flow/timing_model.t
 	@$(call run,INPUT=$(FLOW_DIR)/$(FINAL_STAGE).odb SPEF=$< MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	  SDC=sdc/$(word 1,$(subst _, ,$*)).sdc OUTPUT=$@ $(OPENROAD) flow/timing_model.tcl,$(@:.lib=.log))
 
-# One standalone SDC per mode for chip integration, with the port budgets counted from the
-# routed block's mean clock arrivals
-HANDOFF_SDCS := $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef $(call src,flow/handoff_sdc.tcl) $(call src,sdc/%.sdc) $(call src,sdc/common.sdc) $(FLOW_LIBS)
-	@$(call run,INPUT=$(FLOW_DIR)/$(FINAL_STAGE).odb SPEF=$< MODE=$* OUTPUT=$@ $(OPENROAD) flow/handoff_sdc.tcl,$(@:.sdc=_sdc.log))
+# One standalone SDC per mode and corner for chip integration, with the port budgets
+# counted from the routed block's mean clock arrivals at that corner
+HANDOFF_SDCS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(VIEWS)/$(DESIGN)_$(mode)_$(corner).sdc))
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN).spef $(call src,flow/handoff_sdc.tcl) $(call src,sdc/full.sdc) $(call src,sdc/half.sdc) $(call src,sdc/shift.sdc) $(call src,sdc/common.sdc) $(FLOW_LIBS)
+	@$(call run,INPUT=$(FLOW_DIR)/$(FINAL_STAGE).odb SPEF=$< MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  OUTPUT=$@ $(OPENROAD) flow/handoff_sdc.tcl,$(@:.sdc=_sdc.log))
 	@grep "^HANDOFF_SDC" $(@:.sdc=_sdc.log)
 
 views: $(FLOW_DIR)/$(DESIGN).gds $(VIEWS)/$(DESIGN).spef $(HANDOFF_SDCS) $(foreach mode,$(MODES),$(foreach corner,slow fast,$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
@@ -413,15 +414,15 @@ check-idle-power-bad: $(CHECKS_DIR)/idle_power.txt
 	  echo "idle_power.py passed FULL activity as idle"; false; \
 	else grep "^IDLE_POWER\|^MISS" $(CHECKS_DIR)/bad/power.log; echo "idle_power.py rejects FULL activity as idle, as it must"; fi
 
-# Each hand-off SDC read alone by OpenSTA on the routed netlist
+# Each hand-off SDC read alone by OpenSTA on the routed netlist, with its corner's libraries
 $(CHECKS_DIR)/handoff_sdc_%.txt: $(VIEWS)/$(DESIGN)_%.sdc $(call src,scripts/check_handoff_sdc.tcl) $(FLOW_LIBS)
 	@mkdir -p $(@D)
-	@$(call run,NETLIST=$(VIEWS)/$(DESIGN).v LIBS="$(SLOW_LIBS)" SDC=$< sta -no_init -exit scripts/check_handoff_sdc.tcl,$@.log)
+	@$(call run,NETLIST=$(VIEWS)/$(DESIGN).v LIBS="$(if $(filter %_fast,$*),$(FAST_LIBS),$(SLOW_LIBS))" SDC=$< sta -no_init -exit scripts/check_handoff_sdc.tcl,$@.log)
 	@mv $@.log $@
 	@grep "^HANDOFF_SDC" $@
 
 # The SDC check must fail on a copy of the full SDC that sources common.sdc and on one with sys_fp misspelt
-check-handoff-sdc-bad: $(VIEWS)/$(DESIGN)_full.sdc
+check-handoff-sdc-bad: $(VIEWS)/$(DESIGN)_full_slow.sdc
 	@mkdir -p $(CHECKS_DIR)/bad
 	@sed '3a source sdc/common.sdc' $< > $(CHECKS_DIR)/bad/handoff_source.sdc
 	@sed 's/\[get_ports sys_fp\]/[get_ports sys_pf]/' $< > $(CHECKS_DIR)/bad/handoff_port.sdc
@@ -436,7 +437,7 @@ check-handoff-sdc-bad: $(VIEWS)/$(DESIGN)_full.sdc
 	done
 	@echo "check_handoff_sdc.tcl rejects both copies, as it must"
 
-OWN_CHECKS := $(foreach mode,$(MODES),$(CHECKS_DIR)/handoff_sdc_$(mode).txt) \
+OWN_CHECKS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(CHECKS_DIR)/handoff_sdc_$(mode)_$(corner).txt)) \
   $(CHECKS_DIR)/cell_mix.txt $(CHECKS_DIR)/idle_power.txt \
   $(foreach mode,full half,$(CHECKS_DIR)/clock_latency_$(mode).txt) \
   $(foreach corner,slow fast,$(CHECKS_DIR)/mux_live_$(corner).txt) $(CHECKS_DIR)/switch_sim.txt \

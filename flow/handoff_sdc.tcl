@@ -8,7 +8,7 @@ proc number {value} {
   return [regsub {\.?0+$} [format %.2f $value] ""]
 }
 
-foreach name {INPUT SPEF MODE OUTPUT SLOW_LIBS} {
+foreach name {INPUT SPEF MODE CORNER OUTPUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -18,8 +18,14 @@ if {$mode ni {full half shift}} {
   fail "MODE must be full, half or shift, not $mode"
 }
 
+set corner $::env(CORNER)
+if {$corner ni {slow fast}} {
+  fail "CORNER must be slow or fast, not $corner"
+}
+
 # LOAD
-foreach lib $::env(SLOW_LIBS) {
+# One corner a session, so that the mean arrivals are that corner's own
+foreach lib $::env([string toupper $corner]_LIBS) {
   read_liberty $lib
 }
 read_db $::env(INPUT)
@@ -91,7 +97,7 @@ set core_period [number $core_period]
 # The text is braced and takes variables only, so the SDC's own brackets stay as written
 set design [[ord::get_db_block] getName]
 set text {}
-lappend text {# Written by flow/handoff_sdc.tcl from sdc/$mode.sdc and the routed block $block}
+lappend text {# Written by flow/handoff_sdc.tcl from sdc/$mode.sdc and the routed block $block at the $corner corner}
 lappend text {set_units -time ps -capacitance fF}
 lappend text {current_design $design}
 
@@ -175,7 +181,7 @@ set_load 10 [get_ports out_*]
 # PORT BUDGETS
 # The budgets count from the mean clock arrival at the registers. These delays count from the clock
 # port, as the block's Liberty model does, so inputs add the mean arrival and outputs take it off.
-# The mean arrival at the slow corner of $block is $arrivals}
+# These delays hold at the $corner corner only, where the mean arrival of $block is $arrivals}
 
 if {$functional} {
   lappend text {# Core ports get 40% of the $core period in, 45% for sys_fp and 50% out
@@ -235,4 +241,4 @@ foreach part $text {
   puts $channel [subst -nocommands $part]
 }
 close $channel
-puts "HANDOFF_SDC $mode written to $::env(OUTPUT): mean arrivals at the slow corner $arrivals"
+puts "HANDOFF_SDC $mode $corner written to $::env(OUTPUT): mean arrivals $arrivals"

@@ -32,8 +32,8 @@ set channel [open $sdc]
 set text [read $channel]
 close $channel
 set lines [split [regsub -all {\\\n} $text " "] "\n"]
-if {![regexp {^# Written by flow/handoff_sdc.tcl from sdc/(full|half|shift)\.sdc } [lindex $lines 0] -> mode]} {
-  fail "the first line of $sdc does not name flow/handoff_sdc.tcl and the mode's SDC"
+if {![regexp {^# Written by flow/handoff_sdc.tcl from sdc/(full|half|shift)\.sdc .* at the (slow|fast) corner$} [lindex $lines 0] -> mode corner]} {
+  fail "the first line of $sdc does not name flow/handoff_sdc.tcl, the mode's SDC and the corner"
 }
 set problems {}
 set number 0
@@ -152,5 +152,5 @@ foreach end [find_timing_paths -path_delay max] {
 if {![llength $slacks]} {
   fail "no timed setup path"
 }
-puts [format "HANDOFF_SDC PASS mode=%s clocks=%s worst setup slack=%.1f ps" \
-  $mode [join [lsort $clocks] ,] [tcl::mathfunc::min {*}$slacks]]
+puts [format "HANDOFF_SDC PASS mode=%s corner=%s clocks=%s worst setup slack=%.1f ps" \
+  $mode $corner [join [lsort $clocks] ,] [tcl::mathfunc::min {*}$slacks]]
