@@ -163,24 +163,28 @@ until the slice raises ``reg_ack``, then drops ``reg_req``. The slice drops
 ``reg_ack`` after it sees ``reg_req`` low. ``reg_rdata`` is valid while
 ``reg_ack`` is high and zero otherwise. A read of an address that is not in the
 map returns zero, and a write there has no effect. Accesses complete in at most
-four ``cfg_clk`` cycles, except MAP_CMD, which waits while the map is busy.
+four ``cfg_clk`` cycles, except MAP_CMD, which waits while the map is busy and
+otherwise completes in at most eight.
 
 While ``cfg_rst_n`` is low, ``reg_ack`` stays low and requests are not taken.
-While ``core_rst_n`` is low, every register still answers. Status registers then
-read zero except MODE ``core_reset`` and MAP_STATUS bit 8, a MAP_CMD or
-MAP_SWAP is dropped and sets ``cmd_dropped`` (a MAP_CMD already waiting is
-acknowledged and dropped the same way), and configuration writes and SYS_MF
-loads are copied to the core after its reset ends. A cfg reset does not cancel
-a map command that has already reached the core. Alarms raised in about the
-last 100 ns before a core reset, not yet copied, are lost.
+While ``core_rst_n`` is low, every register still answers. STATUS, SYS_MF,
+MAP_STATUS and MODE then read zero except MODE ``core_reset`` and MAP_STATUS
+bit 8, and ALARM and ERR keep their bits. A MAP_CMD or MAP_SWAP is dropped and
+sets ``cmd_dropped`` (a MAP_CMD already waiting is acknowledged and dropped the
+same way), and configuration writes and SYS_MF loads are copied to the core
+after its reset ends. A cfg reset does not cancel a map command that has
+already reached the core. Alarms raised in about the last 100 ns before a core
+reset, not yet copied, are lost.
 
 Configuration reaches the core through a handshake that copies the whole
 register set, so the core always sees a consistent set. A new value takes
 effect in the core within 0.5 us of its ``reg_ack`` (PROV, DELAY and PT then at
 the next system frame start). Status is sampled in the core and copied to the
 cfg side the same way, so a read returns a value at most 0.5 us old. After a
-core reset, containers are provisioned again from the first system frame start
-after the configuration copy arrives.
+cfg reset, STATUS, SYS_MF, MAP_STATUS and MODE read zero until the first status
+copy, at most 0.5 us after ``cfg_rst_n`` rises. After a core reset, containers
+are provisioned again from the first system frame start after the configuration
+copy arrives, which is within 0.5 us of ``core_rst_n`` rising.
 
 Register map
 ============
@@ -237,14 +241,15 @@ Register map
      - 0
    * - 0x028
      - MAP_CMD
-     - WO
-     - [5:0] map word 0 to 59, [8] 1 write shadow, 0 read, [9] read the
+     - WO (reads return zero)
+     - [5:0] map word 0 to 59 (60 to 63 reach neither map, and a read of them
+       returns an undefined word), [8] 1 write shadow, 0 read, [9] read the
        active map instead of the shadow (reads only; writes always go to the
        shadow)
      -
    * - 0x02C
      - MAP_SWAP
-     - WO
+     - WO (reads return zero)
      - [0] 1 requests a swap at the next system multiframe boundary
      -
    * - 0x030
