@@ -172,13 +172,16 @@ held tail bytes.
   container re-acquires at the new offset after the five misses, and the ALARM
   bit ``realign`` is set when it does.
 * MFAS and OMFI each lock when two frames in a row carry the expected successor
-  (MFAS + 1 mod 256, OMFI + 1 mod 80), and each loses lock after five frames in a
-  row that do not. Only frames in frame count, and OOF clears both locks. The
-  tracker then predicts the MFAS and OMFI of every frame at its start, before
-  the OMFI byte (word 179) arrives. Both bytes are read from the aligned
-  stream after the rotator.
+  (MFAS + 1 mod 256, OMFI + 1 mod 80) of the previous frame's value. While
+  locked, the successor is counted on from the tracker's prediction, and each
+  loses lock after five frames in a row that do not carry it. Only frames in
+  frame count. OOF clears both locks and sets ALARM bit 1 (multiframe lock lost)
+  if a lock was held. The tracker then predicts the MFAS and OMFI of every frame
+  at its start, before the OMFI byte (word 179) arrives. Both bytes are read
+  from the aligned stream after the rotator.
 * The first frame assigned to the system comes four frames after the first FAS
-  is found. Deprovisioning a container resets its tracker.
+  is found. Deprovisioning a container resets its tracker, and an alarm raised
+  in the frame in which the deprovisioning takes effect may be lost.
 * ALARM ``realign`` is set when a container re-acquires at another byte offset
   or word phase than its last in-frame alignment.
 
@@ -280,6 +283,11 @@ the buffer fill stays the same across a mode switch. The 13 pipeline cycles
 after the buffer run on the core clock, so in HALF a word leaves 13 FULL cycles
 (10.6 ns) later against ``sys_fp`` than in FULL.
 
+After a DELAY increase, the frame before the change leaves whole on the old D
+and the next one whole on the new D. At a DELAY decrease, the words of the
+earlier frame whose slots fall at or after the first slot of the later frame are
+not sent.
+
 Read schedule
 -------------
 
@@ -352,13 +360,18 @@ after ``sys_fp`` is high at its pin. A write of SYS_MF loads both counters at
 the next ``sys_fp`` (an OMFI of 80 or more loads 0), so the frame that pulse
 starts carries the loaded values. A pulse at another phase
 than P restarts the phase count and sets the sticky ``fp_error``, except the
-first pulse after reset or after a mode change. Without pulses the phase runs
-free and wraps. A pulse up to three cycles after a wrap, as the first pulse on
-the new clock after a mode switch arrives, restarts the phase without a second
-frame start, so the frame parity and the multiframe counters advance exactly
+first pulse after reset or after a mode change. The core sees a mode change
+through its synchronizer, so a pulse in the first three core cycles on the new
+clock may still set ``fp_error``. Without pulses the phase runs free and
+wraps. A pulse up to three cycles after a wrap, as the first pulse on the new
+clock after a mode switch arrives, restarts the phase without a second frame
+start, so the frame parity and the multiframe counters advance exactly
 once per system frame. A pulse later than that starts a second, short frame,
 so the counters advance twice and every container's frame moves on by two
 system frames, which breaks its word pairs once (see the pair queue above).
+The frames that an irregular pulse cuts or shortens, and the frame that loses a
+word, may lose their JC decision and their JC and MSI captures. Every other
+frame keeps them.
 
 At egress, the MFAS byte gets the system MFAS and the OMFI byte the system OMFI
 of the frame. The remaining processing uses the justification state, 64 bits
@@ -393,15 +406,16 @@ multiframe is offset from the system's, with any map.
 * A slot that is not moved keeps its three JC bytes.
 * For a moved slot, ``just_unit`` prefetches the state of s during the previous
   egress frame (after that frame's captures) and precomputes the encodings of
-  cm, cm + 1 and cm - 1 with their CRC. In the cycle of word 0 it compares
-  ``fill`` with the JC_THRESH register and selects cm + 1 when fill > T, cm - 1
-  when fill < -T, and cm otherwise, with II or DI set for the increment or
-  decrement. JC2 and JC3 follow in words 59 and 119. The state of s is written
-  back with fill reduced by the step sent, when the step is not zero. A source
-  with ``seen`` clear sends cm = 0 with no step. A slot is rewritten only when
-  the prefetch of the container's previous frame was made for the OMFI that
-  actually follows; otherwise (the first frame after reset or provisioning, or
-  after a SYS_MF load) its JC passes unchanged.
+  cm, cm + 1 and cm - 1 (modulo 2^14) with their CRC. In the cycle of word 0 it
+  compares ``fill`` with the JC_THRESH register and selects cm + 1 when
+  fill > T, cm - 1 when fill < -T, and cm otherwise, with II or DI set for the
+  increment or decrement. JC2 and JC3 follow in words 59 and 119. The state
+  of s is written back with fill reduced by the step sent, when the step is
+  not zero. A source with ``seen`` clear sends cm = 0 with no step. A slot is
+  rewritten only when the prefetch of the container's previous frame was made
+  for the OMFI that actually follows; otherwise (the first frame after reset or
+  provisioning, or after a SYS_MF load that breaks the OMFI sequence) its JC
+  passes unchanged.
 * The Cm sent is the stored received Cm plus the step. One ingress increment
   (100 to 101) therefore goes out as 102 with II and then as 101, which drains
   the fill.
@@ -436,7 +450,8 @@ Slot map
 The 128x64 macro holds two maps, at entries 0 to 59 and 64 to 123. Entry byte
 i = 80c + k of a map is at word i / 8, byte i mod 8 (bits 8(i mod 8) + 7 to
 8(i mod 8)), and holds the source slot of egress slot k of container c in bits
-6 to 0. One map is active and the other is the shadow.
+6 to 0. A value of 80 to 127 is not allowed. One map is active and the other is
+the shadow.
 
 * Map writes are whole 64-bit words. The register port stages the word in
   MAP_WDATA_LO and MAP_WDATA_HI, and MAP_CMD writes it to a shadow word. No
@@ -510,7 +525,9 @@ Mode switch
 4. The carried containers keep frame and multiframe lock, their justification
    state and their BIP history through the gap. Their egress follows the new
    schedule from the first system frame that starts after the switch, and is
-   correct again within two frames.
+   correct again within two frames. A ``mode_half`` change undone within the
+   handover counts as two switches, and the carried containers are correct
+   again within two frames of the second.
 5. HALF to FULL is the same in reverse. A returning container (3 to 5),
    provisioned once FULL runs, needs frame search (2 frames), multiframe lock
    (2 frames) and its first assigned frame, so its egress carries data within
