@@ -181,8 +181,9 @@ register set, so the core always sees a consistent set. A new value takes
 effect in the core within 0.5 us of its ``reg_ack`` (PROV, DELAY and PT then at
 the next system frame start). Status is sampled in the core and copied to the
 cfg side the same way, so a read returns a value at most 0.5 us old. After a
-cfg reset, STATUS, SYS_MF, MAP_STATUS and MODE read zero until the first status
-copy, at most 0.5 us after ``cfg_rst_n`` rises. After a core reset, containers
+cfg reset, STATUS, SYS_MF, MAP_STATUS and MODE read zero (MODE ``core_reset``
+aside, which follows ``core_rst_n``) until the first status copy, at most 0.5 us
+after ``cfg_rst_n`` rises. After a core reset, containers
 are provisioned again from the first system frame start after the configuration
 copy arrives, which is within 0.5 us of ``core_rst_n`` rising.
 
