@@ -213,6 +213,7 @@ module hob_slice_tb;
           if (n_ev > 0 && ev_u[n_ev] < ev_u[n_ev-1]) fatal("events out of order");
           n_ev++;
         end
+        "C", "D": load_mux_event(fd, word[7:0]);
         "B": begin
           got = $fscanf(fd, " %d", stop_unit);
           if (got != 1) fatal("bad B line");
@@ -944,6 +945,9 @@ module hob_slice_tb;
         "K": core_reset_now(int'(ev_a[ev_next]), int'(ev_b[ev_next]));
         "Y": cfg_reset_now(int'(ev_a[ev_next]));
         "A": steady = (ev_a[ev_next] == 1);
+        "C": reset_switch_now(int'(ev_a[ev_next]), int'(ev_b[ev_next]), int'(ev_c[ev_next]), ev_d[ev_next][0]);
+        "D": mode_pulses_now(int'(ev_a[ev_next]), int'(ev_b[ev_next]), int'(ev_c[ev_next]), int'(ev_d[ev_next]),
+                             int'(ev_e[ev_next]));
         default: fatal("unknown event");
       endcase
       ev_next++;
@@ -1089,6 +1093,107 @@ module hob_slice_tb;
     else $display("BENCH PASS");
     $finish(0);
   endtask
+
+  // MODE CHANGES AT THE CLOCK MUX
+  // C u cycles edge offset half: a core reset of `cycles` cfg cycles, with mode_half
+  // set offset ps before the edge-th cfg rising edge after the fall.
+  // D u count spacing low high ln3: short pulses of mode_half away from its level,
+  // with ln3 slowed meanwhile so that they sweep its phase against ln6.
+  task automatic load_mux_event(input int fd, input byte kind);
+    int got;
+    if (n_ev >= MAXEV) fatal("too many events");
+    ev_type[n_ev] = kind;
+    ev_e[n_ev] = 0;
+    if (kind == "C")
+      got = $fscanf(fd, " %d %d %d %d %d", ev_u[n_ev], ev_a[n_ev], ev_b[n_ev], ev_c[n_ev], ev_d[n_ev]) - 5;
+    else
+      got = $fscanf(fd, " %d %d %d %d %d %d", ev_u[n_ev], ev_a[n_ev], ev_b[n_ev], ev_c[n_ev], ev_d[n_ev],
+                    ev_e[n_ev]) - 6;
+    if (got != 0) fatal({"bad event line ", kind});
+    if (n_ev > 0 && ev_u[n_ev] < ev_u[n_ev-1]) fatal("events out of order");
+    n_ev++;
+  endtask
+
+  task automatic reset_switch_now(input int cycles, input int cfg_edge, input int offset_ps, input bit half);
+    fork
+      begin
+        int back;
+        back = (offset_ps + 9999) / 10000;
+        if (cfg_edge - back < 1 || cfg_edge > cycles) fatal("mode change outside its core reset");
+        core_rst_n = 0;
+        fork
+          begin
+            repeat (cfg_edge - back) @(posedge cfg_clk);
+            #(real'(10000 * back - offset_ps) / 1000.0);
+            mode_half = half;
+          end
+        join_none
+        repeat (cycles) @(posedge cfg_clk);
+        #1;
+        core_rst_n = 1;
+      end
+    join_none
+  endtask
+
+  task automatic mode_pulses_now(input int count, input int spacing_ps, input int low_ps, input int high_ps,
+                                 input int ln3_ps);
+    fork
+      begin
+        real ln3_saved;
+        bit level;
+        ln3_saved = ln3_half_ns;
+        ln3_half_ns = real'(ln3_ps) / 2000.0;
+        level = mode_half;
+        for (int i = 0; i < count; i++) begin
+          #(real'(spacing_ps) / 1000.0);
+          mode_half = !level;
+          #(real'(low_ps + (high_ps - low_ps) * ((7 * i) % 17) / 16) / 1000.0);
+          mode_half = level;
+        end
+        #(real'(spacing_ps) / 1000.0);
+        ln3_half_ns = ln3_saved;
+      end
+    join_none
+  endtask
+
+  // Each short phase is reported where it happens, besides the run's shortest.
+  realtime phase_start = 0.0;
+
+  always @(core_clk) begin
+    string level;
+    level = core_clk ? "low" : "high";
+    if (core_edges > 5 && $realtime - phase_start < 0.4065)
+      fail($sformatf("core_clk %s phase of %0.3f ns at %0t, mode_half %b", level, $realtime - phase_start,
+                     $realtime, mode_half));
+    phase_start = $realtime;
+  end
+
+  // Every mode change that mode_half then holds for eight ln3 cycles must have
+  // core_clk running on the newly selected line clock by then.
+  realtime last_mode_change = -1.0, core_rise_ln6 = -1.0, core_rise_ln3 = -1.0;
+
+  always @(posedge core_clk) begin
+    if (last_ln6 == $realtime) core_rise_ln6 = $realtime;
+    if (last_ln3 == $realtime) core_rise_ln3 = $realtime;
+  end
+
+  always @(mode_half) begin
+    realtime changed;
+    bit half;
+    changed = $realtime;
+    half = mode_half;
+    last_mode_change = changed;
+    if (core_edges > 4) begin
+      fork
+        begin
+          #(8.0 * 1.6287);
+          if (last_mode_change == changed && (half ? core_rise_ln3 : core_rise_ln6) <= changed)
+            fail($sformatf("mode change to %s at %0t: core_clk not on %s within %0.3f ns",
+                           half ? "HALF" : "FULL", changed, half ? "ln3" : "ln6", 8.0 * 1.6287));
+        end
+      join_none
+    end
+  end
 
   // WATCHDOG
   initial begin
