@@ -256,39 +256,63 @@ def half():
 
 
 def switch():
-    """FULL to HALF and back at D_MAX, the last carried container one row early."""
+    """FULL to HALF and back at D_MAX, the last carried container one row early.
+
+    The carried containers run ahead of the system multiframe, so every slot is
+    rewritten from the state captured two frames earlier. Sixteen switches, four
+    at D_MAX and twelve at DELAY 60, each come 8 to 22 ns after the JC3 word of a
+    carried container, in both directions and in frames of both parities, and the
+    captures of the frame in egress at a switch are used in the first frame that
+    is checked again. The run ends in HALF with short pulses of mode_half low."""
     need_even_count("switch")
-    frames = 34
+    frames = 93
     sc = Scenario("switch", frames, seed=37)
     carried = hm.C // 2
     offsets = [40, 150][:carried - 1] + [hm.LARGEST_OFFSET - 6] + [100, 220, 300][:hm.C - carried]
+    leads = [2] * carried + [0] * (hm.C - carried)
     config(sc, delay=hm.D_MAX, mf=(20, 20))
     cm = constant_cm(sc.seed)
     for c in range(hm.C):
         count = frames + 2 if c < carried else 9
-        sc.place_frames(c, 0, count, offsets[c], r=PHASES[c], mf0=20, om0=20, cm=cm, msi=client_msi)
+        sc.place_frames(c, 0, count, offsets[c], r=PHASES[c], mf0=20 + leads[c], om0=20 + leads[c], cm=cm,
+                        msi=client_msi)
     sc.write(sc.at(8, 10), "PROV", half_containers())
-    sc.mode_switch(sc.at(10, 700), True)
-    sc.read(sc.at(15, 20), "MODE", 1, 0x3)
-    sc.mode_switch(sc.at(20, 700), False)
-    sc.write(sc.at(22, 10), "PROV", all_containers())
-    round_start = sc.fp(24) // hm.C + 10
+    starts = (10, 13, 17, 20, 27, 30, 34, 37, 40, 44, 47, 50, 54, 57, 60, 63)
+    for i, n in enumerate(starts):
+        if n == 27:
+            sc.write(sc.at(23, 10), "DELAY", 60)
+        sc.mode_switch(after_jc3(sc, i % carried, n, 8 + 14 * i // (len(starts) - 1)), i % 2 == 0)
+    sc.read(sc.at(12, 20), "MODE", 1, 0x3)
+    sc.write(sc.at(67, 10), "PROV", all_containers())
+    round_start = sc.fp(69) // hm.C + 10
     for c in range(carried, hm.C):
         q0 = sc.streams[c].segments[-1].q_start + sc.streams[c].segments[-1].words + 5000 + 100 * c
-        mf0 = (20 + 25) % 256
-        sc.place_frames(c, 25, frames - 23, offsets[c] - 30, r=PHASES[c] + 3, mf0=mf0, om0=mf0 % 80,
+        mf0 = (20 + 70) % 256
+        sc.place_frames(c, 70, 13, offsets[c] - 30, r=PHASES[c] + 3, mf0=mf0, om0=mf0 % 80,
                         cm=cm, msi=client_msi, round_start=round_start, q_start=q0)
-    sc.read(sc.at(26, 20), "MODE", 0, 0x3)
-    clear_sticky(sc, sc.at(24, 20))
-    read_sticky(sc, sc.at(32, 20), containers=range(carried))
-    read_status(sc, sc.at(32, 20))
+    sc.read(sc.at(71, 20), "MODE", 0, 0x3)
+    clear_sticky(sc, sc.at(69, 20))
+    read_sticky(sc, sc.at(77, 20), containers=range(carried))
+    read_status(sc, sc.at(77, 20))
     steady_marks(sc, 5, 8, hm.D_MAX)
+    # back to HALF, then pulses of mode_half low
+    sc.write(sc.at(79, 10), "PROV", half_containers())
+    sc.mode_switch(after_jc3(sc, 1, 81, 18), True)
+    sc.mode_pulses(sc.at(87, 200), 240, 26000, 1300, 6000, 1630)
     return sc
+
+
+def after_jc3(sc, c, n, late_ns):
+    """The unit late_ns after the ingress of the JC3 word of the frame that
+    container c carries for pulse n, for a stream placed from pulse 0."""
+    frame = sc.streams[c].frames[n]
+    t = sc.word_time(c, (frame.pos + hm.POS_JC3) // hm.WORD_BYTES)
+    return t + round(late_ns / hm.FULL_CYCLE_NS)
 
 
 def resets():
     """Core and cfg resets, alone and together, at their shortest, in mid-traffic."""
-    frames = 80
+    frames = 108
     sc = Scenario("resets", frames, seed=41)
     # a word just before and just after the synchronized reset ends
     sc.special(None, 7, 32, 3, 0)
@@ -344,7 +368,28 @@ def resets():
     sc.read(u(66, 20), "ERR")
     read_status(sc, u(67, 20))
     sc.read(u(68, 20), "PT", 0x21)
+    # mode changes during core resets, then short mode_half pulses, on three containers
+    sc.write(u(70, 10), "PROV", half_containers())
+    end = mux_resets(sc, u(72, 100))
+    sc.mode_pulses(end + 9 * hm.PERIOD, 240, 26000, 1300, 3000, 1630)
     return sc
+
+
+# CLOCK MUX
+def mux_resets(sc, u, spacing=620):
+    """Core resets of 40 cfg cycles, back to back from u, each with one mode change.
+
+    The change comes 5 to 17 ns before the 16th cfg edge after the fall, where the
+    clear of the unselected chain is set, or 18 to 40 cycles after the fall, while
+    it is held. The list runs twice with the mode flipping at every reset, so each
+    time is taken in both directions, and the last reset returns to the first mode."""
+    times = [(16, 5000 + 750 * j) for j in range(17)] + [(edge, 3000) for edge in (19, 23, 27, 31, 35, 40)]
+    half = sc.half_at(u)
+    for edge, offset in times + times:
+        half = not half
+        sc.reset_switch(u, 40, edge, offset, half)
+        u += spacing
+    return u
 
 
 def errors():

@@ -13,6 +13,7 @@ EGRESS_LATENCY = 13
 LATE_PULSE = 3              # FULL cycles after a wrap that a pulse may still restart it
 FAS = bytes([0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28])
 CFG_CYCLE = 10.0 / 0.8143
+FULL_CYCLE_NS = 0.8143
 
 # A register effect reaches the core between LAT_MIN and LAT_MAX FULL cycles
 # after the bench starts the transfer: a cfg edge and up to four cycles to
@@ -332,6 +333,9 @@ class Scenario:
         self.stopped_clock = None     # a line clock that never runs: "ln6" or "ln3"
         self.check_latency = False
         self.stop_at = None
+        self.mux_events = []          # bench lines of the clock mux tests, by unit
+        self.quiet_modes = set()      # mode changes that a mux event line makes
+        self.pulse_trains = []        # spans of short mode_half pulses
 
     # time
     def fp(self, n):
@@ -397,6 +401,24 @@ class Scenario:
 
     def mode_switch(self, u, half):
         self.mode_events.append((u, half))
+
+    def reset_switch(self, u, cycles, edge, offset_ps, half):
+        """Core reset from u with mode_half set offset_ps before the edge-th cfg
+        rising edge after the fall. The model takes the change half a cfg cycle
+        early, as the first edge comes 0 to 10 ns after the fall."""
+        u = int(round(u))
+        self.core_reset(u, cycles, emit=False)
+        t = u + (edge * 10.0 - offset_ps / 1000.0 - 5.0) / FULL_CYCLE_NS
+        self.mode_events.append((t, half))
+        self.quiet_modes.add((t, half))
+        self.mux_events.append((u, f"C {u} {cycles} {edge} {offset_ps} {int(half)}"))
+
+    def mode_pulses(self, u, count, spacing_ps, low_ps, high_ps, ln3_ps):
+        """Short pulses of mode_half away from its level and back; the data from the
+        first pulse on is left unchecked."""
+        u = int(round(u))
+        self.mux_events.append((u, f"D {u} {count} {spacing_ps} {low_ps} {high_ps} {ln3_ps}"))
+        self.pulse_trains.append((u, u + (count + 1) * spacing_ps / 1000.0 / FULL_CYCLE_NS))
 
     def core_reset(self, u, cycles=32, phase=0, emit=True):
         self.core_resets.append((u, cycles, phase if emit else -1))
@@ -1216,9 +1238,11 @@ def apply_transitions(sim):
             lo, hi = egress_window(sim, n)
             if lo - 40 <= u < hi + 40:
                 mark(n, "X")
-        n_sw = sim.frame_after(u + 40)
-        mark(n_sw, "R")
-        mark(n_sw + 1, "R")
+        mark(sim.frame_after(u + 40), "R")
+    for u, _ in sc.pulse_trains:
+        for n in range(n_frames):
+            if egress_window(sim, n)[1] > u - 40:
+                mark(n, "X")
     for (u, end) in sim.reset_windows:
         for n in range(n_frames):
             lo, hi = egress_window(sim, n)
@@ -1385,7 +1409,10 @@ class Model:
             if not getattr(op, "model_only", False):
                 events.append((int(round(op.u)), 1, self.op_line(int(round(op.u)), op, self.reads)))
         for u, half in sc.mode_events:
-            events.append((int(round(u)), 2, f"M {int(round(u))} {int(half)}"))
+            if (u, half) not in sc.quiet_modes:
+                events.append((int(round(u)), 2, f"M {int(round(u))} {int(half)}"))
+        for u, line in sc.mux_events:
+            events.append((u, 2, line))
         for u, cycles, phase in sc.core_resets:
             if phase >= 0:
                 events.append((int(round(u)), 2, f"K {int(round(u))} {cycles} {phase}"))

@@ -409,9 +409,56 @@ def test_half_case_reads_the_map_back_to_back():
     assert len({value for value, _ in values}) == 6
 
 
+# MODE CHANGES
+def test_switch_checks_the_second_frame_and_its_captures():
+    sc = small_scenario(leads=[2] * hm.C, frames=14)
+    sc.write(sc.at(3, 10), "PROV", gen_cases.half_containers())
+    u = gen_cases.after_jc3(sc, 0, 8, 10)
+    sc.mode_switch(u, True)
+    model = hm.Model(sc)
+    assert [model.expect[(n, 0)].kind for n in range(7, 12)] == ["D", "X", "R", "D", "D"]
+    # the second frame after the switch carries the JC and PSI captured from the frame in egress
+    e = model.expect[(10, 0)]
+    assert e.mask & 0b111100 == 0b111100
+    source = sc.streams[0].frames[8]
+    assert (e.oh["jc1"], e.oh["jc2"], e.oh["jc3"]) == source.jc
+    assert e.oh["psi"] == source.psi
+    assert model.sims[0].fp[8] < u < model.sims[0].fp[9]
+
+
+def test_mode_change_in_a_core_reset_is_a_bench_event():
+    sc = small_scenario(frames=12)
+    u = sc.at(5, 100)
+    sc.reset_switch(u, 40, 16, 5000, True)
+    sc.mode_pulses(sc.at(9, 100), 10, 26000, 1300, 3000, 1630)
+    model = hm.Model(sc)
+    lines = model.case_text().splitlines()
+    assert f"C {u} 40 16 5000 1" in lines
+    assert f"D {sc.at(9, 100)} 10 26000 1300 3000 1630" in lines
+    assert not [line for line in lines if line.startswith("M ")]
+    assert sc.half_at(u + 200) and not sc.half_at(u + 100)
+    assert model.frame_half(7)
+    assert {model.expect[(n, c)].kind for n in (9, 10, 11) for c in range(hm.C)} == {"X"}
+
+
+def test_resets_case_changes_mode_in_every_mux_reset():
+    sc, model = built("resets")
+    lines = [line.split() for line in model.case_text().splitlines() if line[0] in "CD"]
+    resets = [parts for parts in lines if parts[0] == "C"]
+    assert len(resets) == 46
+    assert [int(parts[5]) for parts in resets] == [1, 0] * 23
+    early = {int(parts[4]) for parts in resets if parts[3] == "16"}
+    assert min(early) == 5000 and max(early) == 17000
+    late = {int(parts[3]) for parts in resets if parts[3] != "16"}
+    assert min(late) >= 19 and max(late) <= 40
+    assert lines[-1][0] == "D"
+
+
 # CASE FILES
 FIELDS = {"H": 7 + hm.C, "O": 4, "Q": 1 + hm.C, "G": 5, "S": 11, "T": 4, "P": 5, "E": 12, "W": 4, "R": 5,
           "M": 3, "K": 4, "Y": 3, "X": 7, "A": 3, "B": 2, "Z": 1}
+
+FIELDS.update({"C": 6, "D": 7})
 
 
 @pytest.mark.parametrize("name", sorted(gen_cases.SCENARIOS))
