@@ -473,19 +473,66 @@ def map_case():
 
 
 def delay():
-    """D_MIN and D_MAX, each with round robin and with rounds permuted."""
-    frames = 30
+    """D_MIN and D_MAX, each with round robin and with rounds permuted; then DELAY
+    changes in FULL and in HALF while frames send justification steps, a late
+    pulse in each mode, and a core reset in HALF with DELAY away from its reset
+    value.
+
+    Each container's multiframe runs one frame ahead, so every slot is moved and
+    its source was captured in the frame before. From frame 86 on, containers 1
+    to 5 send a step in every frame until the late pulse. Container 0 takes every
+    slot from source slot 8, whose Cm moves by 32 at frame 87, so its steps after
+    that add up to exactly 32 however they fall."""
+    frames = 130
     sc = Scenario("delay", frames, seed=83)
     config(sc, delay=hm.D_MIN, mf=(0, 0))
     sc.eras.append(hm.Era(sc.fp(8) // hm.C, False, hm.permuted_patterns(9, 7)))
     sc.eras.append(hm.Era(sc.fp(16) // hm.C, False, hm.rr_pattern()))
     sc.eras.append(hm.Era(sc.fp(23) // hm.C, False, hm.permuted_patterns(13, 11)))
-    standard_streams(sc, frames + 2, 0, 0, offsets=spread_offsets(20, hm.LARGEST_OFFSET - 10))
+    sc.eras.append(hm.Era(sc.fp(100) // hm.C, False, hm.rr_pattern()))
+    source, change = 8, 32
+    a = cm_table(sc.seed)[(0, source)]
+    steps = {(c, slot): 3 for c in range(1, hm.C) for slot in range(80)}
+    cm = scheduled_cm(sc.seed, steps, {(0, source): [a, a + change]})
+    offsets = spread_offsets(20, hm.LARGEST_OFFSET - 10)
+    carried = hm.C // 2
+    standard_streams(sc, frames + 2, 0, 0, leads=[1] * hm.C, offsets=offsets, cm=cm,
+                     containers=range(carried))
+    for c in range(carried, hm.C):
+        sc.place_frames(c, 0, 102, offsets[c], r=PHASES[c], mf0=1, om0=1, cm=cm, msi=client_msi)
     sc.write(sc.at(14, 5), "DELAY", hm.D_MAX)
     clear_sticky(sc, sc.at(3, 20))
     read_sticky(sc, sc.at(28, 20))
     sc.check_latency = True
-    steady_marks(sc, 5, frames, hm.D_MIN)
+    steady_marks(sc, 5, 30, hm.D_MIN)
+
+    # decrease, then the source map of container 0 from frame 80
+    sc.write(sc.at(31, 5), "DELAY", 35)
+    m = hm.identity_map()
+    m[0] = [source] * 80
+    for word in range(10):
+        sc.map_write(sc.at(60, 20), word, mapped_word(m, word))
+    sc.write(sc.at(75, 20), "MAP_SWAP", 1)
+
+    # FULL: increases of 54, 21 and 6 cycles and a decrease, each written early
+    # in the frame before, then a pulse 56 cycles late that cuts a frame after its word 9
+    for n, d in ((90, 89), (93, 110), (96, 116), (99, 48)):
+        sc.write(sc.at(n - 1, 5), "DELAY", d)
+    sc.pulse_shift[101] = 56
+
+    # HALF: two increases and a decrease, then a late pulse
+    sc.write(sc.at(102, 10), "PROV", half_containers())
+    sc.mode_switch(sc.at(104, 700), True)
+    for n, d in ((108, 100), (111, 124), (114, 30)):
+        sc.write(sc.at(n - 1, 5), "DELAY", d)
+    sc.pulse_shift[116] = 56
+    sc.step_checks = {c: [86, 100] for c in range(1, hm.C)}
+    sc.step_checks[0] = [86, 126]
+    sc.conserved_steps = {0: [(86, 126)]}
+
+    # the first frame provisioned after a core reset runs on DELAY 30
+    sc.core_reset(sc.at(126, 100), 32)
+    reload_sys_mf(sc, 128, 0, 0)
     return sc
 
 

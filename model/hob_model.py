@@ -1197,6 +1197,17 @@ def egress_window(sim, n):
     return sim.egress_time(n, 0, 0), sim.egress_time(n, 0, 0) + PERIOD
 
 
+def delay_increases(sim):
+    """Frames that start on a larger DELAY than a provisioned frame before them.
+
+    A new DELAY applies from the frame whose pulse follows the copy, so no frame
+    is left open around it. At an increase both frames leave whole and the slots
+    between them are idle. At a decrease the later frame starts on its own
+    schedule, and the slots of the earlier frame from there on belong to it."""
+    return [n for n in range(1, sim.n_frames)
+            if sim.delay[n] > sim.delay[n - 1] and sim.prov[n - 1]]
+
+
 def apply_transitions(sim):
     """Frames that the specification leaves open around a change of state."""
     sc = sim.sc
@@ -1207,10 +1218,6 @@ def apply_transitions(sim):
         if 0 <= n < n_frames and loose.get(n) != "X":
             loose[n] = kind
 
-    for n in range(1, n_frames):
-        if sim.delay[n] != sim.delay[n - 1]:
-            for m in (n - 1, n, n + 1):
-                mark(m, "X")
     for u, half in sc.mode_events:
         for n in range(n_frames):
             lo, hi = egress_window(sim, n)
@@ -1234,6 +1241,7 @@ def apply_transitions(sim):
             mark(n + 1, "X")
     for n in sc.xframes:
         mark(n, "X")
+    sim.gap_frames = [n for n in delay_increases(sim) if n - 1 not in loose and n not in loose]
     for (n, c), out in sim.outcomes.items():
         kind = loose.get(n)
         if kind == "X":
@@ -1241,6 +1249,16 @@ def apply_transitions(sim):
         elif kind == "R" and out.kind == "D":
             out.kind = "R"
             out.bip = False
+
+
+def jc_step(oh):
+    """Step that a receiver reads from a frame's JC bytes: None if a byte is open,
+    zero under a bad CRC or with II and DI alike."""
+    jc = [oh.get(key) for key in ("jc1", "jc2", "jc3")]
+    if None in jc:
+        return None
+    _, inc, dec, ok = jc_decode(*jc)
+    return inc - dec if ok else 0
 
 
 # MERGE OVER VARIANTS
@@ -1323,6 +1341,7 @@ class Model:
         for n in range(sc.frames):
             for c in range(C):
                 self.expect[(n, c)] = merge_outcomes([s.outcomes[(n, c)] for s in self.sims])
+        self.open_drain_ends()
         self.reads = {op.index: merge_reads(self.sims, op) for op in base.ops if op.kind == "r"}
         self.init_reads = {}
         for op in sc.init:
@@ -1397,12 +1416,70 @@ class Model:
                 events.append((int(round(u)), 2, self.special_line(int(round(u)), kind, args)))
         for u, kind in sc.marks:
             events.append((int(round(u)), 3, f"A {int(round(u))} {kind}"))
+        events += self.receiver_events()
         events.sort(key=lambda e: (e[0], e[1]))
         lines += [e[2] for e in events]
         if sc.stop_at is not None:
             lines.append(f"B {int(sc.stop_at)}")
         lines.append("Z")
         return "\n".join(lines) + "\n"
+
+    # DOWNSTREAM CHECKS
+    def frame_step(self, n, c):
+        """Step that a receiver takes from frame n of container c, None if open."""
+        e = self.expect[(n, c)]
+        if e.kind in ("I", "A", "P"):
+            return 0
+        if e.kind not in ("D", "F") or e.mask & 0b111000 != 0b111000:
+            return None
+        step = jc_step(e.oh)
+        return step if e.kind == "D" or step == 0 else None
+
+    def conserved_steps(self, c, first, last):
+        """Steps of frames first to last - 1 that every reading sends; the scenario
+        drains the fill in that span, so the count holds whichever frame sends them."""
+        totals = {sum(jc_step(s.outcomes[(n, c)].oh) or 0 for n in range(first, last)) for s in self.sims}
+        if len(totals) != 1:
+            raise ValueError(f"{self.sc.name}: readings differ on the steps of container {c}: {totals}")
+        return totals.pop()
+
+    def open_drain_ends(self):
+        """Leave open the JC of the frames after the last step of a drained span.
+
+        An irregular pulse or a mode switch can delay the last steps by a frame
+        or two, and the receiver count of the span checks them instead."""
+        for c, spans in getattr(self.sc, "conserved_steps", {}).items():
+            for first, last in spans:
+                sent = [n for n in range(first, last) for s in self.sims
+                        if jc_step(s.outcomes[(n, c)].oh)]
+                for n in range(max(sent, default=first) + 1, last):
+                    e = self.expect[(n, c)]
+                    e.mask &= ~0b111000
+
+    def receiver_events(self):
+        """Idle slots at a DELAY increase (F) and the receiver's step count (I)."""
+        sc = self.sc
+        events = []
+        gaps = set.intersection(*(set(s.gap_frames) for s in self.sims))
+        for n in sorted(gaps):
+            u = int(round(self.fp[n - 1]))
+            events.append((u, 3, f"F {u} {n}"))
+        checks = getattr(sc, "step_checks", {})
+        conserved = getattr(sc, "conserved_steps", {})
+        for c, marks in sorted(checks.items()):
+            for i, n in enumerate(marks):
+                u = int(round(self.fp[n])) + 1
+                count = -1
+                if i:
+                    first = marks[i - 1]
+                    if (first, n) in conserved.get(c, ()):
+                        count = self.conserved_steps(c, first, n)
+                    else:
+                        steps = [self.frame_step(m, c) for m in range(first, n)]
+                        if None not in steps:
+                            count = sum(steps)
+                events.append((u, 3, f"I {u} {c} {count}"))
+        return events
 
     @staticmethod
     def special_line(u, kind, args):

@@ -195,7 +195,7 @@ module hob_slice_tb;
           e_kind[n][c] = a0; e_pos[n][c] = a1; e_mask[n][c] = a2;
           e_oh[n][c] = {a3[7:0], a4[7:0], a5[7:0], a6[7:0], a7[7:0], a8[7:0]};
         end
-        "W", "R", "M", "K", "Y", "X", "A": begin
+        "W", "R", "M", "K", "Y", "X", "A", "F", "I": begin
           if (n_ev >= MAXEV) fatal("too many events");
           ev_type[n_ev] = word[7:0];
           ev_a[n_ev] = 0; ev_b[n_ev] = 0; ev_c[n_ev] = 0; ev_d[n_ev] = 0; ev_e[n_ev] = 0;
@@ -207,6 +207,7 @@ module hob_slice_tb;
             "Y": got = $fscanf(fd, " %d %d", ev_u[n_ev], ev_a[n_ev]) - 2;
             "X": got = $fscanf(fd, " %d %d %h %h %h %h", ev_u[n_ev], ev_a[n_ev], ev_b[n_ev],
                                ev_c[n_ev], ev_d[n_ev], ev_e[n_ev]) - 6;
+            "I": got = $fscanf(fd, " %d %d %d", ev_u[n_ev], ev_a[n_ev], ev_b[n_ev]) - 3;
             default: got = $fscanf(fd, " %d %d", ev_u[n_ev], ev_a[n_ev]) - 2;
           endcase
           if (got != 0) fatal({"bad event line ", word[7:0]});
@@ -858,6 +859,66 @@ module hob_slice_tb;
     if (out_valid === 1'b1) fail_cat(CAT_VALID, "out_valid high right after core reset assertion");
   end
 
+  // DOWNSTREAM RECEIVER
+  // A receiver follows each container by out_sof alone and takes a justification
+  // step from every frame whose JC1, JC2 and JC3 all reach it with a good CRC.
+  // The words between two frames at a DELAY increase must be idle.
+  int          rx_word [C];
+  logic [7:0]  rx_jc1 [C], rx_jc2 [C];
+  int          rx_steps [C];
+  int          gap_frame = -1;
+
+  initial
+    for (int c = 0; c < C; c++) begin
+      rx_word[c] = -1;
+      rx_steps[c] = 0;
+    end
+
+  function automatic logic [7:0] jc_crc(input logic [7:0] jc1, input logic [7:0] jc2);
+    logic [7:0] crc;
+    logic [15:0] bits;
+    crc = 8'h00;
+    bits = {jc1, jc2};
+    for (int i = 15; i >= 0; i--)
+      crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ bits[i]) ? 8'h0D : 8'h00);
+    return crc;
+  endfunction
+
+  task automatic receiver_watch();
+    int c;
+    logic [7:0] jc3;
+    if (!core_rst_n) begin
+      for (c = 0; c < C; c++) rx_word[c] = -1;
+      return;
+    end
+    if (gap_frame > 0 && eg_n == gap_frame - 1 && cyc - frame_start(eg_n) >= frame_len(eg_n)
+        && out_valid === 1'b1)
+      fail_cat(CAT_VALID, $sformatf("container %0d sends a word between frames %0d and %0d at a DELAY increase",
+                                    out_tag, eg_n, gap_frame));
+    if (out_valid !== 1'b1 || out_tag >= 3'(C)) return;
+    c = int'(out_tag);
+    if (out_sof === 1'b1) rx_word[c] = 0;
+    else if (rx_word[c] >= 0) rx_word[c]++;
+    case (rx_word[c])
+      0: rx_jc1[c] = get_byte(out_data, 15);
+      59: rx_jc2[c] = get_byte(out_data, 63);
+      119: begin
+        jc3 = get_byte(out_data, 47);
+        if (jc3 === jc_crc(rx_jc1[c], rx_jc2[c]) && rx_jc2[c][1] !== rx_jc2[c][0])
+          rx_steps[c] += rx_jc2[c][1] ? 1 : -1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // A negative count only starts the next span
+  task automatic receiver_count(input int c, input int expect_n);
+    if (expect_n >= 0 && rx_steps[c] != expect_n)
+      fail($sformatf("container %0d: the receiver took %0d justification steps where %0d are due",
+                     c, rx_steps[c], expect_n));
+    rx_steps[c] = 0;
+  endtask
+
   // INGRESS DRIVE
   task automatic drive_ingress(input bit half_edge);
     int r, p, c, e, q, s;
@@ -944,6 +1005,8 @@ module hob_slice_tb;
         "K": core_reset_now(int'(ev_a[ev_next]), int'(ev_b[ev_next]));
         "Y": cfg_reset_now(int'(ev_a[ev_next]));
         "A": steady = (ev_a[ev_next] == 1);
+        "F": gap_frame = int'(ev_a[ev_next]);
+        "I": receiver_count(int'(ev_a[ev_next]), int'(ev_b[ev_next]));
         default: fatal("unknown event");
       endcase
       ev_next++;
@@ -964,6 +1027,7 @@ module hob_slice_tb;
       sys_fp <= 1'b0;
       if (running && !finished) begin
         check_egress();
+        receiver_watch();
         run_events(U + inc);
         if (pulses_seen < n_pulses && p_unit[pulses_seen] < U + inc) begin
           sys_fp <= 1'b1;

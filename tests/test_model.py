@@ -409,9 +409,41 @@ def test_half_case_reads_the_map_back_to_back():
     assert len({value for value, _ in values}) == 6
 
 
+def test_delay_changes_leave_every_frame_checked():
+    sc, model = built("delay")
+    sim = model.sims[0]
+    changes = [n for n in range(1, sc.frames) if model.delay[n] != model.delay[n - 1] and sim.prov[n - 1]]
+    assert len(changes) == 9
+    for n in changes:
+        for m in (n - 1, n):
+            for c in range(hm.C // 2):
+                e = model.expect[(m, c)]
+                assert e.kind == "D" and e.mask & 0b111001 == 0b111001, (m, c)
+    lines = model.case_text().splitlines()
+    gaps = [int(line.split()[2]) for line in lines if line.startswith("F ")]
+    assert gaps == [n for n in changes if model.delay[n] > model.delay[n - 1]]
+
+
+def test_delay_case_counts_the_steps_of_each_container():
+    sc, model = built("delay")
+    counts = [line.split()[2:] for line in model.case_text().splitlines() if line.startswith("I ")]
+    checked = {int(c): int(n) for c, n in counts if int(n) >= 0}
+    assert checked == {0: 32, 1: 14, 2: 14, 3: 14, 4: 14, 5: 14}
+
+
+def test_first_frame_after_a_core_reset_runs_on_the_configured_delay():
+    sc, model = built("delay")
+    sim = model.sims[0]
+    u, _ = sim.reset_windows[-1]
+    first = next(n for n in range(sim.frame_after(u), sc.frames) if sim.prov[n])
+    assert first == sim.frame_after(u) and model.delay[first] == 30
+    assert all(model.expect[(first, c)].kind == "A" for c in range(hm.C // 2))
+
+
 # CASE FILES
 FIELDS = {"H": 7 + hm.C, "O": 4, "Q": 1 + hm.C, "G": 5, "S": 11, "T": 4, "P": 5, "E": 12, "W": 4, "R": 5,
           "M": 3, "K": 4, "Y": 3, "X": 7, "A": 3, "B": 2, "Z": 1}
+FIELDS.update({"F": 3, "I": 4})
 
 
 @pytest.mark.parametrize("name", sorted(gen_cases.SCENARIOS))
