@@ -434,11 +434,18 @@ def mapped_word(m, word):
 
 
 def map_case():
-    """Two swaps in a row, a map write as the first takes effect, a move in frame 0."""
-    frames = 24
+    """Two swaps in a row, a map write as the first takes effect, a move in frame 0;
+    then in FULL and in HALF a swap decided before a SYS_MF load that skips the
+    multiframe boundary, which waits for the next frame with OMFI 0."""
+    frames = 52
     sc = Scenario("map", frames, seed=79)
     config(sc, mf=(60, 70))
-    standard_streams(sc, frames + 2, 60, 70, leads=(6, 1, 0, 3, 0, 0))
+    leads = (6, 1, 0, 3, 0, 0)
+    carried = hm.C // 2
+    standard_streams(sc, frames + 2, 60, 70, leads=leads, containers=range(carried))
+    for c in range(carried, hm.C):
+        sc.place_frames(c, 0, 34, OFFSETS[c], r=PHASES[c], mf0=60 + leads[c], om0=70 + leads[c],
+                        cm=constant_cm(sc.seed), msi=client_msi)
     m1 = hm.identity_map()
     m1[1][62], m1[1][70] = 70, 62     # PSI at MFAS 64 and 72 follows the map
     m1[0][0] = 5                      # frame 0 of container 0 takes slot 5
@@ -469,7 +476,38 @@ def map_case():
     sc.map_read(sc.at(17, 400), word, active=True)
     clear_sticky(sc, sc.at(6, 20))
     read_sticky(sc, sc.at(22, 20))
+
+    # FULL: source k + 1 for containers 0 and 2
+    m3 = [row[:] for row in m2]
+    for c in (0, 2):
+        m3[c] = [(k + 1) % 80 for k in range(80)]
+    for word in list(range(10)) + list(range(20, 30)):
+        sc.map_write(sc.at(18, 100), word, mapped_word(m3, word))
+    swap_across_load(sc, 25, 5, 70)
+
+    # HALF: source k + 2 for container 2
+    sc.write(sc.at(34, 10), "PROV", half_containers())
+    sc.mode_switch(sc.at(36, 700), True)
+    m4 = [row[:] for row in m3]
+    m4[2] = [(k + 2) % 80 for k in range(80)]
+    for word in range(20, 30):
+        sc.map_write(sc.at(37, 100), word, mapped_word(m4, word))
+    swap_across_load(sc, 41, 20, 70)
     return sc
+
+
+def swap_across_load(sc, n, omfi, mfas):
+    """OMFI 77 at frame n and a swap decided at OMFI 79; a SYS_MF load then starts
+    the next frame at `omfi`, and a second load reaches OMFI 79 four frames later,
+    so that the swap takes effect in frame n + 8. The sources of the frames
+    between have been captured, and their PSI bytes differ between the maps."""
+    reload_sys_mf(sc, n, mfas - 5, 77)
+    sc.write(sc.at(n + 1, 20), "MAP_SWAP", 1)
+    reload_sys_mf(sc, n + 3, mfas, omfi)
+    for k in (4, 6):
+        sc.read(sc.at(n + k, 20), "MAP_STATUS", mask=0x106)
+    reload_sys_mf(sc, n + 7, mfas + 10, 79)
+    sc.read(sc.at(n + 9, 20), "MAP_STATUS", mask=0x106)
 
 
 def delay():

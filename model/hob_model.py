@@ -696,21 +696,42 @@ class Sim:
         self.map_reads = {}
         self.swaps = []
         self.pending_log = []
+        decided = False
+        waiting = []
+
+        def map_command(t, op):
+            addr, data = op.args
+            word = data & 0x3F
+            if data & 0x100:
+                map_apply_word(banks[1 - active], word, wdata[0] | (wdata[1] << 32))
+            else:
+                bank = active if data & 0x200 else 1 - active
+                self.map_reads[op.index] = map_word_value(banks[bank], word)
+
         for t, _, kind, arg in events:
             if kind == "reset":
                 banks = [identity_map(), identity_map()]
                 active = 0
-                pending = False
+                pending = decided = False
+                waiting.clear()
                 self.map_bank.append((t, active, pending))
             elif kind == "frame":
+                # A decided swap waits for a frame with system OMFI 0, even when a
+                # SYS_MF load has moved the multiframe on after the decision.
+                mf = self.sysmf[arg]
+                if decided and mf is not None and mf[1] == 0:
+                    pending = decided = False
+                    active = 1 - active
+                    banks[1 - active] = [row[:] for row in banks[active]]
+                    self.swaps.append(arg)
+                    self.map_bank.append((self.fp[arg], active, pending))
+                    for op in waiting:
+                        map_command(t, op)
+                    waiting.clear()
                 self.map_active[arg] = [row[:] for row in banks[active]]
             elif kind == "decide":
                 if pending:
-                    pending = False
-                    active = 1 - active
-                    banks[1 - active] = [row[:] for row in banks[active]]
-                    self.swaps.append(arg + 1)
-                    self.map_bank.append((self.fp[arg + 1], active, pending))
+                    decided = True
             else:
                 addr, data = arg.args
                 if addr == 0x020:
@@ -720,12 +741,11 @@ class Sim:
                 elif self.in_reset(t):
                     self.err_events.append((t, "cmd_dropped"))
                 elif addr == 0x028:
-                    word = data & 0x3F
-                    if data & 0x100:
-                        map_apply_word(banks[1 - active], word, wdata[0] | (wdata[1] << 32))
+                    # a command while busy waits for the copy into the new shadow
+                    if decided:
+                        waiting.append(arg)
                     else:
-                        bank = active if data & 0x200 else 1 - active
-                        self.map_reads[arg.index] = map_word_value(banks[bank], word)
+                        map_command(t, arg)
                 elif addr == 0x02C and data & 1:
                     pending = True
                     self.map_bank.append((t, active, pending))

@@ -351,6 +351,20 @@ def test_map_case_moves_slot_zero_after_swap():
     assert (e.oh["jc1"], e.oh["jc2"], e.oh["jc3"]) == hm.jc_encode(cm)
 
 
+def test_swap_decided_before_a_load_waits_for_omfi_zero():
+    sc, model = built("map")
+    sim = model.sims[0]
+    decided = [n for n in range(sc.frames) if (sim.sysmf[n] or (0, 0))[1] == 79]
+    after_load = [n + 1 for n in decided if n + 1 in sim.loads and sim.sysmf[n + 1][1] != 0]
+    assert len(after_load) == 2
+    for n in after_load:
+        swap = next(m for m in range(n, sc.frames) if sim.sysmf[m][1] == 0)
+        assert swap in sim.swaps and swap - n == 5
+        for m in range(n, swap):
+            assert sim.map_active[m] == sim.map_active[n - 1]
+        assert sim.map_active[swap] != sim.map_active[n - 1]
+
+
 def test_search_case_acquires_every_byte_offset():
     sc, model = built("search")
     offsets = {}
