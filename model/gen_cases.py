@@ -576,8 +576,9 @@ def delay():
 
 def msi():
     """One client on slots 1 to 8 of container 2, tributary port 3, identity map,
-    on a FULL card whose ln3 never runs."""
-    frames = 18
+    on a FULL card whose ln3 never runs; at the end a DELAY increase and a core
+    reset, after which the first provisioned frame runs on DELAY 100."""
+    frames = 23
     sc = Scenario("msi", frames, seed=97)
     sc.stopped_clock = "ln3"
     config(sc, mf=(251, 0))
@@ -586,6 +587,9 @@ def msi():
         sc.place_frames(c, 0, frames + 2, OFFSETS[c], r=PHASES[c], mf0=253, om0=0, cm=cm, msi=port3_msi)
     clear_sticky(sc, sc.at(3, 20))
     read_sticky(sc, sc.at(16, 20))
+    sc.write(sc.at(15, 5), "DELAY", 100)
+    sc.core_reset(sc.at(19, 100), 32)
+    reload_sys_mf(sc, 21, 0, 0)
     return sc
 
 
