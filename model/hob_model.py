@@ -1461,6 +1461,9 @@ class Model:
         totals = {sum(jc_step(s.outcomes[(n, c)].oh) or 0 for n in range(first, last)) for s in self.sims}
         if len(totals) != 1:
             raise ValueError(f"{self.sc.name}: readings differ on the steps of container {c}: {totals}")
+        # three frames of margin for steps that an irregular pulse or a switch delays
+        if any(jc_step(s.outcomes[(n, c)].oh) for n in range(last - 3, last) for s in self.sims):
+            raise ValueError(f"{self.sc.name}: container {c} still sends steps before frame {last}")
         return totals.pop()
 
     def open_drain_ends(self):
