@@ -553,7 +553,8 @@ def delay():
     sc.write(sc.at(75, 20), "MAP_SWAP", 1)
 
     # FULL: increases of 54, 21 and 6 cycles and a decrease, each written early
-    # in the frame before, then a pulse 56 cycles late that cuts a frame after its word 9
+    # in the frame before, then a pulse 56 cycles late, whose short frame ends
+    # after nine or ten words of each container
     for n, d in ((90, 89), (93, 110), (96, 116), (99, 48)):
         sc.write(sc.at(n - 1, 5), "DELAY", d)
     sc.pulse_shift[101] = 56
