@@ -38,6 +38,11 @@ def client_msi(c, slot):
     return hm.msi_byte((c * 13 + slot // 8) % 80)
 
 
+def slot_msi(c, slot):
+    """A different MSI byte for every slot of a container."""
+    return hm.msi_byte((c * 29 + slot * 11) % 128)
+
+
 def port3_msi(c, slot):
     if c == 2 and 1 <= slot <= 8:
         return hm.msi_byte(3)
@@ -546,18 +551,25 @@ def search():
 
 
 def fplate():
-    """Every container at full load, and one system frame pulse ten cycles late.
+    """Every container at full load, with system frame pulses late and early.
 
-    The free-running wrap starts a frame and the late pulse a second, short one,
-    so every container's word pairs break once while the write slots are all in
-    use."""
-    frames = 24
+    Pulses 10 and 56 cycles late each start a short frame after the free-running
+    wrap, which takes the container frames that started before the wrap, so the
+    frame of the late pulse carries ODU-AIS. A pulse 1,000 cycles early ends a frame
+    before the records of the next one are cleared, and one 434 cycles early brings
+    the pulses back onto the containers' frames. Every slot is moved and each
+    has its own MSI, so a capture from a frame sent twice would show in the PSI."""
+    frames = 44
     sc = Scenario("fplate", frames, seed=71)
     config(sc, mf=(0, 0))
-    standard_streams(sc, frames + 2, 0, 0)
+    standard_streams(sc, frames + 2, 0, 0, leads=(5, 6, 7, 8, 9, 10), msi=slot_msi)
     sc.pulse_shift[10] = 10
+    sc.pulse_shift[20] = 56
+    sc.pulse_shift[30] = -1000
+    sc.pulse_shift[35] = -434
     clear_sticky(sc, sc.at(3, 20))
     sc.read(sc.at(12, 20), "ERR", 0x2, 0x3)
+    read_sticky(sc, sc.at(27, 20))
     read_status(sc, sc.at(frames - 3, 20))
     return sc
 

@@ -453,6 +453,7 @@ VARIANT_AXES = {
     "psi": ("prefetch", "late"),    # MSI read for the PSI a frame ahead or at word 179
     "pf": (185, 238),               # word of the previous egress frame at which state is prefetched
     "rst": ("early", "late"),       # end of a core reset as the trackers see it
+    "assign": ("pulse", "phase"),   # offset window before the actual pulse or before the predicted frame start
 }
 
 
@@ -935,19 +936,53 @@ class Sim:
     def assign(self, c, tracked):
         by_frame = {}
         for tr in tracked:
-            n = self.frame_after(tr.t_start - 1)
-            gap = self.fp[n] - tr.t_start if n < len(self.fp) else None
-            if gap is not None and gap <= LARGEST_OFFSET:
+            n, gap = self.assign_frame(tr.t_start)
+            if gap is not None:
                 tr.assigned = n
-                by_frame[n] = tr
+                if n is not None:
+                    by_frame[n] = tr
                 if gap < 4 or gap > LARGEST_OFFSET - 4:
                     self.warnings.append(f"c{c} frame at {tr.pos} is {gap} cycles from the window edge")
             elif tr.in_frame and tr.mfas_lock and tr.omfi_lock:
                 self.alarm_events[c].append((tr.t_start, "offset"))
         return by_frame
 
+    def frame_starts(self):
+        """Every system frame start as (time, frame); a short frame that a late
+        pulse cuts off after a free-running wrap has no frame number."""
+        starts = [(u, n) for n, u in enumerate(self.fp)]
+        for n in range(1, len(self.fp)):
+            if self.late_pulse(n):
+                starts.append((self.fp[n - 1] + PERIOD, None))
+        return sorted(starts, key=lambda s: s[0])
+
+    def assign_frame(self, t_start):
+        """System frame of a container frame and the gap to its start. The window
+        ends at the next frame start, a free-running wrap included, and a frame
+        assigned to a short frame is never sent. Read by the phase count, the
+        window opens 60C cycles before the start that it predicts, one period
+        after the last one, so a pulse that comes early finds no frame that
+        started before that."""
+        if not hasattr(self, "starts"):
+            self.starts = self.frame_starts()
+        times = [u for u, _ in self.starts]
+        i = bisect.bisect_left(times, t_start)
+        if i >= len(times):
+            return None, None
+        u, n = self.starts[i]
+        opens = u
+        if self.v["assign"] == "phase" and i:
+            opens = times[i - 1] + PERIOD
+        if u - t_start > LARGEST_OFFSET or opens - t_start > LARGEST_OFFSET:
+            return None, None
+        return n, u - t_start
+
     def frame_half(self, n):
         return self.sc.half_at(self.fp[n] - 30)
+
+    def egress_reaches(self, n, c, w):
+        """Word w of container c leaves before frame n + 1 starts at egress."""
+        return n + 1 >= len(self.fp) or self.egress_time(n, c, w) < self.egress_time(n + 1, 0, 0)
 
     def egress_time(self, n, c, w):
         d = self.delay[n]
@@ -1001,7 +1036,12 @@ class Sim:
                 ok_jc = tr.in_frame and tr.omfi_lock
                 ok_msi = tr.in_frame and tr.mfas_lock
             else:
-                ok_jc = ok_msi = id(tr) in aligned
+                # An early pulse can cut the egress frame before the word that writes
+                # a capture back, and the frame after a short one can lose its word 0,
+                # which carries JC1.
+                ok_jc = (id(tr) in aligned and self.egress_reaches(tr.assigned, c, 124)
+                         and not self.late_pulse(tr.assigned - 1))
+                ok_msi = id(tr) in aligned and self.egress_reaches(tr.assigned, c, 184)
             if ok_jc and tr.omfi_pred is not None and not self.in_reset(tr.t_jc):
                 events.append((tr.t_jc + 4, 1, "cap_jc", tr))
             if ok_msi and tr.mfas_pred is not None and not self.in_reset(tr.t_psi):

@@ -234,6 +234,21 @@ def test_short_scenario_at_the_built_count(containers, count):
     assert sum(1 for line in lines if line.startswith("E ")) == 12 * count
 
 
+@pytest.mark.parametrize("shift", [10, 56, -1000])
+def test_irregular_pulse_sends_every_frame_once(shift):
+    sc = small_scenario(frames=12)
+    sc.pulse_shift[6] = shift
+    model = hm.Model(sc)
+    for c in range(hm.C):
+        assert model.expect[(6, c)].kind == "A"
+        sent = [model.expect[(n, c)].pos for n in range(12) if model.expect[(n, c)].kind in "DFR"]
+        assert len(sent) == len(set(sent))
+        assert sc.streams[c].frames[6].pos not in sent
+    if shift > 0:
+        assert model.expect[(8, 0)].kind == "D"
+        assert model.expect[(8, 0)].pos == sc.streams[0].frames[8].pos
+
+
 def test_model_refuses_a_scenario_of_another_count():
     sc = small_scenario()
     sc.containers = 4
