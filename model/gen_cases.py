@@ -516,7 +516,12 @@ def search():
     Every ten frames each container slips to a new offset, so its FAS moves while
     it is in frame, and it acquires the new offset after five misses. A few of
     those candidates are followed by a miss. Slips go alternately later and
-    earlier, which keeps the frames inside the offset window."""
+    earlier, which keeps the frames inside the offset window.
+
+    At the end container 0 is deprovisioned and provisioned again, and its framer
+    steps the multiframe back so that the first frame in frame carries the MFAS
+    and OMFI that the earlier tracking expects next. The locks must still wait
+    for the fourth frame."""
     per = -(-hm.WORD_BYTES // hm.C)
     spacing = 10
     order = offset_order(113)
@@ -531,7 +536,7 @@ def search():
             n += spacing + (2 if failed else 0)
         plans.append(plan)
         end = max(end, n)
-    frames = end + 4
+    frames = end + 18
     sc = Scenario("search", frames, seed=101)
     config(sc, mf=(30, 30))
     cm = constant_cm(sc.seed)
@@ -544,10 +549,40 @@ def search():
             if failed:
                 candidate = n + 4 if later else n + 5
                 corrupt_fas(sc, c, candidate + 1, 1)
+    reacquire_on_stale_multiframe(sc, 0, end + 4, all_containers())
     clear_sticky(sc, sc.at(3, 20))
     read_sticky(sc, sc.at(frames - 3, 20))
     read_status(sc, sc.at(frames - 3, 20))
     return sc
+
+
+def reacquire_on_stale_multiframe(sc, c, n, prov):
+    """Container c deprovisioned from frame n + 1 and provisioned again from n + 3.
+
+    The framer renumbers its multiframe so that the first frame in frame after
+    the return carries the successors of the last MFAS and OMFI bytes that the
+    tracker saw. The lock bits are read between the third and the fourth frame's
+    bytes of the new acquisition."""
+    sc.write(sc.at(n, 10), "PROV", prov & ~(1 << c))
+    sc.write(sc.at(n + 2, 10), "PROV", prov)
+    stream = sc.streams[c]
+    frames = stream.frames
+
+    def byte_time(f, pos):
+        return sc.word_time(c, (f.pos + pos) // hm.WORD_BYTES) or 10**12
+
+    last_mfas = max(i for i, f in enumerate(frames) if byte_time(f, hm.POS_MFAS) < sc.fp(n + 1))
+    last_omfi = max(i for i, f in enumerate(frames) if byte_time(f, hm.POS_OMFI) < sc.fp(n + 1))
+    in_frame = 1 + min(i for i, f in enumerate(frames) if byte_time(f, 5) > sc.fp(n + 3) + 8)
+    mfas = frames[last_mfas].mfas + 1 - in_frame
+    omfi = frames[last_omfi].omfi + 1 - in_frame
+    for i in range(last_omfi + 1, len(frames)):
+        if i > last_mfas:
+            frames[i].mfas = (mfas + i) % 256
+        frames[i].omfi = (omfi + i) % 80
+    stream._cache.clear()
+    sc.read_locks(sc.at(n + 6, 700), c)
+    sc.read_locks(sc.at(n + 7, 400), c)
 
 
 def fplate():

@@ -23,6 +23,8 @@ COPY_CYCLES = 614
 LAT_MIN = 30
 LAT_MAX = 65 + COPY_CYCLES
 OP_CYCLES = 130
+# A lock bit follows its multiframe byte within this many cycles
+LOCK_MARGIN = 20
 
 # REGISTER MAP
 REG = {
@@ -385,6 +387,13 @@ class Scenario:
         (self.init if u is None else self.ops).append(op)
         return op
 
+    def read_locks(self, u, c):
+        """STATUS c, checked for the MFAS and OMFI lock bits alone, at the time that
+        each frame's multiframe bytes set or clear them."""
+        op = self.read(u, status_addr(c), mask=0x6)
+        op.locks = True
+        return op
+
     def map_write(self, u, word, value):
         self.write(u, "MAP_WDATA_LO", value & M32)
         self.write(u, "MAP_WDATA_HI", value >> 32)
@@ -447,7 +456,6 @@ class Scenario:
 # VARIANTS
 VARIANT_AXES = {
     "lat": ("min", "max"),          # register effect and status age
-    "lockref": ("cand", "if"),      # multiframe tracking from the candidate or from IF
     "oof5": ("keep", "drop"),       # frame of the fifth FAS miss still aligned or not
     "cap": ("locked", "aligned"),   # JC and MSI capture for locked or for aligned frames
     "psi": ("prefetch", "late"),    # MSI read for the PSI a frame ahead or at word 179
@@ -522,6 +530,9 @@ class Tracked:
     omfi_pred: int = None
     oof_here: bool = False
     assigned: int = None
+    t_mfas: float = 0
+    mfas_lock_after: bool = False
+    omfi_lock_after: bool = False
 
 
 @dataclass
@@ -778,10 +789,12 @@ class Sim:
             return None
         t_jc = self.time_of_byte(c, pos + POS_JC3)
         t_psi = self.time_of_byte(c, pos + POS_OMFI)
+        t_mfas = self.time_of_byte(c, pos + POS_MFAS)
         return Tracked(c, pos, t_fas, t_start,
                        10**12 if t_jc is None else t_jc,
                        10**12 if t_psi is None else t_psi,
-                       self.sc.streams[c].fas_match(pos))
+                       self.sc.streams[c].fas_match(pos),
+                       t_mfas=10**12 if t_mfas is None else t_mfas)
 
     @staticmethod
     def new_mf():
@@ -811,6 +824,8 @@ class Sim:
                 if s["run"] >= 2:
                     s.update(locked=True, pred=value, bad=0)
             s["prev"] = value
+        tr.mfas_lock_after = mf["mfas"]["locked"]
+        tr.omfi_lock_after = mf["omfi"]["locked"]
 
     def track(self, c):
         """Frame search, tracking and multiframe lock of container c."""
@@ -840,9 +855,6 @@ class Sim:
                     if cand is None:
                         break
                     tr = self.make_tracked(c, cand.pos)
-                    mf = self.new_mf()
-                    if self.v["lockref"] == "cand":
-                        self.mf_step(mf, tr)
                     tr.mfas_lock = tr.omfi_lock = False
                     out.append(tr)
                     nxt = self.make_tracked(c, cand.pos + FRAME_BYTES)
@@ -858,8 +870,9 @@ class Sim:
                     if last_offset is not None and offset != last_offset:
                         self.alarm_events[c].append((nxt.t_fas, "realign"))
                     last_offset = offset
-                    if self.v["lockref"] == "if":
-                        mf = self.new_mf()
+                    # Only frames in frame count, so the IF frame is the base of
+                    # the multiframe locks, whatever earlier tracking expected.
+                    mf = self.new_mf()
                     self.mf_step(mf, nxt)
                     out.append(nxt)
                     cur = nxt
@@ -1170,6 +1183,9 @@ class Sim:
             elif 0x080 <= addr < 0x080 + 4 * C:
                 value = self.sticky(self.alarm_events[(addr - 0x080) // 4], ALARM_BITS, t,
                                     clears[(addr - 0x080) // 4])
+            elif 0x040 <= addr < 0x040 + 4 * C and getattr(op, "locks", False):
+                margin = LOCK_MARGIN if self.v["lat"] == "min" else -LOCK_MARGIN
+                value = self.lock_value((addr - 0x040) // 4, t + margin)
             elif 0x040 <= addr < 0x040 + 4 * C:
                 value = self.status_value((addr - 0x040) // 4, t)
             elif addr in (0x038, 0x03C) and last_cmd is not None:
@@ -1219,6 +1235,27 @@ class Sim:
             return None
         aligned = kinds.pop() == "D"
         return int(in_frame) | int(mfas_lock) << 1 | int(omfi_lock) << 2 | int(aligned) << 3
+
+    def lock_value(self, c, t):
+        """MFAS and OMFI lock bits at time t. A frame in frame sets or clears each
+        lock with its own byte, and a frame out of frame clears both."""
+        if self.in_reset(t):
+            return 0
+        start = [a for a, b in self.tracker_windows(c) if a <= t < b]
+        if not start:
+            return 0
+        mfas = omfi = False
+        for tr in self.tracked[c]:
+            if tr.t_fas < start[0] or tr.t_fas > t:
+                continue
+            if not tr.in_frame or tr.oof_here:
+                mfas = omfi = False
+                continue
+            if tr.t_mfas <= t:
+                mfas = tr.mfas_lock_after
+            if tr.t_psi <= t:
+                omfi = tr.omfi_lock_after
+        return int(mfas) << 1 | int(omfi) << 2
 
     def map_status_value(self, t, clears):
         if self.in_reset(t):

@@ -183,8 +183,7 @@ def test_acquisition_window_and_steady_data():
     model = hm.Model(small_scenario())
     for c in range(hm.C):
         kinds = [model.expect[(n, c)].kind for n in range(10)]
-        assert kinds[:3] == ["A", "A", "A"]
-        assert kinds[3] == "F"
+        assert kinds[:4] == ["A"] * 4
         assert kinds[4:] == ["D"] * 6
 
 
@@ -220,7 +219,7 @@ def test_short_scenario_at_the_built_count(containers, count):
     model = hm.Model(sc)
     for c in range(count):
         kinds = [model.expect[(n, c)].kind for n in range(12)]
-        assert kinds == ["A"] * 3 + ["F"] + ["D"] * 8
+        assert kinds == ["A"] * 4 + ["D"] * 8
     sim = model.sims[0]
     assert sim.egress_time(6, 1, 1) - sim.egress_time(6, 1, 0) == count
     assert sim.egress_time(6, 1, 0) - sim.egress_time(6, 0, 0) == 1
@@ -247,6 +246,28 @@ def test_irregular_pulse_sends_every_frame_once(shift):
     if shift > 0:
         assert model.expect[(8, 0)].kind == "D"
         assert model.expect[(8, 0)].pos == sc.streams[0].frames[8].pos
+
+
+def test_locks_come_with_the_fourth_frame():
+    sim = hm.Model(small_scenario()).sims[0]
+    for c in range(hm.C):
+        locks = [(tr.in_frame, tr.mfas_lock_after, tr.omfi_lock_after) for tr in sim.tracked[c][:5]]
+        assert locks == [(False, False, False), (True, False, False), (True, False, False),
+                         (True, True, True), (True, True, True)]
+
+
+def test_search_case_reacquires_on_the_expected_successor():
+    sc, model = built("search")
+    sim = model.sims[0]
+    tracked = sim.tracked[0]
+    first = max(i for i, tr in enumerate(tracked) if not tr.in_frame)
+    frames = {f.pos: f for f in sc.streams[0].frames}
+    # the last OMFI byte seen before the container left is one frame older than the last MFAS
+    after = frames[tracked[first + 1].pos]
+    assert after.mfas == (frames[tracked[first - 1].pos].mfas + 1) % 256
+    assert after.omfi == (frames[tracked[first - 2].pos].omfi + 1) % 80
+    reads = [model.reads[op.index] for op in sim.ops if getattr(op, "locks", False)]
+    assert reads == [(0, 6), (0, 4)]
 
 
 def test_model_refuses_a_scenario_of_another_count():
