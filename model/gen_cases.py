@@ -400,11 +400,17 @@ def mfoffset():
     Slots first seen in frames 8 to 12 change Cm once, so that the decision two
     multiframes on shows whether the step sent in between was written back.
     Frames 20 and 101 carry a Cm under a bad CRC, the first for a slot not yet
-    seen, the second for a seen one."""
+    seen, the second for a seen one.
+
+    Two early pulses cut container 4's egress frame, once between the MSI read
+    and write of slot 0 and once between the JC read and write, and leave every
+    container but the last outside the offset window until a late pulse brings
+    them back. Each late pulse takes one frame off every container's lead. Containers 2 to 4 start their frames 2, 1 and 0 cycles before the
+    pulse, and one of them has its STATUS read just after every pulse."""
     frames = 256
     sc = Scenario("mfoffset", frames, seed=67)
     config(sc, mf=(190, 40))
-    leads = (1, 77, 5, 40, 2, 17)
+    leads = (3, 77, 5, 40, 4, 17)
     steps = {}
     for c in range(3):
         for slot in range(0, 80, 3):
@@ -420,10 +426,16 @@ def mfoffset():
         schedule[(c, first[3])] = [3000, 14000, 3001]        # fill held at 8191
         schedule[(c, first[4])] = [14000, 3000, 13999]       # fill held at -8192
     cm = scheduled_cm(sc.seed, steps, schedule)
-    standard_streams(sc, frames + 2, 190, 40, leads=leads, cm=cm)
+    standard_streams(sc, frames + 2, 190, 40, leads=leads, cm=cm, offsets=(40, 100, 0, 0, 0, 340))
     for c in range(hm.C):
         bad_crc(sc, c, 20)
         bad_crc(sc, c, 101, -700)
+    sc.pulse_shift[65] = -326
+    sc.pulse_shift[71] = 326
+    sc.pulse_shift[150] = -704
+    sc.pulse_shift[156] = 704
+    for n in range(8, frames - 5):
+        sc.read(sc.at(n, 30), hm.status_addr(2 + n % 3))
     clear_sticky(sc, sc.at(6, 20))
     read_sticky(sc, sc.at(frames - 4, 20))
     read_status(sc, sc.at(frames - 4, 20))

@@ -1052,9 +1052,9 @@ class Sim:
                 # An early pulse can cut the egress frame before the word that writes
                 # a capture back, and the frame after a short one can lose its word 0,
                 # which carries JC1.
-                ok_jc = (id(tr) in aligned and self.egress_reaches(tr.assigned, c, 124)
+                ok_jc = (id(tr) in aligned and self.egress_reaches(tr.assigned, c, 130)
                          and not self.late_pulse(tr.assigned - 1))
-                ok_msi = id(tr) in aligned and self.egress_reaches(tr.assigned, c, 184)
+                ok_msi = id(tr) in aligned and self.egress_reaches(tr.assigned, c, 190)
             if ok_jc and tr.omfi_pred is not None and not self.in_reset(tr.t_jc):
                 events.append((tr.t_jc + 4, 1, "cap_jc", tr))
             if ok_msi and tr.mfas_pred is not None and not self.in_reset(tr.t_psi):

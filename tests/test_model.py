@@ -248,6 +248,16 @@ def test_irregular_pulse_sends_every_frame_once(shift):
         assert model.expect[(8, 0)].pos == sc.streams[0].frames[8].pos
 
 
+def test_capture_of_a_cut_frame_is_open():
+    sc = small_scenario(leads=[0] * (hm.C - 1) + [2], frames=12)
+    sc.pulse_shift[6] = -326
+    model = hm.Model(sc)
+    # frame 5 is cut before its MSI write; frame 7 reads that slot, frame 8 the next
+    assert model.expect[(7, hm.C - 1)].kind == "D"
+    assert not model.expect[(7, hm.C - 1)].mask >> 2 & 1
+    assert model.expect[(8, hm.C - 1)].mask >> 2 & 1
+
+
 def test_locks_come_with_the_fourth_frame():
     sim = hm.Model(small_scenario()).sims[0]
     for c in range(hm.C):
@@ -408,7 +418,7 @@ def jc_decisions(model, c, slot):
 
 def test_mfoffset_case_steps_and_bad_crc():
     sc, model = built("mfoffset")
-    leads = (1, 77, 5, 40, 2, 17)
+    leads = (3, 77, 5, 40, 4, 17)
     for c in range(hm.C):
         first = [(40 + leads[c] + k) % 80 for k in range(8, 13)]
         # the step that answers the change, then the step one multiframe on
