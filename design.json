@@ -77,7 +77,8 @@
       "+test=delay",
       "+test=msi",
       "+test=search",
-      "+test=fplate"
+      "+test=fplate",
+      "+test=pulses"
     ]
   },
   "spec": "doc/plan.rst",

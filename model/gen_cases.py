@@ -621,9 +621,45 @@ def fplate():
     return sc
 
 
+def pulses():
+    """HALF with irregular system frame pulses, every slot moved.
+
+    Containers 0 to 2 start their frames 2, 1 and 0 ln3 cycles before their
+    pulses, and one of them has its STATUS read just after every pulse. A pulse
+    56 cycles late starts a short frame, and one 56 cycles early puts the pulses
+    back. A pulse 1,000 cycles early ends a frame before the records of the next
+    are cleared, and one 434 cycles early puts the pulses back onto the
+    containers' frames. Pulses 326 and 708 cycles early cut the egress frames
+    between the state reads and writes of the MSI and the JC captures, each
+    followed by a late pulse six frames on. Container 2's frame cut first has
+    MFAS 2. At the end container 0 acquires again on the multiframe that its
+    earlier tracking expects."""
+    need_even_count("pulses")
+    frames = 98
+    sc = Scenario("pulses", frames, half=True, seed=131)
+    carried = range(hm.C // 2)
+    config(sc, prov=half_containers(), mf=(192, 5))
+    standard_streams(sc, frames + 2, 192, 5, leads=(12, 5, 6), offsets=(0, 0, 0),
+                     containers=carried, msi=slot_msi)
+    sc.pulse_shift[40] = 56
+    sc.pulse_shift[44] = -56
+    sc.pulse_shift[50] = -1000
+    sc.pulse_shift[54] = -434
+    sc.pulse_shift[62] = -326
+    sc.pulse_shift[68] = 326
+    sc.pulse_shift[74] = -708
+    sc.pulse_shift[80] = 708
+    for n in range(6, frames - 3):
+        sc.read(sc.at(n, 30), hm.status_addr(n % 3))
+    reacquire_on_stale_multiframe(sc, 0, 86, half_containers())
+    clear_sticky(sc, sc.at(3, 20))
+    read_sticky(sc, sc.at(frames - 3, 20), containers=carried)
+    return sc
+
+
 SCENARIOS = {"workload": workload, "half": half, "switch": switch, "resets": resets,
              "errors": errors, "mfoffset": mfoffset, "map": map_case, "delay": delay, "msi": msi,
-             "search": search, "fplate": fplate}
+             "search": search, "fplate": fplate, "pulses": pulses}
 
 
 def build(name):

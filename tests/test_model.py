@@ -258,6 +258,20 @@ def test_capture_of_a_cut_frame_is_open():
     assert model.expect[(8, hm.C - 1)].mask >> 2 & 1
 
 
+def test_pulses_case_starts_frames_at_the_pulse():
+    sc, model = built("pulses")
+    sim = model.sims[0]
+    gaps = set()
+    for c in range(hm.C // 2):
+        for tr in sim.tracked[c]:
+            if tr.assigned is not None and 8 <= tr.assigned < 40:
+                gaps.add((c, sim.fp[tr.assigned] - tr.t_start))
+    assert gaps == {(0, 4), (1, 2), (2, 0)}
+    reads = [model.reads[op.index] for op in sim.ops
+             if op.kind == "r" and 0x040 <= op.args[0] < 0x04C and op.u < sim.fp[40]]
+    assert sum(1 for value, mask in reads if (value, mask) == (0xF, hm.M32)) >= 30
+
+
 def test_locks_come_with_the_fourth_frame():
     sim = hm.Model(small_scenario()).sims[0]
     for c in range(hm.C):
