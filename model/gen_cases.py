@@ -405,8 +405,9 @@ def mfoffset():
     Two early pulses cut container 4's egress frame, once between the MSI read
     and write of slot 0 and once between the JC read and write, and leave every
     container but the last outside the offset window until a late pulse brings
-    them back. Each late pulse takes one frame off every container's lead. Containers 2 to 4 start their frames 2, 1 and 0 cycles before the
-    pulse, and one of them has its STATUS read just after every pulse."""
+    them back. Each late pulse takes one frame off every container's lead.
+    Containers 2 to 4 start their frames 2, 1 and 0 cycles before the pulse,
+    and one of them has its STATUS read just after every pulse."""
     frames = 256
     sc = Scenario("mfoffset", frames, seed=67)
     config(sc, mf=(190, 40))
@@ -630,10 +631,10 @@ def pulses():
     back. A pulse 1,000 cycles early ends a frame before the records of the next
     are cleared, and one 434 cycles early puts the pulses back onto the
     containers' frames. Pulses 326 and 708 cycles early cut the egress frames
-    between the state reads and writes of the MSI and the JC captures, each
-    followed by a late pulse six frames on. Container 2's frame cut first has
-    MFAS 2. At the end container 0 acquires again on the multiframe that its
-    earlier tracking expects."""
+    close to the state writes of the MSI and the JC captures, each followed by
+    a late pulse six frames on. Container 2's frame cut first has MFAS 2. At the
+    end container 0 acquires again on the multiframe that its earlier tracking
+    expects."""
     need_even_count("pulses")
     frames = 98
     sc = Scenario("pulses", frames, half=True, seed=131)

@@ -1053,7 +1053,7 @@ class Sim:
                 # a capture back, and the frame after a short one can lose its word 0,
                 # which carries JC1.
                 ok_jc = (id(tr) in aligned and self.egress_reaches(tr.assigned, c, 130)
-                         and not self.late_pulse(tr.assigned - 1))
+                         and not (tr.assigned and self.late_pulse(tr.assigned - 1)))
                 ok_msi = id(tr) in aligned and self.egress_reaches(tr.assigned, c, 190)
             if ok_jc and tr.omfi_pred is not None and not self.in_reset(tr.t_jc):
                 events.append((tr.t_jc + 4, 1, "cap_jc", tr))
