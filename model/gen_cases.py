@@ -632,15 +632,16 @@ def pulses():
     are cleared, and one 434 cycles early puts the pulses back onto the
     containers' frames. Pulses 326 and 708 cycles early cut the egress frames
     close to the state writes of the MSI and the JC captures, each followed by
-    a late pulse six frames on. Container 2's frame cut first has MFAS 2. At the
-    end container 0 acquires again on the multiframe that its earlier tracking
-    expects."""
+    a late pulse six frames on. Container 2's frame cut first has MFAS 2, and
+    its lead of 518 frames is 6 on the MFAS and 38 on the OMFI, so its slot 0
+    has been captured by then. At the end container 0 acquires again on
+    the multiframe that its earlier tracking expects."""
     need_even_count("pulses")
     frames = 98
     sc = Scenario("pulses", frames, half=True, seed=131)
     carried = range(hm.C // 2)
     config(sc, prov=half_containers(), mf=(192, 5))
-    standard_streams(sc, frames + 2, 192, 5, leads=(12, 5, 6), offsets=(0, 0, 0),
+    standard_streams(sc, frames + 2, 192, 5, leads=(12, 5, 518), offsets=(0, 0, 0),
                      containers=carried, msi=slot_msi)
     sc.pulse_shift[40] = 56
     sc.pulse_shift[44] = -56
