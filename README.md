@@ -105,7 +105,7 @@ report, a review finding or a failing test, written in its commit.
 ## Closed and open
 
 Closed: the specification and interface notes at six containers, the reference
-model, the RTL, the self-checking bench (eleven runs), coverage and mutants in
+model, the RTL, the self-checking bench (twelve runs), coverage and mutants in
 CI, the constraints for `full`, `half` and `shift`, the flow from synthesis
 through scan, the balanced clock tree, repair after the tree, global and
 detailed routing, the scripted ECO stages (long wires, hold, threshold swaps,
