@@ -38,6 +38,11 @@ def client_msi(c, slot):
     return hm.msi_byte((c * 13 + slot // 8) % 80)
 
 
+def slot_msi(c, slot):
+    """A different MSI byte for every slot of a container."""
+    return hm.msi_byte((c * 29 + slot * 11) % 128)
+
+
 def port3_msi(c, slot):
     if c == 2 and 1 <= slot <= 8:
         return hm.msi_byte(3)
@@ -440,11 +445,18 @@ def mfoffset():
     Slots first seen in frames 8 to 12 change Cm once, so that the decision two
     multiframes on shows whether the step sent in between was written back.
     Frames 20 and 101 carry a Cm under a bad CRC, the first for a slot not yet
-    seen, the second for a seen one."""
+    seen, the second for a seen one.
+
+    Two early pulses cut container 4's egress frame, once between the MSI read
+    and write of slot 0 and once between the JC read and write, and leave every
+    container but the last outside the offset window until a late pulse brings
+    them back. Each late pulse takes one frame off every container's lead.
+    Containers 2 to 4 start their frames 2, 1 and 0 cycles before the pulse,
+    and one of them has its STATUS read just after every pulse."""
     frames = 256
     sc = Scenario("mfoffset", frames, seed=67)
     config(sc, mf=(190, 40))
-    leads = (1, 77, 5, 40, 2, 17)
+    leads = (3, 77, 5, 40, 4, 17)
     steps = {}
     for c in range(3):
         for slot in range(0, 80, 3):
@@ -460,10 +472,16 @@ def mfoffset():
         schedule[(c, first[3])] = [3000, 14000, 3001]        # fill held at 8191
         schedule[(c, first[4])] = [14000, 3000, 13999]       # fill held at -8192
     cm = scheduled_cm(sc.seed, steps, schedule)
-    standard_streams(sc, frames + 2, 190, 40, leads=leads, cm=cm)
+    standard_streams(sc, frames + 2, 190, 40, leads=leads, cm=cm, offsets=(40, 100, 0, 0, 0, 340))
     for c in range(hm.C):
         bad_crc(sc, c, 20)
         bad_crc(sc, c, 101, -700)
+    sc.pulse_shift[65] = -326
+    sc.pulse_shift[71] = 326
+    sc.pulse_shift[150] = -704
+    sc.pulse_shift[156] = 704
+    for n in range(8, frames - 5):
+        sc.read(sc.at(n, 30), hm.status_addr(2 + n % 3))
     clear_sticky(sc, sc.at(6, 20))
     read_sticky(sc, sc.at(frames - 4, 20))
     read_status(sc, sc.at(frames - 4, 20))
@@ -646,7 +664,12 @@ def search():
     Every ten frames each container slips to a new offset, so its FAS moves while
     it is in frame, and it acquires the new offset after five misses. A few of
     those candidates are followed by a miss. Slips go alternately later and
-    earlier, which keeps the frames inside the offset window."""
+    earlier, which keeps the frames inside the offset window.
+
+    At the end container 0 is deprovisioned and provisioned again, and its framer
+    steps the multiframe back so that the first frame in frame carries the MFAS
+    and OMFI that the earlier tracking expects next. The locks must still wait
+    for the fourth frame."""
     per = -(-hm.WORD_BYTES // hm.C)
     spacing = 10
     order = offset_order(113)
@@ -661,7 +684,7 @@ def search():
             n += spacing + (2 if failed else 0)
         plans.append(plan)
         end = max(end, n)
-    frames = end + 4
+    frames = end + 18
     sc = Scenario("search", frames, seed=101)
     config(sc, mf=(30, 30))
     cm = constant_cm(sc.seed)
@@ -674,32 +697,106 @@ def search():
             if failed:
                 candidate = n + 4 if later else n + 5
                 corrupt_fas(sc, c, candidate + 1, 1)
+    reacquire_on_stale_multiframe(sc, 0, end + 4, all_containers())
     clear_sticky(sc, sc.at(3, 20))
     read_sticky(sc, sc.at(frames - 3, 20))
     read_status(sc, sc.at(frames - 3, 20))
     return sc
 
 
-def fplate():
-    """Every container at full load, and one system frame pulse ten cycles late.
+def reacquire_on_stale_multiframe(sc, c, n, prov):
+    """Container c deprovisioned from frame n + 1 and provisioned again from n + 3.
 
-    The free-running wrap starts a frame and the late pulse a second, short one,
-    so every container's word pairs break once while the write slots are all in
-    use."""
-    frames = 24
+    The framer renumbers its multiframe so that the first frame in frame after
+    the return carries the successors of the last MFAS and OMFI bytes that the
+    tracker saw. The lock bits are read between the third and the fourth frame's
+    bytes of the new acquisition."""
+    sc.write(sc.at(n, 10), "PROV", prov & ~(1 << c))
+    sc.write(sc.at(n + 2, 10), "PROV", prov)
+    stream = sc.streams[c]
+    frames = stream.frames
+
+    def byte_time(f, pos):
+        return sc.word_time(c, (f.pos + pos) // hm.WORD_BYTES) or 10**12
+
+    last_mfas = max(i for i, f in enumerate(frames) if byte_time(f, hm.POS_MFAS) < sc.fp(n + 1))
+    last_omfi = max(i for i, f in enumerate(frames) if byte_time(f, hm.POS_OMFI) < sc.fp(n + 1))
+    in_frame = 1 + min(i for i, f in enumerate(frames) if byte_time(f, 5) > sc.fp(n + 3) + 8)
+    mfas = frames[last_mfas].mfas + 1 - in_frame
+    omfi = frames[last_omfi].omfi + 1 - in_frame
+    for i in range(last_omfi + 1, len(frames)):
+        if i > last_mfas:
+            frames[i].mfas = (mfas + i) % 256
+        frames[i].omfi = (omfi + i) % 80
+    stream._cache.clear()
+    sc.read_locks(sc.at(n + 6, 700), c)
+    sc.read_locks(sc.at(n + 7, 400), c)
+
+
+def fplate():
+    """Every container at full load, with system frame pulses late and early.
+
+    Pulses 10 and 56 cycles late each start a short frame after the free-running
+    wrap, which takes the container frames that started before the wrap, so the
+    frame of the late pulse carries ODU-AIS. A pulse 1,000 cycles early ends a frame
+    before the records of the next one are cleared, and one 434 cycles early brings
+    the pulses back onto the containers' frames. Every slot is moved and each
+    has its own MSI, so a capture from a frame sent twice would show in the PSI."""
+    frames = 44
     sc = Scenario("fplate", frames, seed=71)
     config(sc, mf=(0, 0))
-    standard_streams(sc, frames + 2, 0, 0)
+    standard_streams(sc, frames + 2, 0, 0, leads=(5, 6, 7, 8, 9, 10), msi=slot_msi)
     sc.pulse_shift[10] = 10
+    sc.pulse_shift[20] = 56
+    sc.pulse_shift[30] = -1000
+    sc.pulse_shift[35] = -434
     clear_sticky(sc, sc.at(3, 20))
     sc.read(sc.at(12, 20), "ERR", 0x2, 0x3)
+    read_sticky(sc, sc.at(27, 20))
     read_status(sc, sc.at(frames - 3, 20))
+    return sc
+
+
+def pulses():
+    """HALF with irregular system frame pulses, every slot moved.
+
+    Containers 0 to 2 start their frames 2, 1 and 0 ln3 cycles before their
+    pulses, and one of them has its STATUS read just after every pulse. A pulse
+    56 cycles late starts a short frame, and one 56 cycles early puts the pulses
+    back. A pulse 1,000 cycles early ends a frame before the records of the next
+    are cleared, and one 434 cycles early puts the pulses back onto the
+    containers' frames. Pulses 326 and 708 cycles early cut the egress frames
+    close to the state writes of the MSI and the JC captures, each followed by
+    a late pulse six frames on. Container 2's frame cut first has MFAS 2, and
+    its lead of 518 frames is 6 on the MFAS and 38 on the OMFI, so its slot 0
+    has been captured by then. At the end container 0 acquires again on
+    the multiframe that its earlier tracking expects."""
+    need_even_count("pulses")
+    frames = 98
+    sc = Scenario("pulses", frames, half=True, seed=131)
+    carried = range(hm.C // 2)
+    config(sc, prov=half_containers(), mf=(192, 5))
+    standard_streams(sc, frames + 2, 192, 5, leads=(12, 5, 518), offsets=(0, 0, 0),
+                     containers=carried, msi=slot_msi)
+    sc.pulse_shift[40] = 56
+    sc.pulse_shift[44] = -56
+    sc.pulse_shift[50] = -1000
+    sc.pulse_shift[54] = -434
+    sc.pulse_shift[62] = -326
+    sc.pulse_shift[68] = 326
+    sc.pulse_shift[74] = -708
+    sc.pulse_shift[80] = 708
+    for n in range(6, frames - 3):
+        sc.read(sc.at(n, 30), hm.status_addr(n % 3))
+    reacquire_on_stale_multiframe(sc, 0, 86, half_containers())
+    clear_sticky(sc, sc.at(3, 20))
+    read_sticky(sc, sc.at(frames - 3, 20), containers=carried)
     return sc
 
 
 SCENARIOS = {"workload": workload, "half": half, "switch": switch, "resets": resets,
              "errors": errors, "mfoffset": mfoffset, "map": map_case, "delay": delay, "msi": msi,
-             "search": search, "fplate": fplate}
+             "search": search, "fplate": fplate, "pulses": pulses}
 
 
 def build(name):

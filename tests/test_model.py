@@ -183,8 +183,7 @@ def test_acquisition_window_and_steady_data():
     model = hm.Model(small_scenario())
     for c in range(hm.C):
         kinds = [model.expect[(n, c)].kind for n in range(10)]
-        assert kinds[:3] == ["A", "A", "A"]
-        assert kinds[3] == "F"
+        assert kinds[:4] == ["A"] * 4
         assert kinds[4:] == ["D"] * 6
 
 
@@ -220,7 +219,7 @@ def test_short_scenario_at_the_built_count(containers, count):
     model = hm.Model(sc)
     for c in range(count):
         kinds = [model.expect[(n, c)].kind for n in range(12)]
-        assert kinds == ["A"] * 3 + ["F"] + ["D"] * 8
+        assert kinds == ["A"] * 4 + ["D"] * 8
     sim = model.sims[0]
     assert sim.egress_time(6, 1, 1) - sim.egress_time(6, 1, 0) == count
     assert sim.egress_time(6, 1, 0) - sim.egress_time(6, 0, 0) == 1
@@ -232,6 +231,67 @@ def test_short_scenario_at_the_built_count(containers, count):
     assert lines[0].split()[2] == str(count)
     assert len(lines[0].split()) == 7 + count
     assert sum(1 for line in lines if line.startswith("E ")) == 12 * count
+
+
+@pytest.mark.parametrize("shift", [10, 56, -1000])
+def test_irregular_pulse_sends_every_frame_once(shift):
+    sc = small_scenario(frames=12)
+    sc.pulse_shift[6] = shift
+    model = hm.Model(sc)
+    for c in range(hm.C):
+        assert model.expect[(6, c)].kind == "A"
+        sent = [model.expect[(n, c)].pos for n in range(12) if model.expect[(n, c)].kind in "DFR"]
+        assert len(sent) == len(set(sent))
+        assert sc.streams[c].frames[6].pos not in sent
+    if shift > 0:
+        assert model.expect[(8, 0)].kind == "D"
+        assert model.expect[(8, 0)].pos == sc.streams[0].frames[8].pos
+
+
+def test_capture_of_a_cut_frame_is_open():
+    sc = small_scenario(leads=[0] * (hm.C - 1) + [2], frames=12)
+    sc.pulse_shift[6] = -326
+    model = hm.Model(sc)
+    # frame 5 is cut before its MSI write; frame 7 reads that slot, frame 8 the next
+    assert model.expect[(7, hm.C - 1)].kind == "D"
+    assert not model.expect[(7, hm.C - 1)].mask >> 2 & 1
+    assert model.expect[(8, hm.C - 1)].mask >> 2 & 1
+
+
+def test_pulses_case_starts_frames_at_the_pulse():
+    sc, model = built("pulses")
+    sim = model.sims[0]
+    gaps = set()
+    for c in range(hm.C // 2):
+        for tr in sim.tracked[c]:
+            if tr.assigned is not None and 8 <= tr.assigned < 40:
+                gaps.add((c, sim.fp[tr.assigned] - tr.t_start))
+    assert gaps == {(0, 4), (1, 2), (2, 0)}
+    reads = [model.reads[op.index] for op in sim.ops
+             if op.kind == "r" and 0x040 <= op.args[0] < 0x04C and op.u < sim.fp[40]]
+    assert sum(1 for value, mask in reads if (value, mask) == (0xF, hm.M32)) >= 30
+
+
+def test_locks_come_with_the_fourth_frame():
+    sim = hm.Model(small_scenario()).sims[0]
+    for c in range(hm.C):
+        locks = [(tr.in_frame, tr.mfas_lock_after, tr.omfi_lock_after) for tr in sim.tracked[c][:5]]
+        assert locks == [(False, False, False), (True, False, False), (True, False, False),
+                         (True, True, True), (True, True, True)]
+
+
+def test_search_case_reacquires_on_the_expected_successor():
+    sc, model = built("search")
+    sim = model.sims[0]
+    tracked = sim.tracked[0]
+    first = max(i for i, tr in enumerate(tracked) if not tr.in_frame)
+    frames = {f.pos: f for f in sc.streams[0].frames}
+    # the last OMFI byte seen before the container left is one frame older than the last MFAS
+    after = frames[tracked[first + 1].pos]
+    assert after.mfas == (frames[tracked[first - 1].pos].mfas + 1) % 256
+    assert after.omfi == (frames[tracked[first - 2].pos].omfi + 1) % 80
+    reads = [model.reads[op.index] for op in sim.ops if getattr(op, "locks", False)]
+    assert reads == [(0, 6), (0, 4)]
 
 
 def test_model_refuses_a_scenario_of_another_count():
@@ -386,7 +446,7 @@ def jc_decisions(model, c, slot):
 
 def test_mfoffset_case_steps_and_bad_crc():
     sc, model = built("mfoffset")
-    leads = (1, 77, 5, 40, 2, 17)
+    leads = (3, 77, 5, 40, 4, 17)
     for c in range(hm.C):
         first = [(40 + leads[c] + k) % 80 for k in range(8, 13)]
         # the step that answers the change, then the step one multiframe on
