@@ -108,7 +108,10 @@ module slot_map #(
     end
   end
 
-  assign map_bank_next = map_bank ^ decided;
+  // Only the prefetch made in the frame with OMFI 79 reads the new map. A
+  // SYS_MF load after the decision moves the swap to the next OMFI 0, and the
+  // frames up to it keep the active map.
+  assign map_bank_next = map_bank ^ (decided && sys_omfi == 7'd79);
   assign map_pending = pending | decided;
   assign map_busy = init_active | decided | copying;
 
