@@ -16,6 +16,8 @@ module abuf_read #(
   input  logic [16*CONTAINERS-1:0]  rec_entry,
   input  logic [16*CONTAINERS-1:0]  rec_mfas,
   input  logic [14*CONTAINERS-1:0]  rec_omfi,
+  input  logic [48*CONTAINERS-1:0]  rec_jc,
+  input  logic [16*CONTAINERS-1:0]  rec_psi,
 
   output logic                      mem_rd_en,
   output logic [7:0]                mem_rd_addr,
@@ -27,7 +29,9 @@ module abuf_read #(
   output logic                      rd_ais,
   output logic [511:0]              rd_data,
   output logic [7:0]                rd_mfas_in,
-  output logic [6:0]                rd_omfi_in
+  output logic [6:0]                rd_omfi_in,
+  output logic [23:0]               rd_jc_in,
+  output logic [7:0]                rd_psi_in
 );
 
   localparam int C         = CONTAINERS;
@@ -316,6 +320,7 @@ module abuf_read #(
   logic       frame_ais  [C];
   logic [7:0] frame_mfas [C];
   logic [6:0] frame_omfi [C];
+  logic [$clog2(2 * C)-1:0] frame_record [C];
 
   for (genvar c = 0; c < C; c++) begin : g_frame
     logic take;
@@ -338,6 +343,7 @@ module abuf_read #(
       if (take) begin
         frame_mfas[c] <= rec_mfas[8 * index +: 8];
         frame_omfi[c] <= rec_omfi[7 * index +: 7];
+        frame_record[c] <= index;
       end
     end
   end
@@ -351,6 +357,7 @@ module abuf_read #(
   logic         sel_ais;
   logic [7:0]   sel_mfas;
   logic [6:0]   sel_omfi;
+  logic [$clog2(2 * C)-1:0] sel_record;
 
   assign last_cont = stage_cont[STAGES - 1];
   assign first     = stage_jpar[STAGES - 1] == last_cont[0];
@@ -368,6 +375,7 @@ module abuf_read #(
     sel_ais   = 1'b1;
     sel_mfas  = '0;
     sel_omfi  = '0;
+    sel_record = '0;
     for (int c = 0; c < C; c++) begin
       if (last_cont == 3'(c)) begin
         if (!first) begin
@@ -377,6 +385,7 @@ module abuf_read #(
         sel_ais  = frame_ais[c];
         sel_mfas = frame_mfas[c];
         sel_omfi = frame_omfi[c];
+        sel_record = frame_record[c];
       end
     end
   end
@@ -396,6 +405,8 @@ module abuf_read #(
     rd_data    <= word_data;
     rd_mfas_in <= sel_mfas;
     rd_omfi_in <= sel_omfi;
+    rd_jc_in   <= rec_jc[24 * sel_record +: 24];
+    rd_psi_in  <= rec_psi[8 * sel_record +: 8];
   end
 
 endmodule

@@ -27,6 +27,8 @@ module abuf_write #(
   output logic [16*CONTAINERS-1:0]  rec_entry,
   output logic [16*CONTAINERS-1:0]  rec_mfas,
   output logic [14*CONTAINERS-1:0]  rec_omfi,
+  output logic [48*CONTAINERS-1:0]  rec_jc,      // JC1, JC2, JC3 as received
+  output logic [16*CONTAINERS-1:0]  rec_psi,
 
   output logic [CONTAINERS-1:0]     st_aligned,
   output logic [CONTAINERS-1:0]     al_offset
@@ -245,5 +247,59 @@ module abuf_write #(
   assign mem_wr_en   = pop;
   assign mem_wr_addr = queue_entry[head];
   assign mem_wr_data = queue_data[head];
+
+  // OVERHEAD BYTES FOR THE CAPTURES
+  // The slot state captures take the JC and PSI bytes from the record and not
+  // from the egress words, because a mode switch can misplace the egress words
+  // of the frame in progress.
+  localparam logic [7:0] WORD_JC2 = 8'd59;
+  localparam logic [7:0] WORD_JC3 = 8'd119;
+  localparam logic [7:0] WORD_PSI = 8'd179;
+
+  logic       record_par [C];      // record of the container's current frame
+  logic [7:0] byte_jc1;
+  logic [7:0] byte_jc2;
+  logic [7:0] byte_jc3;
+  logic [7:0] byte_psi;
+
+  assign byte_jc1 = aw_data[511 - 8 * 15 -: 8];
+  assign byte_jc2 = aw_data[511 - 8 * 63 -: 8];
+  assign byte_jc3 = aw_data[511 - 8 * 47 -: 8];
+  assign byte_psi = aw_data[511 - 8 * 30 -: 8];
+
+  for (genvar c = 0; c < C; c++) begin : g_record_par
+    always_ff @(posedge clk) begin
+      if (aw_valid && take && aw_tag == 3'(c)) begin
+        record_par[c] <= par_assigned;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2 * C; i++) begin : g_record_bytes
+    localparam int PAR       = i / C;
+    localparam int CONTAINER = i % C;
+
+    logic first;
+    logic later;
+
+    assign first = aw_valid && take && aw_tag == 3'(CONTAINER) && par_assigned == 1'(PAR);
+    assign later = aw_valid && aw_emit && aw_tag == 3'(CONTAINER) && sel_assigned &&
+                   record_par[CONTAINER] == 1'(PAR);
+
+    always_ff @(posedge clk) begin
+      if (first) begin
+        rec_jc[24 * i + 16 +: 8] <= byte_jc1;
+      end
+      if (later && aw_word == WORD_JC2) begin
+        rec_jc[24 * i + 8 +: 8] <= byte_jc2;
+      end
+      if (later && aw_word == WORD_JC3) begin
+        rec_jc[24 * i +: 8] <= byte_jc3;
+      end
+      if (later && aw_word == WORD_PSI) begin
+        rec_psi[8 * i +: 8] <= byte_psi;
+      end
+    end
+  end
 
 endmodule

@@ -139,6 +139,8 @@ module hob_slice #(
   logic [16*C-1:0] rec_entry;
   logic [16*C-1:0] rec_mfas;
   logic [14*C-1:0] rec_omfi;
+  logic [48*C-1:0] rec_jc;
+  logic [16*C-1:0] rec_psi;
 
   // BUFFER TO OVERHEAD
   logic         rd_valid;
@@ -148,6 +150,8 @@ module hob_slice #(
   logic [511:0] rd_data;
   logic [7:0]   rd_mfas_in;
   logic [6:0]   rd_omfi_in;
+  logic [23:0]  rd_jc_in;
+  logic [7:0]   rd_psi_in;
 
   // OVERHEAD
   logic         map_lookup_valid;
@@ -432,6 +436,8 @@ module hob_slice #(
     .rec_entry   (rec_entry),
     .rec_mfas    (rec_mfas),
     .rec_omfi    (rec_omfi),
+    .rec_jc      (rec_jc),
+    .rec_psi     (rec_psi),
     .st_aligned  (st_aligned),
     .al_offset   (al_offset)
   );
@@ -464,6 +470,8 @@ module hob_slice #(
     .rec_entry   (rec_entry),
     .rec_mfas    (rec_mfas),
     .rec_omfi    (rec_omfi),
+    .rec_jc      (rec_jc),
+    .rec_psi     (rec_psi),
     .mem_rd_en   (mem_rd_en),
     .mem_rd_addr (mem_rd_addr),
     .mem_rd_data (mem_rd_data),
@@ -473,7 +481,9 @@ module hob_slice #(
     .rd_ais      (rd_ais),
     .rd_data     (rd_data),
     .rd_mfas_in  (rd_mfas_in),
-    .rd_omfi_in  (rd_omfi_in)
+    .rd_omfi_in  (rd_omfi_in),
+    .rd_jc_in    (rd_jc_in),
+    .rd_psi_in   (rd_psi_in)
   );
 
   // OVERHEAD
@@ -489,6 +499,8 @@ module hob_slice #(
     .rd_data          (rd_data),
     .rd_mfas_in       (rd_mfas_in),
     .rd_omfi_in       (rd_omfi_in),
+    .rd_jc_in         (rd_jc_in),
+    .rd_psi_in        (rd_psi_in),
     .sys_mfas         (sys_mfas),
     .sys_omfi         (sys_omfi),
     .cfg_jc_thresh    (cfg_jc_thresh),

@@ -13,6 +13,8 @@ module just_unit #(
   input  logic [511:0] rd_data,
   input  logic [7:0]   rd_mfas_in,
   input  logic [6:0]   rd_omfi_in,
+  input  logic [23:0]  rd_jc_in,
+  input  logic [7:0]   rd_psi_in,
 
   // SYSTEM PHASE AND CONFIGURATION
   input  logic [7:0]   sys_mfas,
@@ -58,7 +60,6 @@ module just_unit #(
   localparam int JC1_BYTE = 15;
   localparam int JC2_BYTE = 63;
   localparam int JC3_BYTE = 47;
-  localparam int PSI_BYTE = 30;
 
   // Access words after the decode register
   localparam int AT_WRITE_BACK = 0;
@@ -97,10 +98,6 @@ module just_unit #(
     return {jc, jc_crc(jc)};
   endfunction
 
-  function automatic logic [7:0] byte_of(input logic [511:0] word, input int n);
-    return word[511 - 8 * n -: 8];
-  endfunction
-
   // Justification state entry
   typedef struct packed {
     logic        seen;
@@ -114,10 +111,6 @@ module just_unit #(
   logic [14:0]  thresh_high;
   logic [14:0]  thresh_low;
 
-  logic [7:0]   rd_jc1;
-  logic [7:0]   rd_jc2;
-  logic [7:0]   rd_jc3;
-  logic [7:0]   rd_psi;
   logic         word_first;
   logic         word_jc2;
   logic         word_jc3;
@@ -149,8 +142,6 @@ module just_unit #(
   logic [7:0]   frame_mfas [CONTAINERS];
   logic [6:0]   frame_omfi [CONTAINERS];
   logic [7:0]   frame_msi [CONTAINERS];
-  logic [7:0]   jc1_rx [CONTAINERS];
-  logic [7:0]   jc2_rx [CONTAINERS];
 
   logic         any_state;
   logic         any_write;
@@ -166,9 +157,6 @@ module just_unit #(
   logic [7:0]   sel_mfas;
   logic [6:0]   sel_omfi;
   logic [7:0]   sel_msi;
-  logic [7:0]   sel_jc1;
-  logic [7:0]   sel_jc2;
-  logic [15:0]  rx_jc;
 
   // STATE MACRO PORT
   logic         state_ce_low;
@@ -214,10 +202,6 @@ module just_unit #(
   logic signed [13:0] fill_capped;
 
   // INPUT DECODE
-  assign rd_jc1 = byte_of(rd_data, JC1_BYTE);
-  assign rd_jc2 = byte_of(rd_data, JC2_BYTE);
-  assign rd_jc3 = byte_of(rd_data, JC3_BYTE);
-  assign rd_psi = byte_of(rd_data, PSI_BYTE);
   assign word_first = rd_word == WORD_FIRST;
   assign word_jc2 = rd_word == WORD_JC2;
   assign word_jc3 = rd_word == WORD_JC3;
@@ -244,9 +228,8 @@ module just_unit #(
 
   // ACCESS DECODE
   // The word number is decoded into a register first, so the access cycle
-  // starts from flops and not from the buffer read path.
-  assign rx_jc = {sel_jc1, sel_jc2};
-
+  // starts from flops and not from the buffer read path. The JC and PSI bytes
+  // come from the frame's record, as received.
   always_ff @(posedge clk) begin
     if (rst) begin
       access_valid <= 1'b0;
@@ -269,9 +252,9 @@ module just_unit #(
     access_ais <= rd_ais;
     access_omfi <= rd_omfi_in;
     access_mfas <= rd_mfas_in;
-    access_psi <= rd_psi;
-    access_cm <= rx_jc[15:2];
-    access_crc_ok <= jc_crc(rx_jc) == rd_jc3;
+    access_psi <= rd_psi_in;
+    access_cm <= rd_jc_in[23:10];
+    access_crc_ok <= jc_crc(rd_jc_in[23:8]) == rd_jc_in[7:0];
   end
 
   // PER-CONTAINER FRAME STATE
@@ -284,8 +267,6 @@ module just_unit #(
     logic [6:0]   egress_omfi;
     logic         bank;
     logic         bank_next;
-    logic [7:0]   jc1;
-    logic [7:0]   jc2;
     logic         moved;
     logic         step_up;
     logic         step_down;
@@ -345,8 +326,6 @@ module just_unit #(
     assign frame_mfas[c] = hit[c] ? egress_mfas : 8'd0;
     assign frame_omfi[c] = hit[c] ? egress_omfi : 7'd0;
     assign frame_msi[c] = hit[c] ? psi_msi : 8'd0;
-    assign jc1_rx[c] = hit[c] ? jc1 : 8'd0;
-    assign jc2_rx[c] = hit[c] ? jc2 : 8'd0;
 
     // Frame values latched at word 0
     always_ff @(posedge clk) begin
@@ -371,13 +350,6 @@ module just_unit #(
         egress_omfi <= sys_omfi;
         bank <= map_bank;
         bank_next <= map_bank_next;
-        jc1 <= rd_jc1;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (hit[c] && word_jc2) begin
-        jc2 <= rd_jc2;
       end
     end
 
@@ -548,8 +520,6 @@ module just_unit #(
     sel_mfas = '0;
     sel_omfi = '0;
     sel_msi = '0;
-    sel_jc1 = '0;
-    sel_jc2 = '0;
     for (int c = 0; c < CONTAINERS; c++) begin
       any_state = any_state | request_state[c];
       any_write = any_write | (request_state[c] & request_write[c]);
@@ -565,8 +535,6 @@ module just_unit #(
       sel_mfas = sel_mfas | frame_mfas[c];
       sel_omfi = sel_omfi | frame_omfi[c];
       sel_msi = sel_msi | frame_msi[c];
-      sel_jc1 = sel_jc1 | jc1_rx[c];
-      sel_jc2 = sel_jc2 | jc2_rx[c];
     end
   end
 
