@@ -351,6 +351,20 @@ def test_map_case_moves_slot_zero_after_swap():
     assert (e.oh["jc1"], e.oh["jc2"], e.oh["jc3"]) == hm.jc_encode(cm)
 
 
+def test_swap_decided_before_a_load_waits_for_omfi_zero():
+    sc, model = built("map")
+    sim = model.sims[0]
+    decided = [n for n in range(sc.frames) if (sim.sysmf[n] or (0, 0))[1] == 79]
+    after_load = [n + 1 for n in decided if n + 1 in sim.loads and sim.sysmf[n + 1][1] != 0]
+    assert len(after_load) == 2
+    for n in after_load:
+        swap = next(m for m in range(n, sc.frames) if sim.sysmf[m][1] == 0)
+        assert swap in sim.swaps and swap - n == 5
+        for m in range(n, swap):
+            assert sim.map_active[m] == sim.map_active[n - 1]
+        assert sim.map_active[swap] != sim.map_active[n - 1]
+
+
 def test_search_case_acquires_every_byte_offset():
     sc, model = built("search")
     offsets = {}
@@ -454,9 +468,41 @@ def test_resets_case_changes_mode_in_every_mux_reset():
     assert lines[-1][0] == "D"
 
 
+def test_delay_changes_leave_every_frame_checked():
+    sc, model = built("delay")
+    sim = model.sims[0]
+    changes = [n for n in range(1, sc.frames) if model.delay[n] != model.delay[n - 1] and sim.prov[n - 1]]
+    assert len(changes) == 9
+    for n in changes:
+        for m in (n - 1, n):
+            for c in range(hm.C // 2):
+                e = model.expect[(m, c)]
+                assert e.kind == "D" and e.mask & 0b111001 == 0b111001, (m, c)
+    lines = model.case_text().splitlines()
+    gaps = [int(line.split()[2]) for line in lines if line.startswith("F ")]
+    assert gaps == [n for n in changes if model.delay[n] > model.delay[n - 1]]
+
+
+def test_delay_case_counts_the_steps_of_each_container():
+    sc, model = built("delay")
+    counts = [line.split()[2:] for line in model.case_text().splitlines() if line.startswith("I ")]
+    checked = {int(c): int(n) for c, n in counts if int(n) >= 0}
+    assert checked == {0: 32, 1: 14, 2: 14, 3: 14, 4: 14, 5: 14}
+
+
+def test_first_frame_after_a_core_reset_runs_on_the_configured_delay():
+    sc, model = built("delay")
+    sim = model.sims[0]
+    u, _ = sim.reset_windows[-1]
+    first = next(n for n in range(sim.frame_after(u), sc.frames) if sim.prov[n])
+    assert first == sim.frame_after(u) and model.delay[first] == 30
+    assert all(model.expect[(first, c)].kind == "A" for c in range(hm.C // 2))
+
+
 # CASE FILES
 FIELDS = {"H": 7 + hm.C, "O": 4, "Q": 1 + hm.C, "G": 5, "S": 11, "T": 4, "P": 5, "E": 12, "W": 4, "R": 5,
           "M": 3, "K": 4, "Y": 3, "X": 7, "A": 3, "B": 2, "Z": 1}
+FIELDS.update({"F": 3, "I": 4})
 
 FIELDS.update({"C": 6, "D": 7})
 
