@@ -5,7 +5,6 @@ module abuf_read #(
   input  logic                      clk,
   input  logic                      rst,
   input  logic [10:0]               phase,
-  input  logic                      frame_start,
   input  logic                      frame_par,
   input  logic                      half,
   input  logic                      slot_wr,
@@ -48,10 +47,11 @@ module abuf_read #(
   logic [10:0] target;
   logic        sync;
 
+  // cfg_delay itself changes at a frame start, so the copy follows it at once
   always_ff @(posedge clk) begin
     if (rst) begin
       delay_q <= 9'd60;
-    end else if (frame_start) begin
+    end else begin
       delay_q <= cfg_delay;
     end
   end

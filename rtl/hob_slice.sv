@@ -454,7 +454,6 @@ module hob_slice #(
     .clk         (clk_read),
     .rst         (core_rst),
     .phase       (phase),
-    .frame_start (frame_start),
     .frame_par   (frame_par),
     .half        (half),
     .slot_wr     (slot_wr),
