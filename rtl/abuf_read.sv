@@ -67,31 +67,48 @@ module abuf_read #(
   assign sync = phase == target;
 
   // GRID
+  // A sync that finds the grid elsewhere than at word 236 of the last container
+  // is a jump, and the words of the two rounds it replays are not sent. The grid
+  // runs on into the next frame only after a sync has placed it, otherwise its
+  // words are not sent until the next sync.
   logic [3:0] grid_size;       // containers in the grid
   logic [2:0] grid_cont;
   logic [7:0] grid_word;
   logic       grid_par;        // system frame parity of the word
   logic       grid_jpar;       // parity of the word count over frames
+  logic       grid_armed;      // a sync has placed the next frame
+  logic       grid_live;       // the words of the grid are sent
+  logic       grid_in_step;
 
   assign grid_size = half ? 4'(C / 2) : 4'(C);
+  assign grid_in_step = 4'(grid_cont) == grid_size - 4'd1 && grid_word == 8'(LAST_WORD - 2) &&
+                        grid_par != frame_par && grid_jpar != frame_par;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      grid_cont <= '0;
-      grid_word <= '0;
-      grid_par  <= 1'b0;
-      grid_jpar <= 1'b0;
+      grid_cont  <= '0;
+      grid_word  <= '0;
+      grid_par   <= 1'b0;
+      grid_jpar  <= 1'b0;
+      grid_armed <= 1'b0;
+      grid_live  <= 1'b0;
     end else if (sync) begin
-      grid_cont <= '0;
-      grid_word <= 8'(LAST_WORD - 1);
-      grid_par  <= !frame_par;
-      grid_jpar <= frame_par;
+      grid_cont  <= '0;
+      grid_word  <= 8'(LAST_WORD - 1);
+      grid_par   <= !frame_par;
+      grid_jpar  <= frame_par;
+      grid_armed <= 1'b1;
+      if (!grid_in_step) begin
+        grid_live <= 1'b0;
+      end
     end else if (4'(grid_cont) >= grid_size - 4'd1) begin
       grid_cont <= '0;
       grid_jpar <= !grid_jpar;
       if (grid_word >= 8'(LAST_WORD)) begin
-        grid_word <= '0;
-        grid_par  <= !grid_par;
+        grid_word  <= '0;
+        grid_par   <= !grid_par;
+        grid_armed <= 1'b0;
+        grid_live  <= grid_armed;
       end else begin
         grid_word <= grid_word + 8'd1;
       end
@@ -297,6 +314,7 @@ module abuf_read #(
   logic [7:0] stage_word [STAGES];
   logic       stage_par  [STAGES];
   logic       stage_jpar [STAGES];
+  logic       stage_live [STAGES];
 
   always_ff @(posedge clk) begin
     stage_cont[0] <= grid_cont;
@@ -308,6 +326,19 @@ module abuf_read #(
       stage_word[s] <= stage_word[s - 1];
       stage_par[s]  <= stage_par[s - 1];
       stage_jpar[s] <= stage_jpar[s - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < STAGES; s++) begin
+        stage_live[s] <= 1'b0;
+      end
+    end else begin
+      stage_live[0] <= grid_live;
+      for (int s = 1; s < STAGES; s++) begin
+        stage_live[s] <= stage_live[s - 1];
+      end
     end
   end
 
@@ -385,7 +416,7 @@ module abuf_read #(
     if (rst) begin
       rd_valid <= 1'b0;
     end else begin
-      rd_valid <= sel_prov;
+      rd_valid <= sel_prov && stage_live[STAGES - 1];
     end
   end
 

@@ -43,12 +43,15 @@ module just_unit #(
   // same latency, so two accesses never meet on a macro whatever the
   // interleave.
   localparam logic [7:0] WORD_FIRST = 8'd0;
-  localparam logic [7:0] WORD_WRITE_BACK = 8'd1;
+  localparam logic [7:0] WORD_OWED_READ = 8'd1;
   localparam logic [7:0] WORD_PSI_LOOKUP = 8'd2;
+  localparam logic [7:0] WORD_OWED_WRITE = 8'd5;
   localparam logic [7:0] WORD_PSI_READ = 8'd6;
   localparam logic [7:0] WORD_JC2 = 8'd59;
   localparam logic [7:0] WORD_JC3 = 8'd119;
   localparam logic [7:0] WORD_JC_WRITE = 8'd123;
+  localparam logic [7:0] WORD_STEP_READ = 8'd124;
+  localparam logic [7:0] WORD_STEP_WRITE = 8'd128;
   localparam logic [7:0] WORD_PSI = 8'd179;
   localparam logic [7:0] WORD_MSI_WRITE = 8'd183;
   localparam logic [7:0] WORD_PREFETCH_LOOKUP = 8'd184;
@@ -61,7 +64,7 @@ module just_unit #(
   localparam int PSI_BYTE = 30;
 
   // Access words after the decode register
-  localparam int AT_WRITE_BACK = 0;
+  localparam int AT_STEP_READ = 0;
   localparam int AT_PSI_LOOKUP = 1;
   localparam int AT_PSI_READ = 2;
   localparam int AT_JC_READ = 3;
@@ -70,12 +73,14 @@ module just_unit #(
   localparam int AT_MSI_WRITE = 6;
   localparam int AT_PREFETCH_LOOKUP = 7;
   localparam int AT_PREFETCH_READ = 8;
+  localparam int AT_STEP_WRITE = 9;
 
   // State reads in flight
   localparam int KIND_PSI = 0;
   localparam int KIND_JC = 1;
   localparam int KIND_MSI = 2;
   localparam int KIND_PREFETCH = 3;
+  localparam int KIND_STEP = 4;
 
   localparam int LOOKUP_PSI = 0;
   localparam int LOOKUP_PREFETCH = 1;
@@ -126,7 +131,7 @@ module just_unit #(
   // Decode register of the access words
   logic         access_valid;
   logic [2:0]   access_tag;
-  logic [8:0]   access_at;
+  logic [9:0]   access_at;
   logic         access_ais;
   logic [6:0]   access_omfi;
   logic [7:0]   access_mfas;
@@ -140,7 +145,7 @@ module just_unit #(
   logic [CONTAINERS-1:0] request_write;
   logic [7:0]   request_addr [CONTAINERS];
   logic [63:0]  request_wdata [CONTAINERS];
-  logic [3:0]   request_kind [CONTAINERS];
+  logic [4:0]   request_kind [CONTAINERS];
   logic [CONTAINERS-1:0] request_lookup;
   logic         request_lookup_bank [CONTAINERS];
   logic [8:0]   request_lookup_index [CONTAINERS];
@@ -156,7 +161,7 @@ module just_unit #(
   logic         any_write;
   logic [7:0]   any_addr;
   logic [63:0]  any_wdata;
-  logic [3:0]   any_kind;
+  logic [4:0]   any_kind;
   logic         any_bank_high;
   logic         any_lookup;
   logic         any_lookup_bank;
@@ -184,9 +189,9 @@ module just_unit #(
   slot_state_t  read_state;
 
   // Read tags through issue, macro and capture
-  logic [3:0]   issue_kind;
-  logic [3:0]   macro_kind;
-  logic [3:0]   capture_kind;
+  logic [4:0]   issue_kind;
+  logic [4:0]   macro_kind;
+  logic [4:0]   capture_kind;
   logic [2:0]   issue_tag;
   logic [2:0]   macro_tag;
   logic [2:0]   capture_tag;
@@ -203,7 +208,7 @@ module just_unit #(
   logic [2:0]   lookup_tag_pipe [3];
 
   // Read results, one register after the capture
-  logic [3:0]   result_kind;
+  logic [4:0]   result_kind;
   logic [2:0]   result_tag;
   logic         result_crc_ok;
   slot_state_t  result_state;
@@ -257,7 +262,7 @@ module just_unit #(
 
   always_ff @(posedge clk) begin
     access_tag <= rd_tag;
-    access_at[AT_WRITE_BACK] <= rd_word == WORD_WRITE_BACK;
+    access_at[AT_STEP_READ] <= rd_word == WORD_STEP_READ || rd_word == WORD_OWED_READ;
     access_at[AT_PSI_LOOKUP] <= rd_word == WORD_PSI_LOOKUP;
     access_at[AT_PSI_READ] <= rd_word == WORD_PSI_READ;
     access_at[AT_JC_READ] <= rd_word == WORD_JC3;
@@ -266,6 +271,7 @@ module just_unit #(
     access_at[AT_MSI_WRITE] <= rd_word == WORD_MSI_WRITE;
     access_at[AT_PREFETCH_LOOKUP] <= rd_word == WORD_PREFETCH_LOOKUP;
     access_at[AT_PREFETCH_READ] <= rd_word == WORD_PREFETCH_READ;
+    access_at[AT_STEP_WRITE] <= rd_word == WORD_STEP_WRITE || rd_word == WORD_OWED_WRITE;
     access_ais <= rd_ais;
     access_omfi <= rd_omfi_in;
     access_mfas <= rd_mfas_in;
@@ -298,6 +304,11 @@ module just_unit #(
     logic [7:0]   psi_msi;
     logic         jc_write;
     logic         msi_write;
+    logic         step_owed;    // a step sent whole and not yet written back
+    logic         owed_up;
+    logic [6:0]   owed_slot;
+    logic         owed_read;    // the owed entry was read in this frame
+    logic         step_sent;
     slot_state_t  state;
     logic [71:0]  encoding;
 
@@ -436,7 +447,7 @@ module just_unit #(
 
     always_comb begin
       write_back = state;
-      write_back.fill = step_up ? state.fill - 14'd1 : state.fill + 14'd1;
+      write_back.fill = owed_up ? state.fill - 14'd1 : state.fill + 14'd1;
     end
 
     always_comb begin
@@ -446,10 +457,15 @@ module just_unit #(
       request_wdata[c] = '0;
       request_kind[c] = '0;
       if (active[c]) begin
-        if (access_at[AT_WRITE_BACK]) begin
-          request_state[c] = moved && (step_up || step_down);
+        if (access_at[AT_STEP_READ]) begin
+          request_state[c] = step_owed;
+          request_addr[c] = BASE + 8'(owed_slot);
+          request_kind[c][KIND_STEP] = 1'b1;
+        end
+        if (access_at[AT_STEP_WRITE]) begin
+          request_state[c] = step_owed && owed_read;
           request_write[c] = 1'b1;
-          request_addr[c] = BASE + 8'(prefetch_slot);
+          request_addr[c] = BASE + 8'(owed_slot);
           request_wdata[c] = 64'(write_back);
         end
         if (access_at[AT_PSI_READ]) begin
@@ -488,11 +504,14 @@ module just_unit #(
     end
 
     // Read returns
+    // A read returns before the next word 0 of its container, so clearing
+    // the owed read there keeps the write in the frame of its read.
     always_ff @(posedge clk) begin
       if (rst) begin
         prefetch_ok <= 1'b0;
         jc_write <= 1'b0;
         msi_write <= 1'b0;
+        owed_read <= 1'b0;
       end else begin
         if (returned && result_kind[KIND_PREFETCH]) begin
           prefetch_ok <= 1'b1;
@@ -509,6 +528,34 @@ module just_unit #(
         end else if (active[c] && access_at[AT_MSI_WRITE]) begin
           msi_write <= 1'b0;
         end
+        if (returned && result_kind[KIND_STEP]) begin
+          owed_read <= 1'b1;
+        end else if ((hit[c] && word_first) || (active[c] && access_at[AT_STEP_WRITE])) begin
+          owed_read <= 1'b0;
+        end
+      end
+    end
+
+    // Step write-back
+    // A step is owed once JC3 has passed here, so a frame cut earlier writes
+    // nothing back. The owed entry is read at word 124 and written at word
+    // 128, or at words 1 and 5 of the next frame if a cut came in between.
+    assign step_sent = hit[c] && word_jc3 && moved && (step_up || step_down);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        step_owed <= 1'b0;
+      end else if (step_sent) begin
+        step_owed <= 1'b1;
+      end else if (active[c] && access_at[AT_STEP_WRITE] && owed_read) begin
+        step_owed <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (step_sent) begin
+        owed_up <= step_up;
+        owed_slot <= prefetch_slot;
       end
     end
 
@@ -518,7 +565,8 @@ module just_unit #(
                      jc_encode(result_state.cm + 14'd1, 1'b1, 1'b0),
                      jc_encode(result_state.cm, 1'b0, 1'b0)};
       end
-      if (returned && (result_kind[KIND_PREFETCH] || result_kind[KIND_JC] || result_kind[KIND_MSI])) begin
+      if (returned && (result_kind[KIND_PREFETCH] || result_kind[KIND_JC] || result_kind[KIND_MSI] ||
+                       result_kind[KIND_STEP])) begin
         state <= result_state;
       end
     end
@@ -555,7 +603,7 @@ module just_unit #(
       any_write = any_write | (request_state[c] & request_write[c]);
       any_addr = any_addr | (request_state[c] ? request_addr[c] : 8'd0);
       any_wdata = any_wdata | (request_state[c] ? request_wdata[c] : 64'd0);
-      any_kind = any_kind | (request_state[c] ? request_kind[c] : 4'd0);
+      any_kind = any_kind | (request_state[c] ? request_kind[c] : 5'd0);
       any_bank_high = any_bank_high | (request_state[c] && c >= 3);
       any_lookup = any_lookup | request_lookup[c];
       any_lookup_bank = any_lookup_bank | request_lookup_bank[c];
