@@ -479,7 +479,7 @@ module just_unit #(
           request_kind[c][KIND_JC] = 1'b1;
         end
         if (access_at[AT_JC_WRITE]) begin
-          request_state[c] = jc_write;
+          request_state[c] = jc_write && frame_active && !access_ais;
           request_write[c] = 1'b1;
           request_addr[c] = BASE + 8'(access_omfi);
           request_wdata[c] = 64'(state);
@@ -490,7 +490,7 @@ module just_unit #(
           request_kind[c][KIND_MSI] = 1'b1;
         end
         if (access_at[AT_MSI_WRITE]) begin
-          request_state[c] = msi_write;
+          request_state[c] = msi_write && frame_active && !access_ais && msi_in_range;
           request_write[c] = 1'b1;
           request_addr[c] = BASE + 8'(access_mfas - 8'd2);
           request_wdata[c] = 64'(state);
@@ -505,7 +505,7 @@ module just_unit #(
 
     // Read returns
     // A read returns before the next word 0 of its container, so clearing
-    // the owed read there keeps the write in the frame of its read.
+    // the write flags there keeps every write in the frame of its read.
     always_ff @(posedge clk) begin
       if (rst) begin
         prefetch_ok <= 1'b0;
@@ -520,12 +520,12 @@ module just_unit #(
         end
         if (returned && result_kind[KIND_JC]) begin
           jc_write <= result_crc_ok;
-        end else if (active[c] && access_at[AT_JC_WRITE]) begin
+        end else if ((hit[c] && word_first) || (active[c] && access_at[AT_JC_WRITE])) begin
           jc_write <= 1'b0;
         end
         if (returned && result_kind[KIND_MSI]) begin
           msi_write <= 1'b1;
-        end else if (active[c] && access_at[AT_MSI_WRITE]) begin
+        end else if ((hit[c] && word_first) || (active[c] && access_at[AT_MSI_WRITE])) begin
           msi_write <= 1'b0;
         end
         if (returned && result_kind[KIND_STEP]) begin
