@@ -434,11 +434,18 @@ def mapped_word(m, word):
 
 
 def map_case():
-    """Two swaps in a row, a map write as the first takes effect, a move in frame 0."""
-    frames = 24
+    """Two swaps in a row, a map write as the first takes effect, a move in frame 0;
+    then in FULL and in HALF a swap decided before a SYS_MF load that skips the
+    multiframe boundary, which waits for the next frame with OMFI 0."""
+    frames = 52
     sc = Scenario("map", frames, seed=79)
     config(sc, mf=(60, 70))
-    standard_streams(sc, frames + 2, 60, 70, leads=(6, 1, 0, 3, 0, 0))
+    leads = (6, 1, 0, 3, 0, 0)
+    carried = hm.C // 2
+    standard_streams(sc, frames + 2, 60, 70, leads=leads, containers=range(carried))
+    for c in range(carried, hm.C):
+        sc.place_frames(c, 0, 34, OFFSETS[c], r=PHASES[c], mf0=60 + leads[c], om0=70 + leads[c],
+                        cm=constant_cm(sc.seed), msi=client_msi)
     m1 = hm.identity_map()
     m1[1][62], m1[1][70] = 70, 62     # PSI at MFAS 64 and 72 follows the map
     m1[0][0] = 5                      # frame 0 of container 0 takes slot 5
@@ -469,23 +476,101 @@ def map_case():
     sc.map_read(sc.at(17, 400), word, active=True)
     clear_sticky(sc, sc.at(6, 20))
     read_sticky(sc, sc.at(22, 20))
+
+    # FULL: source k + 1 for containers 0 and 2
+    m3 = [row[:] for row in m2]
+    for c in (0, 2):
+        m3[c] = [(k + 1) % 80 for k in range(80)]
+    for word in list(range(10)) + list(range(20, 30)):
+        sc.map_write(sc.at(18, 100), word, mapped_word(m3, word))
+    swap_across_load(sc, 25, 5, 70)
+
+    # HALF: source k + 2 for container 2
+    sc.write(sc.at(34, 10), "PROV", half_containers())
+    sc.mode_switch(sc.at(36, 700), True)
+    m4 = [row[:] for row in m3]
+    m4[2] = [(k + 2) % 80 for k in range(80)]
+    for word in range(20, 30):
+        sc.map_write(sc.at(37, 100), word, mapped_word(m4, word))
+    swap_across_load(sc, 41, 20, 70)
     return sc
 
 
+def swap_across_load(sc, n, omfi, mfas):
+    """OMFI 77 at frame n and a swap decided at OMFI 79; a SYS_MF load then starts
+    the next frame at `omfi`, and a second load reaches OMFI 79 four frames later,
+    so that the swap takes effect in frame n + 8. The sources of the frames
+    between have been captured, and their PSI bytes differ between the maps."""
+    reload_sys_mf(sc, n, mfas - 5, 77)
+    sc.write(sc.at(n + 1, 20), "MAP_SWAP", 1)
+    reload_sys_mf(sc, n + 3, mfas, omfi)
+    for k in (4, 6):
+        sc.read(sc.at(n + k, 20), "MAP_STATUS", mask=0x106)
+    reload_sys_mf(sc, n + 7, mfas + 10, 79)
+    sc.read(sc.at(n + 9, 20), "MAP_STATUS", mask=0x106)
+
+
 def delay():
-    """D_MIN and D_MAX, each with round robin and with rounds permuted."""
-    frames = 30
+    """D_MIN and D_MAX, each with round robin and with rounds permuted; then DELAY
+    changes in FULL and in HALF while frames send justification steps, a late
+    pulse in each mode, and a core reset in HALF with DELAY away from its reset
+    value.
+
+    Each container's multiframe runs one frame ahead, so every slot is moved and
+    its source was captured in the frame before. From frame 86 on, containers 1
+    to 5 send a step in every frame until the late pulse. Container 0 takes every
+    slot from source slot 8, whose Cm moves by 32 at frame 87, so its steps after
+    that add up to exactly 32 however they fall."""
+    frames = 130
     sc = Scenario("delay", frames, seed=83)
     config(sc, delay=hm.D_MIN, mf=(0, 0))
     sc.eras.append(hm.Era(sc.fp(8) // hm.C, False, hm.permuted_patterns(9, 7)))
     sc.eras.append(hm.Era(sc.fp(16) // hm.C, False, hm.rr_pattern()))
     sc.eras.append(hm.Era(sc.fp(23) // hm.C, False, hm.permuted_patterns(13, 11)))
-    standard_streams(sc, frames + 2, 0, 0, offsets=spread_offsets(20, hm.LARGEST_OFFSET - 10))
+    sc.eras.append(hm.Era(sc.fp(100) // hm.C, False, hm.rr_pattern()))
+    source, change = 8, 32
+    a = cm_table(sc.seed)[(0, source)]
+    steps = {(c, slot): 3 for c in range(1, hm.C) for slot in range(80)}
+    cm = scheduled_cm(sc.seed, steps, {(0, source): [a, a + change]})
+    offsets = spread_offsets(20, hm.LARGEST_OFFSET - 10)
+    carried = hm.C // 2
+    standard_streams(sc, frames + 2, 0, 0, leads=[1] * hm.C, offsets=offsets, cm=cm,
+                     containers=range(carried))
+    for c in range(carried, hm.C):
+        sc.place_frames(c, 0, 102, offsets[c], r=PHASES[c], mf0=1, om0=1, cm=cm, msi=client_msi)
     sc.write(sc.at(14, 5), "DELAY", hm.D_MAX)
     clear_sticky(sc, sc.at(3, 20))
     read_sticky(sc, sc.at(28, 20))
     sc.check_latency = True
-    steady_marks(sc, 5, frames, hm.D_MIN)
+    steady_marks(sc, 5, 30, hm.D_MIN)
+
+    # decrease, then the source map of container 0 from frame 80
+    sc.write(sc.at(31, 5), "DELAY", 35)
+    m = hm.identity_map()
+    m[0] = [source] * 80
+    for word in range(10):
+        sc.map_write(sc.at(60, 20), word, mapped_word(m, word))
+    sc.write(sc.at(75, 20), "MAP_SWAP", 1)
+
+    # FULL: increases of 54, 21 and 6 cycles and a decrease, each written early
+    # in the frame before, then a pulse 56 cycles late that cuts a frame after its word 9
+    for n, d in ((90, 89), (93, 110), (96, 116), (99, 48)):
+        sc.write(sc.at(n - 1, 5), "DELAY", d)
+    sc.pulse_shift[101] = 56
+
+    # HALF: two increases and a decrease, then a late pulse
+    sc.write(sc.at(102, 10), "PROV", half_containers())
+    sc.mode_switch(sc.at(104, 700), True)
+    for n, d in ((108, 100), (111, 124), (114, 30)):
+        sc.write(sc.at(n - 1, 5), "DELAY", d)
+    sc.pulse_shift[116] = 56
+    sc.step_checks = {c: [86, 100] for c in range(1, hm.C)}
+    sc.step_checks[0] = [86, 126]
+    sc.conserved_steps = {0: [(86, 126)]}
+
+    # the first frame provisioned after a core reset runs on DELAY 30
+    sc.core_reset(sc.at(126, 100), 32)
+    reload_sys_mf(sc, 128, 0, 0)
     return sc
 
 
