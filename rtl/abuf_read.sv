@@ -67,10 +67,10 @@ module abuf_read #(
   assign sync = phase == target;
 
   // GRID
-  // A sync that finds the grid elsewhere than at word 236 of the last container
-  // is a jump, and the words of the two rounds it replays are not sent. The grid
-  // runs on into the next frame only after a sync has placed it, otherwise its
-  // words are not sent until the next sync.
+  // A sync reloads the grid at word 237 of the frame before. Where the grid was
+  // not there already (a new D or a moved pulse), the two rounds it replays are
+  // not sent. The grid runs on into the next frame only after a sync has placed
+  // it, otherwise its words are not sent until the next sync.
   logic [3:0] grid_size;       // containers in the grid
   logic [2:0] grid_cont;
   logic [7:0] grid_word;
@@ -79,10 +79,23 @@ module abuf_read #(
   logic       grid_armed;      // a sync has placed the next frame
   logic       grid_live;       // the words of the grid are sent
   logic       grid_in_step;
+  logic       grid_tail;
+
+  // A sync that lands in words 237 and 238 while they are sent (D raised by less
+  // than two rounds) leaves the grid to finish its frame on the old schedule and
+  // starts a second grid at word 237, which takes over at word 0.
+  logic       next_run;
+  logic [2:0] next_cont;
+  logic       next_last;       // word 238, else 237
+  logic       next_par;
+  logic       next_jpar;
+  logic       next_end;
 
   assign grid_size = half ? 4'(C / 2) : 4'(C);
   assign grid_in_step = 4'(grid_cont) == grid_size - 4'd1 && grid_word == 8'(LAST_WORD - 2) &&
                         grid_par != frame_par && grid_jpar != frame_par;
+  assign grid_tail = grid_live && !next_run && grid_par != frame_par && grid_word >= 8'(LAST_WORD - 1);
+  assign next_end = next_run && next_last && 4'(next_cont) >= grid_size - 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -92,7 +105,7 @@ module abuf_read #(
       grid_jpar  <= 1'b0;
       grid_armed <= 1'b0;
       grid_live  <= 1'b0;
-    end else if (sync) begin
+    end else if (sync && !grid_tail) begin
       grid_cont  <= '0;
       grid_word  <= 8'(LAST_WORD - 1);
       grid_par   <= !frame_par;
@@ -101,6 +114,12 @@ module abuf_read #(
       if (!grid_in_step) begin
         grid_live <= 1'b0;
       end
+    end else if (next_end) begin
+      grid_cont  <= '0;
+      grid_word  <= '0;
+      grid_par   <= !next_par;
+      grid_jpar  <= !next_jpar;
+      grid_live  <= 1'b1;
     end else if (4'(grid_cont) >= grid_size - 4'd1) begin
       grid_cont <= '0;
       grid_jpar <= !grid_jpar;
@@ -117,53 +136,108 @@ module abuf_read #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_run <= 1'b0;
+    end else if (sync) begin
+      next_run <= grid_tail;
+    end else if (next_end) begin
+      next_run <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sync) begin
+      next_cont <= '0;
+      next_last <= 1'b0;
+      next_par  <= !frame_par;
+      next_jpar <= frame_par;
+    end else if (4'(next_cont) >= grid_size - 4'd1) begin
+      next_cont <= '0;
+      next_last <= 1'b1;
+      next_jpar <= !next_jpar;
+    end else begin
+      next_cont <= next_cont + 3'd1;
+    end
+  end
+
   // READ SCHEDULE
   // The first word of a pair of container c sits at grid position c (c even) or
   // size + c (c odd) of the 2 x size cycle period. Each read slot takes the pair whose
   // first word is due 0, 1 or 2 cycles after the slot's own position. With an even size
   // and odd positions on the read parity, the odd containers are read two cycles early,
   // because reading them on time would leave container 0 without a slot.
-  logic [4:0] position;
-  logic [1:0] early;
-  logic [4:0] first_pos;
-  logic [2:0] pick_cont;
-  logic       advance;
-  logic [7:0] first_word;
-  logic       first_par;
-
-  always_comb begin
-    position = 5'(grid_cont) + (grid_jpar ? 5'(grid_size) : 5'd0);
-    if (grid_size[0]) begin
+  function automatic logic [6:0] schedule(input logic [2:0] cont, input logic jpar,
+                                          input logic [3:0] size);
+    logic [4:0] position;
+    logic [1:0] ahead;
+    logic [4:0] due;
+    position = 5'(cont) + (jpar ? 5'(size) : 5'd0);
+    if (size[0]) begin
       if (!position[0]) begin
-        early     = 2'd0;
-        first_pos = position;
+        ahead = 2'd0;
+        due   = position;
       end else begin
-        early     = 2'd1;
-        first_pos = position == 5'(2 * grid_size - 1) ? 5'd0 : position + 5'd1;
+        ahead = 2'd1;
+        due   = position == 5'(2 * size - 1) ? 5'd0 : position + 5'd1;
       end
     end else begin
       if (!position[0]) begin
-        early     = position < 5'(grid_size) ? 2'd0 : 2'd1;
-        first_pos = position < 5'(grid_size) ? position : position + 5'd1;
-      end else if (position == 5'(2 * grid_size - 1)) begin
-        early     = 2'd1;
-        first_pos = 5'd0;
-      end else if (position + 5'd1 < 5'(grid_size)) begin
-        early     = 2'd1;
-        first_pos = position + 5'd1;
+        ahead = position < 5'(size) ? 2'd0 : 2'd1;
+        due   = position < 5'(size) ? position : position + 5'd1;
+      end else if (position == 5'(2 * size - 1)) begin
+        ahead = 2'd1;
+        due   = 5'd0;
+      end else if (position + 5'd1 < 5'(size)) begin
+        ahead = 2'd1;
+        due   = position + 5'd1;
       end else begin
-        early     = 2'd2;
-        first_pos = position + 5'd2;
+        ahead = 2'd2;
+        due   = position + 5'd2;
       end
     end
-    pick_cont  = first_pos >= 5'(grid_size) ? 3'(first_pos - 5'(grid_size)) : 3'(first_pos);
-    advance    = 4'(grid_cont) + 4'(early) >= grid_size;
-    first_word = grid_word;
-    first_par  = grid_par;
-    if (advance) begin
-      first_word = grid_word >= 8'(LAST_WORD) ? 8'd0 : grid_word + 8'd1;
-      first_par  = grid_word >= 8'(LAST_WORD) ? !grid_par : grid_par;
+    return {ahead, due};
+  endfunction
+
+  // The grid reads pairs of the next frame only when a sync has placed it, so the
+  // second-word holds keep word 0 through a gap. The second grid reads only the
+  // pairs that start in its word 0 round.
+  logic [1:0] grid_early;
+  logic [4:0] grid_first;
+  logic       grid_advance;
+  logic       grid_pick;
+  logic [1:0] next_early;
+  logic [4:0] next_first;
+  logic       next_pick;
+  logic [1:0] early;
+  logic [4:0] first_pos;
+  logic [2:0] pick_cont;
+  logic [7:0] first_word;
+  logic       first_par;
+
+  assign {grid_early, grid_first} = schedule(grid_cont, grid_jpar, grid_size);
+  assign {next_early, next_first} = schedule(next_cont, next_jpar, grid_size);
+  assign grid_advance = 4'(grid_cont) + 4'(grid_early) >= grid_size;
+  assign grid_pick = grid_armed || (grid_live && !(grid_advance && grid_word >= 8'(LAST_WORD)));
+  assign next_pick = next_run && next_last && 4'(next_cont) + 4'(next_early) >= grid_size;
+
+  always_comb begin
+    if (next_pick) begin
+      early      = next_early;
+      first_pos  = next_first;
+      first_word = 8'd0;
+      first_par  = !next_par;
+    end else begin
+      early      = grid_early;
+      first_pos  = grid_first;
+      first_word = grid_word;
+      first_par  = grid_par;
+      if (grid_advance) begin
+        first_word = grid_word >= 8'(LAST_WORD) ? 8'd0 : grid_word + 8'd1;
+        first_par  = grid_word >= 8'(LAST_WORD) ? !grid_par : grid_par;
+      end
     end
+    pick_cont = first_pos >= 5'(grid_size) ? 3'(first_pos - 5'(grid_size)) : 3'(first_pos);
   end
 
   // Pick registers, loaded in the cycle ahead of the address
@@ -177,7 +251,7 @@ module abuf_read #(
     if (rst) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= slot_wr;
+      pick_valid <= slot_wr && (grid_pick || next_pick);
     end
   end
 
