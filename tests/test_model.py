@@ -526,11 +526,8 @@ def test_resets_case_changes_mode_in_every_mux_reset():
     late = {int(parts[3]) for parts in resets if parts[3] != "16"}
     assert min(late) >= 19 and max(late) <= 40
     assert lines[-1][0] == "D"
-<<<<<<< HEAD
-=======
 
 
->>>>>>> fix-d
 def test_delay_changes_leave_every_frame_checked():
     sc, model = built("delay")
     sim = model.sims[0]
