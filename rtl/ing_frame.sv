@@ -170,6 +170,8 @@ module ing_frame #(
   logic [6:0] omfi_exp   [C];
   logic [1:0] omfi_run   [C];
   logic [2:0] omfi_miss  [C];
+  logic       mfas_known [C];    // mfas_exp taken in this in-frame period
+  logic       omfi_known [C];
 
   logic [7:0] aligned_cur [C];
   logic       emit        [C];
@@ -346,8 +348,10 @@ module ing_frame #(
 
     assign mfas_rx = mfas_byte;
     assign omfi_rx = omfi_byte;
-    assign mfas_ok = mfas_rx == mfas_exp[c];
-    assign omfi_ok = omfi_rx == {1'b0, omfi_exp[c]};
+    // The first frame in frame only sets the expected values. Values left from an
+    // earlier acquisition are stale and could pass that frame as a successor.
+    assign mfas_ok = mfas_known[c] && mfas_rx == mfas_exp[c];
+    assign omfi_ok = omfi_known[c] && omfi_rx == {1'b0, omfi_exp[c]};
 
     assign mfas_lock = mfas_run[c] == 2'd2;
     assign omfi_lock = omfi_run[c] == 2'd2;
@@ -376,18 +380,23 @@ module ing_frame #(
       if (rst || !prov_by_tag[c]) begin
         mfas_run[c]   <= '0;
         mfas_miss[c]  <= '0;
+        mfas_known[c] <= 1'b0;
         omfi_run[c]   <= '0;
         omfi_miss[c]  <= '0;
+        omfi_known[c] <= 1'b0;
         al_mf_loss[c] <= 1'b0;
       end else begin
         al_mf_loss[c] <= (mfas_lock && !mfas_lock_next) || (omfi_lock && !omfi_lock_next);
         if (state[c] != IN_FRAME) begin
-          mfas_run[c]  <= '0;
-          mfas_miss[c] <= '0;
-          omfi_run[c]  <= '0;
-          omfi_miss[c] <= '0;
+          mfas_run[c]   <= '0;
+          mfas_miss[c]  <= '0;
+          mfas_known[c] <= 1'b0;
+          omfi_run[c]   <= '0;
+          omfi_miss[c]  <= '0;
+          omfi_known[c] <= 1'b0;
         end else begin
           if (mf_hit) begin
+            mfas_known[c] <= 1'b1;
             if (mfas_lock) begin
               mfas_miss[c] <= mfas_ok ? 3'd0 : mfas_miss[c] + 3'd1;
               mfas_run[c]  <= mfas_lock_next ? 2'd2 : 2'd0;
@@ -397,6 +406,7 @@ module ing_frame #(
             end
           end
           if (om_hit) begin
+            omfi_known[c] <= 1'b1;
             if (omfi_lock) begin
               omfi_miss[c] <= omfi_ok ? 3'd0 : omfi_miss[c] + 3'd1;
               omfi_run[c]  <= omfi_lock_next ? 2'd2 : 2'd0;
