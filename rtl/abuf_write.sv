@@ -174,24 +174,43 @@ module abuf_write #(
   end
 
   // RECORDS FOR THE READ SIDE
+  // When a pulse ends a frame before CLEAR_PHASE, the records of the next frame
+  // still hold the frame of two system frames earlier. The next frame then clears
+  // them in its first cycle. None of them can be new, because the next-frame
+  // window opens after CLEAR_PHASE.
   logic clear_next;
+  logic clear_late;
+  logic cleared_par;           // parity of the records cleared last
 
   assign clear_next = phase[10:1] == 10'(CLEAR_PHASE / 2);
+  assign clear_late = frame_par != cleared_par && phase[10:1] < 10'(CLEAR_PHASE / 2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cleared_par <= 1'b0;
+    end else if (clear_next) begin
+      cleared_par <= !frame_par;
+    end else if (clear_late) begin
+      cleared_par <= frame_par;
+    end
+  end
 
   for (genvar i = 0; i < 2 * C; i++) begin : g_record
     localparam int PAR       = i / C;
     localparam int CONTAINER = i % C;
 
     logic write;
+    logic clear;
 
     assign write = aw_valid && take && aw_tag == 3'(CONTAINER) && par_assigned == 1'(PAR);
+    assign clear = frame_par == 1'(PAR) ? clear_late : clear_next;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         rec_valid[i] <= 1'b0;
       end else if (write) begin
         rec_valid[i] <= 1'b1;
-      end else if (clear_next && frame_par != 1'(PAR)) begin
+      end else if (clear) begin
         rec_valid[i] <= 1'b0;
       end
     end
