@@ -224,7 +224,13 @@ module abuf_write #(
     end
   end
 
-  assign st_aligned = (frame_par ? rec_valid[2*C-1:C] : rec_valid[C-1:0]) & cfg_prov;
+  // STATUS
+  // A frame assigned through win_cur writes its record up to the end of that window,
+  // after the frame start. Until the window closes the status shows the frame before.
+  logic status_par;
+
+  assign status_par = win_cur ? !frame_par : frame_par;
+  assign st_aligned = (status_par ? rec_valid[2*C-1:C] : rec_valid[C-1:0]) & cfg_prov;
 
   // PAIR QUEUE
   logic [1023:0] queue_data  [QDEPTH];
