@@ -23,6 +23,8 @@ COPY_CYCLES = 614
 LAT_MIN = 30
 LAT_MAX = 65 + COPY_CYCLES
 OP_CYCLES = 130
+# A lock bit follows its multiframe byte within this many cycles
+LOCK_MARGIN = 20
 
 # REGISTER MAP
 REG = {
@@ -385,6 +387,13 @@ class Scenario:
         (self.init if u is None else self.ops).append(op)
         return op
 
+    def read_locks(self, u, c):
+        """STATUS c, checked for the MFAS and OMFI lock bits alone, at the time that
+        each frame's multiframe bytes set or clear them."""
+        op = self.read(u, status_addr(c), mask=0x6)
+        op.locks = True
+        return op
+
     def map_write(self, u, word, value):
         self.write(u, "MAP_WDATA_LO", value & M32)
         self.write(u, "MAP_WDATA_HI", value >> 32)
@@ -447,12 +456,12 @@ class Scenario:
 # VARIANTS
 VARIANT_AXES = {
     "lat": ("min", "max"),          # register effect and status age
-    "lockref": ("cand", "if"),      # multiframe tracking from the candidate or from IF
     "oof5": ("keep", "drop"),       # frame of the fifth FAS miss still aligned or not
     "cap": ("locked", "aligned"),   # JC and MSI capture for locked or for aligned frames
     "psi": ("prefetch", "late"),    # MSI read for the PSI a frame ahead or at word 179
     "pf": (185, 238),               # word of the previous egress frame at which state is prefetched
     "rst": ("early", "late"),       # end of a core reset as the trackers see it
+    "assign": ("pulse", "phase"),   # offset window before the actual pulse or before the predicted frame start
 }
 
 
@@ -521,6 +530,9 @@ class Tracked:
     omfi_pred: int = None
     oof_here: bool = False
     assigned: int = None
+    t_mfas: float = 0
+    mfas_lock_after: bool = False
+    omfi_lock_after: bool = False
 
 
 @dataclass
@@ -777,10 +789,12 @@ class Sim:
             return None
         t_jc = self.time_of_byte(c, pos + POS_JC3)
         t_psi = self.time_of_byte(c, pos + POS_OMFI)
+        t_mfas = self.time_of_byte(c, pos + POS_MFAS)
         return Tracked(c, pos, t_fas, t_start,
                        10**12 if t_jc is None else t_jc,
                        10**12 if t_psi is None else t_psi,
-                       self.sc.streams[c].fas_match(pos))
+                       self.sc.streams[c].fas_match(pos),
+                       t_mfas=10**12 if t_mfas is None else t_mfas)
 
     @staticmethod
     def new_mf():
@@ -810,6 +824,8 @@ class Sim:
                 if s["run"] >= 2:
                     s.update(locked=True, pred=value, bad=0)
             s["prev"] = value
+        tr.mfas_lock_after = mf["mfas"]["locked"]
+        tr.omfi_lock_after = mf["omfi"]["locked"]
 
     def track(self, c):
         """Frame search, tracking and multiframe lock of container c."""
@@ -839,9 +855,6 @@ class Sim:
                     if cand is None:
                         break
                     tr = self.make_tracked(c, cand.pos)
-                    mf = self.new_mf()
-                    if self.v["lockref"] == "cand":
-                        self.mf_step(mf, tr)
                     tr.mfas_lock = tr.omfi_lock = False
                     out.append(tr)
                     nxt = self.make_tracked(c, cand.pos + FRAME_BYTES)
@@ -857,8 +870,9 @@ class Sim:
                     if last_offset is not None and offset != last_offset:
                         self.alarm_events[c].append((nxt.t_fas, "realign"))
                     last_offset = offset
-                    if self.v["lockref"] == "if":
-                        mf = self.new_mf()
+                    # Only frames in frame count, so the IF frame is the base of
+                    # the multiframe locks, whatever earlier tracking expected.
+                    mf = self.new_mf()
                     self.mf_step(mf, nxt)
                     out.append(nxt)
                     cur = nxt
@@ -935,19 +949,53 @@ class Sim:
     def assign(self, c, tracked):
         by_frame = {}
         for tr in tracked:
-            n = self.frame_after(tr.t_start - 1)
-            gap = self.fp[n] - tr.t_start if n < len(self.fp) else None
-            if gap is not None and gap <= LARGEST_OFFSET:
+            n, gap = self.assign_frame(tr.t_start)
+            if gap is not None:
                 tr.assigned = n
-                by_frame[n] = tr
+                if n is not None:
+                    by_frame[n] = tr
                 if gap < 4 or gap > LARGEST_OFFSET - 4:
                     self.warnings.append(f"c{c} frame at {tr.pos} is {gap} cycles from the window edge")
             elif tr.in_frame and tr.mfas_lock and tr.omfi_lock:
                 self.alarm_events[c].append((tr.t_start, "offset"))
         return by_frame
 
+    def frame_starts(self):
+        """Every system frame start as (time, frame); a short frame that a late
+        pulse cuts off after a free-running wrap has no frame number."""
+        starts = [(u, n) for n, u in enumerate(self.fp)]
+        for n in range(1, len(self.fp)):
+            if self.late_pulse(n):
+                starts.append((self.fp[n - 1] + PERIOD, None))
+        return sorted(starts, key=lambda s: s[0])
+
+    def assign_frame(self, t_start):
+        """System frame of a container frame and the gap to its start. The window
+        ends at the next frame start, a free-running wrap included, and a frame
+        assigned to a short frame is never sent. Read by the phase count, the
+        window opens 60C cycles before the start that it predicts, one period
+        after the last one, so a pulse that comes early finds no frame that
+        started before that."""
+        if not hasattr(self, "starts"):
+            self.starts = self.frame_starts()
+        times = [u for u, _ in self.starts]
+        i = bisect.bisect_left(times, t_start)
+        if i >= len(times):
+            return None, None
+        u, n = self.starts[i]
+        opens = u
+        if self.v["assign"] == "phase" and i:
+            opens = times[i - 1] + PERIOD
+        if u - t_start > LARGEST_OFFSET or opens - t_start > LARGEST_OFFSET:
+            return None, None
+        return n, u - t_start
+
     def frame_half(self, n):
         return self.sc.half_at(self.fp[n] - 30)
+
+    def egress_reaches(self, n, c, w):
+        """Word w of container c leaves before frame n + 1 starts at egress."""
+        return n + 1 >= len(self.fp) or self.egress_time(n, c, w) < self.egress_time(n + 1, 0, 0)
 
     def egress_time(self, n, c, w):
         d = self.delay[n]
@@ -1001,7 +1049,12 @@ class Sim:
                 ok_jc = tr.in_frame and tr.omfi_lock
                 ok_msi = tr.in_frame and tr.mfas_lock
             else:
-                ok_jc = ok_msi = id(tr) in aligned
+                # An early pulse can cut the egress frame before the word that writes
+                # a capture back, and the frame after a short one can lose its word 0,
+                # which carries JC1.
+                ok_jc = (id(tr) in aligned and self.egress_reaches(tr.assigned, c, 124)
+                         and not self.late_pulse(tr.assigned - 1))
+                ok_msi = id(tr) in aligned and self.egress_reaches(tr.assigned, c, 184)
             if ok_jc and tr.omfi_pred is not None and not self.in_reset(tr.t_jc):
                 events.append((tr.t_jc + 4, 1, "cap_jc", tr))
             if ok_msi and tr.mfas_pred is not None and not self.in_reset(tr.t_psi):
@@ -1130,6 +1183,9 @@ class Sim:
             elif 0x080 <= addr < 0x080 + 4 * C:
                 value = self.sticky(self.alarm_events[(addr - 0x080) // 4], ALARM_BITS, t,
                                     clears[(addr - 0x080) // 4])
+            elif 0x040 <= addr < 0x040 + 4 * C and getattr(op, "locks", False):
+                margin = LOCK_MARGIN if self.v["lat"] == "min" else -LOCK_MARGIN
+                value = self.lock_value((addr - 0x040) // 4, t + margin)
             elif 0x040 <= addr < 0x040 + 4 * C:
                 value = self.status_value((addr - 0x040) // 4, t)
             elif addr in (0x038, 0x03C) and last_cmd is not None:
@@ -1179,6 +1235,27 @@ class Sim:
             return None
         aligned = kinds.pop() == "D"
         return int(in_frame) | int(mfas_lock) << 1 | int(omfi_lock) << 2 | int(aligned) << 3
+
+    def lock_value(self, c, t):
+        """MFAS and OMFI lock bits at time t. A frame in frame sets or clears each
+        lock with its own byte, and a frame out of frame clears both."""
+        if self.in_reset(t):
+            return 0
+        start = [a for a, b in self.tracker_windows(c) if a <= t < b]
+        if not start:
+            return 0
+        mfas = omfi = False
+        for tr in self.tracked[c]:
+            if tr.t_fas < start[0] or tr.t_fas > t:
+                continue
+            if not tr.in_frame or tr.oof_here:
+                mfas = omfi = False
+                continue
+            if tr.t_mfas <= t:
+                mfas = tr.mfas_lock_after
+            if tr.t_psi <= t:
+                omfi = tr.omfi_lock_after
+        return int(mfas) << 1 | int(omfi) << 2
 
     def map_status_value(self, t, clears):
         if self.in_reset(t):
