@@ -248,6 +248,30 @@ def test_irregular_pulse_sends_every_frame_once(shift):
         assert model.expect[(8, 0)].pos == sc.streams[0].frames[8].pos
 
 
+def test_capture_of_a_cut_frame_is_open():
+    sc = small_scenario(leads=[0] * (hm.C - 1) + [2], frames=12)
+    sc.pulse_shift[6] = -326
+    model = hm.Model(sc)
+    # frame 5 is cut before its MSI write; frame 7 reads that slot, frame 8 the next
+    assert model.expect[(7, hm.C - 1)].kind == "D"
+    assert not model.expect[(7, hm.C - 1)].mask >> 2 & 1
+    assert model.expect[(8, hm.C - 1)].mask >> 2 & 1
+
+
+def test_pulses_case_starts_frames_at_the_pulse():
+    sc, model = built("pulses")
+    sim = model.sims[0]
+    gaps = set()
+    for c in range(hm.C // 2):
+        for tr in sim.tracked[c]:
+            if tr.assigned is not None and 8 <= tr.assigned < 40:
+                gaps.add((c, sim.fp[tr.assigned] - tr.t_start))
+    assert gaps == {(0, 4), (1, 2), (2, 0)}
+    reads = [model.reads[op.index] for op in sim.ops
+             if op.kind == "r" and 0x040 <= op.args[0] < 0x04C and op.u < sim.fp[40]]
+    assert sum(1 for value, mask in reads if (value, mask) == (0xF, hm.M32)) >= 30
+
+
 def test_locks_come_with_the_fourth_frame():
     sim = hm.Model(small_scenario()).sims[0]
     for c in range(hm.C):
@@ -408,7 +432,7 @@ def jc_decisions(model, c, slot):
 
 def test_mfoffset_case_steps_and_bad_crc():
     sc, model = built("mfoffset")
-    leads = (1, 77, 5, 40, 2, 17)
+    leads = (3, 77, 5, 40, 4, 17)
     for c in range(hm.C):
         first = [(40 + leads[c] + k) % 80 for k in range(8, 13)]
         # the step that answers the change, then the step one multiframe on
