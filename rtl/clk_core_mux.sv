@@ -17,6 +17,7 @@ module clk_core_mux (
   logic ln6_wipe;
   logic ln6_request;
   logic ln6_stage1;
+  logic ln6_stage2;
   logic ln6_enable;
 
   logic ln3_reset_meta;
@@ -25,6 +26,7 @@ module clk_core_mux (
   logic ln3_wipe;
   logic ln3_request;
   logic ln3_stage1;
+  logic ln3_stage2;
   logic ln3_enable;
 
   logic functional;
@@ -33,8 +35,9 @@ module clk_core_mux (
   logic scan_select;
 
   // RESET WIPE
-  // Core reset empties each chain for one low phase of its own clock, so the
-  // chains restart from a known state while the selected clock keeps running.
+  // Core reset empties the last two flops of each chain for one low phase of its
+  // own clock, so the chains restart from a known state while the selected clock
+  // keeps running.
   always_ff @(negedge ln6_clk) begin
     ln6_reset_meta <= ~core_rst_n;
     ln6_reset_sync <= ln6_reset_meta;
@@ -52,33 +55,41 @@ module clk_core_mux (
   assign ln3_wipe = ln3_reset_sync & ~ln3_reset_seen;
 
   // ENABLE CHAINS
-  // Each chain starts only after the other chain's enable has dropped.
-  assign ln6_request = ~mode_half & ~ln3_enable;
-  assign ln3_request = mode_half & ~ln6_enable;
+  // A chain starts only while every flop of the other chain is low, and its enable
+  // rises only when both stages hold the request. A start that loses a race between
+  // close edges of the two clocks is then withdrawn before its enable rises.
+  assign ln6_request = ~mode_half & ~ln3_stage1 & ~ln3_stage2 & ~ln3_enable;
+  assign ln3_request = mode_half & ~ln6_stage1 & ~ln6_stage2 & ~ln6_enable;
 
   always_ff @(negedge ln6_clk or posedge clear_ln6) begin
     if (clear_ln6) begin
       ln6_stage1 <= 1'b0;
+      ln6_stage2 <= 1'b0;
       ln6_enable <= 1'b0;
     end else if (ln6_wipe) begin
-      ln6_stage1 <= 1'b0;
+      ln6_stage1 <= ln6_request;
+      ln6_stage2 <= 1'b0;
       ln6_enable <= 1'b0;
     end else begin
       ln6_stage1 <= ln6_request;
-      ln6_enable <= ln6_stage1;
+      ln6_stage2 <= ln6_stage1;
+      ln6_enable <= ln6_stage1 & ln6_stage2;
     end
   end
 
   always_ff @(negedge ln3_clk or posedge clear_ln3) begin
     if (clear_ln3) begin
       ln3_stage1 <= 1'b0;
+      ln3_stage2 <= 1'b0;
       ln3_enable <= 1'b0;
     end else if (ln3_wipe) begin
-      ln3_stage1 <= 1'b0;
+      ln3_stage1 <= ln3_request;
+      ln3_stage2 <= 1'b0;
       ln3_enable <= 1'b0;
     end else begin
       ln3_stage1 <= ln3_request;
-      ln3_enable <= ln3_stage1;
+      ln3_stage2 <= ln3_stage1;
+      ln3_enable <= ln3_stage1 & ln3_stage2;
     end
   end
 

@@ -121,24 +121,24 @@ reason = "map command held by the register side while the command handshake's sy
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_mux.ln3_enable"]
+from = ["u_core_mux.ln3_enable", "u_core_mux.ln3_stage1", "u_core_mux.ln3_stage2"]
 to = ["u_core_mux.ln6_stage1"]
 gated_by = ["mode_half"]
-reason = "each mux enable chain takes the other chain's enable through its own two stages on the falling edge of its line clock; the mux select gates the request ahead of the first stage, as in any glitch-free clock mux"
+reason = "each mux enable chain takes the other chain's three flops through its own stages on the falling edge of its line clock; the mux select gates the request ahead of the first stage, as in any glitch-free clock mux"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_mux.ln6_enable"]
+from = ["u_core_mux.ln6_enable", "u_core_mux.ln6_stage1", "u_core_mux.ln6_stage2"]
 to = ["u_core_mux.ln3_stage1"]
 gated_by = ["mode_half"]
-reason = "each mux enable chain takes the other chain's enable through its own two stages on the falling edge of its line clock; the mux select gates the request ahead of the first stage, as in any glitch-free clock mux"
+reason = "each mux enable chain takes the other chain's three flops through its own stages on the falling edge of its line clock; the mux select gates the request ahead of the first stage, as in any glitch-free clock mux"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["mode_half"]
 to = ["u_cfg_regs.u_sync_mode.stage1", "u_core_mux.ln3_stage1", "u_core_mux.ln6_stage1", "u_sync_mode.stage1"]
-gated_by = ["u_core_mux.ln3_enable", "u_core_mux.ln6_enable"]
-reason = "mode_half is an outside pin, synchronized on the register side, in the core and in each mux enable chain, where the other chain's enable gates it ahead of the first stage"
+gated_by = ["u_core_mux.ln3_enable", "u_core_mux.ln3_stage1", "u_core_mux.ln3_stage2", "u_core_mux.ln6_enable", "u_core_mux.ln6_stage1", "u_core_mux.ln6_stage2"]
+reason = "mode_half is an outside pin, synchronized on the register side, in the core and in each mux enable chain, where the other chain's flops gate it ahead of the first stage"
 
 [[crossing]]
 scheme = "qualified"
