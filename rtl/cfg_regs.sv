@@ -99,10 +99,8 @@ module cfg_regs #(
 
   logic                   core_running;
   logic                   core_held;
-  logic                   half_seen;
-  logic                   half_last;
-  logic                   mode_steady;
-  logic [CLEAR_STAGES-1:0] clear_timer;
+  logic [CLEAR_STAGES-1:0] ln6_timer;
+  logic [CLEAR_STAGES-1:0] ln3_timer;
 
   port_state_t            port_state;
   logic                   ack_q;
@@ -205,8 +203,8 @@ module cfg_regs #(
   logic [ALARM_BITS-1:0]  alarm_pending;
   logic [STATUS_BITS-1:0] status_now;
 
-  // CORE RESET AND MODE AS SEEN FROM CFG
-  // These run through a cfg reset, because the mux recovery must not wait for it.
+  // CORE RESET AS SEEN FROM CFG
+  // This runs through a cfg reset, because the mux recovery must not wait for it.
   sync_2ff u_sync_core_run (
     .clk (cfg_clk),
     .rst (1'b0),
@@ -216,23 +214,30 @@ module cfg_regs #(
 
   assign core_held = ~core_running;
 
-  sync_2ff u_sync_mode (
-    .clk (cfg_clk),
-    .rst (1'b0),
-    .d   (mode_half),
-    .q   (half_seen)
-  );
+  // CLOCK MUX RECOVERY TIMERS
+  // The unselected chain is cleared 16 cfg cycles after core_rst_n falls, once its
+  // timer has seen the core reset for 13 cycles. mode_half resets the timer and the
+  // clear of the chain that it selects asynchronously, however briefly it selects
+  // it, because that chain can start within a few line cycles. The count then
+  // starts again when the selection ends.
+  always_ff @(posedge cfg_clk or negedge mode_half) begin
+    if (!mode_half) begin
+      ln6_timer <= '0;
+      clear_ln6 <= 1'b0;
+    end else begin
+      ln6_timer <= {ln6_timer[CLEAR_STAGES-2:0], 1'b1} & {CLEAR_STAGES{core_held}};
+      clear_ln6 <= ln6_timer[CLEAR_STAGES-1] & core_held;
+    end
+  end
 
-  // CLOCK MUX RECOVERY TIMER
-  // The unselected chain is cleared 16 cfg cycles after core_rst_n falls, and
-  // a mode change restarts the count so the clear never lands on a live chain.
-  assign mode_steady = half_seen == half_last;
-
-  always_ff @(posedge cfg_clk) begin
-    half_last <= half_seen;
-    clear_timer <= {clear_timer[CLEAR_STAGES-2:0], 1'b1} & {CLEAR_STAGES{core_held & mode_steady}};
-    clear_ln6 <= clear_timer[CLEAR_STAGES-1] & core_held & mode_steady & half_seen;
-    clear_ln3 <= clear_timer[CLEAR_STAGES-1] & core_held & mode_steady & ~half_seen;
+  always_ff @(posedge cfg_clk or posedge mode_half) begin
+    if (mode_half) begin
+      ln3_timer <= '0;
+      clear_ln3 <= 1'b0;
+    end else begin
+      ln3_timer <= {ln3_timer[CLEAR_STAGES-2:0], 1'b1} & {CLEAR_STAGES{core_held}};
+      clear_ln3 <= ln3_timer[CLEAR_STAGES-1] & core_held;
+    end
   end
 
   // REGISTER PORT

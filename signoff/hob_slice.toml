@@ -136,9 +136,15 @@ reason = "each mux enable chain takes the other chain's three flops through its 
 [[crossing]]
 scheme = "synchroniser"
 from = ["mode_half"]
-to = ["u_cfg_regs.u_sync_mode.stage1", "u_core_mux.ln3_stage1", "u_core_mux.ln6_stage1", "u_sync_mode.stage1"]
+to = ["u_core_mux.ln3_stage1", "u_core_mux.ln6_stage1", "u_sync_mode.stage1"]
 gated_by = ["u_core_mux.ln3_enable", "u_core_mux.ln3_stage1", "u_core_mux.ln3_stage2", "u_core_mux.ln6_enable", "u_core_mux.ln6_stage1", "u_core_mux.ln6_stage2"]
-reason = "mode_half is an outside pin, synchronized on the register side, in the core and in each mux enable chain, where the other chain's flops gate it ahead of the first stage"
+reason = "mode_half is an outside pin, synchronized in the core and in each mux enable chain, where the other chain's flops gate it ahead of the first stage"
+
+[[crossing]]
+scheme = "reset"
+from = ["mode_half"]
+to = ["u_cfg_regs.clear_ln3", "u_cfg_regs.clear_ln6", "u_cfg_regs.ln3_timer", "u_cfg_regs.ln6_timer"]
+reason = "mode_half resets the register side's recovery timer and clear of the mux enable chain that it selects asynchronously, so the clear leaves that chain at once however short the selection"
 
 [[crossing]]
 scheme = "qualified"
