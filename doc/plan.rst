@@ -284,9 +284,12 @@ after the buffer run on the core clock, so in HALF a word leaves 13 FULL cycles
 (10.6 ns) later against ``sys_fp`` than in FULL.
 
 After a DELAY increase, the frame before the change leaves whole on the old D
-and the next one whole on the new D. At a DELAY decrease, the words of the
-earlier frame whose slots fall at or after the first slot of the later frame are
-not sent.
+and the next one whole on the new D. At a DELAY decrease, the later frame starts
+on its own schedule. The earlier frame sends no word in the two rounds before the
+first slot of the later frame (12 slots in FULL, 6 in HALF), and none from that
+slot on. Those two rounds carry ``out_valid`` low. Because the buffer port has no
+spare read slot at full load, the read schedule restarts two rounds ahead of the
+later frame and the reads of the earlier frame end there.
 
 Read schedule
 -------------

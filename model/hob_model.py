@@ -1321,10 +1321,28 @@ def delay_increases(sim):
 
     A new DELAY applies from the frame whose pulse follows the copy, so no frame
     is left open around it. At an increase both frames leave whole and the slots
-    between them are idle. At a decrease the later frame starts on its own
-    schedule, and the slots of the earlier frame from there on belong to it."""
+    between them are idle."""
     return [n for n in range(1, sim.n_frames)
             if sim.delay[n] > sim.delay[n - 1] and sim.prov[n - 1]]
+
+
+# Rounds of the earlier frame left idle before the first slot of the later one
+DECREASE_ROUNDS = 2
+
+
+def delay_decreases(sim):
+    """Frames whose first slot comes earlier against their pulse than that of the
+    provisioned frame before them, in the same mode.
+
+    The later frame starts on its own schedule. The earlier frame sends nothing
+    in its last DECREASE_ROUNDS rounds before that slot, nor from that slot on.
+    In HALF the slot moves with ceil(D / 2), so D lowered from even to odd moves
+    nothing."""
+    def lead(n):
+        d = sim.delay[n]
+        return (d + 1) // 2 if sim.frame_half(n) else d
+    return [n for n in range(1, sim.n_frames)
+            if sim.prov[n - 1] and sim.frame_half(n) == sim.frame_half(n - 1) and lead(n) < lead(n - 1)]
 
 
 def apply_transitions(sim):
@@ -1363,6 +1381,7 @@ def apply_transitions(sim):
     for n in sc.xframes:
         mark(n, "X")
     sim.gap_frames = [n for n in delay_increases(sim) if n - 1 not in loose and n not in loose]
+    sim.cut_frames = [n - 1 for n in delay_decreases(sim) if n - 1 not in loose and n not in loose]
     for (n, c), out in sim.outcomes.items():
         kind = loose.get(n)
         if kind == "X":
@@ -1515,6 +1534,9 @@ class Model:
                 oh = e.oh
                 lines.append(f"E {n} {c} {KINDS[e.kind]} {e.pos} {e.mask:02x} "
                              + " ".join(f"{oh.get(k, 0):02x}" for k in OH_FIELDS))
+        cuts = set.intersection(*(set(s.cut_frames) for s in self.sims))
+        for n in sorted(cuts):
+            lines.append(f"L {n} {DECREASE_ROUNDS}")
         events = []
         for u, kind, args in sc.specials:
             if u is None:

@@ -60,6 +60,7 @@ module hob_slice_tb;
 
   int           p_unit [MAXN], p_half [MAXN], p_delay [MAXN], n_pulses;
   int           e_kind [MAXN][C], e_pos [MAXN][C], e_mask [MAXN][C];
+  int           cut_rounds [MAXN];          // idle rounds before the next frame at a DELAY decrease
   logic [47:0]  e_oh [MAXN][C];             // mfas omfi psi jc1 jc2 jc3
 
   byte          ev_type [MAXEV];
@@ -127,6 +128,7 @@ module hob_slice_tb;
       seg_cnt[c] = 0;
       fr_cnt[c] = 0;
     end
+    for (n = 0; n < MAXN; n++) cut_rounds[n] = 0;
     done = 0;
     while (!done) begin
       got = $fscanf(fd, " %s", word);
@@ -194,6 +196,11 @@ module hob_slice_tb;
           if (got != 11 || n < 0 || n >= MAXN || c < 0 || c >= C) fatal("bad E line");
           e_kind[n][c] = a0; e_pos[n][c] = a1; e_mask[n][c] = a2;
           e_oh[n][c] = {a3[7:0], a4[7:0], a5[7:0], a6[7:0], a7[7:0], a8[7:0]};
+        end
+        "L": begin
+          got = $fscanf(fd, " %d %d", n, a0);
+          if (got != 2 || n < 0 || n >= MAXN || a0 < 1) fatal("bad L line");
+          cut_rounds[n] = a0;
         end
         "W", "R", "M", "K", "Y", "X", "A", "F", "I": begin
           if (n_ev >= MAXEV) fatal("too many events");
@@ -711,6 +718,11 @@ module hob_slice_tb;
       if (out_valid === 1'b1) steady_words++;
     end
     if (kind == K_ANY) return;
+    if (cut_rounds[eg_n] > 0 && eg_n + 1 < pulses_seen
+        && i >= frame_start(eg_n + 1) - frame_start(eg_n) - cut_rounds[eg_n] * cn) begin
+      check_cut(c, w);
+      return;
+    end
     obs = out_data;
     is_idle = (out_valid === 1'b0);
     is_ais = (out_valid === 1'b1) && (obs === {512{1'b1}});
@@ -777,6 +789,15 @@ module hob_slice_tb;
       end
       default: ;
     endcase
+  endtask
+
+  // DELAY DECREASE
+  // The earlier frame leaves its last rounds before the later frame idle.
+  task automatic check_cut(input int c, input int w);
+    words_checked++;
+    if (out_valid !== 1'b0)
+      fail_cat(CAT_VALID, $sformatf("frame %0d container %0d word %0d: out_valid high in the %0d rounds before frame %0d",
+                                    eg_n, c, w, cut_rounds[eg_n], eg_n + 1));
   endtask
 
   task automatic report_word(input int c, input int w, input logic [511:0] obs, input logic [511:0] exp_w,

@@ -559,10 +559,49 @@ def test_first_frame_after_a_core_reset_runs_on_the_configured_delay():
     assert all(model.expect[(first, c)].kind == "A" for c in range(hm.C // 2))
 
 
+def cut_lines(model):
+    return [tuple(int(x) for x in line.split()[1:]) for line in model.case_text().splitlines()
+            if line.startswith("L ")]
+
+
+@pytest.mark.parametrize("delay", [59, 54, 49, 24])
+def test_delay_decrease_idles_the_last_two_rounds_of_the_frame_before(delay):
+    sc = small_scenario(frames=10)
+    sc.write(sc.at(5, 5), "DELAY", delay)
+    model = hm.Model(sc)
+    assert cut_lines(model) == [(5, 2)]
+    assert [model.expect[(n, c)].kind for n in (5, 6) for c in range(hm.C)] == ["D"] * 2 * hm.C
+
+
+def test_delay_increase_cuts_nothing():
+    sc = small_scenario(frames=10)
+    sc.write(sc.at(5, 5), "DELAY", 61)
+    assert cut_lines(hm.Model(sc)) == []
+
+
+def test_delay_case_cuts_every_decrease_that_moves_the_slots():
+    sc, model = built("delay")
+    sim = model.sims[0]
+
+    def lead(n):
+        return (model.delay[n] + 1) // 2 if sim.frame_half(n) else model.delay[n]
+    decreases = [n for n in range(1, sc.frames) if model.delay[n] < model.delay[n - 1] and sim.prov[n - 1]]
+    assert decreases == [32, 99, 114]
+    assert all(lead(n) < lead(n - 1) for n in decreases)
+    assert cut_lines(model) == [(n - 1, 2) for n in decreases]
+
+
+def test_switch_case_cuts_the_frame_before_its_decrease():
+    sc, model = built("switch")
+    assert cut_lines(model) == [(23, 2)]
+    assert model.delay[23] == hm.D_MAX and model.delay[24] == 60
+
+
 # CASE FILES
 FIELDS = {"H": 7 + hm.C, "O": 4, "Q": 1 + hm.C, "G": 5, "S": 11, "T": 4, "P": 5, "E": 12, "W": 4, "R": 5,
           "M": 3, "K": 4, "Y": 3, "X": 7, "A": 3, "B": 2, "Z": 1}
 FIELDS.update({"F": 3, "I": 4})
+FIELDS.update({"L": 3})
 
 FIELDS.update({"C": 6, "D": 7})
 
