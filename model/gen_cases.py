@@ -607,32 +607,38 @@ def delay():
     sc.check_latency = True
     steady_marks(sc, 5, 30, hm.D_MIN)
 
-    # decrease, then the source map of container 0 from frame 80
+    # decreases of 95, 1, 3, 6, 11 and 12 cycles, with an increase of 30 to
+    # climb back, then the source map of container 0 from frame 80
     sc.write(sc.at(31, 5), "DELAY", 35)
+    for n, d in ((38, 34), (41, 31), (44, 25), (47, 55), (50, 44), (53, 32)):
+        sc.write(sc.at(n - 1, 5), "DELAY", d)
     m = hm.identity_map()
     m[0] = [source] * 80
     for word in range(10):
         sc.map_write(sc.at(60, 20), word, mapped_word(m, word))
     sc.write(sc.at(75, 20), "MAP_SWAP", 1)
 
-    # FULL: increases of 54, 21 and 6 cycles and a decrease, each written early
+    # FULL: increases of 57, 21 and 6 cycles and a decrease, each written early
     # in the frame before, then a pulse 56 cycles late, whose short frame ends
     # after nine or ten words of each container
     for n, d in ((90, 89), (93, 110), (96, 116), (99, 48)):
         sc.write(sc.at(n - 1, 5), "DELAY", d)
     sc.pulse_shift[101] = 56
 
-    # HALF: two increases and a decrease, then a late pulse
+    # HALF: two increases and a decrease, then a late pulse, and two decreases
+    # of one cycle, the first of which leaves every slot in place
     sc.write(sc.at(102, 10), "PROV", half_containers())
     sc.mode_switch(sc.at(104, 700), True)
     for n, d in ((108, 100), (111, 124), (114, 30)):
         sc.write(sc.at(n - 1, 5), "DELAY", d)
     sc.pulse_shift[116] = 56
+    for n, d in ((119, 29), (122, 28)):
+        sc.write(sc.at(n - 1, 5), "DELAY", d)
     sc.step_checks = {c: [86, 100] for c in range(1, hm.C)}
     sc.step_checks[0] = [86, 126]
     sc.conserved_steps = {0: [(86, 126)]}
 
-    # the first frame provisioned after a core reset runs on DELAY 30
+    # the first frame provisioned after a core reset runs on DELAY 28
     sc.core_reset(sc.at(126, 100), 32)
     reload_sys_mf(sc, 128, 0, 0)
     return sc

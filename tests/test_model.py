@@ -532,12 +532,15 @@ def test_delay_changes_leave_every_frame_checked():
     sc, model = built("delay")
     sim = model.sims[0]
     changes = [n for n in range(1, sc.frames) if model.delay[n] != model.delay[n - 1] and sim.prov[n - 1]]
-    assert len(changes) == 9
+    assert len(changes) == 17
+    # container 0's JC is open after the last step of its drained span
+    drained = max(n for n in range(86, 126) for s in model.sims if hm.jc_step(s.outcomes[(n, 0)].oh))
     for n in changes:
         for m in (n - 1, n):
             for c in range(hm.C // 2):
                 e = model.expect[(m, c)]
-                assert e.kind == "D" and e.mask & 0b111001 == 0b111001, (m, c)
+                need = 0b000001 if c == 0 and m > drained else 0b111001
+                assert e.kind == "D" and e.mask & need == need, (m, c)
     lines = model.case_text().splitlines()
     gaps = [int(line.split()[2]) for line in lines if line.startswith("F ")]
     assert gaps == [n for n in changes if model.delay[n] > model.delay[n - 1]]
@@ -555,7 +558,7 @@ def test_first_frame_after_a_core_reset_runs_on_the_configured_delay():
     sim = model.sims[0]
     u, _ = sim.reset_windows[-1]
     first = next(n for n in range(sim.frame_after(u), sc.frames) if sim.prov[n])
-    assert first == sim.frame_after(u) and model.delay[first] == 30
+    assert first == sim.frame_after(u) and model.delay[first] == 28
     assert all(model.expect[(first, c)].kind == "A" for c in range(hm.C // 2))
 
 
@@ -586,9 +589,10 @@ def test_delay_case_cuts_every_decrease_that_moves_the_slots():
     def lead(n):
         return (model.delay[n] + 1) // 2 if sim.frame_half(n) else model.delay[n]
     decreases = [n for n in range(1, sc.frames) if model.delay[n] < model.delay[n - 1] and sim.prov[n - 1]]
-    assert decreases == [32, 99, 114]
-    assert all(lead(n) < lead(n - 1) for n in decreases)
-    assert cut_lines(model) == [(n - 1, 2) for n in decreases]
+    assert decreases == [32, 38, 41, 44, 50, 53, 99, 114, 119, 122]
+    # in HALF, DELAY 30 and 29 give the same slots
+    assert lead(119) == lead(118)
+    assert cut_lines(model) == [(n - 1, 2) for n in decreases if n != 119]
 
 
 def test_switch_case_cuts_the_frame_before_its_decrease():
