@@ -97,9 +97,9 @@ to = ["u_cfg_regs.u_sync_core_run.stage1", "u_core_mux.ln3_reset_meta", "u_core_
 reason = "core reset into the synchronizers of the register side and of each mux enable chain"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["u_cfg_regs.clear_ln3", "u_cfg_regs.clear_ln6"]
-reason = "the register side clears the idle line clock's mux enable chain asynchronously after 16 cfg_clk cycles of core reset"
+reason = "the register side clears the idle line clock's mux enable chain asynchronously after 16 cfg_clk cycles of core reset, and no sooner than 13 cfg_clk cycles after mode_half last selected that chain, when a running chain has emptied itself; the chain's flops feed each other and the other chain, which the reset scheme does not describe"
 
 [[crossing]]
 scheme = "qualified"
@@ -120,25 +120,28 @@ to = ["u_slot_map.cmd_read", "u_slot_map.ram_we"]
 reason = "map command held by the register side while the command handshake's synchronized request is acted on"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["u_core_mux.ln3_enable", "u_core_mux.ln3_stage1", "u_core_mux.ln3_stage2"]
 to = ["u_core_mux.ln6_stage1"]
-gated_by = ["mode_half"]
-reason = "each mux enable chain takes the other chain's three flops through its own stages on the falling edge of its line clock; the mux select gates the request ahead of the first stage, as in any glitch-free clock mux"
+reason = "each mux enable chain starts only while the three flops of the other chain are low on its own falling edge, and raises its enable only after two samples of the request, so a start that loses a race between close edges is withdrawn before its enable rises; the first stage also feeds the enable and the other chain, which the synchroniser scheme does not describe, so the testbench and the RTL switchover simulation check the core clock phases"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["u_core_mux.ln6_enable", "u_core_mux.ln6_stage1", "u_core_mux.ln6_stage2"]
 to = ["u_core_mux.ln3_stage1"]
-gated_by = ["mode_half"]
-reason = "each mux enable chain takes the other chain's three flops through its own stages on the falling edge of its line clock; the mux select gates the request ahead of the first stage, as in any glitch-free clock mux"
+reason = "each mux enable chain starts only while the three flops of the other chain are low on its own falling edge, and raises its enable only after two samples of the request, so a start that loses a race between close edges is withdrawn before its enable rises; the first stage also feeds the enable and the other chain, which the synchroniser scheme does not describe, so the testbench and the RTL switchover simulation check the core clock phases"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["mode_half"]
-to = ["u_core_mux.ln3_stage1", "u_core_mux.ln6_stage1", "u_sync_mode.stage1"]
-gated_by = ["u_core_mux.ln3_enable", "u_core_mux.ln3_stage1", "u_core_mux.ln3_stage2", "u_core_mux.ln6_enable", "u_core_mux.ln6_stage1", "u_core_mux.ln6_stage2"]
-reason = "mode_half is an outside pin, synchronized in the core and in each mux enable chain, where the other chain's flops gate it ahead of the first stage"
+to = ["u_sync_mode.stage1"]
+reason = "mode_half is an outside pin, synchronized in the core"
+
+[[crossing]]
+scheme = "other"
+from = ["mode_half"]
+to = ["u_core_mux.ln3_stage1", "u_core_mux.ln6_stage1"]
+reason = "mode_half is an outside pin that each mux enable chain samples with the other chain's flops on the falling edge of its line clock, as in any glitch-free clock mux; the first stage also feeds the enable and the other chain, which the synchroniser scheme does not describe"
 
 [[crossing]]
 scheme = "reset"
