@@ -35,9 +35,10 @@ module clk_core_mux (
   logic scan_select;
 
   // RESET WIPE
-  // Core reset empties the last two flops of each chain for one low phase of its
-  // own clock, so the chains restart from a known state while the selected clock
-  // keeps running.
+  // Core reset empties stage 2 and the enable of each chain for one low phase of
+  // its own clock, so the chains restart from a known state while the selected
+  // clock keeps running. Stage 1 goes on sampling, so the selected clock misses
+  // two cycles, not three.
   always_ff @(negedge ln6_clk) begin
     ln6_reset_meta <= ~core_rst_n;
     ln6_reset_sync <= ln6_reset_meta;
