@@ -1262,9 +1262,10 @@ module hob_slice_tb;
     if (last_ln3 == $realtime) core_rise_ln3 = $realtime;
   end
 
+  // Each change forks its own check, so its time and level are automatic.
   always @(mode_half) begin
-    realtime changed;
-    bit half;
+    automatic realtime changed;
+    automatic bit half;
     changed = $realtime;
     half = mode_half;
     last_mode_change = changed;
