@@ -245,8 +245,8 @@ different containers on a regular grid (see the read schedule).
 
 A container frame is assigned to the system frame whose pulse follows the
 frame's start (aligned word 0 complete) by 0 to 60C FULL cycles. The write side
-records A_n, the predicted MFAS and OMFI and the assigned system frame for the
-read side. ``abuf_write`` holds the first word of a pair in a per-container
+records A_n, the predicted MFAS and OMFI, the frame's JC1 to JC3 and PSI bytes as
+received, and the assigned system frame for the read side. ``abuf_write`` holds the first word of a pair in a per-container
 register, and a completed pair waits in the pair queue for a write slot. An
 entry holds both words, because a container's next first word can arrive one
 cycle after its second word. The queue has (C + 1)/2 + 1 entries; under the
@@ -412,9 +412,10 @@ multiframe is offset from the system's, with any map.
   cm, cm + 1 and cm - 1 (modulo 2^14) with their CRC. In the cycle of word 0 it
   compares ``fill`` with the JC_THRESH register and selects cm + 1 when
   fill > T, cm - 1 when fill < -T, and cm otherwise, with II or DI set for the
-  increment or decrement. JC2 and JC3 follow in words 59 and 119. The state
-  of s is written back with fill reduced by the step sent, when the step is
-  not zero. A source with ``seen`` clear sends cm = 0 with no step. A slot is
+  increment or decrement. JC2 and JC3 follow in words 59 and 119. Once JC3
+  has left, the state of s is written back with fill reduced by the step sent,
+  when the step is not zero. A frame whose JC3 does not leave writes no step
+  back. A source with ``seen`` clear sends cm = 0 with no step. A slot is
   rewritten only when the prefetch of the container's previous frame was made
   for the OMFI that actually follows; otherwise (the first frame after reset or
   provisioning, or after a SYS_MF load that breaks the OMFI sequence) its JC
@@ -422,11 +423,13 @@ multiframe is offset from the system's, with any map.
 * The Cm sent is the stored received Cm plus the step. One ingress increment
   (100 to 101) therefore goes out as 102 with II and then as 101, which drains
   the fill.
-* Every frame's ingress JC is captured for slot k_in after JC3. With a good CRC,
+* Every frame's ingress JC, taken from its record, is captured for slot k_in
+  after JC3. With a good CRC,
   cm takes the received Cm, fill grows by the change from the previous cm when
   ``seen`` is set (saturating at -8192 and 8191), and ``seen`` is set. With a
   bad CRC the state is kept. ODU-AIS frames are neither rewritten nor
-  captured.
+  captured. Each state write belongs to the read of its own frame, so a frame
+  cut between the two writes nothing.
 
 PSI regeneration
 ----------------
@@ -434,7 +437,8 @@ PSI regeneration
 The PSI byte of an egress frame with system MFAS m is the PT register at m = 0,
 zero at m = 1, the ``msi`` field of source slot M[c][m - 2] for m from 2 to 81,
 and zero above. The ingress PSI byte of a frame with ingress MFAS from 2 to 81
-is captured into the ``msi`` field of slot m - 2 of its container. The egress
+is captured from the frame's record into the ``msi`` field of slot m - 2 of its
+container. The egress
 MSI is read at word 6, so it holds the captures of the container's earlier
 frames.
 
@@ -503,7 +507,10 @@ Clocks and modes
      - every flop in scan shift
 
 ``clk_core_mux`` is a glitch-free mux with a falling-edge enable chain in each
-line domain, selected by ``mode_half``. Its output gate also takes ``scan_clk``
+line domain, selected by ``mode_half``. Each chain has two stages and an
+enable. A chain starts only while every flop of the other chain is low, and its
+enable rises only when both stages hold the request, so a start whose request
+has gone never reaches the output gate. Its output gate also takes ``scan_clk``
 when ``scan_mode`` is high, so ln6, ln3 and scan meet in one AO222 level. The
 mux output leaves the block as ``core_clk`` for the framer, the fabric adapter
 and the frame-pulse source, and feeds the root clock gates (ICGx4 or larger, one
@@ -566,17 +573,20 @@ synchronized reset as a synchronous reset.
 A core reset never holds the core clock off. It reaches each mux chain through a
 synchronizer in that line clock, which acts on the low phase, so the selected
 clock runs again within a few line cycles while the reset is still low. After
-``core_rst_n`` has been low for 16 ``cfg_clk`` cycles, the enable of the
+``core_rst_n`` has been low for 16 ``cfg_clk`` cycles, the enable chain of the
 unselected source is cleared asynchronously. A HALF card whose ``ln6`` is
-stopped with its enable flop at one therefore still starts. The 16 cycles are
-far longer than a running line clock needs to disable itself, so the clear
-never cuts a pulse. The 32-cycle minimum covers that count, the reset
+stopped with its enable flop at one therefore still starts. Each chain has its
+own count, and ``mode_half`` resets the count and the clear of the chain it
+selects at once, however briefly it selects it. The clear then leaves a chain
+before the chain can start, and comes back only after 13 cycles of core reset
+from the end of the selection. That is far longer than a running line clock
+needs to disable itself, so the clear never cuts a pulse. The 32-cycle minimum covers that count, the reset
 synchronizers and about 100 core cycles of synchronous reset at ln3 (99 when
 ln6 is stopped).
 
 A core reset makes ``core_clk`` miss exactly two cycles of the selected line
-clock soon after ``core_rst_n`` falls, because the reset empties both enable
-chains for one low phase. The clock then runs on while the reset is low. A mode
+clock soon after ``core_rst_n`` falls, because the reset empties the second
+stage and the enable of both chains for one low phase. The clock then runs on while the reset is low. A mode
 change hands over to the other line clock within eight ln3 cycles (13 ns).
 
 No port accepts a transfer while the logic behind it is in reset. The
@@ -869,6 +879,9 @@ pins (``just_unit`` has one stage and ``egr_oh`` two).
    * - ``rd_mfas_in``, ``rd_omfi_in``
      - 8, 7
      - ingress MFAS and OMFI of the container frame
+   * - ``rd_jc_in``, ``rd_psi_in``
+     - 24, 8
+     - ingress JC1 to JC3 and PSI byte of the container frame, from its record
 
 Configuration and status (``cfg_regs`` core side)
 -------------------------------------------------
