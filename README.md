@@ -94,10 +94,12 @@ finding R9), is superseded; its records stay in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at six containers. Its last change is commit `064949c` (the
-pair drop of review finding T1), and the freeze is declared at commit
-`531dfe0`. At that RTL, synthesis gives 82,506 cells, and the floorplan's 53%
-starting utilization at an aspect of 1.4 gives a core of 267.570 x 191.160 um
+The RTL is frozen at six containers, and the freeze was declared at commit
+`531dfe0` on RTL `064949c` (the pair drop of review finding T1). Its last
+change fixes ten functional defects found by driving the slice at its pins,
+each with a bench test that fails on the RTL before it (`runs/port_defects.rst`).
+At the fixed RTL, synthesis gives 82,285 cells (82,506 before). At the freeze,
+the floorplan's 53% starting utilization at an aspect of 1.4 gives a core of 267.570 x 191.160 um
 (51,149 um2) in a die of 271.890 x 195.480 um (53,149.06 um2), which
 `signoff/hob_slice.toml` holds as a goal. An RTL change needs a reason from a
 report, a review finding or a failing test, written in its commit.
@@ -111,7 +113,7 @@ through scan, the balanced clock tree, repair after the tree, global and
 detailed routing, the scripted ECO stages (long wires, hold, threshold swaps,
 clock pin slew with leaf copies, data pin slew, and after each ECO route a
 second route of the nets it left in violation), fill and GDS, the hand-off
-views with a standalone SDC per mode, and sign-off (SIGNOFF PASS) with every
+views with a standalone SDC per mode and corner, and sign-off (SIGNOFF PASS) with every
 own check but the laid-out mux pulse.
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
@@ -165,7 +167,7 @@ in `$FLOW_HOME`.
     make place         # synthesis to detailed placement, reports per mode
     make cts           # clock tree and its latency report per mode
     make route         # repair after the tree, global and detailed routing, ECOs
-    make gds views     # GDS, netlist, LEF, SPEF, a standalone SDC per mode and a
+    make gds views     # GDS, netlist, LEF, SPEF, a standalone SDC and a
                        # Liberty model per mode and corner in build/views
     make signoff       # all of the above from a clean checkout, the sign-off
                        # run and every own check with its failing case
