@@ -18,6 +18,18 @@ and clock tree figures), the ports and registers are in `doc/interface.rst`,
 the review findings in `doc/design_review.rst` and the integration notes, with
 the power and supply drop figures, in `doc/integration.rst`.
 
+## Layout of the fixed RTL
+
+The RTL and bench of this commit carry the fixes of ten functional defects
+(`runs/port_defects.rst`) and the hand-off SDCs are written per corner. Both
+change the layout's inputs, so the layout of release 1.0 below, which is of
+RTL `064949c`, no longer matches this RTL. A clean-checkout `make signoff` of
+commit `a8f8c94`, whose RTL, constraints and flow equal this commit's, builds
+the new layout; its progress is in the open list below. Until it has passed
+sign-off, every layout figure in this README is that of release 1.0. The bench
+figures of the fixed RTL are 13 cycles of latency, 1,000 per mille, a 407 ps
+RTL core pulse and an 8.2 ns switch gap (`make test` at `a8f8c94`).
+
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`. Its layout of record is the
@@ -117,6 +129,12 @@ views with a standalone SDC per mode and corner, and sign-off (SIGNOFF PASS) wit
 own check but the laid-out mux pulse.
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
+
+- The layout of the fixed RTL (above): `make signoff` from a clean checkout of
+  `a8f8c94` passed CI's stages through global placement; the later stages,
+  the sign-off run and the own checks have not run yet. The release table,
+  the results in the design note and the integration notes stay those of
+  release 1.0 until it signs off.
 
 - The laid-out core mux pulse: 400.10 ps at SS and 404.61 ps at FF against
   the 407 ps shortest pulse, which is the ideal half period (407.15 ps). The
