@@ -172,13 +172,16 @@ held tail bytes.
   container re-acquires at the new offset after the five misses, and the ALARM
   bit ``realign`` is set when it does.
 * MFAS and OMFI each lock when two frames in a row carry the expected successor
-  (MFAS + 1 mod 256, OMFI + 1 mod 80), and each loses lock after five frames in a
-  row that do not. Only frames in frame count, and OOF clears both locks. The
-  tracker then predicts the MFAS and OMFI of every frame at its start, before
-  the OMFI byte (word 179) arrives. Both bytes are read from the aligned
-  stream after the rotator.
+  (MFAS + 1 mod 256, OMFI + 1 mod 80) of the previous frame's value. While
+  locked, the successor is counted on from the tracker's prediction, and each
+  loses lock after five frames in a row that do not carry it. Only frames in
+  frame count. OOF clears both locks and sets ALARM bit 1 (multiframe lock lost)
+  if a lock was held. The tracker then predicts the MFAS and OMFI of every frame
+  at its start, before the OMFI byte (word 179) arrives. Both bytes are read
+  from the aligned stream after the rotator.
 * The first frame assigned to the system comes four frames after the first FAS
-  is found. Deprovisioning a container resets its tracker.
+  is found. Deprovisioning a container resets its tracker, and an alarm raised
+  in the frame in which the deprovisioning takes effect may be lost.
 * ALARM ``realign`` is set when a container re-acquires at another byte offset
   or word phase than its last in-frame alignment.
 
@@ -242,8 +245,8 @@ different containers on a regular grid (see the read schedule).
 
 A container frame is assigned to the system frame whose pulse follows the
 frame's start (aligned word 0 complete) by 0 to 60C FULL cycles. The write side
-records A_n, the predicted MFAS and OMFI and the assigned system frame for the
-read side. ``abuf_write`` holds the first word of a pair in a per-container
+records A_n, the predicted MFAS and OMFI, the frame's JC1 to JC3 and PSI bytes as
+received, and the assigned system frame for the read side. ``abuf_write`` holds the first word of a pair in a per-container
 register, and a completed pair waits in the pair queue for a write slot. An
 entry holds both words, because a container's next first word can arrive one
 cycle after its second word. The queue has (C + 1)/2 + 1 entries; under the
@@ -279,6 +282,14 @@ counts FULL cycles, by one per cycle in FULL and by two per cycle in HALF, so
 the buffer fill stays the same across a mode switch. The 13 pipeline cycles
 after the buffer run on the core clock, so in HALF a word leaves 13 FULL cycles
 (10.6 ns) later against ``sys_fp`` than in FULL.
+
+After a DELAY increase, the frame before the change leaves whole on the old D
+and the next one whole on the new D. At a DELAY decrease, the later frame starts
+on its own schedule. The earlier frame sends no word in the two rounds before the
+first slot of the later frame (12 slots in FULL, 6 in HALF), and none from that
+slot on. Those two rounds carry ``out_valid`` low. Because the buffer port has no
+spare read slot at full load, the read schedule restarts two rounds ahead of the
+later frame and the reads of the earlier frame end there.
 
 Read schedule
 -------------
@@ -352,13 +363,18 @@ after ``sys_fp`` is high at its pin. A write of SYS_MF loads both counters at
 the next ``sys_fp`` (an OMFI of 80 or more loads 0), so the frame that pulse
 starts carries the loaded values. A pulse at another phase
 than P restarts the phase count and sets the sticky ``fp_error``, except the
-first pulse after reset or after a mode change. Without pulses the phase runs
-free and wraps. A pulse up to three cycles after a wrap, as the first pulse on
-the new clock after a mode switch arrives, restarts the phase without a second
-frame start, so the frame parity and the multiframe counters advance exactly
+first pulse after reset or after a mode change. The core sees a mode change
+through its synchronizer, so a pulse in the first three core cycles on the new
+clock may still set ``fp_error``. Without pulses the phase runs free and
+wraps. A pulse up to three cycles after a wrap, as the first pulse on the new
+clock after a mode switch arrives, restarts the phase without a second frame
+start, so the frame parity and the multiframe counters advance exactly
 once per system frame. A pulse later than that starts a second, short frame,
 so the counters advance twice and every container's frame moves on by two
 system frames, which breaks its word pairs once (see the pair queue above).
+The frames that an irregular pulse cuts or shortens, and the frame that loses a
+word, may lose their JC decision and their JC and MSI captures. Every other
+frame keeps them.
 
 At egress, the MFAS byte gets the system MFAS and the OMFI byte the system OMFI
 of the frame. The remaining processing uses the justification state, 64 bits
@@ -393,23 +409,27 @@ multiframe is offset from the system's, with any map.
 * A slot that is not moved keeps its three JC bytes.
 * For a moved slot, ``just_unit`` prefetches the state of s during the previous
   egress frame (after that frame's captures) and precomputes the encodings of
-  cm, cm + 1 and cm - 1 with their CRC. In the cycle of word 0 it compares
-  ``fill`` with the JC_THRESH register and selects cm + 1 when fill > T, cm - 1
-  when fill < -T, and cm otherwise, with II or DI set for the increment or
-  decrement. JC2 and JC3 follow in words 59 and 119. The state of s is written
-  back with fill reduced by the step sent, when the step is not zero. A source
-  with ``seen`` clear sends cm = 0 with no step. A slot is rewritten only when
-  the prefetch of the container's previous frame was made for the OMFI that
-  actually follows; otherwise (the first frame after reset or provisioning, or
-  after a SYS_MF load) its JC passes unchanged.
+  cm, cm + 1 and cm - 1 (modulo 2^14) with their CRC. In the cycle of word 0 it
+  compares ``fill`` with the JC_THRESH register and selects cm + 1 when
+  fill > T, cm - 1 when fill < -T, and cm otherwise, with II or DI set for the
+  increment or decrement. JC2 and JC3 follow in words 59 and 119. Once JC3
+  has left, the state of s is written back with fill reduced by the step sent,
+  when the step is not zero. A frame whose JC3 does not leave writes no step
+  back. A source with ``seen`` clear sends cm = 0 with no step. A slot is
+  rewritten only when the prefetch of the container's previous frame was made
+  for the OMFI that actually follows; otherwise (the first frame after reset or
+  provisioning, or after a SYS_MF load that breaks the OMFI sequence) its JC
+  passes unchanged.
 * The Cm sent is the stored received Cm plus the step. One ingress increment
   (100 to 101) therefore goes out as 102 with II and then as 101, which drains
   the fill.
-* Every frame's ingress JC is captured for slot k_in after JC3. With a good CRC,
+* Every frame's ingress JC, taken from its record, is captured for slot k_in
+  after JC3. With a good CRC,
   cm takes the received Cm, fill grows by the change from the previous cm when
   ``seen`` is set (saturating at -8192 and 8191), and ``seen`` is set. With a
   bad CRC the state is kept. ODU-AIS frames are neither rewritten nor
-  captured.
+  captured. Each state write belongs to the read of its own frame, so a frame
+  cut between the two writes nothing.
 
 PSI regeneration
 ----------------
@@ -417,7 +437,8 @@ PSI regeneration
 The PSI byte of an egress frame with system MFAS m is the PT register at m = 0,
 zero at m = 1, the ``msi`` field of source slot M[c][m - 2] for m from 2 to 81,
 and zero above. The ingress PSI byte of a frame with ingress MFAS from 2 to 81
-is captured into the ``msi`` field of slot m - 2 of its container. The egress
+is captured from the frame's record into the ``msi`` field of slot m - 2 of its
+container. The egress
 MSI is read at word 6, so it holds the captures of the container's earlier
 frames.
 
@@ -436,7 +457,8 @@ Slot map
 The 128x64 macro holds two maps, at entries 0 to 59 and 64 to 123. Entry byte
 i = 80c + k of a map is at word i / 8, byte i mod 8 (bits 8(i mod 8) + 7 to
 8(i mod 8)), and holds the source slot of egress slot k of container c in bits
-6 to 0. One map is active and the other is the shadow.
+6 to 0. A value of 80 to 127 is not allowed. One map is active and the other is
+the shadow.
 
 * Map writes are whole 64-bit words. The register port stages the word in
   MAP_WDATA_LO and MAP_WDATA_HI, and MAP_CMD writes it to a shadow word. No
@@ -485,7 +507,10 @@ Clocks and modes
      - every flop in scan shift
 
 ``clk_core_mux`` is a glitch-free mux with a falling-edge enable chain in each
-line domain, selected by ``mode_half``. Its output gate also takes ``scan_clk``
+line domain, selected by ``mode_half``. Each chain has two stages and an
+enable. A chain starts only while every flop of the other chain is low, and its
+enable rises only when both stages hold the request, so a start whose request
+has gone never reaches the output gate. Its output gate also takes ``scan_clk``
 when ``scan_mode`` is high, so ln6, ln3 and scan meet in one AO222 level. The
 mux output leaves the block as ``core_clk`` for the framer, the fabric adapter
 and the frame-pulse source, and feeds the root clock gates (ICGx4 or larger, one
@@ -510,7 +535,9 @@ Mode switch
 4. The carried containers keep frame and multiframe lock, their justification
    state and their BIP history through the gap. Their egress follows the new
    schedule from the first system frame that starts after the switch, and is
-   correct again within two frames.
+   correct again within two frames. A ``mode_half`` change undone within the
+   handover counts as two switches, and the carried containers are correct
+   again within two frames of the second.
 5. HALF to FULL is the same in reverse. A returning container (3 to 5),
    provisioned once FULL runs, needs frame search (2 frames), multiframe lock
    (2 frames) and its first assigned frame, so its egress carries data within
@@ -546,17 +573,20 @@ synchronized reset as a synchronous reset.
 A core reset never holds the core clock off. It reaches each mux chain through a
 synchronizer in that line clock, which acts on the low phase, so the selected
 clock runs again within a few line cycles while the reset is still low. After
-``core_rst_n`` has been low for 16 ``cfg_clk`` cycles, the enable of the
+``core_rst_n`` has been low for 16 ``cfg_clk`` cycles, the enable chain of the
 unselected source is cleared asynchronously. A HALF card whose ``ln6`` is
-stopped with its enable flop at one therefore still starts. The 16 cycles are
-far longer than a running line clock needs to disable itself, so the clear
-never cuts a pulse. The 32-cycle minimum covers that count, the reset
+stopped with its enable flop at one therefore still starts. Each chain has its
+own count, and ``mode_half`` resets the count and the clear of the chain it
+selects at once, however briefly it selects it. The clear then leaves a chain
+before the chain can start, and comes back only after 13 cycles of core reset
+from the end of the selection. That is far longer than a running line clock
+needs to disable itself, so the clear never cuts a pulse. The 32-cycle minimum covers that count, the reset
 synchronizers and about 100 core cycles of synchronous reset at ln3 (99 when
 ln6 is stopped).
 
 A core reset makes ``core_clk`` miss exactly two cycles of the selected line
-clock soon after ``core_rst_n`` falls, because the reset empties both enable
-chains for one low phase. The clock then runs on while the reset is low. A mode
+clock soon after ``core_rst_n`` falls, because the reset empties the second
+stage and the enable of both chains for one low phase. The clock then runs on while the reset is low. A mode
 change hands over to the other line clock within eight ln3 cycles (13 ns).
 
 No port accepts a transfer while the logic behind it is in reset. The
@@ -849,6 +879,9 @@ pins (``just_unit`` has one stage and ``egr_oh`` two).
    * - ``rd_mfas_in``, ``rd_omfi_in``
      - 8, 7
      - ingress MFAS and OMFI of the container frame
+   * - ``rd_jc_in``, ``rd_psi_in``
+     - 24, 8
+     - ingress JC1 to JC3 and PSI byte of the container frame, from its record
 
 Configuration and status (``cfg_regs`` core side)
 -------------------------------------------------

@@ -38,6 +38,11 @@ def client_msi(c, slot):
     return hm.msi_byte((c * 13 + slot // 8) % 80)
 
 
+def slot_msi(c, slot):
+    """A different MSI byte for every slot of a container."""
+    return hm.msi_byte((c * 29 + slot * 11) % 128)
+
+
 def port3_msi(c, slot):
     if c == 2 and 1 <= slot <= 8:
         return hm.msi_byte(3)
@@ -256,39 +261,63 @@ def half():
 
 
 def switch():
-    """FULL to HALF and back at D_MAX, the last carried container one row early."""
+    """FULL to HALF and back at D_MAX, the last carried container one row early.
+
+    The carried containers run ahead of the system multiframe, so every slot is
+    rewritten from the state captured two frames earlier. Sixteen switches, four
+    at D_MAX and twelve at DELAY 60, each come 8 to 22 ns after the JC3 word of a
+    carried container, in both directions and in frames of both parities, and the
+    captures of the frame in egress at a switch are used in the first frame that
+    is checked again. The run ends in HALF with short pulses of mode_half low."""
     need_even_count("switch")
-    frames = 34
+    frames = 93
     sc = Scenario("switch", frames, seed=37)
     carried = hm.C // 2
     offsets = [40, 150][:carried - 1] + [hm.LARGEST_OFFSET - 6] + [100, 220, 300][:hm.C - carried]
+    leads = [2] * carried + [0] * (hm.C - carried)
     config(sc, delay=hm.D_MAX, mf=(20, 20))
     cm = constant_cm(sc.seed)
     for c in range(hm.C):
         count = frames + 2 if c < carried else 9
-        sc.place_frames(c, 0, count, offsets[c], r=PHASES[c], mf0=20, om0=20, cm=cm, msi=client_msi)
+        sc.place_frames(c, 0, count, offsets[c], r=PHASES[c], mf0=20 + leads[c], om0=20 + leads[c], cm=cm,
+                        msi=client_msi)
     sc.write(sc.at(8, 10), "PROV", half_containers())
-    sc.mode_switch(sc.at(10, 700), True)
-    sc.read(sc.at(15, 20), "MODE", 1, 0x3)
-    sc.mode_switch(sc.at(20, 700), False)
-    sc.write(sc.at(22, 10), "PROV", all_containers())
-    round_start = sc.fp(24) // hm.C + 10
+    starts = (10, 13, 17, 20, 27, 30, 34, 37, 40, 44, 47, 50, 54, 57, 60, 63)
+    for i, n in enumerate(starts):
+        if n == 27:
+            sc.write(sc.at(23, 10), "DELAY", 60)
+        sc.mode_switch(after_jc3(sc, i % carried, n, 8 + 14 * i // (len(starts) - 1)), i % 2 == 0)
+    sc.read(sc.at(12, 20), "MODE", 1, 0x3)
+    sc.write(sc.at(67, 10), "PROV", all_containers())
+    round_start = sc.fp(69) // hm.C + 10
     for c in range(carried, hm.C):
         q0 = sc.streams[c].segments[-1].q_start + sc.streams[c].segments[-1].words + 5000 + 100 * c
-        mf0 = (20 + 25) % 256
-        sc.place_frames(c, 25, frames - 23, offsets[c] - 30, r=PHASES[c] + 3, mf0=mf0, om0=mf0 % 80,
+        mf0 = (20 + 70) % 256
+        sc.place_frames(c, 70, 13, offsets[c] - 30, r=PHASES[c] + 3, mf0=mf0, om0=mf0 % 80,
                         cm=cm, msi=client_msi, round_start=round_start, q_start=q0)
-    sc.read(sc.at(26, 20), "MODE", 0, 0x3)
-    clear_sticky(sc, sc.at(24, 20))
-    read_sticky(sc, sc.at(32, 20), containers=range(carried))
-    read_status(sc, sc.at(32, 20))
+    sc.read(sc.at(71, 20), "MODE", 0, 0x3)
+    clear_sticky(sc, sc.at(69, 20))
+    read_sticky(sc, sc.at(77, 20), containers=range(carried))
+    read_status(sc, sc.at(77, 20))
     steady_marks(sc, 5, 8, hm.D_MAX)
+    # back to HALF, then pulses of mode_half low
+    sc.write(sc.at(79, 10), "PROV", half_containers())
+    sc.mode_switch(after_jc3(sc, 1, 81, 18), True)
+    sc.mode_pulses(sc.at(87, 200), 240, 26000, 1300, 6000, 1630)
     return sc
+
+
+def after_jc3(sc, c, n, late_ns):
+    """The unit late_ns after the ingress of the JC3 word of the frame that
+    container c carries for pulse n, for a stream placed from pulse 0."""
+    frame = sc.streams[c].frames[n]
+    t = sc.word_time(c, (frame.pos + hm.POS_JC3) // hm.WORD_BYTES)
+    return t + round(late_ns / hm.FULL_CYCLE_NS)
 
 
 def resets():
     """Core and cfg resets, alone and together, at their shortest, in mid-traffic."""
-    frames = 80
+    frames = 108
     sc = Scenario("resets", frames, seed=41)
     # a word just before and just after the synchronized reset ends
     sc.special(None, 7, 32, 3, 0)
@@ -344,7 +373,28 @@ def resets():
     sc.read(u(66, 20), "ERR")
     read_status(sc, u(67, 20))
     sc.read(u(68, 20), "PT", 0x21)
+    # mode changes during core resets, then short mode_half pulses, on three containers
+    sc.write(u(70, 10), "PROV", half_containers())
+    end = mux_resets(sc, u(72, 100))
+    sc.mode_pulses(end + 9 * hm.PERIOD, 240, 26000, 1300, 3000, 1630)
     return sc
+
+
+# CLOCK MUX
+def mux_resets(sc, u, spacing=620):
+    """Core resets of 40 cfg cycles, back to back from u, each with one mode change.
+
+    The change comes 5 to 17 ns before the 16th cfg edge after the fall, where the
+    clear of the unselected chain is set, or 18 to 40 cycles after the fall, while
+    it is held. The list runs twice with the mode flipping at every reset, so each
+    time is taken in both directions, and the last reset returns to the first mode."""
+    times = [(16, 5000 + 750 * j) for j in range(17)] + [(edge, 3000) for edge in (19, 23, 27, 31, 35, 40)]
+    half = sc.half_at(u)
+    for edge, offset in times + times:
+        half = not half
+        sc.reset_switch(u, 40, edge, offset, half)
+        u += spacing
+    return u
 
 
 def errors():
@@ -395,11 +445,18 @@ def mfoffset():
     Slots first seen in frames 8 to 12 change Cm once, so that the decision two
     multiframes on shows whether the step sent in between was written back.
     Frames 20 and 101 carry a Cm under a bad CRC, the first for a slot not yet
-    seen, the second for a seen one."""
+    seen, the second for a seen one.
+
+    Two early pulses cut container 4's egress frame, once between the MSI read
+    and write of slot 0 and once between the JC read and write, and leave every
+    container but the last outside the offset window until a late pulse brings
+    them back. Each late pulse takes one frame off every container's lead.
+    Containers 2 to 4 start their frames 2, 1 and 0 cycles before the pulse,
+    and one of them has its STATUS read just after every pulse."""
     frames = 256
     sc = Scenario("mfoffset", frames, seed=67)
     config(sc, mf=(190, 40))
-    leads = (1, 77, 5, 40, 2, 17)
+    leads = (3, 77, 5, 40, 4, 17)
     steps = {}
     for c in range(3):
         for slot in range(0, 80, 3):
@@ -415,10 +472,16 @@ def mfoffset():
         schedule[(c, first[3])] = [3000, 14000, 3001]        # fill held at 8191
         schedule[(c, first[4])] = [14000, 3000, 13999]       # fill held at -8192
     cm = scheduled_cm(sc.seed, steps, schedule)
-    standard_streams(sc, frames + 2, 190, 40, leads=leads, cm=cm)
+    standard_streams(sc, frames + 2, 190, 40, leads=leads, cm=cm, offsets=(40, 100, 0, 0, 0, 340))
     for c in range(hm.C):
         bad_crc(sc, c, 20)
         bad_crc(sc, c, 101, -700)
+    sc.pulse_shift[65] = -326
+    sc.pulse_shift[71] = 326
+    sc.pulse_shift[150] = -704
+    sc.pulse_shift[156] = 704
+    for n in range(8, frames - 5):
+        sc.read(sc.at(n, 30), hm.status_addr(2 + n % 3))
     clear_sticky(sc, sc.at(6, 20))
     read_sticky(sc, sc.at(frames - 4, 20))
     read_status(sc, sc.at(frames - 4, 20))
@@ -434,11 +497,18 @@ def mapped_word(m, word):
 
 
 def map_case():
-    """Two swaps in a row, a map write as the first takes effect, a move in frame 0."""
-    frames = 24
+    """Two swaps in a row, a map write as the first takes effect, a move in frame 0;
+    then in FULL and in HALF a swap decided before a SYS_MF load that skips the
+    multiframe boundary, which waits for the next frame with OMFI 0."""
+    frames = 52
     sc = Scenario("map", frames, seed=79)
     config(sc, mf=(60, 70))
-    standard_streams(sc, frames + 2, 60, 70, leads=(6, 1, 0, 3, 0, 0))
+    leads = (6, 1, 0, 3, 0, 0)
+    carried = hm.C // 2
+    standard_streams(sc, frames + 2, 60, 70, leads=leads, containers=range(carried))
+    for c in range(carried, hm.C):
+        sc.place_frames(c, 0, 34, OFFSETS[c], r=PHASES[c], mf0=60 + leads[c], om0=70 + leads[c],
+                        cm=constant_cm(sc.seed), msi=client_msi)
     m1 = hm.identity_map()
     m1[1][62], m1[1][70] = 70, 62     # PSI at MFAS 64 and 72 follows the map
     m1[0][0] = 5                      # frame 0 of container 0 takes slot 5
@@ -469,30 +539,116 @@ def map_case():
     sc.map_read(sc.at(17, 400), word, active=True)
     clear_sticky(sc, sc.at(6, 20))
     read_sticky(sc, sc.at(22, 20))
+
+    # FULL: source k + 1 for containers 0 and 2
+    m3 = [row[:] for row in m2]
+    for c in (0, 2):
+        m3[c] = [(k + 1) % 80 for k in range(80)]
+    for word in list(range(10)) + list(range(20, 30)):
+        sc.map_write(sc.at(18, 100), word, mapped_word(m3, word))
+    swap_across_load(sc, 25, 5, 70)
+
+    # HALF: source k + 2 for container 2
+    sc.write(sc.at(34, 10), "PROV", half_containers())
+    sc.mode_switch(sc.at(36, 700), True)
+    m4 = [row[:] for row in m3]
+    m4[2] = [(k + 2) % 80 for k in range(80)]
+    for word in range(20, 30):
+        sc.map_write(sc.at(37, 100), word, mapped_word(m4, word))
+    swap_across_load(sc, 41, 20, 70)
     return sc
 
 
+def swap_across_load(sc, n, omfi, mfas):
+    """OMFI 77 at frame n and a swap decided at OMFI 79; a SYS_MF load then starts
+    the next frame at `omfi`, and a second load reaches OMFI 79 four frames later,
+    so that the swap takes effect in frame n + 8. The sources of the frames
+    between have been captured, and their PSI bytes differ between the maps."""
+    reload_sys_mf(sc, n, mfas - 5, 77)
+    sc.write(sc.at(n + 1, 20), "MAP_SWAP", 1)
+    reload_sys_mf(sc, n + 3, mfas, omfi)
+    for k in (4, 6):
+        sc.read(sc.at(n + k, 20), "MAP_STATUS", mask=0x106)
+    reload_sys_mf(sc, n + 7, mfas + 10, 79)
+    sc.read(sc.at(n + 9, 20), "MAP_STATUS", mask=0x106)
+
+
 def delay():
-    """D_MIN and D_MAX, each with round robin and with rounds permuted."""
-    frames = 30
+    """D_MIN and D_MAX, each with round robin and with rounds permuted; then DELAY
+    changes in FULL and in HALF while frames send justification steps, a late
+    pulse in each mode, and a core reset in HALF with DELAY away from its reset
+    value.
+
+    Each container's multiframe runs one frame ahead, so every slot is moved and
+    its source was captured in the frame before. From frame 86 on, containers 1
+    to 5 send a step in every frame until the late pulse. Container 0 takes every
+    slot from source slot 8, whose Cm moves by 32 at frame 87, so its steps after
+    that add up to exactly 32 however they fall."""
+    frames = 130
     sc = Scenario("delay", frames, seed=83)
     config(sc, delay=hm.D_MIN, mf=(0, 0))
     sc.eras.append(hm.Era(sc.fp(8) // hm.C, False, hm.permuted_patterns(9, 7)))
     sc.eras.append(hm.Era(sc.fp(16) // hm.C, False, hm.rr_pattern()))
     sc.eras.append(hm.Era(sc.fp(23) // hm.C, False, hm.permuted_patterns(13, 11)))
-    standard_streams(sc, frames + 2, 0, 0, offsets=spread_offsets(20, hm.LARGEST_OFFSET - 10))
+    sc.eras.append(hm.Era(sc.fp(100) // hm.C, False, hm.rr_pattern()))
+    source, change = 8, 32
+    a = cm_table(sc.seed)[(0, source)]
+    steps = {(c, slot): 3 for c in range(1, hm.C) for slot in range(80)}
+    cm = scheduled_cm(sc.seed, steps, {(0, source): [a, a + change]})
+    offsets = spread_offsets(20, hm.LARGEST_OFFSET - 10)
+    carried = hm.C // 2
+    standard_streams(sc, frames + 2, 0, 0, leads=[1] * hm.C, offsets=offsets, cm=cm,
+                     containers=range(carried))
+    for c in range(carried, hm.C):
+        sc.place_frames(c, 0, 102, offsets[c], r=PHASES[c], mf0=1, om0=1, cm=cm, msi=client_msi)
     sc.write(sc.at(14, 5), "DELAY", hm.D_MAX)
     clear_sticky(sc, sc.at(3, 20))
     read_sticky(sc, sc.at(28, 20))
     sc.check_latency = True
-    steady_marks(sc, 5, frames, hm.D_MIN)
+    steady_marks(sc, 5, 30, hm.D_MIN)
+
+    # decreases of 95, 1, 3, 6, 11 and 12 cycles, with an increase of 30 to
+    # climb back, then the source map of container 0 from frame 80
+    sc.write(sc.at(31, 5), "DELAY", 35)
+    for n, d in ((38, 34), (41, 31), (44, 25), (47, 55), (50, 44), (53, 32)):
+        sc.write(sc.at(n - 1, 5), "DELAY", d)
+    m = hm.identity_map()
+    m[0] = [source] * 80
+    for word in range(10):
+        sc.map_write(sc.at(60, 20), word, mapped_word(m, word))
+    sc.write(sc.at(75, 20), "MAP_SWAP", 1)
+
+    # FULL: increases of 57, 21 and 6 cycles and a decrease, each written early
+    # in the frame before, then a pulse 56 cycles late, whose short frame ends
+    # after nine or ten words of each container
+    for n, d in ((90, 89), (93, 110), (96, 116), (99, 48)):
+        sc.write(sc.at(n - 1, 5), "DELAY", d)
+    sc.pulse_shift[101] = 56
+
+    # HALF: two increases and a decrease, then a late pulse, and two decreases
+    # of one cycle, the first of which leaves every slot in place
+    sc.write(sc.at(102, 10), "PROV", half_containers())
+    sc.mode_switch(sc.at(104, 700), True)
+    for n, d in ((108, 100), (111, 124), (114, 30)):
+        sc.write(sc.at(n - 1, 5), "DELAY", d)
+    sc.pulse_shift[116] = 56
+    for n, d in ((119, 29), (122, 28)):
+        sc.write(sc.at(n - 1, 5), "DELAY", d)
+    sc.step_checks = {c: [86, 100] for c in range(1, hm.C)}
+    sc.step_checks[0] = [86, 126]
+    sc.conserved_steps = {0: [(86, 126)]}
+
+    # the first frame provisioned after a core reset runs on DELAY 28
+    sc.core_reset(sc.at(126, 100), 32)
+    reload_sys_mf(sc, 128, 0, 0)
     return sc
 
 
 def msi():
     """One client on slots 1 to 8 of container 2, tributary port 3, identity map,
-    on a FULL card whose ln3 never runs."""
-    frames = 18
+    on a FULL card whose ln3 never runs; at the end a DELAY increase and a core
+    reset, after which the first provisioned frame runs on DELAY 100."""
+    frames = 23
     sc = Scenario("msi", frames, seed=97)
     sc.stopped_clock = "ln3"
     config(sc, mf=(251, 0))
@@ -501,6 +657,9 @@ def msi():
         sc.place_frames(c, 0, frames + 2, OFFSETS[c], r=PHASES[c], mf0=253, om0=0, cm=cm, msi=port3_msi)
     clear_sticky(sc, sc.at(3, 20))
     read_sticky(sc, sc.at(16, 20))
+    sc.write(sc.at(15, 5), "DELAY", 100)
+    sc.core_reset(sc.at(19, 100), 32)
+    reload_sys_mf(sc, 21, 0, 0)
     return sc
 
 
@@ -511,7 +670,12 @@ def search():
     Every ten frames each container slips to a new offset, so its FAS moves while
     it is in frame, and it acquires the new offset after five misses. A few of
     those candidates are followed by a miss. Slips go alternately later and
-    earlier, which keeps the frames inside the offset window."""
+    earlier, which keeps the frames inside the offset window.
+
+    At the end container 0 is deprovisioned and provisioned again, and its framer
+    steps the multiframe back so that the first frame in frame carries the MFAS
+    and OMFI that the earlier tracking expects next. The locks must still wait
+    for the fourth frame."""
     per = -(-hm.WORD_BYTES // hm.C)
     spacing = 10
     order = offset_order(113)
@@ -526,7 +690,7 @@ def search():
             n += spacing + (2 if failed else 0)
         plans.append(plan)
         end = max(end, n)
-    frames = end + 4
+    frames = end + 18
     sc = Scenario("search", frames, seed=101)
     config(sc, mf=(30, 30))
     cm = constant_cm(sc.seed)
@@ -539,32 +703,106 @@ def search():
             if failed:
                 candidate = n + 4 if later else n + 5
                 corrupt_fas(sc, c, candidate + 1, 1)
+    reacquire_on_stale_multiframe(sc, 0, end + 4, all_containers())
     clear_sticky(sc, sc.at(3, 20))
     read_sticky(sc, sc.at(frames - 3, 20))
     read_status(sc, sc.at(frames - 3, 20))
     return sc
 
 
-def fplate():
-    """Every container at full load, and one system frame pulse ten cycles late.
+def reacquire_on_stale_multiframe(sc, c, n, prov):
+    """Container c deprovisioned from frame n + 1 and provisioned again from n + 3.
 
-    The free-running wrap starts a frame and the late pulse a second, short one,
-    so every container's word pairs break once while the write slots are all in
-    use."""
-    frames = 24
+    The framer renumbers its multiframe so that the first frame in frame after
+    the return carries the successors of the last MFAS and OMFI bytes that the
+    tracker saw. The lock bits are read between the third and the fourth frame's
+    bytes of the new acquisition."""
+    sc.write(sc.at(n, 10), "PROV", prov & ~(1 << c))
+    sc.write(sc.at(n + 2, 10), "PROV", prov)
+    stream = sc.streams[c]
+    frames = stream.frames
+
+    def byte_time(f, pos):
+        return sc.word_time(c, (f.pos + pos) // hm.WORD_BYTES) or 10**12
+
+    last_mfas = max(i for i, f in enumerate(frames) if byte_time(f, hm.POS_MFAS) < sc.fp(n + 1))
+    last_omfi = max(i for i, f in enumerate(frames) if byte_time(f, hm.POS_OMFI) < sc.fp(n + 1))
+    in_frame = 1 + min(i for i, f in enumerate(frames) if byte_time(f, 5) > sc.fp(n + 3) + 8)
+    mfas = frames[last_mfas].mfas + 1 - in_frame
+    omfi = frames[last_omfi].omfi + 1 - in_frame
+    for i in range(last_omfi + 1, len(frames)):
+        if i > last_mfas:
+            frames[i].mfas = (mfas + i) % 256
+        frames[i].omfi = (omfi + i) % 80
+    stream._cache.clear()
+    sc.read_locks(sc.at(n + 6, 700), c)
+    sc.read_locks(sc.at(n + 7, 400), c)
+
+
+def fplate():
+    """Every container at full load, with system frame pulses late and early.
+
+    Pulses 10 and 56 cycles late each start a short frame after the free-running
+    wrap, which takes the container frames that started before the wrap, so the
+    frame of the late pulse carries ODU-AIS. A pulse 1,000 cycles early ends a frame
+    before the records of the next one are cleared, and one 434 cycles early brings
+    the pulses back onto the containers' frames. Every slot is moved and each
+    has its own MSI, so a capture from a frame sent twice would show in the PSI."""
+    frames = 44
     sc = Scenario("fplate", frames, seed=71)
     config(sc, mf=(0, 0))
-    standard_streams(sc, frames + 2, 0, 0)
+    standard_streams(sc, frames + 2, 0, 0, leads=(5, 6, 7, 8, 9, 10), msi=slot_msi)
     sc.pulse_shift[10] = 10
+    sc.pulse_shift[20] = 56
+    sc.pulse_shift[30] = -1000
+    sc.pulse_shift[35] = -434
     clear_sticky(sc, sc.at(3, 20))
     sc.read(sc.at(12, 20), "ERR", 0x2, 0x3)
+    read_sticky(sc, sc.at(27, 20))
     read_status(sc, sc.at(frames - 3, 20))
+    return sc
+
+
+def pulses():
+    """HALF with irregular system frame pulses, every slot moved.
+
+    Containers 0 to 2 start their frames 2, 1 and 0 ln3 cycles before their
+    pulses, and one of them has its STATUS read just after every pulse. A pulse
+    56 cycles late starts a short frame, and one 56 cycles early puts the pulses
+    back. A pulse 1,000 cycles early ends a frame before the records of the next
+    are cleared, and one 434 cycles early puts the pulses back onto the
+    containers' frames. Pulses 326 and 708 cycles early cut the egress frames
+    close to the state writes of the MSI and the JC captures, each followed by
+    a late pulse six frames on. Container 2's frame cut first has MFAS 2, and
+    its lead of 518 frames is 6 on the MFAS and 38 on the OMFI, so its slot 0
+    has been captured by then. At the end container 0 acquires again on
+    the multiframe that its earlier tracking expects."""
+    need_even_count("pulses")
+    frames = 98
+    sc = Scenario("pulses", frames, half=True, seed=131)
+    carried = range(hm.C // 2)
+    config(sc, prov=half_containers(), mf=(192, 5))
+    standard_streams(sc, frames + 2, 192, 5, leads=(12, 5, 518), offsets=(0, 0, 0),
+                     containers=carried, msi=slot_msi)
+    sc.pulse_shift[40] = 56
+    sc.pulse_shift[44] = -56
+    sc.pulse_shift[50] = -1000
+    sc.pulse_shift[54] = -434
+    sc.pulse_shift[62] = -326
+    sc.pulse_shift[68] = 326
+    sc.pulse_shift[74] = -708
+    sc.pulse_shift[80] = 708
+    for n in range(6, frames - 3):
+        sc.read(sc.at(n, 30), hm.status_addr(n % 3))
+    reacquire_on_stale_multiframe(sc, 0, 86, half_containers())
+    clear_sticky(sc, sc.at(3, 20))
+    read_sticky(sc, sc.at(frames - 3, 20), containers=carried)
     return sc
 
 
 SCENARIOS = {"workload": workload, "half": half, "switch": switch, "resets": resets,
              "errors": errors, "mfoffset": mfoffset, "map": map_case, "delay": delay, "msi": msi,
-             "search": search, "fplate": fplate}
+             "search": search, "fplate": fplate, "pulses": pulses}
 
 
 def build(name):

@@ -13,6 +13,7 @@ EGRESS_LATENCY = 13
 LATE_PULSE = 3              # FULL cycles after a wrap that a pulse may still restart it
 FAS = bytes([0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28])
 CFG_CYCLE = 10.0 / 0.8143
+FULL_CYCLE_NS = 0.8143
 
 # A register effect reaches the core between LAT_MIN and LAT_MAX FULL cycles
 # after the bench starts the transfer: a cfg edge and up to four cycles to
@@ -23,6 +24,8 @@ COPY_CYCLES = 614
 LAT_MIN = 30
 LAT_MAX = 65 + COPY_CYCLES
 OP_CYCLES = 130
+# A lock bit follows its multiframe byte within this many cycles
+LOCK_MARGIN = 20
 
 # REGISTER MAP
 REG = {
@@ -332,6 +335,9 @@ class Scenario:
         self.stopped_clock = None     # a line clock that never runs: "ln6" or "ln3"
         self.check_latency = False
         self.stop_at = None
+        self.mux_events = []          # bench lines of the clock mux tests, by unit
+        self.quiet_modes = set()      # mode changes that a mux event line makes
+        self.pulse_trains = []        # spans of short mode_half pulses
 
     # time
     def fp(self, n):
@@ -385,6 +391,13 @@ class Scenario:
         (self.init if u is None else self.ops).append(op)
         return op
 
+    def read_locks(self, u, c):
+        """STATUS c, checked for the MFAS and OMFI lock bits alone, at the time that
+        each frame's multiframe bytes set or clear them."""
+        op = self.read(u, status_addr(c), mask=0x6)
+        op.locks = True
+        return op
+
     def map_write(self, u, word, value):
         self.write(u, "MAP_WDATA_LO", value & M32)
         self.write(u, "MAP_WDATA_HI", value >> 32)
@@ -397,6 +410,24 @@ class Scenario:
 
     def mode_switch(self, u, half):
         self.mode_events.append((u, half))
+
+    def reset_switch(self, u, cycles, edge, offset_ps, half):
+        """Core reset from u with mode_half set offset_ps before the edge-th cfg
+        rising edge after the fall. The model takes the change half a cfg cycle
+        early, as the first edge comes 0 to 10 ns after the fall."""
+        u = int(round(u))
+        self.core_reset(u, cycles, emit=False)
+        t = u + (edge * 10.0 - offset_ps / 1000.0 - 5.0) / FULL_CYCLE_NS
+        self.mode_events.append((t, half))
+        self.quiet_modes.add((t, half))
+        self.mux_events.append((u, f"C {u} {cycles} {edge} {offset_ps} {int(half)}"))
+
+    def mode_pulses(self, u, count, spacing_ps, low_ps, high_ps, ln3_ps):
+        """Short pulses of mode_half away from its level and back; the data from the
+        first pulse on is left unchecked."""
+        u = int(round(u))
+        self.mux_events.append((u, f"D {u} {count} {spacing_ps} {low_ps} {high_ps} {ln3_ps}"))
+        self.pulse_trains.append((u, u + (count + 1) * spacing_ps / 1000.0 / FULL_CYCLE_NS))
 
     def core_reset(self, u, cycles=32, phase=0, emit=True):
         self.core_resets.append((u, cycles, phase if emit else -1))
@@ -447,12 +478,12 @@ class Scenario:
 # VARIANTS
 VARIANT_AXES = {
     "lat": ("min", "max"),          # register effect and status age
-    "lockref": ("cand", "if"),      # multiframe tracking from the candidate or from IF
     "oof5": ("keep", "drop"),       # frame of the fifth FAS miss still aligned or not
     "cap": ("locked", "aligned"),   # JC and MSI capture for locked or for aligned frames
     "psi": ("prefetch", "late"),    # MSI read for the PSI a frame ahead or at word 179
     "pf": (185, 238),               # word of the previous egress frame at which state is prefetched
     "rst": ("early", "late"),       # end of a core reset as the trackers see it
+    "assign": ("pulse", "phase"),   # offset window before the actual pulse or before the predicted frame start
 }
 
 
@@ -521,6 +552,9 @@ class Tracked:
     omfi_pred: int = None
     oof_here: bool = False
     assigned: int = None
+    t_mfas: float = 0
+    mfas_lock_after: bool = False
+    omfi_lock_after: bool = False
 
 
 @dataclass
@@ -696,21 +730,42 @@ class Sim:
         self.map_reads = {}
         self.swaps = []
         self.pending_log = []
+        decided = False
+        waiting = []
+
+        def map_command(t, op):
+            addr, data = op.args
+            word = data & 0x3F
+            if data & 0x100:
+                map_apply_word(banks[1 - active], word, wdata[0] | (wdata[1] << 32))
+            else:
+                bank = active if data & 0x200 else 1 - active
+                self.map_reads[op.index] = map_word_value(banks[bank], word)
+
         for t, _, kind, arg in events:
             if kind == "reset":
                 banks = [identity_map(), identity_map()]
                 active = 0
-                pending = False
+                pending = decided = False
+                waiting.clear()
                 self.map_bank.append((t, active, pending))
             elif kind == "frame":
+                # A decided swap waits for a frame with system OMFI 0, even when a
+                # SYS_MF load has moved the multiframe on after the decision.
+                mf = self.sysmf[arg]
+                if decided and mf is not None and mf[1] == 0:
+                    pending = decided = False
+                    active = 1 - active
+                    banks[1 - active] = [row[:] for row in banks[active]]
+                    self.swaps.append(arg)
+                    self.map_bank.append((self.fp[arg], active, pending))
+                    for op in waiting:
+                        map_command(t, op)
+                    waiting.clear()
                 self.map_active[arg] = [row[:] for row in banks[active]]
             elif kind == "decide":
                 if pending:
-                    pending = False
-                    active = 1 - active
-                    banks[1 - active] = [row[:] for row in banks[active]]
-                    self.swaps.append(arg + 1)
-                    self.map_bank.append((self.fp[arg + 1], active, pending))
+                    decided = True
             else:
                 addr, data = arg.args
                 if addr == 0x020:
@@ -720,12 +775,11 @@ class Sim:
                 elif self.in_reset(t):
                     self.err_events.append((t, "cmd_dropped"))
                 elif addr == 0x028:
-                    word = data & 0x3F
-                    if data & 0x100:
-                        map_apply_word(banks[1 - active], word, wdata[0] | (wdata[1] << 32))
+                    # a command while busy waits for the copy into the new shadow
+                    if decided:
+                        waiting.append(arg)
                     else:
-                        bank = active if data & 0x200 else 1 - active
-                        self.map_reads[arg.index] = map_word_value(banks[bank], word)
+                        map_command(t, arg)
                 elif addr == 0x02C and data & 1:
                     pending = True
                     self.map_bank.append((t, active, pending))
@@ -777,10 +831,12 @@ class Sim:
             return None
         t_jc = self.time_of_byte(c, pos + POS_JC3)
         t_psi = self.time_of_byte(c, pos + POS_OMFI)
+        t_mfas = self.time_of_byte(c, pos + POS_MFAS)
         return Tracked(c, pos, t_fas, t_start,
                        10**12 if t_jc is None else t_jc,
                        10**12 if t_psi is None else t_psi,
-                       self.sc.streams[c].fas_match(pos))
+                       self.sc.streams[c].fas_match(pos),
+                       t_mfas=10**12 if t_mfas is None else t_mfas)
 
     @staticmethod
     def new_mf():
@@ -810,6 +866,8 @@ class Sim:
                 if s["run"] >= 2:
                     s.update(locked=True, pred=value, bad=0)
             s["prev"] = value
+        tr.mfas_lock_after = mf["mfas"]["locked"]
+        tr.omfi_lock_after = mf["omfi"]["locked"]
 
     def track(self, c):
         """Frame search, tracking and multiframe lock of container c."""
@@ -839,9 +897,6 @@ class Sim:
                     if cand is None:
                         break
                     tr = self.make_tracked(c, cand.pos)
-                    mf = self.new_mf()
-                    if self.v["lockref"] == "cand":
-                        self.mf_step(mf, tr)
                     tr.mfas_lock = tr.omfi_lock = False
                     out.append(tr)
                     nxt = self.make_tracked(c, cand.pos + FRAME_BYTES)
@@ -857,8 +912,9 @@ class Sim:
                     if last_offset is not None and offset != last_offset:
                         self.alarm_events[c].append((nxt.t_fas, "realign"))
                     last_offset = offset
-                    if self.v["lockref"] == "if":
-                        mf = self.new_mf()
+                    # Only frames in frame count, so the IF frame is the base of
+                    # the multiframe locks, whatever earlier tracking expected.
+                    mf = self.new_mf()
                     self.mf_step(mf, nxt)
                     out.append(nxt)
                     cur = nxt
@@ -935,19 +991,53 @@ class Sim:
     def assign(self, c, tracked):
         by_frame = {}
         for tr in tracked:
-            n = self.frame_after(tr.t_start - 1)
-            gap = self.fp[n] - tr.t_start if n < len(self.fp) else None
-            if gap is not None and gap <= LARGEST_OFFSET:
+            n, gap = self.assign_frame(tr.t_start)
+            if gap is not None:
                 tr.assigned = n
-                by_frame[n] = tr
+                if n is not None:
+                    by_frame[n] = tr
                 if gap < 4 or gap > LARGEST_OFFSET - 4:
                     self.warnings.append(f"c{c} frame at {tr.pos} is {gap} cycles from the window edge")
             elif tr.in_frame and tr.mfas_lock and tr.omfi_lock:
                 self.alarm_events[c].append((tr.t_start, "offset"))
         return by_frame
 
+    def frame_starts(self):
+        """Every system frame start as (time, frame); a short frame that a late
+        pulse cuts off after a free-running wrap has no frame number."""
+        starts = [(u, n) for n, u in enumerate(self.fp)]
+        for n in range(1, len(self.fp)):
+            if self.late_pulse(n):
+                starts.append((self.fp[n - 1] + PERIOD, None))
+        return sorted(starts, key=lambda s: s[0])
+
+    def assign_frame(self, t_start):
+        """System frame of a container frame and the gap to its start. The window
+        ends at the next frame start, a free-running wrap included, and a frame
+        assigned to a short frame is never sent. Read by the phase count, the
+        window opens 60C cycles before the start that it predicts, one period
+        after the last one, so a pulse that comes early finds no frame that
+        started before that."""
+        if not hasattr(self, "starts"):
+            self.starts = self.frame_starts()
+        times = [u for u, _ in self.starts]
+        i = bisect.bisect_left(times, t_start)
+        if i >= len(times):
+            return None, None
+        u, n = self.starts[i]
+        opens = u
+        if self.v["assign"] == "phase" and i:
+            opens = times[i - 1] + PERIOD
+        if u - t_start > LARGEST_OFFSET or opens - t_start > LARGEST_OFFSET:
+            return None, None
+        return n, u - t_start
+
     def frame_half(self, n):
         return self.sc.half_at(self.fp[n] - 30)
+
+    def egress_reaches(self, n, c, w):
+        """Word w of container c leaves before frame n + 1 starts at egress."""
+        return n + 1 >= len(self.fp) or self.egress_time(n, c, w) < self.egress_time(n + 1, 0, 0)
 
     def egress_time(self, n, c, w):
         d = self.delay[n]
@@ -1001,7 +1091,12 @@ class Sim:
                 ok_jc = tr.in_frame and tr.omfi_lock
                 ok_msi = tr.in_frame and tr.mfas_lock
             else:
-                ok_jc = ok_msi = id(tr) in aligned
+                # An early pulse can cut the egress frame before the word that writes
+                # a capture back, and the frame after a short one can lose its word 0,
+                # which carries JC1.
+                ok_jc = (id(tr) in aligned and self.egress_reaches(tr.assigned, c, 130)
+                         and not (tr.assigned and self.late_pulse(tr.assigned - 1)))
+                ok_msi = id(tr) in aligned and self.egress_reaches(tr.assigned, c, 190)
             if ok_jc and tr.omfi_pred is not None and not self.in_reset(tr.t_jc):
                 events.append((tr.t_jc + 4, 1, "cap_jc", tr))
             if ok_msi and tr.mfas_pred is not None and not self.in_reset(tr.t_psi):
@@ -1130,6 +1225,9 @@ class Sim:
             elif 0x080 <= addr < 0x080 + 4 * C:
                 value = self.sticky(self.alarm_events[(addr - 0x080) // 4], ALARM_BITS, t,
                                     clears[(addr - 0x080) // 4])
+            elif 0x040 <= addr < 0x040 + 4 * C and getattr(op, "locks", False):
+                margin = LOCK_MARGIN if self.v["lat"] == "min" else -LOCK_MARGIN
+                value = self.lock_value((addr - 0x040) // 4, t + margin)
             elif 0x040 <= addr < 0x040 + 4 * C:
                 value = self.status_value((addr - 0x040) // 4, t)
             elif addr in (0x038, 0x03C) and last_cmd is not None:
@@ -1180,6 +1278,27 @@ class Sim:
         aligned = kinds.pop() == "D"
         return int(in_frame) | int(mfas_lock) << 1 | int(omfi_lock) << 2 | int(aligned) << 3
 
+    def lock_value(self, c, t):
+        """MFAS and OMFI lock bits at time t. A frame in frame sets or clears each
+        lock with its own byte, and a frame out of frame clears both."""
+        if self.in_reset(t):
+            return 0
+        start = [a for a, b in self.tracker_windows(c) if a <= t < b]
+        if not start:
+            return 0
+        mfas = omfi = False
+        for tr in self.tracked[c]:
+            if tr.t_fas < start[0] or tr.t_fas > t:
+                continue
+            if not tr.in_frame or tr.oof_here:
+                mfas = omfi = False
+                continue
+            if tr.t_mfas <= t:
+                mfas = tr.mfas_lock_after
+            if tr.t_psi <= t:
+                omfi = tr.omfi_lock_after
+        return int(mfas) << 1 | int(omfi) << 2
+
     def map_status_value(self, t, clears):
         if self.in_reset(t):
             return 0
@@ -1197,6 +1316,35 @@ def egress_window(sim, n):
     return sim.egress_time(n, 0, 0), sim.egress_time(n, 0, 0) + PERIOD
 
 
+def delay_increases(sim):
+    """Frames that start on a larger DELAY than a provisioned frame before them.
+
+    A new DELAY applies from the frame whose pulse follows the copy, so no frame
+    is left open around it. At an increase both frames leave whole and the slots
+    between them are idle."""
+    return [n for n in range(1, sim.n_frames)
+            if sim.delay[n] > sim.delay[n - 1] and sim.prov[n - 1]]
+
+
+# Rounds of the earlier frame left idle before the first slot of the later one
+DECREASE_ROUNDS = 2
+
+
+def delay_decreases(sim):
+    """Frames whose first slot comes earlier against their pulse than that of the
+    provisioned frame before them, in the same mode.
+
+    The later frame starts on its own schedule. The earlier frame sends nothing
+    in its last DECREASE_ROUNDS rounds before that slot, nor from that slot on.
+    In HALF the slot moves with ceil(D / 2), so D lowered from even to odd moves
+    nothing."""
+    def lead(n):
+        d = sim.delay[n]
+        return (d + 1) // 2 if sim.frame_half(n) else d
+    return [n for n in range(1, sim.n_frames)
+            if sim.prov[n - 1] and sim.frame_half(n) == sim.frame_half(n - 1) and lead(n) < lead(n - 1)]
+
+
 def apply_transitions(sim):
     """Frames that the specification leaves open around a change of state."""
     sc = sim.sc
@@ -1207,18 +1355,16 @@ def apply_transitions(sim):
         if 0 <= n < n_frames and loose.get(n) != "X":
             loose[n] = kind
 
-    for n in range(1, n_frames):
-        if sim.delay[n] != sim.delay[n - 1]:
-            for m in (n - 1, n, n + 1):
-                mark(m, "X")
     for u, half in sc.mode_events:
         for n in range(n_frames):
             lo, hi = egress_window(sim, n)
             if lo - 40 <= u < hi + 40:
                 mark(n, "X")
-        n_sw = sim.frame_after(u + 40)
-        mark(n_sw, "R")
-        mark(n_sw + 1, "R")
+        mark(sim.frame_after(u + 40), "R")
+    for u, _ in sc.pulse_trains:
+        for n in range(n_frames):
+            if egress_window(sim, n)[1] > u - 40:
+                mark(n, "X")
     for (u, end) in sim.reset_windows:
         for n in range(n_frames):
             lo, hi = egress_window(sim, n)
@@ -1234,6 +1380,8 @@ def apply_transitions(sim):
             mark(n + 1, "X")
     for n in sc.xframes:
         mark(n, "X")
+    sim.gap_frames = [n for n in delay_increases(sim) if n - 1 not in loose and n not in loose]
+    sim.cut_frames = [n - 1 for n in delay_decreases(sim) if n - 1 not in loose and n not in loose]
     for (n, c), out in sim.outcomes.items():
         kind = loose.get(n)
         if kind == "X":
@@ -1241,6 +1389,16 @@ def apply_transitions(sim):
         elif kind == "R" and out.kind == "D":
             out.kind = "R"
             out.bip = False
+
+
+def jc_step(oh):
+    """Step that a receiver reads from a frame's JC bytes: None if a byte is open,
+    zero under a bad CRC or with II and DI alike."""
+    jc = [oh.get(key) for key in ("jc1", "jc2", "jc3")]
+    if None in jc:
+        return None
+    _, inc, dec, ok = jc_decode(*jc)
+    return inc - dec if ok else 0
 
 
 # MERGE OVER VARIANTS
@@ -1323,6 +1481,7 @@ class Model:
         for n in range(sc.frames):
             for c in range(C):
                 self.expect[(n, c)] = merge_outcomes([s.outcomes[(n, c)] for s in self.sims])
+        self.open_drain_ends()
         self.reads = {op.index: merge_reads(self.sims, op) for op in base.ops if op.kind == "r"}
         self.init_reads = {}
         for op in sc.init:
@@ -1375,6 +1534,9 @@ class Model:
                 oh = e.oh
                 lines.append(f"E {n} {c} {KINDS[e.kind]} {e.pos} {e.mask:02x} "
                              + " ".join(f"{oh.get(k, 0):02x}" for k in OH_FIELDS))
+        cuts = set.intersection(*(set(s.cut_frames) for s in self.sims))
+        for n in sorted(cuts):
+            lines.append(f"L {n} {DECREASE_ROUNDS}")
         events = []
         for u, kind, args in sc.specials:
             if u is None:
@@ -1385,7 +1547,10 @@ class Model:
             if not getattr(op, "model_only", False):
                 events.append((int(round(op.u)), 1, self.op_line(int(round(op.u)), op, self.reads)))
         for u, half in sc.mode_events:
-            events.append((int(round(u)), 2, f"M {int(round(u))} {int(half)}"))
+            if (u, half) not in sc.quiet_modes:
+                events.append((int(round(u)), 2, f"M {int(round(u))} {int(half)}"))
+        for u, line in sc.mux_events:
+            events.append((u, 2, line))
         for u, cycles, phase in sc.core_resets:
             if phase >= 0:
                 events.append((int(round(u)), 2, f"K {int(round(u))} {cycles} {phase}"))
@@ -1397,12 +1562,73 @@ class Model:
                 events.append((int(round(u)), 2, self.special_line(int(round(u)), kind, args)))
         for u, kind in sc.marks:
             events.append((int(round(u)), 3, f"A {int(round(u))} {kind}"))
+        events += self.receiver_events()
         events.sort(key=lambda e: (e[0], e[1]))
         lines += [e[2] for e in events]
         if sc.stop_at is not None:
             lines.append(f"B {int(sc.stop_at)}")
         lines.append("Z")
         return "\n".join(lines) + "\n"
+
+    # DOWNSTREAM CHECKS
+    def frame_step(self, n, c):
+        """Step that a receiver takes from frame n of container c, None if open."""
+        e = self.expect[(n, c)]
+        if e.kind in ("I", "A", "P"):
+            return 0
+        if e.kind not in ("D", "F") or e.mask & 0b111000 != 0b111000:
+            return None
+        step = jc_step(e.oh)
+        return step if e.kind == "D" or step == 0 else None
+
+    def conserved_steps(self, c, first, last):
+        """Steps of frames first to last - 1 that every reading sends; the scenario
+        drains the fill in that span, so the count holds whichever frame sends them."""
+        totals = {sum(jc_step(s.outcomes[(n, c)].oh) or 0 for n in range(first, last)) for s in self.sims}
+        if len(totals) != 1:
+            raise ValueError(f"{self.sc.name}: readings differ on the steps of container {c}: {totals}")
+        # three frames of margin for steps that an irregular pulse or a switch delays
+        if any(jc_step(s.outcomes[(n, c)].oh) for n in range(last - 3, last) for s in self.sims):
+            raise ValueError(f"{self.sc.name}: container {c} still sends steps before frame {last}")
+        return totals.pop()
+
+    def open_drain_ends(self):
+        """Leave open the JC of the frames after the last step of a drained span.
+
+        An irregular pulse or a mode switch can delay the last steps by a frame
+        or two, and the receiver count of the span checks them instead."""
+        for c, spans in getattr(self.sc, "conserved_steps", {}).items():
+            for first, last in spans:
+                sent = [n for n in range(first, last) for s in self.sims
+                        if jc_step(s.outcomes[(n, c)].oh)]
+                for n in range(max(sent, default=first) + 1, last):
+                    e = self.expect[(n, c)]
+                    e.mask &= ~0b111000
+
+    def receiver_events(self):
+        """Idle slots at a DELAY increase (F) and the receiver's step count (I)."""
+        sc = self.sc
+        events = []
+        gaps = set.intersection(*(set(s.gap_frames) for s in self.sims))
+        for n in sorted(gaps):
+            u = int(round(self.fp[n - 1]))
+            events.append((u, 3, f"F {u} {n}"))
+        checks = getattr(sc, "step_checks", {})
+        conserved = getattr(sc, "conserved_steps", {})
+        for c, marks in sorted(checks.items()):
+            for i, n in enumerate(marks):
+                u = int(round(self.fp[n])) + 1
+                count = -1
+                if i:
+                    first = marks[i - 1]
+                    if (first, n) in conserved.get(c, ()):
+                        count = self.conserved_steps(c, first, n)
+                    else:
+                        steps = [self.frame_step(m, c) for m in range(first, n)]
+                        if None not in steps:
+                            count = sum(steps)
+                events.append((u, 3, f"I {u} {c} {count}"))
+        return events
 
     @staticmethod
     def special_line(u, kind, args):

@@ -5,7 +5,6 @@ module abuf_read #(
   input  logic                      clk,
   input  logic                      rst,
   input  logic [10:0]               phase,
-  input  logic                      frame_start,
   input  logic                      frame_par,
   input  logic                      half,
   input  logic                      slot_wr,
@@ -16,6 +15,8 @@ module abuf_read #(
   input  logic [16*CONTAINERS-1:0]  rec_entry,
   input  logic [16*CONTAINERS-1:0]  rec_mfas,
   input  logic [14*CONTAINERS-1:0]  rec_omfi,
+  input  logic [48*CONTAINERS-1:0]  rec_jc,
+  input  logic [16*CONTAINERS-1:0]  rec_psi,
 
   output logic                      mem_rd_en,
   output logic [7:0]                mem_rd_addr,
@@ -27,7 +28,9 @@ module abuf_read #(
   output logic                      rd_ais,
   output logic [511:0]              rd_data,
   output logic [7:0]                rd_mfas_in,
-  output logic [6:0]                rd_omfi_in
+  output logic [6:0]                rd_omfi_in,
+  output logic [23:0]               rd_jc_in,
+  output logic [7:0]                rd_psi_in
 );
 
   localparam int C         = CONTAINERS;
@@ -48,10 +51,11 @@ module abuf_read #(
   logic [10:0] target;
   logic        sync;
 
+  // cfg_delay itself changes at a frame start, so the copy follows it at once
   always_ff @(posedge clk) begin
     if (rst) begin
       delay_q <= 9'd60;
-    end else if (frame_start) begin
+    end else begin
       delay_q <= cfg_delay;
     end
   end
@@ -67,36 +71,97 @@ module abuf_read #(
   assign sync = phase == target;
 
   // GRID
+  // A sync reloads the grid at word 237 of the frame before. Where the grid was
+  // not there already (a new D or a moved pulse), the two rounds it replays are
+  // not sent. The grid runs on into the next frame only after a sync has placed
+  // it, otherwise its words are not sent until the next sync.
   logic [3:0] grid_size;       // containers in the grid
   logic [2:0] grid_cont;
   logic [7:0] grid_word;
   logic       grid_par;        // system frame parity of the word
   logic       grid_jpar;       // parity of the word count over frames
+  logic       grid_armed;      // a sync has placed the next frame
+  logic       grid_live;       // the words of the grid are sent
+  logic       grid_in_step;
+  logic       grid_tail;
+
+  // A sync that lands in words 237 and 238 while they are sent (D raised by less
+  // than two rounds) leaves the grid to finish its frame on the old schedule and
+  // starts a second grid at word 237, which takes over at word 0.
+  logic       next_run;
+  logic [2:0] next_cont;
+  logic       next_last;       // word 238, else 237
+  logic       next_par;
+  logic       next_jpar;
+  logic       next_end;
 
   assign grid_size = half ? 4'(C / 2) : 4'(C);
+  assign grid_in_step = 4'(grid_cont) == grid_size - 4'd1 && grid_word == 8'(LAST_WORD - 2) &&
+                        grid_par != frame_par && grid_jpar != frame_par;
+  assign grid_tail = grid_live && !next_run && grid_par != frame_par && grid_word >= 8'(LAST_WORD - 1);
+  assign next_end = next_run && next_last && 4'(next_cont) >= grid_size - 4'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      grid_cont <= '0;
-      grid_word <= '0;
-      grid_par  <= 1'b0;
-      grid_jpar <= 1'b0;
-    end else if (sync) begin
-      grid_cont <= '0;
-      grid_word <= 8'(LAST_WORD - 1);
-      grid_par  <= !frame_par;
-      grid_jpar <= frame_par;
+      grid_cont  <= '0;
+      grid_word  <= '0;
+      grid_par   <= 1'b0;
+      grid_jpar  <= 1'b0;
+      grid_armed <= 1'b0;
+      grid_live  <= 1'b0;
+    end else if (sync && !grid_tail) begin
+      grid_cont  <= '0;
+      grid_word  <= 8'(LAST_WORD - 1);
+      grid_par   <= !frame_par;
+      grid_jpar  <= frame_par;
+      grid_armed <= 1'b1;
+      if (!grid_in_step) begin
+        grid_live <= 1'b0;
+      end
+    end else if (next_end) begin
+      grid_cont  <= '0;
+      grid_word  <= '0;
+      grid_par   <= !next_par;
+      grid_jpar  <= !next_jpar;
+      grid_live  <= 1'b1;
     end else if (4'(grid_cont) >= grid_size - 4'd1) begin
       grid_cont <= '0;
       grid_jpar <= !grid_jpar;
       if (grid_word >= 8'(LAST_WORD)) begin
-        grid_word <= '0;
-        grid_par  <= !grid_par;
+        grid_word  <= '0;
+        grid_par   <= !grid_par;
+        grid_armed <= 1'b0;
+        grid_live  <= grid_armed;
       end else begin
         grid_word <= grid_word + 8'd1;
       end
     end else begin
       grid_cont <= grid_cont + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_run <= 1'b0;
+    end else if (sync) begin
+      next_run <= grid_tail;
+    end else if (next_end) begin
+      next_run <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sync) begin
+      next_cont <= '0;
+      next_last <= 1'b0;
+      next_par  <= !frame_par;
+      next_jpar <= frame_par;
+    end else if (4'(next_cont) >= grid_size - 4'd1) begin
+      next_cont <= '0;
+      next_last <= 1'b1;
+      next_jpar <= !next_jpar;
+    end else begin
+      next_cont <= next_cont + 3'd1;
     end
   end
 
@@ -106,47 +171,77 @@ module abuf_read #(
   // first word is due 0, 1 or 2 cycles after the slot's own position. With an even size
   // and odd positions on the read parity, the odd containers are read two cycles early,
   // because reading them on time would leave container 0 without a slot.
-  logic [4:0] position;
-  logic [1:0] early;
-  logic [4:0] first_pos;
-  logic [2:0] pick_cont;
-  logic       advance;
-  logic [7:0] first_word;
-  logic       first_par;
-
-  always_comb begin
-    position = 5'(grid_cont) + (grid_jpar ? 5'(grid_size) : 5'd0);
-    if (grid_size[0]) begin
+  function automatic logic [6:0] schedule(input logic [2:0] cont, input logic jpar,
+                                          input logic [3:0] size);
+    logic [4:0] position;
+    logic [1:0] ahead;
+    logic [4:0] due;
+    position = 5'(cont) + (jpar ? 5'(size) : 5'd0);
+    if (size[0]) begin
       if (!position[0]) begin
-        early     = 2'd0;
-        first_pos = position;
+        ahead = 2'd0;
+        due   = position;
       end else begin
-        early     = 2'd1;
-        first_pos = position == 5'(2 * grid_size - 1) ? 5'd0 : position + 5'd1;
+        ahead = 2'd1;
+        due   = position == 5'(2 * size - 1) ? 5'd0 : position + 5'd1;
       end
     end else begin
       if (!position[0]) begin
-        early     = position < 5'(grid_size) ? 2'd0 : 2'd1;
-        first_pos = position < 5'(grid_size) ? position : position + 5'd1;
-      end else if (position == 5'(2 * grid_size - 1)) begin
-        early     = 2'd1;
-        first_pos = 5'd0;
-      end else if (position + 5'd1 < 5'(grid_size)) begin
-        early     = 2'd1;
-        first_pos = position + 5'd1;
+        ahead = position < 5'(size) ? 2'd0 : 2'd1;
+        due   = position < 5'(size) ? position : position + 5'd1;
+      end else if (position == 5'(2 * size - 1)) begin
+        ahead = 2'd1;
+        due   = 5'd0;
+      end else if (position + 5'd1 < 5'(size)) begin
+        ahead = 2'd1;
+        due   = position + 5'd1;
       end else begin
-        early     = 2'd2;
-        first_pos = position + 5'd2;
+        ahead = 2'd2;
+        due   = position + 5'd2;
       end
     end
-    pick_cont  = first_pos >= 5'(grid_size) ? 3'(first_pos - 5'(grid_size)) : 3'(first_pos);
-    advance    = 4'(grid_cont) + 4'(early) >= grid_size;
-    first_word = grid_word;
-    first_par  = grid_par;
-    if (advance) begin
-      first_word = grid_word >= 8'(LAST_WORD) ? 8'd0 : grid_word + 8'd1;
-      first_par  = grid_word >= 8'(LAST_WORD) ? !grid_par : grid_par;
+    return {ahead, due};
+  endfunction
+
+  // The grid reads pairs of the next frame only when a sync has placed it, so the
+  // second-word holds keep word 0 through a gap. The second grid reads only the
+  // pairs that start in its word 0 round.
+  logic [1:0] grid_early;
+  logic [4:0] grid_first;
+  logic       grid_advance;
+  logic       grid_pick;
+  logic [1:0] next_early;
+  logic [4:0] next_first;
+  logic       next_pick;
+  logic [1:0] early;
+  logic [4:0] first_pos;
+  logic [2:0] pick_cont;
+  logic [7:0] first_word;
+  logic       first_par;
+
+  assign {grid_early, grid_first} = schedule(grid_cont, grid_jpar, grid_size);
+  assign {next_early, next_first} = schedule(next_cont, next_jpar, grid_size);
+  assign grid_advance = 4'(grid_cont) + 4'(grid_early) >= grid_size;
+  assign grid_pick = grid_armed || (grid_live && !(grid_advance && grid_word >= 8'(LAST_WORD)));
+  assign next_pick = next_run && next_last && 4'(next_cont) + 4'(next_early) >= grid_size;
+
+  always_comb begin
+    if (next_pick) begin
+      early      = next_early;
+      first_pos  = next_first;
+      first_word = 8'd0;
+      first_par  = !next_par;
+    end else begin
+      early      = grid_early;
+      first_pos  = grid_first;
+      first_word = grid_word;
+      first_par  = grid_par;
+      if (grid_advance) begin
+        first_word = grid_word >= 8'(LAST_WORD) ? 8'd0 : grid_word + 8'd1;
+        first_par  = grid_word >= 8'(LAST_WORD) ? !grid_par : grid_par;
+      end
     end
+    pick_cont = first_pos >= 5'(grid_size) ? 3'(first_pos - 5'(grid_size)) : 3'(first_pos);
   end
 
   // Pick registers, loaded in the cycle ahead of the address
@@ -160,7 +255,7 @@ module abuf_read #(
     if (rst) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= slot_wr;
+      pick_valid <= slot_wr && (grid_pick || next_pick);
     end
   end
 
@@ -297,6 +392,7 @@ module abuf_read #(
   logic [7:0] stage_word [STAGES];
   logic       stage_par  [STAGES];
   logic       stage_jpar [STAGES];
+  logic       stage_live [STAGES];
 
   always_ff @(posedge clk) begin
     stage_cont[0] <= grid_cont;
@@ -311,11 +407,25 @@ module abuf_read #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < STAGES; s++) begin
+        stage_live[s] <= 1'b0;
+      end
+    end else begin
+      stage_live[0] <= grid_live;
+      for (int s = 1; s < STAGES; s++) begin
+        stage_live[s] <= stage_live[s - 1];
+      end
+    end
+  end
+
   // Frame information per container, taken one cycle ahead of word 0
   logic       frame_prov [C];
   logic       frame_ais  [C];
   logic [7:0] frame_mfas [C];
   logic [6:0] frame_omfi [C];
+  logic [$clog2(2 * C)-1:0] frame_record [C];
 
   for (genvar c = 0; c < C; c++) begin : g_frame
     logic take;
@@ -338,6 +448,7 @@ module abuf_read #(
       if (take) begin
         frame_mfas[c] <= rec_mfas[8 * index +: 8];
         frame_omfi[c] <= rec_omfi[7 * index +: 7];
+        frame_record[c] <= index;
       end
     end
   end
@@ -351,6 +462,7 @@ module abuf_read #(
   logic         sel_ais;
   logic [7:0]   sel_mfas;
   logic [6:0]   sel_omfi;
+  logic [$clog2(2 * C)-1:0] sel_record;
 
   assign last_cont = stage_cont[STAGES - 1];
   assign first     = stage_jpar[STAGES - 1] == last_cont[0];
@@ -368,6 +480,7 @@ module abuf_read #(
     sel_ais   = 1'b1;
     sel_mfas  = '0;
     sel_omfi  = '0;
+    sel_record = '0;
     for (int c = 0; c < C; c++) begin
       if (last_cont == 3'(c)) begin
         if (!first) begin
@@ -377,6 +490,7 @@ module abuf_read #(
         sel_ais  = frame_ais[c];
         sel_mfas = frame_mfas[c];
         sel_omfi = frame_omfi[c];
+        sel_record = frame_record[c];
       end
     end
   end
@@ -385,7 +499,7 @@ module abuf_read #(
     if (rst) begin
       rd_valid <= 1'b0;
     end else begin
-      rd_valid <= sel_prov;
+      rd_valid <= sel_prov && stage_live[STAGES - 1];
     end
   end
 
@@ -396,6 +510,8 @@ module abuf_read #(
     rd_data    <= word_data;
     rd_mfas_in <= sel_mfas;
     rd_omfi_in <= sel_omfi;
+    rd_jc_in   <= rec_jc[24 * sel_record +: 24];
+    rd_psi_in  <= rec_psi[8 * sel_record +: 8];
   end
 
 endmodule

@@ -27,6 +27,8 @@ module abuf_write #(
   output logic [16*CONTAINERS-1:0]  rec_entry,
   output logic [16*CONTAINERS-1:0]  rec_mfas,
   output logic [14*CONTAINERS-1:0]  rec_omfi,
+  output logic [48*CONTAINERS-1:0]  rec_jc,      // JC1, JC2, JC3 as received
+  output logic [16*CONTAINERS-1:0]  rec_psi,
 
   output logic [CONTAINERS-1:0]     st_aligned,
   output logic [CONTAINERS-1:0]     al_offset
@@ -174,24 +176,43 @@ module abuf_write #(
   end
 
   // RECORDS FOR THE READ SIDE
+  // When a pulse ends a frame before CLEAR_PHASE, the records of the next frame
+  // still hold the frame of two system frames earlier. The next frame then clears
+  // them in its first cycle. None of them can be new, because the next-frame
+  // window opens after CLEAR_PHASE.
   logic clear_next;
+  logic clear_late;
+  logic cleared_par;           // parity of the records cleared last
 
   assign clear_next = phase[10:1] == 10'(CLEAR_PHASE / 2);
+  assign clear_late = frame_par != cleared_par && phase[10:1] < 10'(CLEAR_PHASE / 2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cleared_par <= 1'b0;
+    end else if (clear_next) begin
+      cleared_par <= !frame_par;
+    end else if (clear_late) begin
+      cleared_par <= frame_par;
+    end
+  end
 
   for (genvar i = 0; i < 2 * C; i++) begin : g_record
     localparam int PAR       = i / C;
     localparam int CONTAINER = i % C;
 
     logic write;
+    logic clear;
 
     assign write = aw_valid && take && aw_tag == 3'(CONTAINER) && par_assigned == 1'(PAR);
+    assign clear = frame_par == 1'(PAR) ? clear_late : clear_next;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         rec_valid[i] <= 1'b0;
       end else if (write) begin
         rec_valid[i] <= 1'b1;
-      end else if (clear_next && frame_par != 1'(PAR)) begin
+      end else if (clear) begin
         rec_valid[i] <= 1'b0;
       end
     end
@@ -205,7 +226,13 @@ module abuf_write #(
     end
   end
 
-  assign st_aligned = (frame_par ? rec_valid[2*C-1:C] : rec_valid[C-1:0]) & cfg_prov;
+  // STATUS
+  // A frame assigned through win_cur writes its record up to the end of that window,
+  // after the frame start. Until the window closes the status shows the frame before.
+  logic status_par;
+
+  assign status_par = win_cur ? !frame_par : frame_par;
+  assign st_aligned = (status_par ? rec_valid[2*C-1:C] : rec_valid[C-1:0]) & cfg_prov;
 
   // PAIR QUEUE
   logic [1023:0] queue_data  [QDEPTH];
@@ -245,5 +272,59 @@ module abuf_write #(
   assign mem_wr_en   = pop;
   assign mem_wr_addr = queue_entry[head];
   assign mem_wr_data = queue_data[head];
+
+  // OVERHEAD BYTES FOR THE CAPTURES
+  // The slot state captures take the JC and PSI bytes from the record and not
+  // from the egress words, because a mode switch can misplace the egress words
+  // of the frame in progress.
+  localparam logic [7:0] WORD_JC2 = 8'd59;
+  localparam logic [7:0] WORD_JC3 = 8'd119;
+  localparam logic [7:0] WORD_PSI = 8'd179;
+
+  logic       record_par [C];      // record of the container's current frame
+  logic [7:0] byte_jc1;
+  logic [7:0] byte_jc2;
+  logic [7:0] byte_jc3;
+  logic [7:0] byte_psi;
+
+  assign byte_jc1 = aw_data[511 - 8 * 15 -: 8];
+  assign byte_jc2 = aw_data[511 - 8 * 63 -: 8];
+  assign byte_jc3 = aw_data[511 - 8 * 47 -: 8];
+  assign byte_psi = aw_data[511 - 8 * 30 -: 8];
+
+  for (genvar c = 0; c < C; c++) begin : g_record_par
+    always_ff @(posedge clk) begin
+      if (aw_valid && take && aw_tag == 3'(c)) begin
+        record_par[c] <= par_assigned;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2 * C; i++) begin : g_record_bytes
+    localparam int PAR       = i / C;
+    localparam int CONTAINER = i % C;
+
+    logic first;
+    logic later;
+
+    assign first = aw_valid && take && aw_tag == 3'(CONTAINER) && par_assigned == 1'(PAR);
+    assign later = aw_valid && aw_emit && aw_tag == 3'(CONTAINER) && sel_assigned &&
+                   record_par[CONTAINER] == 1'(PAR);
+
+    always_ff @(posedge clk) begin
+      if (first) begin
+        rec_jc[24 * i + 16 +: 8] <= byte_jc1;
+      end
+      if (later && aw_word == WORD_JC2) begin
+        rec_jc[24 * i + 8 +: 8] <= byte_jc2;
+      end
+      if (later && aw_word == WORD_JC3) begin
+        rec_jc[24 * i +: 8] <= byte_jc3;
+      end
+      if (later && aw_word == WORD_PSI) begin
+        rec_psi[8 * i +: 8] <= byte_psi;
+      end
+    end
+  end
 
 endmodule

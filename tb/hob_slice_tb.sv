@@ -60,6 +60,7 @@ module hob_slice_tb;
 
   int           p_unit [MAXN], p_half [MAXN], p_delay [MAXN], n_pulses;
   int           e_kind [MAXN][C], e_pos [MAXN][C], e_mask [MAXN][C];
+  int           cut_rounds [MAXN];          // idle rounds before the next frame at a DELAY decrease
   logic [47:0]  e_oh [MAXN][C];             // mfas omfi psi jc1 jc2 jc3
 
   byte          ev_type [MAXEV];
@@ -127,6 +128,7 @@ module hob_slice_tb;
       seg_cnt[c] = 0;
       fr_cnt[c] = 0;
     end
+    for (n = 0; n < MAXN; n++) cut_rounds[n] = 0;
     done = 0;
     while (!done) begin
       got = $fscanf(fd, " %s", word);
@@ -195,7 +197,12 @@ module hob_slice_tb;
           e_kind[n][c] = a0; e_pos[n][c] = a1; e_mask[n][c] = a2;
           e_oh[n][c] = {a3[7:0], a4[7:0], a5[7:0], a6[7:0], a7[7:0], a8[7:0]};
         end
-        "W", "R", "M", "K", "Y", "X", "A": begin
+        "L": begin
+          got = $fscanf(fd, " %d %d", n, a0);
+          if (got != 2 || n < 0 || n >= MAXN || a0 < 1) fatal("bad L line");
+          cut_rounds[n] = a0;
+        end
+        "W", "R", "M", "K", "Y", "X", "A", "F", "I": begin
           if (n_ev >= MAXEV) fatal("too many events");
           ev_type[n_ev] = word[7:0];
           ev_a[n_ev] = 0; ev_b[n_ev] = 0; ev_c[n_ev] = 0; ev_d[n_ev] = 0; ev_e[n_ev] = 0;
@@ -207,12 +214,14 @@ module hob_slice_tb;
             "Y": got = $fscanf(fd, " %d %d", ev_u[n_ev], ev_a[n_ev]) - 2;
             "X": got = $fscanf(fd, " %d %d %h %h %h %h", ev_u[n_ev], ev_a[n_ev], ev_b[n_ev],
                                ev_c[n_ev], ev_d[n_ev], ev_e[n_ev]) - 6;
+            "I": got = $fscanf(fd, " %d %d %d", ev_u[n_ev], ev_a[n_ev], ev_b[n_ev]) - 3;
             default: got = $fscanf(fd, " %d %d", ev_u[n_ev], ev_a[n_ev]) - 2;
           endcase
           if (got != 0) fatal({"bad event line ", word[7:0]});
           if (n_ev > 0 && ev_u[n_ev] < ev_u[n_ev-1]) fatal("events out of order");
           n_ev++;
         end
+        "C", "D": load_mux_event(fd, word[7:0]);
         "B": begin
           got = $fscanf(fd, " %d", stop_unit);
           if (got != 1) fatal("bad B line");
@@ -709,6 +718,11 @@ module hob_slice_tb;
       if (out_valid === 1'b1) steady_words++;
     end
     if (kind == K_ANY) return;
+    if (cut_rounds[eg_n] > 0 && eg_n + 1 < pulses_seen
+        && i >= frame_start(eg_n + 1) - frame_start(eg_n) - cut_rounds[eg_n] * cn) begin
+      check_cut(c, w);
+      return;
+    end
     obs = out_data;
     is_idle = (out_valid === 1'b0);
     is_ais = (out_valid === 1'b1) && (obs === {512{1'b1}});
@@ -775,6 +789,15 @@ module hob_slice_tb;
       end
       default: ;
     endcase
+  endtask
+
+  // DELAY DECREASE
+  // The earlier frame leaves its last rounds before the later frame idle.
+  task automatic check_cut(input int c, input int w);
+    words_checked++;
+    if (out_valid !== 1'b0)
+      fail_cat(CAT_VALID, $sformatf("frame %0d container %0d word %0d: out_valid high in the %0d rounds before frame %0d",
+                                    eg_n, c, w, cut_rounds[eg_n], eg_n + 1));
   endtask
 
   task automatic report_word(input int c, input int w, input logic [511:0] obs, input logic [511:0] exp_w,
@@ -857,6 +880,66 @@ module hob_slice_tb;
     #0.02;
     if (out_valid === 1'b1) fail_cat(CAT_VALID, "out_valid high right after core reset assertion");
   end
+
+  // DOWNSTREAM RECEIVER
+  // A receiver follows each container by out_sof alone and takes a justification
+  // step from every frame whose JC1, JC2 and JC3 all reach it with a good CRC.
+  // The words between two frames at a DELAY increase must be idle.
+  int          rx_word [C];
+  logic [7:0]  rx_jc1 [C], rx_jc2 [C];
+  int          rx_steps [C];
+  int          gap_frame = -1;
+
+  initial
+    for (int c = 0; c < C; c++) begin
+      rx_word[c] = -1;
+      rx_steps[c] = 0;
+    end
+
+  function automatic logic [7:0] jc_crc(input logic [7:0] jc1, input logic [7:0] jc2);
+    logic [7:0] crc;
+    logic [15:0] bits;
+    crc = 8'h00;
+    bits = {jc1, jc2};
+    for (int i = 15; i >= 0; i--)
+      crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ bits[i]) ? 8'h0D : 8'h00);
+    return crc;
+  endfunction
+
+  task automatic receiver_watch();
+    int c;
+    logic [7:0] jc3;
+    if (!core_rst_n) begin
+      for (c = 0; c < C; c++) rx_word[c] = -1;
+      return;
+    end
+    if (gap_frame > 0 && eg_n == gap_frame - 1 && cyc - frame_start(eg_n) >= frame_len(eg_n)
+        && out_valid === 1'b1)
+      fail_cat(CAT_VALID, $sformatf("container %0d sends a word between frames %0d and %0d at a DELAY increase",
+                                    out_tag, eg_n, gap_frame));
+    if (out_valid !== 1'b1 || out_tag >= 3'(C)) return;
+    c = int'(out_tag);
+    if (out_sof === 1'b1) rx_word[c] = 0;
+    else if (rx_word[c] >= 0) rx_word[c]++;
+    case (rx_word[c])
+      0: rx_jc1[c] = get_byte(out_data, 15);
+      59: rx_jc2[c] = get_byte(out_data, 63);
+      119: begin
+        jc3 = get_byte(out_data, 47);
+        if (jc3 === jc_crc(rx_jc1[c], rx_jc2[c]) && rx_jc2[c][1] !== rx_jc2[c][0])
+          rx_steps[c] += rx_jc2[c][1] ? 1 : -1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // A negative count only starts the next span
+  task automatic receiver_count(input int c, input int expect_n);
+    if (expect_n >= 0 && rx_steps[c] != expect_n)
+      fail($sformatf("container %0d: the receiver took %0d justification steps where %0d are due",
+                     c, rx_steps[c], expect_n));
+    rx_steps[c] = 0;
+  endtask
 
   // INGRESS DRIVE
   task automatic drive_ingress(input bit half_edge);
@@ -944,6 +1027,11 @@ module hob_slice_tb;
         "K": core_reset_now(int'(ev_a[ev_next]), int'(ev_b[ev_next]));
         "Y": cfg_reset_now(int'(ev_a[ev_next]));
         "A": steady = (ev_a[ev_next] == 1);
+        "C": reset_switch_now(int'(ev_a[ev_next]), int'(ev_b[ev_next]), int'(ev_c[ev_next]), ev_d[ev_next][0]);
+        "D": mode_pulses_now(int'(ev_a[ev_next]), int'(ev_b[ev_next]), int'(ev_c[ev_next]), int'(ev_d[ev_next]),
+                             int'(ev_e[ev_next]));
+        "F": gap_frame = int'(ev_a[ev_next]);
+        "I": receiver_count(int'(ev_a[ev_next]), int'(ev_b[ev_next]));
         default: fatal("unknown event");
       endcase
       ev_next++;
@@ -964,6 +1052,7 @@ module hob_slice_tb;
       sys_fp <= 1'b0;
       if (running && !finished) begin
         check_egress();
+        receiver_watch();
         run_events(U + inc);
         if (pulses_seen < n_pulses && p_unit[pulses_seen] < U + inc) begin
           sys_fp <= 1'b1;
@@ -1089,6 +1178,108 @@ module hob_slice_tb;
     else $display("BENCH PASS");
     $finish(0);
   endtask
+
+  // MODE CHANGES AT THE CLOCK MUX
+  // C u cycles edge offset half: a core reset of `cycles` cfg cycles, with mode_half
+  // set offset ps before the edge-th cfg rising edge after the fall.
+  // D u count spacing low high ln3: short pulses of mode_half away from its level,
+  // with ln3 slowed meanwhile so that they sweep its phase against ln6.
+  task automatic load_mux_event(input int fd, input byte kind);
+    int got;
+    if (n_ev >= MAXEV) fatal("too many events");
+    ev_type[n_ev] = kind;
+    ev_e[n_ev] = 0;
+    if (kind == "C")
+      got = $fscanf(fd, " %d %d %d %d %d", ev_u[n_ev], ev_a[n_ev], ev_b[n_ev], ev_c[n_ev], ev_d[n_ev]) - 5;
+    else
+      got = $fscanf(fd, " %d %d %d %d %d %d", ev_u[n_ev], ev_a[n_ev], ev_b[n_ev], ev_c[n_ev], ev_d[n_ev],
+                    ev_e[n_ev]) - 6;
+    if (got != 0) fatal({"bad event line ", kind});
+    if (n_ev > 0 && ev_u[n_ev] < ev_u[n_ev-1]) fatal("events out of order");
+    n_ev++;
+  endtask
+
+  task automatic reset_switch_now(input int cycles, input int cfg_edge, input int offset_ps, input bit half);
+    fork
+      begin
+        int back;
+        back = (offset_ps + 9999) / 10000;
+        if (cfg_edge - back < 1 || cfg_edge > cycles) fatal("mode change outside its core reset");
+        core_rst_n = 0;
+        fork
+          begin
+            repeat (cfg_edge - back) @(posedge cfg_clk);
+            #(real'(10000 * back - offset_ps) / 1000.0);
+            mode_half = half;
+          end
+        join_none
+        repeat (cycles) @(posedge cfg_clk);
+        #1;
+        core_rst_n = 1;
+      end
+    join_none
+  endtask
+
+  task automatic mode_pulses_now(input int count, input int spacing_ps, input int low_ps, input int high_ps,
+                                 input int ln3_ps);
+    fork
+      begin
+        real ln3_saved;
+        bit level;
+        ln3_saved = ln3_half_ns;
+        ln3_half_ns = real'(ln3_ps) / 2000.0;
+        level = mode_half;
+        for (int i = 0; i < count; i++) begin
+          #(real'(spacing_ps) / 1000.0);
+          mode_half = !level;
+          #(real'(low_ps + (high_ps - low_ps) * ((7 * i) % 17) / 16) / 1000.0);
+          mode_half = level;
+        end
+        #(real'(spacing_ps) / 1000.0);
+        ln3_half_ns = ln3_saved;
+      end
+    join_none
+  endtask
+
+  // Each short phase is reported where it happens, besides the run's shortest.
+  realtime phase_start = 0.0;
+
+  always @(core_clk) begin
+    string level;
+    level = core_clk ? "low" : "high";
+    if (core_edges > 5 && $realtime - phase_start < 0.4065)
+      fail($sformatf("core_clk %s phase of %0.3f ns at %0t, mode_half %b", level, $realtime - phase_start,
+                     $realtime, mode_half));
+    phase_start = $realtime;
+  end
+
+  // Every mode change that mode_half then holds for eight ln3 cycles must have
+  // core_clk running on the newly selected line clock by then.
+  realtime last_mode_change = -1.0, core_rise_ln6 = -1.0, core_rise_ln3 = -1.0;
+
+  always @(posedge core_clk) begin
+    if (last_ln6 == $realtime) core_rise_ln6 = $realtime;
+    if (last_ln3 == $realtime) core_rise_ln3 = $realtime;
+  end
+
+  // Each change forks its own check, so its time and level are automatic.
+  always @(mode_half) begin
+    automatic realtime changed;
+    automatic bit half;
+    changed = $realtime;
+    half = mode_half;
+    last_mode_change = changed;
+    if (core_edges > 4) begin
+      fork
+        begin
+          #(8.0 * 1.6287);
+          if (last_mode_change == changed && (half ? core_rise_ln3 : core_rise_ln6) <= changed)
+            fail($sformatf("mode change to %s at %0t: core_clk not on %s within %0.3f ns",
+                           half ? "HALF" : "FULL", changed, half ? "ln3" : "ln6", 8.0 * 1.6287));
+        end
+      join_none
+    end
+  end
 
   // WATCHDOG
   initial begin

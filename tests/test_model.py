@@ -183,8 +183,7 @@ def test_acquisition_window_and_steady_data():
     model = hm.Model(small_scenario())
     for c in range(hm.C):
         kinds = [model.expect[(n, c)].kind for n in range(10)]
-        assert kinds[:3] == ["A", "A", "A"]
-        assert kinds[3] == "F"
+        assert kinds[:4] == ["A"] * 4
         assert kinds[4:] == ["D"] * 6
 
 
@@ -220,7 +219,7 @@ def test_short_scenario_at_the_built_count(containers, count):
     model = hm.Model(sc)
     for c in range(count):
         kinds = [model.expect[(n, c)].kind for n in range(12)]
-        assert kinds == ["A"] * 3 + ["F"] + ["D"] * 8
+        assert kinds == ["A"] * 4 + ["D"] * 8
     sim = model.sims[0]
     assert sim.egress_time(6, 1, 1) - sim.egress_time(6, 1, 0) == count
     assert sim.egress_time(6, 1, 0) - sim.egress_time(6, 0, 0) == 1
@@ -232,6 +231,67 @@ def test_short_scenario_at_the_built_count(containers, count):
     assert lines[0].split()[2] == str(count)
     assert len(lines[0].split()) == 7 + count
     assert sum(1 for line in lines if line.startswith("E ")) == 12 * count
+
+
+@pytest.mark.parametrize("shift", [10, 56, -1000])
+def test_irregular_pulse_sends_every_frame_once(shift):
+    sc = small_scenario(frames=12)
+    sc.pulse_shift[6] = shift
+    model = hm.Model(sc)
+    for c in range(hm.C):
+        assert model.expect[(6, c)].kind == "A"
+        sent = [model.expect[(n, c)].pos for n in range(12) if model.expect[(n, c)].kind in "DFR"]
+        assert len(sent) == len(set(sent))
+        assert sc.streams[c].frames[6].pos not in sent
+    if shift > 0:
+        assert model.expect[(8, 0)].kind == "D"
+        assert model.expect[(8, 0)].pos == sc.streams[0].frames[8].pos
+
+
+def test_capture_of_a_cut_frame_is_open():
+    sc = small_scenario(leads=[0] * (hm.C - 1) + [2], frames=12)
+    sc.pulse_shift[6] = -326
+    model = hm.Model(sc)
+    # frame 5 is cut before its MSI write; frame 7 reads that slot, frame 8 the next
+    assert model.expect[(7, hm.C - 1)].kind == "D"
+    assert not model.expect[(7, hm.C - 1)].mask >> 2 & 1
+    assert model.expect[(8, hm.C - 1)].mask >> 2 & 1
+
+
+def test_pulses_case_starts_frames_at_the_pulse():
+    sc, model = built("pulses")
+    sim = model.sims[0]
+    gaps = set()
+    for c in range(hm.C // 2):
+        for tr in sim.tracked[c]:
+            if tr.assigned is not None and 8 <= tr.assigned < 40:
+                gaps.add((c, sim.fp[tr.assigned] - tr.t_start))
+    assert gaps == {(0, 4), (1, 2), (2, 0)}
+    reads = [model.reads[op.index] for op in sim.ops
+             if op.kind == "r" and 0x040 <= op.args[0] < 0x04C and op.u < sim.fp[40]]
+    assert sum(1 for value, mask in reads if (value, mask) == (0xF, hm.M32)) >= 30
+
+
+def test_locks_come_with_the_fourth_frame():
+    sim = hm.Model(small_scenario()).sims[0]
+    for c in range(hm.C):
+        locks = [(tr.in_frame, tr.mfas_lock_after, tr.omfi_lock_after) for tr in sim.tracked[c][:5]]
+        assert locks == [(False, False, False), (True, False, False), (True, False, False),
+                         (True, True, True), (True, True, True)]
+
+
+def test_search_case_reacquires_on_the_expected_successor():
+    sc, model = built("search")
+    sim = model.sims[0]
+    tracked = sim.tracked[0]
+    first = max(i for i, tr in enumerate(tracked) if not tr.in_frame)
+    frames = {f.pos: f for f in sc.streams[0].frames}
+    # the last OMFI byte seen before the container left is one frame older than the last MFAS
+    after = frames[tracked[first + 1].pos]
+    assert after.mfas == (frames[tracked[first - 1].pos].mfas + 1) % 256
+    assert after.omfi == (frames[tracked[first - 2].pos].omfi + 1) % 80
+    reads = [model.reads[op.index] for op in sim.ops if getattr(op, "locks", False)]
+    assert reads == [(0, 6), (0, 4)]
 
 
 def test_model_refuses_a_scenario_of_another_count():
@@ -351,6 +411,20 @@ def test_map_case_moves_slot_zero_after_swap():
     assert (e.oh["jc1"], e.oh["jc2"], e.oh["jc3"]) == hm.jc_encode(cm)
 
 
+def test_swap_decided_before_a_load_waits_for_omfi_zero():
+    sc, model = built("map")
+    sim = model.sims[0]
+    decided = [n for n in range(sc.frames) if (sim.sysmf[n] or (0, 0))[1] == 79]
+    after_load = [n + 1 for n in decided if n + 1 in sim.loads and sim.sysmf[n + 1][1] != 0]
+    assert len(after_load) == 2
+    for n in after_load:
+        swap = next(m for m in range(n, sc.frames) if sim.sysmf[m][1] == 0)
+        assert swap in sim.swaps and swap - n == 5
+        for m in range(n, swap):
+            assert sim.map_active[m] == sim.map_active[n - 1]
+        assert sim.map_active[swap] != sim.map_active[n - 1]
+
+
 def test_search_case_acquires_every_byte_offset():
     sc, model = built("search")
     offsets = {}
@@ -372,7 +446,7 @@ def jc_decisions(model, c, slot):
 
 def test_mfoffset_case_steps_and_bad_crc():
     sc, model = built("mfoffset")
-    leads = (1, 77, 5, 40, 2, 17)
+    leads = (3, 77, 5, 40, 4, 17)
     for c in range(hm.C):
         first = [(40 + leads[c] + k) % 80 for k in range(8, 13)]
         # the step that answers the change, then the step one multiframe on
@@ -409,9 +483,131 @@ def test_half_case_reads_the_map_back_to_back():
     assert len({value for value, _ in values}) == 6
 
 
+# MODE CHANGES
+def test_switch_checks_the_second_frame_and_its_captures():
+    sc = small_scenario(leads=[2] * hm.C, frames=14)
+    sc.write(sc.at(3, 10), "PROV", gen_cases.half_containers())
+    u = gen_cases.after_jc3(sc, 0, 8, 10)
+    sc.mode_switch(u, True)
+    model = hm.Model(sc)
+    assert [model.expect[(n, 0)].kind for n in range(7, 12)] == ["D", "X", "R", "D", "D"]
+    # the second frame after the switch carries the JC and PSI captured from the frame in egress
+    e = model.expect[(10, 0)]
+    assert e.mask & 0b111100 == 0b111100
+    source = sc.streams[0].frames[8]
+    assert (e.oh["jc1"], e.oh["jc2"], e.oh["jc3"]) == source.jc
+    assert e.oh["psi"] == source.psi
+    assert model.sims[0].fp[8] < u < model.sims[0].fp[9]
+
+
+def test_mode_change_in_a_core_reset_is_a_bench_event():
+    sc = small_scenario(frames=12)
+    u = sc.at(5, 100)
+    sc.reset_switch(u, 40, 16, 5000, True)
+    sc.mode_pulses(sc.at(9, 100), 10, 26000, 1300, 3000, 1630)
+    model = hm.Model(sc)
+    lines = model.case_text().splitlines()
+    assert f"C {u} 40 16 5000 1" in lines
+    assert f"D {sc.at(9, 100)} 10 26000 1300 3000 1630" in lines
+    assert not [line for line in lines if line.startswith("M ")]
+    assert sc.half_at(u + 200) and not sc.half_at(u + 100)
+    assert model.frame_half(7)
+    assert {model.expect[(n, c)].kind for n in (9, 10, 11) for c in range(hm.C)} == {"X"}
+
+
+def test_resets_case_changes_mode_in_every_mux_reset():
+    sc, model = built("resets")
+    lines = [line.split() for line in model.case_text().splitlines() if line[0] in "CD"]
+    resets = [parts for parts in lines if parts[0] == "C"]
+    assert len(resets) == 46
+    assert [int(parts[5]) for parts in resets] == [1, 0] * 23
+    early = {int(parts[4]) for parts in resets if parts[3] == "16"}
+    assert min(early) == 5000 and max(early) == 17000
+    late = {int(parts[3]) for parts in resets if parts[3] != "16"}
+    assert min(late) >= 19 and max(late) <= 40
+    assert lines[-1][0] == "D"
+
+
+def test_delay_changes_leave_every_frame_checked():
+    sc, model = built("delay")
+    sim = model.sims[0]
+    changes = [n for n in range(1, sc.frames) if model.delay[n] != model.delay[n - 1] and sim.prov[n - 1]]
+    assert len(changes) == 17
+    # container 0's JC is open after the last step of its drained span
+    drained = max(n for n in range(86, 126) for s in model.sims if hm.jc_step(s.outcomes[(n, 0)].oh))
+    for n in changes:
+        for m in (n - 1, n):
+            for c in range(hm.C // 2):
+                e = model.expect[(m, c)]
+                need = 0b000001 if c == 0 and m > drained else 0b111001
+                assert e.kind == "D" and e.mask & need == need, (m, c)
+    lines = model.case_text().splitlines()
+    gaps = [int(line.split()[2]) for line in lines if line.startswith("F ")]
+    assert gaps == [n for n in changes if model.delay[n] > model.delay[n - 1]]
+
+
+def test_delay_case_counts_the_steps_of_each_container():
+    sc, model = built("delay")
+    counts = [line.split()[2:] for line in model.case_text().splitlines() if line.startswith("I ")]
+    checked = {int(c): int(n) for c, n in counts if int(n) >= 0}
+    assert checked == {0: 32, 1: 14, 2: 14, 3: 14, 4: 14, 5: 14}
+
+
+def test_first_frame_after_a_core_reset_runs_on_the_configured_delay():
+    sc, model = built("delay")
+    sim = model.sims[0]
+    u, _ = sim.reset_windows[-1]
+    first = next(n for n in range(sim.frame_after(u), sc.frames) if sim.prov[n])
+    assert first == sim.frame_after(u) and model.delay[first] == 28
+    assert all(model.expect[(first, c)].kind == "A" for c in range(hm.C // 2))
+
+
+def cut_lines(model):
+    return [tuple(int(x) for x in line.split()[1:]) for line in model.case_text().splitlines()
+            if line.startswith("L ")]
+
+
+@pytest.mark.parametrize("delay", [59, 54, 49, 24])
+def test_delay_decrease_idles_the_last_two_rounds_of_the_frame_before(delay):
+    sc = small_scenario(frames=10)
+    sc.write(sc.at(5, 5), "DELAY", delay)
+    model = hm.Model(sc)
+    assert cut_lines(model) == [(5, 2)]
+    assert [model.expect[(n, c)].kind for n in (5, 6) for c in range(hm.C)] == ["D"] * 2 * hm.C
+
+
+def test_delay_increase_cuts_nothing():
+    sc = small_scenario(frames=10)
+    sc.write(sc.at(5, 5), "DELAY", 61)
+    assert cut_lines(hm.Model(sc)) == []
+
+
+def test_delay_case_cuts_every_decrease_that_moves_the_slots():
+    sc, model = built("delay")
+    sim = model.sims[0]
+
+    def lead(n):
+        return (model.delay[n] + 1) // 2 if sim.frame_half(n) else model.delay[n]
+    decreases = [n for n in range(1, sc.frames) if model.delay[n] < model.delay[n - 1] and sim.prov[n - 1]]
+    assert decreases == [32, 38, 41, 44, 50, 53, 99, 114, 119, 122]
+    # in HALF, DELAY 30 and 29 give the same slots
+    assert lead(119) == lead(118)
+    assert cut_lines(model) == [(n - 1, 2) for n in decreases if n != 119]
+
+
+def test_switch_case_cuts_the_frame_before_its_decrease():
+    sc, model = built("switch")
+    assert cut_lines(model) == [(23, 2)]
+    assert model.delay[23] == hm.D_MAX and model.delay[24] == 60
+
+
 # CASE FILES
 FIELDS = {"H": 7 + hm.C, "O": 4, "Q": 1 + hm.C, "G": 5, "S": 11, "T": 4, "P": 5, "E": 12, "W": 4, "R": 5,
           "M": 3, "K": 4, "Y": 3, "X": 7, "A": 3, "B": 2, "Z": 1}
+FIELDS.update({"F": 3, "I": 4})
+FIELDS.update({"L": 3})
+
+FIELDS.update({"C": 6, "D": 7})
 
 
 @pytest.mark.parametrize("name", sorted(gen_cases.SCENARIOS))

@@ -18,6 +18,18 @@ and clock tree figures), the ports and registers are in `doc/interface.rst`,
 the review findings in `doc/design_review.rst` and the integration notes, with
 the power and supply drop figures, in `doc/integration.rst`.
 
+## Layout of the fixed RTL
+
+The RTL and bench of this commit carry the fixes of ten functional defects
+(`runs/port_defects.rst`) and the hand-off SDCs are written per corner. Both
+change the layout's inputs, so the layout of release 1.0 below, which is of
+RTL `064949c`, no longer matches this RTL. A clean-checkout `make signoff` of
+commit `a8f8c94`, whose RTL, constraints and flow equal this commit's, builds
+the new layout; its progress is in the open list below. Until it has passed
+sign-off, every layout figure in this README is that of release 1.0. The bench
+figures of the fixed RTL are 13 cycles of latency, 1,000 per mille, a 407 ps
+RTL core pulse and an 8.2 ns switch gap (`make test` at `a8f8c94`).
+
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`. Its layout of record is the
@@ -94,10 +106,12 @@ finding R9), is superseded; its records stay in `runs/`.
 
 ## RTL freeze
 
-The RTL is frozen at six containers. Its last change is commit `064949c` (the
-pair drop of review finding T1), and the freeze is declared at commit
-`531dfe0`. At that RTL, synthesis gives 82,506 cells, and the floorplan's 53%
-starting utilization at an aspect of 1.4 gives a core of 267.570 x 191.160 um
+The RTL is frozen at six containers, and the freeze was declared at commit
+`531dfe0` on RTL `064949c` (the pair drop of review finding T1). Its last
+change fixes ten functional defects found by driving the slice at its pins,
+each with a bench test that fails on the RTL before it (`runs/port_defects.rst`).
+At the fixed RTL, synthesis gives 82,285 cells (82,506 before). At the freeze,
+the floorplan's 53% starting utilization at an aspect of 1.4 gives a core of 267.570 x 191.160 um
 (51,149 um2) in a die of 271.890 x 195.480 um (53,149.06 um2), which
 `signoff/hob_slice.toml` holds as a goal. An RTL change needs a reason from a
 report, a review finding or a failing test, written in its commit.
@@ -105,16 +119,22 @@ report, a review finding or a failing test, written in its commit.
 ## Closed and open
 
 Closed: the specification and interface notes at six containers, the reference
-model, the RTL, the self-checking bench (eleven runs), coverage and mutants in
+model, the RTL, the self-checking bench (twelve runs), coverage and mutants in
 CI, the constraints for `full`, `half` and `shift`, the flow from synthesis
 through scan, the balanced clock tree, repair after the tree, global and
 detailed routing, the scripted ECO stages (long wires, hold, threshold swaps,
 clock pin slew with leaf copies, data pin slew, and after each ECO route a
 second route of the nets it left in violation), fill and GDS, the hand-off
-views with a standalone SDC per mode, and sign-off (SIGNOFF PASS) with every
+views with a standalone SDC per mode and corner, and sign-off (SIGNOFF PASS) with every
 own check but the laid-out mux pulse.
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
+
+- The layout of the fixed RTL (above): `make signoff` from a clean checkout of
+  `a8f8c94` passed CI's stages through global placement; the later stages,
+  the sign-off run and the own checks have not run yet. The release table,
+  the results in the design note and the integration notes stay those of
+  release 1.0 until it signs off.
 
 - The laid-out core mux pulse: 400.10 ps at SS and 404.61 ps at FF against
   the 407 ps shortest pulse, which is the ideal half period (407.15 ps). The
@@ -165,7 +185,7 @@ in `$FLOW_HOME`.
     make place         # synthesis to detailed placement, reports per mode
     make cts           # clock tree and its latency report per mode
     make route         # repair after the tree, global and detailed routing, ECOs
-    make gds views     # GDS, netlist, LEF, SPEF, a standalone SDC per mode and a
+    make gds views     # GDS, netlist, LEF, SPEF, a standalone SDC and a
                        # Liberty model per mode and corner in build/views
     make signoff       # all of the above from a clean checkout, the sign-off
                        # run and every own check with its failing case
