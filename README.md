@@ -155,13 +155,12 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   run, so a rebuild repeats the layout only up to `10_cts`. Mirroring the
   database in a process of its own repeated four times out of four; that fix
   changes the layout, so it follows the release run.
-- CI takes 47 minutes (2,819 s for `.ci/run` on a clean clone of `bbefe3d`,
-  with an empty HOME, beside another flow run), against an aim of 20. The bench, coverage and mutants
-  now run beside synthesis and placement, which saved 6 minutes against the
-  53 of the serial run. Global placement takes 31 of the 47, mostly in the
-  resizer runs inside the timing-driven passes, and the early sign-off run on
-  the placed database another 8. A faster placement changes the layout, so it
-  waits for the next release.
+- CI takes 34 minutes (2,018 s for `.ci/run` on a clean clone of `a8f8c94`,
+  with an empty HOME), against an aim of 20. The bench, coverage and mutants
+  run beside synthesis and placement. Global placement takes 23 of the 34,
+  mostly in the resizer runs inside the timing-driven passes, and the early
+  sign-off run on the placed database another 6. A faster placement changes
+  the layout, so it waits for the next release.
 - `flow/port_skew.tcl` at the tree and global route leaves out scan chain ends
   and `reg_` outputs; the ECO step (`flow/port_skew_eco.tcl`) covers them.
 - Sign-off's notes on the release run: the kit DRC deck ran on 112 of the
