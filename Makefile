@@ -23,8 +23,9 @@ model-test:
 function:
 	signoff run -j 6 signoff/hob_slice.toml --only $(SIGNOFF_FUNCTION) --out build/signoff-function
 
-# Four-state reset run and the switchover of the RTL clock mux, each with its failing case
-rtl-checks: $(CHECKS_DIR)/four_state.txt check-four-state-bad check-switch-bad
+# Four-state reset run, the switchover of the RTL clock mux and the exclusion proof of its
+# enable chains, each with its failing case
+rtl-checks: $(CHECKS_DIR)/four_state.txt check-four-state-bad check-switch-bad $(CHECKS_DIR)/mux_exclusion.txt check-mux-exclusion-bad
 	/usr/bin/python3 scripts/switch_sim.py --only rtl --out $(CHECKS_DIR)/switch_rtl
 
 # SIGN-OFF

@@ -68,7 +68,7 @@ VIEWS         := $(if $(filter main,$(VARIANT)),build/views,$(FLOW_DIR)/views)
 OPENROAD      := openroad -no_init -exit
 ODB_PYTHON    := openroad -python -exit
 
-.PHONY: check-handoff-sdc-bad synth floorplan place cts repaired route routed gds defs views ci-flow check-latency-bad check-mux-live-bad check-switch-bad check-scan-flush-bad check-four-state-bad check-cell-mix-bad check-idle-power-bad check-floorplan check-floorplan-bad check-floorplan-track-bad clean-flow
+.PHONY: check-mux-exclusion-bad check-handoff-sdc-bad synth floorplan place cts repaired route routed gds defs views ci-flow check-latency-bad check-mux-live-bad check-switch-bad check-scan-flush-bad check-four-state-bad check-cell-mix-bad check-idle-power-bad check-floorplan check-floorplan-bad check-floorplan-track-bad clean-flow
 
 build/flow/lib/%.lib: $(LIB_DIR)/%.lib
 	@mkdir -p $(@D)
@@ -386,6 +386,25 @@ $(CHECKS_DIR)/four_state.txt: $(call src,scripts/four_state.py) $(call src,tb/fo
 	@mv $@.log $@
 	@grep "^FOUR_STATE" $@
 
+# The core mux's enable chains proved exclusive with free clocks, mode_half, reset and clears
+$(CHECKS_DIR)/mux_exclusion.txt: $(call src,scripts/mux_exclusion.py) $(call src,rtl/clk_core_mux.sv) $(call src,models/asap7_cells.sv)
+	@mkdir -p $(@D)
+	@$(call run,/usr/bin/python3 scripts/mux_exclusion.py --out $(CHECKS_DIR)/mux_exclusion,$@.log)
+	@mv $@.log $@
+	@grep "^MUX_EXCLUSION" $@
+
+# The proof must fail on a copy whose chains wait only for the other chain's enable
+check-mux-exclusion-bad:
+	@mkdir -p $(CHECKS_DIR)/bad/mux_exclusion
+	@sed -e 's/~ln3_stage1 & ~ln3_stage2 & ~ln3_enable/~ln3_enable/' -e 's/~ln6_stage1 & ~ln6_stage2 & ~ln6_enable/~ln6_enable/' \
+	  rtl/clk_core_mux.sv > $(CHECKS_DIR)/bad/mux_exclusion/clk_core_mux.sv
+	@! cmp -s rtl/clk_core_mux.sv $(CHECKS_DIR)/bad/mux_exclusion/clk_core_mux.sv
+	@/usr/bin/python3 scripts/mux_exclusion.py --rtl-mux $(CHECKS_DIR)/bad/mux_exclusion/clk_core_mux.sv \
+	  --out $(CHECKS_DIR)/bad/mux_exclusion > $(CHECKS_DIR)/bad/mux_exclusion.log 2>&1; \
+	status=$$?; grep "^MUX_EXCLUSION" $(CHECKS_DIR)/bad/mux_exclusion.log; \
+	if [ $$status = 1 ]; then echo "mux_exclusion.py rejects the chains that wait only for the enable, as it must"; \
+	else echo "mux_exclusion.py did not fail the bad copy (exit $$status)"; false; fi
+
 $(CHECKS_DIR)/cell_mix.txt: $(ROUTED) $(call src,scripts/cell_mix.py)
 	@mkdir -p $(@D)
 	@$(call run,$(ODB_PYTHON) scripts/cell_mix.py $(ROUTED),$@.log)
@@ -441,7 +460,7 @@ OWN_CHECKS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(CHECKS_DIR)/h
   $(CHECKS_DIR)/cell_mix.txt $(CHECKS_DIR)/idle_power.txt \
   $(foreach mode,full half,$(CHECKS_DIR)/clock_latency_$(mode).txt) \
   $(foreach corner,slow fast,$(CHECKS_DIR)/mux_live_$(corner).txt) $(CHECKS_DIR)/switch_sim.txt \
-  $(CHECKS_DIR)/scan_flush.txt $(CHECKS_DIR)/four_state.txt
+  $(CHECKS_DIR)/scan_flush.txt $(CHECKS_DIR)/four_state.txt $(CHECKS_DIR)/mux_exclusion.txt
 
 # The flush must fail on a copy with chain 5 cut in the middle
 check-scan-flush-bad:
@@ -484,7 +503,7 @@ check-switch-bad:
 	  echo "switch_sim.py passed a mux with its enable on the rising edge"; false; \
 	else grep "^SWITCH" $(CHECKS_DIR)/bad/switch.log; echo "switch_sim.py rejects the broken mux, as it must"; fi
 
-BAD_CHECKS := check-handoff-sdc-bad check-floorplan-bad check-floorplan-track-bad check-cell-mix-bad check-idle-power-bad check-latency-bad check-mux-live-bad check-switch-bad check-scan-flush-bad check-four-state-bad
+BAD_CHECKS := check-handoff-sdc-bad check-floorplan-bad check-floorplan-track-bad check-cell-mix-bad check-idle-power-bad check-latency-bad check-mux-live-bad check-switch-bad check-scan-flush-bad check-four-state-bad check-mux-exclusion-bad
 
 # PICTURE
 $(FLOW_DIR)/$(DESIGN).png: $(FLOW_DIR)/$(DESIGN).gds $(call src,flow/gds_picture.py)

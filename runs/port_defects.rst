@@ -114,7 +114,11 @@ On the joined RTL all twelve runs pass (12.6 s of simulation before, about
 core pulse 407 ps. The handover gap in ``test=switch`` grows from 3.9 to 8.2
 ns with the extra stage, within the 13 ns limit.
 
-Not done here: a formal proof of the two enables' exclusion was run on a
-scratch copy of the mux (it holds for the new mux and fails at step 4 for the
-old one) but is not part of the repository. The crossings of the two chains
-are declared as scheme ``other``, which sign-off lists without proving.
+The exclusion of the two enables is proved by ``scripts/mux_exclusion.py``
+(SymbiYosys, ABC's PDR), with both clocks, ``mode_half``, ``core_rst_n`` and
+the clears free and every chain flop starting at zero. It passes on the new
+mux and fails on the mux of ``8668642`` and on a copy whose chains wait only for
+the other chain's enable. It proves the logic only: metastability and pulse
+widths are left to the bench and ``scripts/switch_sim.py``. The crossings of
+the two chains are declared as scheme ``other``, which sign-off lists without
+proving, because the first stage now feeds the enable and the other chain.

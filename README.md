@@ -172,7 +172,7 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and
-Yosys with `read_slang`, OpenROAD with OpenSTA, KLayout, Verilator 5, Icarus
+Yosys with `read_slang`, SymbiYosys with ABC, OpenROAD with OpenSTA, KLayout, Verilator 5, Icarus
 Verilog, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts
 in `$FLOW_HOME`.
 
@@ -206,6 +206,7 @@ The own checks, each with a failing case that `make bad-checks` shows:
 | `scripts/switch_sim.py` | switchover on the RTL mux and on the laid-out mux with its delays |
 | `scripts/scan_flush.py` | a flush pattern through every scan chain of the routed netlist |
 | `scripts/four_state.py` | no unknown control output after reset in a four-state run |
+| `scripts/mux_exclusion.py` | a proof that the core mux never enables both line clocks at once |
 | `scripts/cell_mix.py` | flops behind a clock gate and the SLVT share |
 | `scripts/idle_power.py` | idle standard-cell power against FULL load at SS |
 
