@@ -577,14 +577,15 @@ def delay():
     """D_MIN and D_MAX, each with round robin and with rounds permuted; then DELAY
     changes in FULL and in HALF while frames send justification steps, a late
     pulse in each mode, and a core reset in HALF with DELAY away from its reset
-    value.
+    value. After the reset DELAY rises by one to five ln3 cycles in each of ten
+    consecutive frames.
 
     Each container's multiframe runs one frame ahead, so every slot is moved and
     its source was captured in the frame before. From frame 86 on, containers 1
     to 5 send a step in every frame until the late pulse. Container 0 takes every
     slot from source slot 8, whose Cm moves by 32 at frame 87, so its steps after
     that add up to exactly 32 however they fall."""
-    frames = 130
+    frames = 146
     sc = Scenario("delay", frames, seed=83)
     config(sc, delay=hm.D_MIN, mf=(0, 0))
     sc.eras.append(hm.Era(sc.fp(8) // hm.C, False, hm.permuted_patterns(9, 7)))
@@ -641,6 +642,14 @@ def delay():
     # the first frame provisioned after a core reset runs on DELAY 28
     sc.core_reset(sc.at(126, 100), 32)
     reload_sys_mf(sc, 128, 0, 0)
+
+    # HALF: increases of one to five ln3 cycles in consecutive frames, on even
+    # and then on odd values, so that each size starts its second read grid in
+    # frames of both parities
+    d = 28
+    for i in range(10):
+        d += 2 * (i % 5 + 1) - (i == 5)
+        sc.write(sc.at(133 + i, 5), "DELAY", d)
     return sc
 
 

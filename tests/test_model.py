@@ -532,7 +532,7 @@ def test_delay_changes_leave_every_frame_checked():
     sc, model = built("delay")
     sim = model.sims[0]
     changes = [n for n in range(1, sc.frames) if model.delay[n] != model.delay[n - 1] and sim.prov[n - 1]]
-    assert len(changes) == 17
+    assert len(changes) == 27
     # container 0's JC is open after the last step of its drained span
     drained = max(n for n in range(86, 126) for s in model.sims if hm.jc_step(s.outcomes[(n, 0)].oh))
     for n in changes:
@@ -593,6 +593,18 @@ def test_delay_case_cuts_every_decrease_that_moves_the_slots():
     # in HALF, DELAY 30 and 29 give the same slots
     assert lead(119) == lead(118)
     assert cut_lines(model) == [(n - 1, 2) for n in decreases if n != 119]
+
+
+def test_delay_case_raises_half_delay_by_each_size_below_two_rounds_in_both_parities():
+    sc, model = built("delay")
+    sim = model.sims[0]
+    seen = set()
+    for n in range(127, sc.frames):
+        if model.delay[n] > model.delay[n - 1]:
+            assert sim.frame_half(n)
+            step = (model.delay[n] + 1) // 2 - (model.delay[n - 1] + 1) // 2
+            seen.add((step, n % 2))
+    assert seen == {(step, parity) for step in range(1, 6) for parity in (0, 1)}
 
 
 def test_switch_case_cuts_the_frame_before_its_decrease():
