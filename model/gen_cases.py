@@ -756,11 +756,20 @@ def fplate():
     frame of the late pulse carries ODU-AIS. A pulse 1,000 cycles early ends a frame
     before the records of the next one are cleared, and one 434 cycles early brings
     the pulses back onto the containers' frames. Every slot is moved and each
-    has its own MSI, so a capture from a frame sent twice would show in the PSI."""
-    frames = 44
+    has its own MSI, so a capture from a frame sent twice would show in the PSI.
+
+    The streams of the other containers end with frame 45 and they are
+    deprovisioned, so container 4 runs on alone. Its frames of both parities
+    capture their JC and PSI with no frame of another container assigned in
+    between, and the slots they captured go out nine frames later."""
+    frames = 58
+    alone = 4
     sc = Scenario("fplate", frames, seed=71)
     config(sc, mf=(0, 0))
-    standard_streams(sc, frames + 2, 0, 0, leads=(5, 6, 7, 8, 9, 10), msi=slot_msi)
+    leads = (5, 6, 7, 8, 9, 10)
+    standard_streams(sc, frames + 2, 0, 0, leads=leads, msi=slot_msi, containers=[alone])
+    standard_streams(sc, 46, 0, 0, leads=leads, msi=slot_msi,
+                     containers=[c for c in range(hm.C) if c != alone])
     sc.pulse_shift[10] = 10
     sc.pulse_shift[20] = 56
     sc.pulse_shift[30] = -1000
@@ -768,7 +777,8 @@ def fplate():
     clear_sticky(sc, sc.at(3, 20))
     sc.read(sc.at(12, 20), "ERR", 0x2, 0x3)
     read_sticky(sc, sc.at(27, 20))
-    read_status(sc, sc.at(frames - 3, 20))
+    read_status(sc, sc.at(41, 20))
+    sc.write(sc.at(46, 10), "PROV", 1 << alone)
     return sc
 
 
@@ -785,14 +795,19 @@ def pulses():
     a late pulse six frames on. Container 2's frame cut first has MFAS 2, and
     its lead of 518 frames is 6 on the MFAS and 38 on the OMFI, so its slot 0
     has been captured by then. At the end container 0 acquires again on
-    the multiframe that its earlier tracking expects."""
+    the multiframe that its earlier tracking expects. Then the streams of
+    containers 0 and 1 end, and container 2 runs on alone. Its frames of both
+    parities capture their PSI with no frame of another container assigned in
+    between, and the PSI of the slots they captured goes out six frames later."""
     need_even_count("pulses")
-    frames = 98
+    frames = 108
     sc = Scenario("pulses", frames, half=True, seed=131)
     carried = range(hm.C // 2)
     config(sc, prov=half_containers(), mf=(192, 5))
+    standard_streams(sc, 100, 192, 5, leads=(12, 5, 518), offsets=(0, 0, 0),
+                     containers=carried[:2], msi=slot_msi)
     standard_streams(sc, frames + 2, 192, 5, leads=(12, 5, 518), offsets=(0, 0, 0),
-                     containers=carried, msi=slot_msi)
+                     containers=carried[2:], msi=slot_msi)
     sc.pulse_shift[40] = 56
     sc.pulse_shift[44] = -56
     sc.pulse_shift[50] = -1000
@@ -801,11 +816,12 @@ def pulses():
     sc.pulse_shift[68] = 326
     sc.pulse_shift[74] = -708
     sc.pulse_shift[80] = 708
-    for n in range(6, frames - 3):
+    for n in range(6, 95):
         sc.read(sc.at(n, 30), hm.status_addr(n % 3))
     reacquire_on_stale_multiframe(sc, 0, 86, half_containers())
     clear_sticky(sc, sc.at(3, 20))
-    read_sticky(sc, sc.at(frames - 3, 20), containers=carried)
+    read_sticky(sc, sc.at(95, 20), containers=carried)
+    sc.write(sc.at(100, 10), "PROV", 1 << 2)
     return sc
 
 

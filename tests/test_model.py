@@ -607,6 +607,22 @@ def test_delay_case_raises_half_delay_by_each_size_below_two_rounds_in_both_pari
     assert seen == {(step, parity) for step in range(1, 6) for parity in (0, 1)}
 
 
+@pytest.mark.parametrize("name, alone, first, psi_only", [("fplate", 4, 47, False), ("pulses", 2, 101, True)])
+def test_case_ends_with_one_container_alone(name, alone, first, psi_only):
+    sc, model = built(name)
+    frames = range(first, sc.frames)
+    assert len(frames) >= 7
+    others = [c for c in range(hm.C) if c != alone]
+    assert all(model.expect[(n, c)].kind == "I" for n in frames for c in others)
+    need = 0b000100 if psi_only else 0b111100
+    psi = []
+    for n in frames:
+        e = model.expect[(n, alone)]
+        assert e.kind == "D" and e.mask & need == need, n
+        psi.append(e.oh["psi"])
+    assert len(set(psi)) == len(psi)
+
+
 def test_switch_case_cuts_the_frame_before_its_decrease():
     sc, model = built("switch")
     assert cut_lines(model) == [(23, 2)]
