@@ -1,0 +1,55 @@
+=========================
+Layout of the fixed RTL
+=========================
+
+The fixes of the defects found at the pins (``runs/port_defects.rst``) change
+the RTL, so the block is laid out again from synthesis. ``make signoff`` was
+started from a clean checkout of ``a8f8c94`` (the RTL, constraints and flow
+scripts of the fixes) with ``build/`` linked to an empty folder, at the pinned
+12 threads. CI's own run in the same folder built synthesis to ``7_stitch``
+(33.6 minutes, every check passing), and ``make signoff`` went on from there
+at 21:23 UTC on 2026-12-26.
+
+.. figure:: global_route_fixed.png
+
+   ``12_global_route`` of the fixed RTL (flow/picture.py): ingress red,
+   alignment buffer blue, justification and slot map green, egress orange.
+
+Stages so far
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - release 1.0 layout
+   * - synthesis
+     - 82,285 cells (Yosys), 25,188 um2 with the macros
+     - 82,506 cells, 25,028 um2
+   * - ``8_repair``
+     - setup -61.4 to +0.9 ps at placement, 1,063 hold buffers, 54%
+     - not recorded
+   * - ``10_cts``
+     - 24,668 sinks at 291.3 to 329.0 ps on the tree's estimate (spread 37.7
+       ps) after 1,782 delay buffers; register port mean 309.2 against the
+       core's 309.7 ps
+     - spread 36.1 ps
+   * - ``11_cts_repair``
+     - 312 hold buffers, 56%
+     - not recorded
+   * - ``12_global_route``
+     - overflow 0, 1,046,904 um; 1,341 port registers inside their 40.7 ps
+       window, none moved; setup -59.4 ps and hold -8.7 ps on global-route
+       parasitics, which the ECO stage repairs on extracted wires
+     - overflow 0, 1,051,706 um (clean run of ``1d01308``)
+   * - ``13_route``
+     - 32,555 violations after the first iteration
+     - 36,651 after the first iteration
+
+The global route reads setup on estimated wires, which the flow does not
+repair (``flow/global_route.tcl``). The clean run of ``1d01308`` read -46.0 ps
+after the ECO stage and +6.2 ps after its threshold swaps.
+
+Not yet run: the stages from ``14_eco`` on, the GDS, the views, the sign-off
+run and the own checks of the routed block.

@@ -131,8 +131,9 @@ own check but the laid-out mux pulse.
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
 - The layout of the fixed RTL (above): `make signoff` from a clean checkout of
-  `a8f8c94` passed CI's stages through global placement; the later stages,
-  the sign-off run and the own checks have not run yet. The release table,
+  `a8f8c94` routed globally with no overflow and was in detailed routing at
+  22:15 UTC (`runs/fixed_rtl_layout.rst`); the ECO stages, the sign-off run
+  and the own checks have not run yet. The release table,
   the results in the design note and the integration notes stay those of
   release 1.0 until it signs off.
 
