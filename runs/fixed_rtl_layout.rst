@@ -44,12 +44,13 @@ Stages so far
        parasitics, which the ECO stage repairs on extracted wires
      - overflow 0, 1,051,706 um (clean run of ``1d01308``)
    * - ``13_route``
-     - 32,555 violations after the first iteration
-     - 36,651 after the first iteration
+     - 0 violations (32,555, 4,823, 3,099, 113, 6, 1, 1, 0), 857,750 um, 38
+       minutes
+     - 0 violations (36,651 to 0 in six iterations), 864,103 um
 
 The global route reads setup on estimated wires, which the flow does not
 repair (``flow/global_route.tcl``). The clean run of ``1d01308`` read -46.0 ps
 after the ECO stage and +6.2 ps after its threshold swaps.
 
-Not yet run: the stages from ``14_eco`` on, the GDS, the views, the sign-off
+Not yet run: the stages from ``14_eco`` on (started at 22:31 UTC), the GDS, the views, the sign-off
 run and the own checks of the routed block.

@@ -37,3 +37,4 @@ clean-v11-clean16,6,soft pin-edge keep-outs,violation clean (16_clean),,,,,,,,,,
 clean-v11-swap19,6,soft pin-edge keep-outs,threshold swaps (19_swap),,,,9.6,,,,,,,0,"after 7 hold buffers in 18_hold (route clean); no swap needed; flow extraction, hold +4.3 ps; sign-off not yet run"
 fixed-rtl-synth,6,,synthesis,82285,12460,,,,,,,,not routed,not routed,"RTL of the fixes found at the pins (merged in 45eaa08); CI passed at a8f8c94 in 33.6 min"
 fixed-rtl-global-route,6,soft pin-edge keep-outs,global route,,,0.57,-59.4,,,,-8.7,,0,not routed,"make signoff from a clean checkout of a8f8c94; 1,046,904 um; GR parasitics, repaired at 14_eco"
+fixed-rtl-route,6,soft pin-edge keep-outs,13_route,,,,,,,,,,0,0,"clean checkout of a8f8c94; 857,750 um in 38 min at 12 threads"

@@ -132,9 +132,9 @@ own check but the laid-out mux pulse.
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
 - The layout of the fixed RTL (above): `make signoff` from a clean checkout of
-  `a8f8c94` routed globally with no overflow and was in detailed routing at
-  22:15 UTC (`runs/fixed_rtl_layout.rst`); the ECO stages, the sign-off run
-  and the own checks have not run yet. The release table,
+  `a8f8c94` routed with no overflow and no violation (`13_route`, 857,750 um)
+  and started its ECO stages at 22:31 UTC (`runs/fixed_rtl_layout.rst`); the
+  sign-off run and the own checks have not run yet. The release table,
   the results in the design note and the integration notes stay those of
   release 1.0 until it signs off.
 
