@@ -74,6 +74,13 @@ reason = "registers are 32-bit words on 4-byte addresses, so the two lowest addr
 # CROSSINGS
 
 [[crossing]]
+scheme = "other"
+from = ["u_cfg_regs.*"]
+to = ["scan_out"]
+modes = ["full", "half"]
+reason = "scan_out carries the last register port flop of each chain, which the stitch picks by place, and is read only in the shift mode; listed first, because a chain may end on a flop that another entry lists as the source of a synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_regs.command_ack_q", "u_cfg_regs.command_req", "u_cfg_regs.copy_ack_q", "u_cfg_regs.copy_req", "u_cfg_regs.status_ack", "u_cfg_regs.status_req_q", "u_cfg_regs.swap_toggle"]
 reason = "request, acknowledge and toggle bits of the register copy, map command, status and swap handshakes, each into a two-flop synchronizer"
@@ -239,9 +246,3 @@ from = ["u_cfg_regs.snapshot_alarm"]
 to = ["u_cfg_regs.alarm_q", "u_cfg_regs.fp_error_q", "u_cfg_regs.tag_error_q"]
 reason = "status snapshot held by the core side while the status handshake's synchronized request is taken"
 
-[[crossing]]
-scheme = "other"
-from = ["u_cfg_regs.*"]
-to = ["scan_out"]
-modes = ["full", "half"]
-reason = "scan_out carries the last register port flop of each chain, which the stitch picks by place, and is read only in the shift mode"
