@@ -52,5 +52,20 @@ The global route reads setup on estimated wires, which the flow does not
 repair (``flow/global_route.tcl``). The clean run of ``1d01308`` read -46.0 ps
 after the ECO stage and +6.2 ps after its threshold swaps.
 
+Early sign-off checks
+=====================
+
+Sign-off's structure and crossings checks were run on ``13_route`` ahead of
+the last stage. Structure passed. Crossings failed 32 of 33::
+
+    fail synchroniser/u_cfg_regs.command_ack_q: u_cfg_regs.swap_toggle reaches scan_out[6], which is no flip-flop
+
+Scan chain 6 now ends on ``u_cfg_regs.swap_toggle``, the source flop of the
+swap synchronizer, and the check took its path to ``scan_out[6]`` under the
+synchronizer entry, the first that matched. The entry for the paths from the
+register port flops to ``scan_out``, which are read only in shift, now comes
+first in ``signoff/hob_slice.toml``, and crossings passed 33 of 33 on the same
+database.
+
 Not yet run: the stages from ``14_eco`` on (started at 22:31 UTC), the GDS, the views, the sign-off
 run and the own checks of the routed block.
