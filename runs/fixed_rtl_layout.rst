@@ -48,6 +48,31 @@ Stages so far
        minutes
      - 0 violations (36,651 to 0 in six iterations), 864,103 um
 
+.. list-table:: ECO stages, flow's own extraction at both corners in FULL
+   :header-rows: 1
+
+   * - stage
+     - violations
+     - setup (ps)
+     - hold (ps)
+     - clean run of ``1d01308``
+   * - ``14_eco`` start (routed, extracted)
+     - 0
+     - -51.6
+     - -7.9
+     - not recorded
+   * - ``14_eco`` (97 split buffers, 279 resized, 257 hold buffers, routed again
+       from 32,522 to 0 violations)
+     - 0
+     - -24.6
+     - +3.0
+     - -46.0 and +0.3
+   * - ``15_swap`` (57 threshold swaps on 95 paths)
+     - 0
+     - +5.3
+     - +3.0
+     - +6.2 and +0.3 (486 swaps)
+
 The global route reads setup on estimated wires, which the flow does not
 repair (``flow/global_route.tcl``). The clean run of ``1d01308`` read -46.0 ps
 after the ECO stage and +6.2 ps after its threshold swaps.
@@ -67,5 +92,5 @@ register port flops to ``scan_out``, which are read only in shift, now comes
 first in ``signoff/hob_slice.toml``, and crossings passed 33 of 33 on the same
 database.
 
-Not yet run: the stages from ``14_eco`` on (started at 22:31 UTC), the GDS, the views, the sign-off
+Not yet run: the stages from ``16_hold`` on (started at 23:36 UTC), the GDS, the views, the sign-off
 run and the own checks of the routed block.

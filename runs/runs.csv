@@ -38,3 +38,5 @@ clean-v11-swap19,6,soft pin-edge keep-outs,threshold swaps (19_swap),,,,9.6,,,,,
 fixed-rtl-synth,6,,synthesis,82285,12460,,,,,,,,not routed,not routed,"RTL of the fixes found at the pins (merged in 45eaa08); CI passed at a8f8c94 in 33.6 min"
 fixed-rtl-global-route,6,soft pin-edge keep-outs,global route,,,0.57,-59.4,,,,-8.7,,0,not routed,"make signoff from a clean checkout of a8f8c94; 1,046,904 um; GR parasitics, repaired at 14_eco"
 fixed-rtl-route,6,soft pin-edge keep-outs,13_route,,,,,,,,,,0,0,"clean checkout of a8f8c94; 857,750 um in 38 min at 12 threads"
+fixed-rtl-eco14,6,soft pin-edge keep-outs,ECO (14_eco),,,,-24.6,,,,,,0,0,"97 split buffers, 257 hold buffers; route 32,522 to 0 violations; flow extraction, hold +3.0 ps at the worse corner"
+fixed-rtl-swap15,6,soft pin-edge keep-outs,threshold swaps (15_swap),,,,5.3,,,,,,0,0,"57 swaps on 95 paths; flow extraction, hold +3.0 ps at the worse corner"

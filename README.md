@@ -133,8 +133,9 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
 
 - The layout of the fixed RTL (above): `make signoff` from a clean checkout of
   `a8f8c94` routed with no overflow and no violation (`13_route`, 857,750 um)
-  and started its ECO stages at 22:31 UTC (`runs/fixed_rtl_layout.rst`); the
-  sign-off run and the own checks have not run yet. The release table,
+  and reached setup +5.3 ps and hold +3.0 ps on the flow's extraction after
+  its threshold swaps (`15_swap`, `runs/fixed_rtl_layout.rst`). The hold and
+  slew ECOs, the sign-off run and the own checks had not run at this commit. The release table,
   the results in the design note and the integration notes stay those of
   release 1.0 until it signs off.
 
