@@ -72,6 +72,21 @@ Stages so far
      - +5.3
      - +3.0
      - +6.2 and +0.3 (486 swaps)
+   * - ``16_hold`` (2 delay buffers; route 22, 6, 8, 7, then 5 for 40
+       iterations)
+     - 5
+     - +5.3
+     - +4.4
+     - +6.2 and +4.4, 11 violations
+
+The hold ECO's route stopped twice on DRT-1231 at scan enable pins it had not
+touched (``u_abuf_read.second[3][140]`` and ``u_abuf.wdata_q[504]``), and
+``flow/eco_route.tcl`` removed those nets' wires and ran it again, as it allows
+twice. The third attempt routed. Its 5 violations are left to ``16_clean``.
+
+.. figure:: hold16_fixed.png
+
+   ``16_hold`` of the fixed RTL (flow/picture.py).
 
 The global route reads setup on estimated wires, which the flow does not
 repair (``flow/global_route.tcl``). The clean run of ``1d01308`` read -46.0 ps
@@ -92,5 +107,5 @@ register port flops to ``scan_out``, which are read only in shift, now comes
 first in ``signoff/hob_slice.toml``, and crossings passed 33 of 33 on the same
 database.
 
-Not yet run: the stages from ``16_hold`` on (started at 23:36 UTC), the GDS, the views, the sign-off
+Not yet run: the stages from ``16_clean`` on (started at 00:28 UTC), the GDS, the views, the sign-off
 run and the own checks of the routed block.

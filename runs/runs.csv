@@ -40,3 +40,4 @@ fixed-rtl-global-route,6,soft pin-edge keep-outs,global route,,,0.57,-59.4,,,,-8
 fixed-rtl-route,6,soft pin-edge keep-outs,13_route,,,,,,,,,,0,0,"clean checkout of a8f8c94; 857,750 um in 38 min at 12 threads"
 fixed-rtl-eco14,6,soft pin-edge keep-outs,ECO (14_eco),,,,-24.6,,,,,,0,0,"97 split buffers, 257 hold buffers; route 32,522 to 0 violations; flow extraction, hold +3.0 ps at the worse corner"
 fixed-rtl-swap15,6,soft pin-edge keep-outs,threshold swaps (15_swap),,,,5.3,,,,,,0,0,"57 swaps on 95 paths; flow extraction, hold +3.0 ps at the worse corner"
+fixed-rtl-hold16,6,soft pin-edge keep-outs,hold ECO (16_hold),,,,5.3,,,,,,,5,"2 hold buffers; route stopped twice on DRT-1231 at untouched scan enable pins, third attempt routed, 5 violations left to 16_clean; hold +4.4 ps"
