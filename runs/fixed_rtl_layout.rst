@@ -82,7 +82,9 @@ Stages so far
 The hold ECO's route stopped twice on DRT-1231 at scan enable pins it had not
 touched (``u_abuf_read.second[3][140]`` and ``u_abuf.wdata_q[504]``), and
 ``flow/eco_route.tcl`` removed those nets' wires and ran it again, as it allows
-twice. The third attempt routed. Its 5 violations are left to ``16_clean``.
+twice. The third attempt routed. Its 5 violations were left to ``16_clean``,
+which routed the 3 nets named in the report again (5, 32, then 0 violations,
+858,777 um, 30 minutes).
 
 .. figure:: hold16_fixed.png
 
@@ -107,5 +109,7 @@ register port flops to ``scan_out``, which are read only in shift, now comes
 first in ``signoff/hob_slice.toml``, and crossings passed 33 of 33 on the same
 database.
 
-Not yet run: the stages from ``16_clean`` on (started at 00:28 UTC), the GDS, the views, the sign-off
+Not yet run: the stages from ``17_clock_slew`` on (started at 00:58 UTC; its
+plan copies the leaf buffer ``clkbuf_leaf_5_clk_ingress`` four times, at 62.7
+ps of pin slew), the GDS, the views, the sign-off
 run and the own checks of the routed block.

@@ -41,3 +41,4 @@ fixed-rtl-route,6,soft pin-edge keep-outs,13_route,,,,,,,,,,0,0,"clean checkout 
 fixed-rtl-eco14,6,soft pin-edge keep-outs,ECO (14_eco),,,,-24.6,,,,,,0,0,"97 split buffers, 257 hold buffers; route 32,522 to 0 violations; flow extraction, hold +3.0 ps at the worse corner"
 fixed-rtl-swap15,6,soft pin-edge keep-outs,threshold swaps (15_swap),,,,5.3,,,,,,0,0,"57 swaps on 95 paths; flow extraction, hold +3.0 ps at the worse corner"
 fixed-rtl-hold16,6,soft pin-edge keep-outs,hold ECO (16_hold),,,,5.3,,,,,,,5,"2 hold buffers; route stopped twice on DRT-1231 at untouched scan enable pins, third attempt routed, 5 violations left to 16_clean; hold +4.4 ps"
+fixed-rtl-clean16,6,soft pin-edge keep-outs,violation clean (16_clean),,,,,,,,,,,0,"three nets routed again, 5 to 32 to 0 violations, 858,777 um"

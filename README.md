@@ -133,9 +133,12 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
 
 - The layout of the fixed RTL (above): `make signoff` from a clean checkout of
   `a8f8c94` routed with no overflow and no violation (`13_route`, 857,750 um)
-  and reached setup +5.3 ps and hold +3.0 ps on the flow's extraction after
-  its threshold swaps (`15_swap`, `runs/fixed_rtl_layout.rst`). The hold and
-  slew ECOs, the sign-off run and the own checks had not run at this commit. The release table,
+  and reached setup +5.3 ps and hold +4.4 ps on the flow's extraction after
+  its hold ECO, whose route the clean stage took to 0 violations (`16_clean`,
+  `runs/fixed_rtl_layout.rst`). The clock slew and last hold ECOs, the GDS,
+  the views, the sign-off run and the own checks had not run at this commit,
+  and sign-off's structure, crossings, equivalence and gate-level checks had
+  run on the routed `13_route` only. The release table,
   the results in the design note and the integration notes stay those of
   release 1.0 until it signs off.
 
