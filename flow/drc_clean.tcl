@@ -14,11 +14,16 @@ set text [read $channel]
 close $channel
 set violations [regexp -all -line {^violation type:} $text]
 set nets [dict create]
+# The report escapes bus brackets as the database does, so its names are split on
+# spaces and not read as a Tcl list, which would drop the backslashes.
 foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-  foreach source $names {
+  foreach source [regexp -all -inline {\S+} $names] {
     if {![string match net:* $source]} continue
     set name [string range $source 4 end]
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
     if {$net eq "NULL"} {
       error "drc clean: net $name of $::env(DRC_REPORT) is not in the database"
     }
