@@ -109,7 +109,23 @@ register port flops to ``scan_out``, which are read only in shift, now comes
 first in ``signoff/hob_slice.toml``, and crossings passed 33 of 33 on the same
 database.
 
-Not yet run: the stages from ``17_clock_slew`` on (started at 00:58 UTC; its
-plan copies the leaf buffer ``clkbuf_leaf_5_clk_ingress`` four times, at 62.7
-ps of pin slew), the GDS, the views, the sign-off
+Clock slew ECO and a stop in its clean stage
+============================================
+
+``17_clock_slew`` sized 109 clock drivers and copied the leaf buffer
+``clkbuf_leaf_5_clk_ingress`` four times (62.7 ps of pin slew). Its route
+stopped once on DRT-1231 and routed on the second attempt, but kept 66
+violations for 42 iterations (3,044, 131, then 3,117, 193, 109, 67, 66). The
+clean stage then stopped at once::
+
+    Error: drc_clean.tcl, 29 drc clean: net u_ing_rotate.merged[226] of build/flow/main/reports/eco_clock_slew_route_drc.rpt is not in the database
+
+The report writes the net as ``u_ing_rotate.merged\[226\]``, as the database
+names it, and the script read the field as a Tcl list, which dropped the
+backslashes. Commit ``8c63578`` splits the field on spaces. On the same report
+all 116 net names are then found. The fix changes the script of the three clean
+stages, so make redoes the layout from ``16_clean``, which it started again at
+02:06 UTC in the same folder.
+
+Not yet run: the stages from ``16_clean`` on, again, the GDS, the views, the sign-off
 run and the own checks of the routed block.
