@@ -135,8 +135,10 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   `a8f8c94` routed with no overflow and no violation (`13_route`, 857,750 um)
   and reached setup +5.3 ps and hold +4.4 ps on the flow's extraction after
   its hold ECO, whose route the clean stage took to 0 violations (`16_clean`,
-  `runs/fixed_rtl_layout.rst`). The clock slew and last hold ECOs, the GDS,
-  the views, the sign-off run and the own checks had not run at this commit,
+  `runs/fixed_rtl_layout.rst`). The clock slew ECO's clean stage then stopped
+  on an escaped net name, fixed in `8c63578`, and make redoes the layout from
+  `16_clean`. The last hold ECO, the GDS, the views, the sign-off run and the
+  own checks had not run at this commit,
   and sign-off's structure, crossings, equivalence and gate-level checks had
   run on the routed `13_route` only. The release table,
   the results in the design note and the integration notes stay those of
