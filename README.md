@@ -24,9 +24,8 @@ The RTL and bench of this commit carry the fixes of ten functional defects
 (`runs/port_defects.rst`) and the hand-off SDCs are written per corner. Both
 change the layout's inputs, so the layout of release 1.0 below, which is of
 RTL `064949c`, no longer matches this RTL. A clean-checkout `make signoff` of
-commit `a8f8c94`, whose RTL, constraints and flow scripts equal this commit's
-(`flow/flow.mk` here adds only the mux exclusion proof's targets), builds the
-new layout; its progress is in the open list below. Until it has passed
+commit `a8f8c94`, resumed at `8c63578` after a fix of the violation clean
+stage, builds the new layout; its progress is in the open list below. Until it has passed
 sign-off, every layout figure in this README is that of release 1.0. The bench
 figures of the fixed RTL are 13 cycles of latency, 1,000 per mille, a 407 ps
 RTL core pulse and an 8.2 ns switch gap (`make test` at `a8f8c94`).
