@@ -85,8 +85,11 @@ build/flow/lib/%.lib: $(LIB_DIR)/%.lib
 STAMPS := build/stamps
 src = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
 STAMPED := $(wildcard rtl/*.sv flow/* sdc/*.sdc scripts/* tb/*.sv)
+# Each make writes its own temporary file, because two makes in one folder (a recursive
+# make, or one still running) shared one and rewrote unchanged stamps, and every
+# stage after them ran again.
 STAMPS_UPDATED := $(shell for f in $(STAMPED); do [ -f $$f ] || continue; s=$(STAMPS)/$$f.md5; mkdir -p $${s%/*}; \
-  md5sum < $$f > $$s.new; if cmp -s $$s.new $$s; then rm $$s.new; else mv $$s.new $$s; fi; done)
+  md5sum < $$f > $$s.$$$$; if cmp -s $$s.$$$$ $$s; then rm $$s.$$$$; else mv $$s.$$$$ $$s; fi; done)
 
 # A generated source (the stand-in top level) is stamped when a stage needs it
 $(STAMPS)/build/%.md5: build/% FORCE
