@@ -127,5 +127,24 @@ all 116 net names are then found. The fix changes the script of the three clean
 stages, so make redoes the layout from ``16_clean``, which it started again at
 02:06 UTC in the same folder.
 
+Stamps rewritten by two makes
+=============================
+
+When make was started again in that folder, it redid ``14_eco`` although no
+input of it had changed: the stamp of ``flow/clock_pins.tcl`` had a new time
+with the same content. A second start redid ``2_floorplan`` and ``3_pins``, and
+six more stamps of unchanged files had new times. Each start followed a
+``make -n`` piped into ``head``, whose recursive make was still running. Both
+ran the stamp loop at once on one temporary file per stamp, and one of them
+moved a truncated copy over the stamp. Both runs were stopped. The rebuilt
+``2_floorplan.odb`` and ``3_pins.odb`` have the same MD5 sums as those of CI's
+separate clone of the same RTL (``9a832f13...``, ``4ca8a060...``), as do
+``1_netlist``, ``4_pdn`` and ``7_stitch``. So the stamps and the two databases
+were given back their earlier times by hand, and make went on from
+``16_clean``. The stopped run overwrote the log of ``14_eco``, so this record
+is the only copy of its figures. Commit ``a0e2cdd`` gives each make its own
+temporary file. In a clean clone, fifteen makes started in threes then rewrote
+no stamp, against 34 stamps with the shared name.
+
 Not yet run: the stages from ``16_clean`` on, again, the GDS, the views, the sign-off
 run and the own checks of the routed block.
