@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 variant = "main"
-stage = "19_swap"
+stage = "20_mux"
 
 [files]
 synth = "build/flow/main/synth/hob_slice.v"
