@@ -303,19 +303,28 @@ $(FLOW_DIR)/19_swap.odb: $(FLOW_DIR)/18_clean.odb $(call src,flow/eco_swap_plan.
 	@grep "worst slack" $(@:.odb=.log)
 	@mv $(@:.odb=_3.odb) $@
 
-# The ln6 enable chain's buffer on the ln6 port net takes a larger input pin, which slows the
-# edge at the core mux's A1 input and so shortens the mux's fall-minus-rise difference
-# (flow/eco_mux_slew.tcl); only that cell and its two nets change
+# LAST ECO after the threshold swaps (flow/eco_final.tcl), one route for both changes:
+# - The ln6 enable chain's buffer on the ln6 port net takes a larger input pin, which slows
+#   the edge at the core mux's A1 input and so shortens the mux's fall-minus-rise difference
+# - Clock drivers whose pins the stages after 17_clock_slew left above LAST_CLOCK_SLEW_PS at
+#   TT are sized up once more: sign-off read 62.6 ps (limit 60) at one clock gate that the
+#   clock slew plan had sized for 52 ps on the wires before its route. No copies here
+#   (split level = sign-off's limit), since a copy is not timed again by a hold ECO after it.
 MUX_CHAIN_FROM   := BUFx4_ASAP7_75t_SL
 MUX_CHAIN_MASTER := BUFx4f_ASAP7_75t_SL
-$(FLOW_DIR)/20_mux.odb: $(FLOW_DIR)/19_swap.odb $(call src,flow/eco_mux_slew.tcl) $(call src,flow/eco_route.tcl) $(STAGE_TCL)
-	@$(call run,INPUT=$< OUTPUT=$@ MUX_CHAIN_FROM=$(MUX_CHAIN_FROM) MUX_CHAIN_MASTER=$(MUX_CHAIN_MASTER) $(OPENROAD) flow/eco_mux_slew.tcl,$(@:.odb=.log))
-	@grep "^mux eco\|Number of violations" $(@:.odb=.log) | tail -6
+LAST_CLOCK_SLEW_PS := 56
+$(FLOW_DIR)/20_clock_slew_plan.txt: $(FLOW_DIR)/19_swap.odb $(call src,flow/eco_clock_slew_plan.tcl) $(call src,flow/extract.tcl) $(call seq_libs,TT) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
+	@$(call run,INPUT=$< OUTPUT=$@ CLOCK_SLEW_TARGET_PS=$(LAST_CLOCK_SLEW_PS) CLOCK_SLEW_SPLIT_PS=1000 CLOCK_SLEW_LINK_UM=$(CLOCK_SLEW_LINK_UM) SDC=sdc/full.sdc $(OPENROAD) flow/eco_clock_slew_plan.tcl,$(@:.txt=.log))
+	@grep "^clock slew: [0-9]* clock pins\|^clock slew: [0-9]* sizings\|not split" $(@:.txt=.log)
+
+$(FLOW_DIR)/20_final.odb: $(FLOW_DIR)/19_swap.odb $(FLOW_DIR)/20_clock_slew_plan.txt $(call src,flow/eco_final.tcl) $(call src,flow/eco_route.tcl) $(STAGE_TCL)
+	@$(call run,INPUT=$< OUTPUT=$@ SLEW_PLAN=$(FLOW_DIR)/20_clock_slew_plan.txt MUX_CHAIN_FROM=$(MUX_CHAIN_FROM) MUX_CHAIN_MASTER=$(MUX_CHAIN_MASTER) $(OPENROAD) flow/eco_final.tcl,$(@:.odb=.log))
+	@grep "^last eco\|Number of violations" $(@:.odb=.log) | tail -8
 
 # GDS
-# The last stage is the core mux input ECO after the last threshold swaps; FINAL_STAGE=13_route
+# The last stage is the last ECO after the last threshold swaps; FINAL_STAGE=13_route
 # streams the route itself
-FINAL_STAGE ?= 20_mux
+FINAL_STAGE ?= 20_final
 # The layer map's LEF paths count from the DEF's folder, so the map is written beside it
 GDS_FILES := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 $(FLOW_DIR)/def/klayout.lyt: $(call src,flow/flow.mk)
@@ -526,7 +535,7 @@ $(FLOW_DIR)/def/%.def: $(FLOW_DIR)/%.odb $(call src,flow/write_def.tcl)
 	@mkdir -p $(@D)
 	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/write_def.tcl,$(@:.def=.log))
 
-STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route 14_eco 15_swap 16_hold 17_clock_slew 18_hold 19_swap 20_mux
+STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route 14_eco 15_swap 16_hold 17_clock_slew 18_hold 19_swap 20_final
 
 floorplan: $(FLOW_DIR)/5_scan.odb
 place: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/placed_$(mode).txt)
