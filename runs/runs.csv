@@ -42,3 +42,8 @@ fixed-rtl-eco14,6,soft pin-edge keep-outs,ECO (14_eco),,,,-24.6,,,,,,0,0,"97 spl
 fixed-rtl-swap15,6,soft pin-edge keep-outs,threshold swaps (15_swap),,,,5.3,,,,,,0,0,"57 swaps on 95 paths; flow extraction, hold +3.0 ps at the worse corner"
 fixed-rtl-hold16,6,soft pin-edge keep-outs,hold ECO (16_hold),,,,5.3,,,,,,,5,"2 hold buffers; route stopped twice on DRT-1231 at untouched scan enable pins, third attempt routed, 5 violations left to 16_clean; hold +4.4 ps"
 fixed-rtl-clean16,6,soft pin-edge keep-outs,violation clean (16_clean),,,,,,,,,,,0,"three nets routed again, 5 to 32 to 0 violations, 858,777 um"
+fixed-rtl-clockslew17,6,soft pin-edge keep-outs,clock slew ECO (17_clock_slew),,,,,,,,,,,66,"109 drivers sized, 4 leaf copies; DRT-1231 once, second attempt routed; 66 violations left to 17_clean"
+fixed-rtl-clean17,6,soft pin-edge keep-outs,violation clean (17_clean),,,,,,,,,,,0,"59 nets routed again, 700 to 0 violations"
+fixed-rtl-hold18,6,soft pin-edge keep-outs,hold and pin slew ECO (18_hold),,,,5.7,,,,,4.4,,0,"no hold endpoint below 4 ps; 2 nets split for pin slew, 4 buffers; 859,168 um"
+fixed-rtl-swap19,6,soft pin-edge keep-outs,threshold swaps (19_swap),,,,5.7,,,,,4.4,,0,"no path below 5 ps, no swap"
+fixed-rtl-signoff19,6,soft pin-edge keep-outs,sign-off on 19_swap,,15943,,5.699,,,,,4.377,,0,"SIGNOFF FAIL: clocks (7 clock pins of one gate at 62.59 ps, limit 60), goals (die 53,476 against 53,149); 26 passed; mux pulse 400.08 ps SS, 404.61 ps FF"

@@ -24,11 +24,22 @@ The RTL and bench of this commit carry the fixes of ten functional defects
 (`runs/port_defects.rst`) and the hand-off SDCs are written per corner. Both
 change the layout's inputs, so the layout of release 1.0 below, which is of
 RTL `064949c`, no longer matches this RTL. A clean-checkout `make signoff` of
-commit `a8f8c94`, resumed at `8c63578` after a fix of the violation clean
-stage, builds the new layout; its progress is in the open list below. Until it has passed
-sign-off, every layout figure in this README is that of release 1.0. The bench
-figures of the fixed RTL are 13 cycles of latency, 1,000 per mille, a 407 ps
-RTL core pulse and an 8.2 ns switch gap (`make test` at `a8f8c94`).
+commit `a8f8c94`, resumed at `8c63578` and `cf1f694` after fixes of the
+violation clean stage and of the source stamps, built the new layout to
+`19_swap` (`runs/fixed_rtl_layout.rst`). Sign-off on it failed two checks:
+seven clock pins of one clock gate at 62.59 ps against 60 ps at TT, and the
+die goal, since the floorplan's 53% utilization on the fixed RTL's larger
+synthesis gives a die of 53,475.82 um2 against 53,149.06. Its laid-out mux
+pulse was 400.08 ps at SS, 0.02 ps below release 1.0's. A last scripted ECO
+stage, `20_final`, sizes that clock gate up and gives the ln6 enable chain's
+buffer a larger input pin, which slows the edge into the mux a little and
+shortens its distortion (400.20 ps at SS on a copy); the sign-off goal now
+holds the new die. Make was running that stage from a copy of the same build
+folder at this commit, so until it has passed sign-off, every layout figure
+in this README is that of release 1.0. The bench figures of the fixed RTL are
+13 cycles of latency, 1,000 per mille, a 407 ps RTL core pulse and an 8.2 ns
+switch gap (`make test` at `a8f8c94`; sign-off's bench on `19_swap` read
+8,150 ps).
 
 ## Release 1.0
 
@@ -124,24 +135,18 @@ CI, the constraints for `full`, `half` and `shift`, the flow from synthesis
 through scan, the balanced clock tree, repair after the tree, global and
 detailed routing, the scripted ECO stages (long wires, hold, threshold swaps,
 clock pin slew with leaf copies, data pin slew, and after each ECO route a
-second route of the nets it left in violation), fill and GDS, the hand-off
-views with a standalone SDC per mode and corner, and sign-off (SIGNOFF PASS) with every
-own check but the laid-out mux pulse.
+second route of the nets it left in violation, and a last stage for the core
+mux input and clock pins left above the slew target), fill and GDS, the hand-off
+views with a standalone SDC per mode and corner, and sign-off (SIGNOFF PASS at
+release 1.0) with every own check but the laid-out mux pulse.
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- The layout of the fixed RTL (above): `make signoff` from a clean checkout of
-  `a8f8c94` routed with no overflow and no violation (`13_route`, 857,750 um)
-  and reached setup +5.3 ps and hold +4.4 ps on the flow's extraction after
-  its hold ECO, whose route the clean stage took to 0 violations (`16_clean`,
-  `runs/fixed_rtl_layout.rst`). The clock slew ECO's clean stage then stopped
-  on an escaped net name, fixed in `8c63578`, and make redoes the layout from
-  `16_clean`. The last hold ECO, the GDS, the views, the sign-off run and the
-  own checks had not run at this commit,
-  and sign-off's structure, crossings, equivalence and gate-level checks had
-  run on the routed `13_route` only. The release table,
-  the results in the design note and the integration notes stay those of
-  release 1.0 until it signs off.
+- The layout of the fixed RTL (above): sign-off on `19_swap` failed clock
+  pin slew (62.59 ps at seven pins of one gate) and the die goal, and the last
+  ECO stage `20_final` that meets both had not passed sign-off at this commit.
+  The release table, the results in the design note and the integration notes
+  stay those of release 1.0 until it does.
 
 - The laid-out core mux pulse: 400.10 ps at SS and 404.61 ps at FF against
   the 407 ps shortest pulse, which is the ideal half period (407.15 ps). The
@@ -218,7 +223,7 @@ The own checks, each with a failing case that `make bad-checks` shows:
 | `scripts/idle_power.py` | idle standard-cell power against FULL load at SS |
 
 `ROUTE_ITERATIONS=N` bounds the detailed router (default 64). `FINAL_STAGE`
-(default `19_swap`) names the database that the GDS, views and own checks read;
+(default `20_final`) names the database that the GDS, views and own checks read;
 `CTS_TCL` (default `flow/cts_grouped.tcl`) the tree step.
 
 `build/` holds every result and is not committed; each flow stage writes its
