@@ -13,12 +13,12 @@ gds = "build/flow/$variant/hob_slice.gds"
 
 # OUTLINE
 # Die of the fixed RTL: 53% starting utilization at 1.4 to 1 on its synthesis, a core of
-# 268.488 x 191.700 um in a die of 272.808 x 196.020 um (53,149.06 um2 at the freeze RTL,
+# 268.488 x 191.700 um in a die of 272.808 x 196.020 um (53,475.824 um2; 53,149.06 at the freeze RTL,
 # whose synthesis had 0.6% less cell area)
 
 [[goal]]
 figure = "die_area_um2"
-max = 53475.82
+max = 53475.83
 
 # MODES
 
