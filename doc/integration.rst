@@ -125,8 +125,8 @@ period, and the carried containers are correct at egress again within two
 frames. A container returning after HALF to FULL carries data within five
 frames of valid ingress. The steps are in the design note.
 
-On the laid-out mux the shortest core clock pulse is 400.10 ps at SS and
-404.61 ps at FF, below the 407 ps of the requirement (the RTL mux gives
+On the laid-out mux the shortest core clock pulse is 400.22 ps at SS and
+404.67 ps at FF, below the 407 ps of the requirement (the RTL mux gives
 407.15 ps). The low phase of the steady ln6 clock is shortened while ln3
 toggles on the mux gate's unselected leg. No glitch was seen in any switch.
 This is open. Until it is closed, the neighbours' core clock pins must accept
@@ -147,7 +147,27 @@ Budgets count from the mean clock arrival at the slice's registers. The
 standalone SDC of each mode and corner gives them as plain delays against the
 clock at the port, with that corner's mean arrival folded in and named in a
 comment. The tree is about a third faster at FF than at SS, so the port delays
-of one corner's file do not hold at the other.
+of one corner's file do not hold at the other. On the layout of record the
+mean arrivals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - FF (ps)
+   * - ln6 (FULL)
+     - 291.0
+     - 191.4
+   * - ln3 (HALF)
+     - 289.2
+     - 190.1
+   * - cfg
+     - 290.4
+     - 181.9
+   * - scan (shift)
+     - 349.7
+     - 214.9
 
 .. list-table::
    :header-rows: 1
@@ -192,32 +212,32 @@ and the top grid connects to them from M8 down.
 Power and supply drop
 =====================
 
-From the sign-off run on the routed layout (final stage ``19_swap``) at SS,
-with the workload bench's activity and no glitch power:
+From the sign-off run on the routed layout of record (final stage
+``20_final``) at SS, with the workload bench's activity and no glitch power:
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - power (mW)
-   * - standard cells (clock 16.18, sequential 18.11, combinational 16.50)
-     - 50.79
+   * - standard cells (clock 16.05, sequential 18.39, combinational 15.27)
+     - 49.71
    * - of it leakage
-     - 3.22
+     - 3.18
    * - SRAM macros, from their Liberty views and the assumed 4, 2 and 1 mW per
        256x128, 256x64 and 128x64 macro (estimate)
-     - 75.74
+     - 75.69
    * - total (estimate)
-     - 126.53
+     - 125.40
 
 The idle slice, with no container provisioned and the clocks and frame pulses running,
-draws 3.373 mW of standard-cell power against 59.469 mW under FULL load at SS
-(5.7%), from ``scripts/idle_power.py`` on the gate-level activity of the
+draws 3.420 mW of standard-cell power against 58.562 mW under FULL load at SS
+(5.8%), from ``scripts/idle_power.py`` on the gate-level activity of the
 routed netlist. That check's window starts at 8,000 ns of the workload bench,
 so its FULL figure differs from sign-off's.
 
-The static supply drop is 9.862 mV (1.565%) on the worse rail, with ideal
-supplies on the block's M7 pin shapes (25 for VDD, 26 for VSS) and the same
+The static supply drop is 9.876 mV (1.568%) on the worse rail, with ideal
+supplies on the block's M7 pin shapes (26 for VDD, 26 for VSS) and the same
 assumed macro powers, so it is an estimate. The top level's own grid and bumps
 come on top.
 

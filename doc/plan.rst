@@ -741,9 +741,9 @@ Results
 =======
 
 The results below are measured on the routed six-container layout of record,
-final stage ``19_swap`` (flow commit ``5ca0453``, RTL ``064949c``), by the own
-checks of ``make own-checks``; the run record is the six-container rebuild
-record in ``runs/``.
+final stage ``20_final`` (flow commit ``80518ed``, RTL ``c6bf935``), by the own
+checks of ``make own-checks``; the run record is the record of the fixed RTL's
+layout in ``runs/``.
 
 Switchover
 ----------
@@ -764,19 +764,21 @@ states that its mode reaches, and runs the bench's ``test=switch``.
      - 407.15
      - 0
    * - laid-out mux, SS
-     - 414.20
-     - 400.10
+     - 414.08
+     - 400.22
      - 0
    * - laid-out mux, FF
-     - 409.69
-     - 404.61
+     - 409.63
+     - 404.67
      - 0
 
 The egress of the carried containers is realigned 0 frames after the switch,
 against the two frames allowed (bench ``test=switch``, recovery 0 frames).
-The laid-out mux misses the 407 ps shortest pulse by 6.9 ps at SS and 2.4 ps
+The laid-out mux misses the 407 ps shortest pulse by 6.8 ps at SS and 2.3 ps
 at FF: the low phase of the steady ln6 clock is shortened by the AO222's A1
-arc while ln3 toggles on the unselected B1 leg. This stands open, with its
+arc while ln3 toggles on the unselected B1 leg. The buffer of the ln6 enable
+chain, which shares the ln6 port net with A1, has a larger input pin than its
+drive needs (BUFx4f), since the slower A1 edge shortens that difference. This stands open, with its
 cause, in the sign-off pending list.
 
 Idle power
@@ -786,14 +788,14 @@ Idle power
 bench (every container provisioned, full ingress) and the idle bench (clocks
 and frame pulses running, no container provisioned) side by side, and times
 their activity from 8,000 ns to the end of the workload at SS. The idle slice
-draws 3.373 mW of standard-cell power against 59.469 mW under FULL load, 5.7%,
+draws 3.420 mW of standard-cell power against 58.562 mW under FULL load, 5.8%,
 within the 15% allowed. The macros (37.900 mW under load, 1.418 mW idle) are
 left out of both; their figures rest on typical-only views and are estimates.
 
 Clock tree
 ----------
 
-``scripts/clock_latency.tcl`` at SS on the extracted layout, 24,226 core sinks
+``scripts/clock_latency.tcl`` at SS on the extracted layout, 24,668 core sinks
 with the 11 SRAM macros:
 
 .. list-table::
@@ -803,15 +805,15 @@ with the 11 SRAM macros:
      - insertion (ps)
      - skew (ps)
    * - FULL (ln6)
-     - 270.6 to 324.2
-     - 53.6
+     - 268.3 to 321.6
+     - 53.4
    * - HALF (ln3)
-     - 269.6 to 323.7
-     - 54.0
+     - 266.5 to 320.7
+     - 54.2
 
-Both are within the 350 ps insertion and 80 ps skew budgets. Of 24,676 flops,
-24,157 (97.9%) sit behind a clock gate, and 10,379 of 95,376 logic cells
-(10.9%) are SLVT (``scripts/cell_mix.py``).
+Both are within the 350 ps insertion and 80 ps skew budgets. Of 25,130 flops,
+24,599 (97.9%) sit behind a clock gate, and 9,086 of 95,650 logic cells
+(9.5%) are SLVT (``scripts/cell_mix.py``).
 
 Internal interfaces
 ===================

@@ -233,3 +233,92 @@ Both misses are met by one scripted stage after ``19_swap``, ``20_final``
   cell swapped and the same extracted wires, ``scripts/switch_sim.py`` gave
   400.20 ps at SS and 404.66 ps at FF (BUFx6f: 400.25 and 404.69), and the
   flow's worst setup (+5.699 ps SS) and hold (+4.377 ps FF) did not move.
+
+The stage ran at ``80518ed`` in ``build_v3``, a copy of the build folder
+(07:22 to 07:56 UTC): the plan read 62.6 ps at that clock gate on the flow's
+extraction, as sign-off had, and 56.7 ps after sizing it to ICGx5. The route
+of the six changed nets (the mux chain buffer's two, the gate's clock input,
+output, enable and scan enable) went 100, 1, then 0 violations in 17 minutes,
+859,168 um. The hand-off SDCs' mean arrivals moved by at most 0.8 ps (ln6 at
+SS, 290.2 to 291.0 ps, from the slower A1 edge).
+
+.. figure:: final_fixed.png
+
+   ``20_final`` of the fixed RTL (flow/picture.py), the layout of record.
+
+Sign-off and own checks on ``20_final``
+=======================================
+
+The sign-off run and the own checks were started by hand with the commands of
+``make signoff`` once the GDS and the hand-off SDCs were written, beside the
+last timing models (08:19 UTC)::
+
+    SIGNOFF FAIL hob_slice (not signed off): 27 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail die_area_um2: 53476 (at most 53476)
+
+The goal of ``80518ed`` was 53,475.82 um2, rounded below the die's
+53,475.824 um2; ``4ba0c76`` sets it to 53,475.83, and a second full run on the
+same layout was started at 09:15 UTC. Every other check passed:
+
+- slack: setup +5.699 ps (full SS), +475.7 ps (half SS), +4.291 ns (shift
+  SS); hold +4.377 ps (FF, every mode)
+- clocks: pin slew 59.073 ps at TT (limit 60; the gate of the last ECO, now
+  ICGx5), port skew 22.4 ps (limit 40.7)
+- gate-level simulation 24 of 24, equivalence with every point proved, LVS,
+  routing with no violation, DRC (deck on 112 of 560 windows, 47,123 markers
+  in 15 rules not judged), electrical
+- IR 1.568% (9.876 mV, estimate), power 125.40 mW of which 75.69 mW macros
+  (estimate)
+- the figures written to ``runs/signoff.csv``: 859,168 um of wire, 160,854
+  timed endpoints, ``bench_core_switch_gap_ps`` 8,150 (3,913 before the fixes)
+
+The own checks (``make -k -j3 own-checks bad-checks``; every bad case failed,
+as it must):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``20_final``
+     - ``19_swap``
+     - release 1.0
+   * - laid-out mux pulse, SS and FF (``switch_sim.py``)
+     - 400.22, 404.67 ps (fails 407)
+     - 400.08, 404.61 ps
+     - 400.10, 404.61 ps
+   * - pulse with unconditional arcs (``mux_live_sta.tcl``)
+     - 394.3, 401.1 ps (fails)
+     - 394.1, 401.1 ps
+     - 394.1, 401.1 ps
+   * - insertion and skew at SS, FULL
+     - 268.3 to 321.6 ps, 53.4 ps
+     - 267.5 to 321.0 ps, 53.5 ps
+     - 270.6 to 324.2 ps, 53.6 ps
+   * - insertion and skew at SS, HALF
+     - 266.5 to 320.7 ps, 54.2 ps
+     - 266.4 to 320.6 ps, 54.2 ps
+     - 269.6 to 323.7 ps, 54.0 ps
+   * - flops behind a clock gate, SLVT share
+     - 97.9% (24,599 of 25,130), 9.5%
+     - the same
+     - 97.9%, 10.9%
+   * - idle against FULL standard-cell power at SS
+     - 3.420 against 58.562 mW, 5.8%
+     - 3.421 against 58.562 mW, 5.8%
+     - 3.373 against 59.469 mW, 5.7%
+   * - scan flush
+     - 16 of 16 chains, 1,565 to 1,567 stages
+     - 16 of 16
+     - 16 of 16, 1,538 to 1,540 stages
+   * - four-state reset
+     - 10 outputs, none unknown
+     - not read
+     - none unknown
+   * - hand-off SDCs, each read alone
+     - 6 of 6 pass (worst setup 14.6 ps, full SS)
+     - 6 of 6 (14.9 ps)
+     - pass
+
+Worse than release 1.0: the die (0.6%, from the larger synthesis), the HALF
+skew (0.2 ps) and the idle share (5.8 against 5.7%, 454 more flops clocked in
+idle). Every other figure is the same or better.

@@ -11,39 +11,82 @@ fabric adapter on a second 512-bit stream. It runs FULL on ln6, HALF on ln3 and
 scan shift on one layout and one clock tree. The system frame is one ODU4
 frame, 1,434 ln6 cycles (1.1677 us), which six containers fill exactly.
 
-![Routed six-container slice, final stage 19_swap: ingress red, alignment buffer blue, justification and slot map green, egress orange, macros pale blue with their pin edges in orange](runs/final_c6.png)
+![Routed six-container slice of the fixed RTL, final stage 20_final: ingress red, alignment buffer blue, justification and slot map green, egress orange, macros pale blue with their pin edges in orange](runs/final_fixed.png)
 
 The specification is `doc/plan.rst` (its results section gives the switchover
 and clock tree figures), the ports and registers are in `doc/interface.rst`,
 the review findings in `doc/design_review.rst` and the integration notes, with
 the power and supply drop figures, in `doc/integration.rst`.
 
-## Layout of the fixed RTL
+## Layout of record
 
-The RTL and bench of this commit carry the fixes of ten functional defects
-(`runs/port_defects.rst`) and the hand-off SDCs are written per corner. Both
-change the layout's inputs, so the layout of release 1.0 below, which is of
-RTL `064949c`, no longer matches this RTL. A clean-checkout `make signoff` of
-commit `a8f8c94`, resumed at `8c63578` and `cf1f694` after fixes of the
-violation clean stage and of the source stamps, built the new layout to
-`19_swap` (`runs/fixed_rtl_layout.rst`). Sign-off on it failed two checks:
-seven clock pins of one clock gate at 62.59 ps against 60 ps at TT, and the
-die goal, since the floorplan's 53% utilization on the fixed RTL's larger
-synthesis gives a die of 53,475.82 um2 against 53,149.06. Its laid-out mux
-pulse was 400.08 ps at SS, 0.02 ps below release 1.0's. A last scripted ECO
-stage, `20_final`, sizes that clock gate up and gives the ln6 enable chain's
-buffer a larger input pin, which slows the edge into the mux a little and
-shortens its distortion (400.20 ps at SS on a copy); the sign-off goal now
-holds the new die. Make was running that stage from a copy of the same build
-folder at this commit, so until it has passed sign-off, every layout figure
-in this README is that of release 1.0. The bench figures of the fixed RTL are
-13 cycles of latency, 1,000 per mille, a 407 ps RTL core pulse and an 8.2 ns
-switch gap (`make test` at `a8f8c94`; sign-off's bench on `19_swap` read
-8,150 ps).
+The layout of record is the six-container block of the fixed RTL (RTL
+`c6bf935`, which fixes ten functional defects found at the pins,
+`runs/port_defects.rst`) at final stage `20_final`, flow commit `80518ed`.
+`make signoff` built it from a clean checkout of `a8f8c94` with `build/`
+linked to an empty folder, at the pinned 12 threads, and resumed the same
+folder at `8c63578` and `cf1f694` after fixes of the violation clean stage
+and of the source stamps. Sign-off on its `19_swap` failed clock pin slew
+at one clock gate and the die goal, so `80518ed` adds a last scripted ECO
+stage, `20_final`, and the goal of the new die. Make went on at `80518ed` in a
+copy of that build folder (stamps follow content, so only `20_final` and what
+reads it ran again). The sign-off run and the own checks were then started
+by hand with the commands of `make signoff`, side by side, beside the last
+timing models. The record is `runs/fixed_rtl_layout.rst`.
+
+**`signoff run --record` on it gives 27 passed and one fail, the die goal**
+(`SIGNOFF FAIL hob_slice (not signed off): 27 passed; failed: goals`), because
+the goal of `80518ed` was rounded below the die (53,475.82 against 53,475.824
+um2). Commit `4ba0c76` sets it to 53,475.83, and a second full `signoff run
+--record` on the same layout was under way at this commit; every figure below
+comes from the first run. The laid-out core mux pulse (400.22 ps at SS, 404.67
+ps at FF) stays below the 407 ps target, as listed in `signoff/pending`, so
+the design is not signed off on that target, and `make signoff` exits with an
+error for its own checks. No release was cut from this layout: the `--release`
+run and a tag are still to come.
+
+| target | limit | layout of record (`20_final`) | release 1.0 (`19_swap` of `5ca0453`) | from |
+|---|---|---|---|---|
+| setup, full, half, shift, SS, TT and FF, extracted, 5% OCV | no negative slack | +5.699 ps (full SS); half +475.7 ps, shift +4.291 ns | +5.305 ps; +427.6 ps, +4.243 ns | sign-off slack |
+| hold, every mode and corner | no negative slack | +4.377 ps (FF) | +4.071 ps | sign-off slack |
+| port budgets, port skew | locked limits | met; port skew 22.4 ps against 40.7 ps | met; 19.8 ps | sign-off timing, clocks |
+| clock pin slew at TT | 60 ps | 59.073 ps | 57.631 ps | sign-off clocks |
+| core clock insertion at SS | at most 350 ps in full and half | 268.3 to 321.6 ps full, 266.5 to 320.7 ps half | 270.6 to 324.2, 269.6 to 323.7 ps | `scripts/clock_latency.tcl` |
+| core clock skew at SS | at most 80 ps in full and half | 53.4 ps full, 54.2 ps half | 53.6, 54.0 ps | `scripts/clock_latency.tcl` |
+| idle standard-cell power at SS | at most 15% of FULL | 3.420 against 58.562 mW, 5.8% | 3.373 against 59.469 mW, 5.7% | `scripts/idle_power.py` |
+| flops behind clock gates | at least 90% | 97.9% (24,599 of 25,130) | 97.9% (24,157 of 24,676) | `scripts/cell_mix.py` |
+| SLVT share | at most 32% | 9.5% | 10.9% | `scripts/cell_mix.py` |
+| static IR drop, 4, 2 and 1 mW per macro | at most 2% | 1.568% (9.876 mV), estimate | 1.565% (9.862 mV) | sign-off ir |
+| power at SS, workload | figure | 125.40 mW, of it 75.69 mW macros (estimate) | 126.53, 75.74 mW | sign-off power |
+| routing DRC, antennas, LVS, kit DRC deck | clean | pass (the deck on 112 of 560 windows; the kit has no antenna rules and no LVS deck) | pass | sign-off routing, drc, lvs |
+| electrical (slew, capacitance) | Liberty and SDC limits | pass | pass | sign-off electrical |
+| scan flush, 16 chains | pass | pass, 1,565 to 1,567 stages each | pass, 1,538 to 1,540 | `scripts/scan_flush.py` |
+| four-state reset | none unknown | 10 outputs, none unknown | the same | `scripts/four_state.py` |
+| throughput | 1000 per mille | 1000 | 1000 | sign-off bench |
+| latency beyond D + offset | at most 14 cycles | 13 | 13 | sign-off bench |
+| realignment after a switch | at most 2 frames | 0 | 0 | sign-off bench |
+| mode switch gap | at most 13 ns | 8.15 ns | 3.9 ns | sign-off bench |
+| shortest core clock pulse, RTL mux | at least 407 ps | 407.15 ps, no glitch | 407.15 ps | `scripts/switch_sim.py` |
+| shortest core clock pulse, laid-out mux | at least 407 ps | **400.22 ps SS, 404.67 ps FF (open)** | 400.10, 404.61 ps | `scripts/switch_sim.py` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 in control | pass, 28 of 30 and 18 of 20 (survivors explained in `runs/mutants_c6.rst`) | pass | sign-off coverage, mutants |
+| cells at synthesis | 1.5 times the planned 82,000 | 82,445 without the 11 macros (statement of work about 50,000) | 82,495 | sign-off size |
+| die area | goal | 53,475.8 um2 | 53,149.1 um2 | sign-off goals |
+
+Every figure in the middle column comes from the sign-off run and own checks
+on `20_final` (flow `80518ed`). Figures on paths through the SRAM macros, the
+macros' power and the supply drop rest on the macros' typical-only Liberty
+views with a 10% derate, so they are estimates. Figures worse than release
+1.0's, each but the die within its limit: the die, which the floorplan's 53% starting
+utilization takes from the fixed RTL's synthesis (25,188 against 25,028 um2
+of cells); the clock pin slew (59.073 against 57.631 ps), the port skew (22.4
+against 19.8 ps) and the HALF skew (54.2 against 54.0 ps), from the tree built
+again for the new netlist; the idle share (5.8 against 5.7%), with 454 more
+flops; the IR drop (1.568 against 1.565%); and the switch gap, which grew with
+the mux's second chain stage, within the 13 ns rule.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its layout of record is the
+Release 1.0 is the commit tagged `v1.0`. Its layout was the
 six-container block at final stage `19_swap`, built by `make signoff` at the
 pinned thread count from flow commit `5ca0453` and RTL `064949c`, and
 **`signoff run --record` on it gives SIGNOFF PASS: 28 passed** (not
@@ -51,11 +94,11 @@ applicable: frozen, antenna, rebuilt, levels, faults, record). One target of
 the statement of work stays open: the laid-out core mux pulse (below, and in
 `signoff/pending`). Its own check fails after three recorded attempts, so the
 design is not signed off, and the release goes out from this layout with that
-target listed. The release run and its figures are recorded in
+target listed. Its figures are in the table above. The release run is recorded in
 `runs/six_containers.rst`; `signoff run --release` on the same layout printed `SIGNOFF PASS hob_slice: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults` (its record check compared the 22 recorded figures).
 
-How the layout of record was built: one build folder, linked to an empty
+How that layout was built: one build folder, linked to an empty
 folder, was filled by `make signoff` from a clean checkout, and make resumed
 it after each stop, redoing a stage only when the content of its inputs
 changed. Stages `17_clock_slew` to `19_swap` were built again when their
@@ -78,42 +121,11 @@ left without an access point next to the new cells, and 11 violations at the
 west edge pins that the router kept for 60 iterations. Commits `dfd172e` and
 `1d01308` fix both (a second route attempt, and a stage after each ECO route
 that routes the nets left in violation again), and make resumed the same
-build folder from the hold ECO (`runs/clean_run_v11.rst`). That run is under
-way and, if it passes, gives the figures of the next release; the table below
-stays that of release 1.0 until then.
-
-| target | limit | release figure | from |
-|---|---|---|---|
-| setup, full, half, shift, SS, TT and FF, extracted, 5% OCV | no negative slack | +5.305 ps (full SS); half +427.6 ps, shift +4.243 ns | sign-off slack |
-| hold, every mode and corner | no negative slack | +4.071 ps (FF, every mode) | sign-off slack |
-| port budgets, port skew | locked limits | met; port skew 19.8 ps against 40.7 ps | sign-off timing, clocks |
-| clock pin slew at TT | 60 ps | 57.631 ps | sign-off clocks |
-| core clock insertion at SS | at most 350 ps in full and half | 270.6 to 324.2 ps full, 269.6 to 323.7 ps half; shift 346.0 ps (sign-off's scan clock arrival figure at SS) | `scripts/clock_latency.tcl`; sign-off clocks |
-| core clock skew at SS | at most 80 ps in full and half | 53.6 ps full, 54.0 ps half | `scripts/clock_latency.tcl` |
-| idle standard-cell power at SS | at most 15% of FULL | 3.373 against 59.469 mW, 5.7% | `scripts/idle_power.py` |
-| flops behind clock gates | at least 90% | 97.9% (24,157 of 24,676) | `scripts/cell_mix.py` |
-| SLVT share | at most 32% | 10.9% | `scripts/cell_mix.py` |
-| static IR drop, 4, 2 and 1 mW per macro | at most 2% | 1.565% (9.862 mV), estimate | sign-off ir |
-| power at SS, workload | figure | 126.53 mW, of it 75.74 mW macros (estimate) | sign-off power |
-| routing DRC, antennas, LVS, kit DRC deck | clean | pass (the deck on 112 of 560 windows; the kit has no antenna rules and no LVS deck, see `runs/six_containers.rst`) | sign-off routing, drc, lvs |
-| electrical (slew, capacitance) | Liberty and SDC limits | pass | sign-off electrical |
-| scan flush, 16 chains | pass | pass, 1,538 to 1,540 stages each | `scripts/scan_flush.py` |
-| four-state reset | none unknown | 10 outputs, none unknown | `scripts/four_state.py` |
-| throughput | 1000 per mille | 1000 | sign-off bench |
-| latency beyond D + offset | at most 14 cycles | 13 | sign-off bench |
-| realignment after a switch | at most 2 frames | 0 | sign-off bench |
-| shortest core clock pulse, RTL mux | at least 407 ps | 407.15 ps, no glitch | `scripts/switch_sim.py` |
-| shortest core clock pulse, laid-out mux | at least 407 ps | **400.10 ps SS, 404.61 ps FF (open)** | `scripts/switch_sim.py` |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 in control | pass (3 control survivors explained in `runs/mutants_c6.rst`) | sign-off coverage, mutants |
-| cells at synthesis | 1.5 times the planned 82,000 | 82,495 without the 11 macros (statement of work about 50,000) | sign-off size |
-| die area | goal 53,149.06 um2 | 53,149.1 um2 | sign-off goals |
-
-Every figure above comes from the release run on `19_swap` (flow
-`5ca0453`). Figures on paths through the SRAM macros, the macros' power and
-the supply drop rest on the macros' typical-only Liberty views with a 10%
-derate, so they are estimates. The four-container layout of the earlier
-build, with a 956-cycle system frame that is not the ODU4 frame rate (review
-finding R9), is superseded; its records stay in `runs/`.
+build folder from the hold ECO (`runs/clean_run_v11.rst`). That run was lost
+with the machine it ran on, and the layout of the fixed RTL above took its
+place. The four-container layout of an earlier build, with a 956-cycle system
+frame that is not the ODU4 frame rate (review finding R9), is superseded; the
+records of both stay in `runs/`.
 
 ## RTL freeze
 
@@ -123,8 +135,10 @@ change fixes ten functional defects found by driving the slice at its pins,
 each with a bench test that fails on the RTL before it (`runs/port_defects.rst`).
 At the fixed RTL, synthesis gives 82,285 cells (82,506 before). At the freeze,
 the floorplan's 53% starting utilization at an aspect of 1.4 gives a core of 267.570 x 191.160 um
-(51,149 um2) in a die of 271.890 x 195.480 um (53,149.06 um2), which
-`signoff/hob_slice.toml` holds as a goal. An RTL change needs a reason from a
+(51,149 um2) in a die of 271.890 x 195.480 um (53,149.06 um2). On the fixed
+RTL's synthesis the same rule gives a core of 268.488 x 191.700 um in a die of
+272.808 x 196.020 um (53,475.824 um2), which `signoff/hob_slice.toml` holds
+as a goal. An RTL change needs a reason from a
 report, a review finding or a failing test, written in its commit.
 
 ## Closed and open
@@ -142,31 +156,27 @@ release 1.0) with every own check but the laid-out mux pulse.
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
-- The layout of the fixed RTL (above): sign-off on `19_swap` failed clock
-  pin slew (62.59 ps at seven pins of one gate) and the die goal, and the last
-  ECO stage `20_final` that meets both had not passed sign-off at this commit.
-  The release table, the results in the design note and the integration notes
-  stay those of release 1.0 until it does.
-
-- The laid-out core mux pulse: 400.10 ps at SS and 404.61 ps at FF against
-  the 407 ps shortest pulse, which is the ideal half period (407.15 ps). The
-  single AO222 stage adds its fall minus rise delay to the ln6 phase, and ln3
-  toggling on its unselected leg makes that worse. Three recorded attempts
-  missed (`runs/core_mux_pulse_c6.rst`). A fourth, NAND2 legs joined by a
-  NAND3 so that the two levels' differences cancel, gave 406.96 ps at SS and
-  407.04 ps at FF on a copy with estimated wires, 0.04 ps short
-  (`runs/core_mux_nand_c6.rst`). It needs an RTL change, a stage that picks
-  the two cells on the routed wires, and a new layout. The own checks `scripts/switch_sim.py` and the pulse part of
-  `scripts/mux_live_sta.tcl` (394.1 ps SS with the unconditional arcs) fail
-  on it, so `make signoff` exits with an error after SIGNOFF PASS.
-- No clean-checkout `make signoff` at one commit has given the release
-  figures yet. The rebuild at `v1.0` showed that its layout cannot be
-  repeated (above); the run started at `2a18432` and resumed at `1d01308` is
-  under way (`runs/clean_run_v11.rst`).
+- The laid-out core mux pulse: 400.22 ps at SS and 404.67 ps at FF on the
+  layout of record against the 407 ps shortest pulse, which is the ideal half
+  period (407.15 ps). The single AO222 stage adds its fall minus rise delay to
+  the ln6 phase, and ln3 toggling on its unselected leg makes that worse.
+  Three recorded attempts missed (`runs/core_mux_pulse_c6.rst`). A fourth,
+  NAND2 legs joined by a NAND3 so that the two levels' differences cancel,
+  gave 406.96 ps at SS and 407.04 ps at FF on a copy of the release 1.0
+  layout with estimated wires, 0.04 ps short (`runs/core_mux_nand_c6.rst`).
+  It needs an RTL change, a stage that picks the two cells on the routed
+  wires, and a new layout. The own checks `scripts/switch_sim.py` and the
+  pulse part of `scripts/mux_live_sta.tcl` (394.3 ps SS with the unconditional
+  arcs) fail on it, so `make signoff` exits with an error after sign-off.
+- The layout of record is not one uninterrupted clean-checkout `make signoff`
+  at one commit: make was resumed twice after flow fixes, and its last stage
+  ran in a copy of the build folder at `80518ed`. A rebuild of `80518ed` from
+  an empty folder has not been run; it would repeat the stages up to `10_cts`
+  only (next item). No `--release` run and no tag have been made from it.
 - `optimize_mirroring` in `flow/cts_repair.tcl` does not repeat from run to
   run, so a rebuild repeats the layout only up to `10_cts`. Mirroring the
   database in a process of its own repeated four times out of four; that fix
-  changes the layout, so it follows the release run.
+  changes the layout, so it follows the next release.
 - CI takes 34 minutes (2,018 s for `.ci/run` on a clean clone of `a8f8c94`,
   with an empty HOME), against an aim of 20. The bench, coverage and mutants
   run beside synthesis and placement. Global placement takes 23 of the 34,
@@ -175,11 +185,7 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   the layout, so it waits for the next release.
 - `flow/port_skew.tcl` at the tree and global route leaves out scan chain ends
   and `reg_` outputs; the ECO step (`flow/port_skew_eco.tcl`) covers them.
-- Sign-off's notes on the release run: the kit DRC deck ran on 112 of the
-  die's 560 windows, 46,212 markers in 16 rules that stock blocks also break
-  are not judged, LVS traces metal and vias to the cells' pins with no device
-  extraction, the IR drop is static with ideal supplies on the M7 pins, and
-  25 of 75,912 equivalence points rest on random simulation.
+- Sign-off's notes on the layout of record: the kit DRC deck ran on 112 of the die's 560 windows, 47,123 markers in 15 rules that stock blocks also break are not judged, LVS traces metal and vias to the cells' pins with no device extraction, the IR drop is static with ideal supplies on the M7 pins, and equivalence compares with scan off (every point proved).
 
 ## Tools
 
