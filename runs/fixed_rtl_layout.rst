@@ -258,7 +258,12 @@ last timing models (08:19 UTC)::
 
 The goal of ``80518ed`` was 53,475.82 um2, rounded below the die's
 53,475.824 um2; ``4ba0c76`` sets it to 53,475.83, and a second full run on the
-same layout was started at 09:15 UTC. Every other check passed:
+same layout was started at 09:15 UTC at that commit and gave, at 10:11 UTC::
+
+    SIGNOFF PASS hob_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures as the first run and the same ``runs/signoff.csv``.
+Every check but the goal passed in both runs:
 
 - slack: setup +5.699 ps (full SS), +475.7 ps (half SS), +4.291 ns (shift
   SS); hold +4.377 ps (FF, every mode)

@@ -49,3 +49,4 @@ fixed-rtl-swap19,6,soft pin-edge keep-outs,threshold swaps (19_swap),,,,5.7,,,,,
 fixed-rtl-signoff19,6,soft pin-edge keep-outs,sign-off on 19_swap,,15943,,5.699,,,,,4.377,,0,"SIGNOFF FAIL: clocks (7 clock pins of one gate at 62.59 ps, limit 60), goals (die 53,476 against 53,149); 26 passed; mux pulse 400.08 ps SS, 404.61 ps FF"
 fixed-rtl-final20,6,soft pin-edge keep-outs,last ECO (20_final),,,,,,,,,,,0,"clock gate _129537__copy47 to ICGx5 and the ln6 chain buffer to BUFx4f; 6 nets routed again, 100 to 0 violations; 859,168 um"
 fixed-rtl-signoff20,6,soft pin-edge keep-outs,sign-off on 20_final,82445,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF FAIL on the goal alone (die 53,475.824 against a goal rounded to 53,475.82); 27 passed; clock pin slew 59.073 ps; mux pulse 400.22 ps SS, 404.67 ps FF (open)"
+fixed-rtl-signoff20b,6,soft pin-edge keep-outs,sign-off on 20_final at 4ba0c76,82445,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF PASS: 28 passed; figures equal to the first run; mux pulse 400.22 ps SS, 404.67 ps FF (open, pending row)"

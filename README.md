@@ -34,16 +34,16 @@ reads it ran again). The sign-off run and the own checks were then started
 by hand with the commands of `make signoff`, side by side, beside the last
 timing models. The record is `runs/fixed_rtl_layout.rst`.
 
-**`signoff run --record` on it gives 27 passed and one fail, the die goal**
-(`SIGNOFF FAIL hob_slice (not signed off): 27 passed; failed: goals`), because
-the goal of `80518ed` was rounded below the die (53,475.82 against 53,475.824
-um2). Commit `4ba0c76` sets it to 53,475.83, and a second full `signoff run
---record` on the same layout was under way at this commit; every figure below
-comes from the first run. The laid-out core mux pulse (400.22 ps at SS, 404.67
-ps at FF) stays below the 407 ps target, as listed in `signoff/pending`, so
-the design is not signed off on that target, and `make signoff` exits with an
-error for its own checks. No release was cut from this layout: the `--release`
-run and a tag are still to come.
+**`signoff run --record` on it gives SIGNOFF PASS: 28 passed** (not
+applicable: frozen, antenna, rebuilt, levels, faults, record), at commit
+`4ba0c76`, from 09:15 to 10:11 UTC on 2026-12-27. A first run on the same
+layout at `80518ed` had failed only the die goal, which that commit had
+rounded below the die (53,475.82 against 53,475.824 um2); its figures equal
+the second run's. The laid-out core mux pulse (400.22 ps at SS, 404.67 ps at
+FF) stays below the 407 ps target, as listed in `signoff/pending`, so the
+design is not signed off on that target, and `make signoff` exits with an
+error for its own checks. No release was cut from this layout: the
+`--release` run and a tag are still to come.
 
 | target | limit | layout of record (`20_final`) | release 1.0 (`19_swap` of `5ca0453`) | from |
 |---|---|---|---|---|
@@ -72,8 +72,8 @@ run and a tag are still to come.
 | cells at synthesis | 1.5 times the planned 82,000 | 82,445 without the 11 macros (statement of work about 50,000) | 82,495 | sign-off size |
 | die area | goal | 53,475.8 um2 | 53,149.1 um2 | sign-off goals |
 
-Every figure in the middle column comes from the sign-off run and own checks
-on `20_final` (flow `80518ed`). Figures on paths through the SRAM macros, the
+Every figure in the middle column comes from the sign-off run of `4ba0c76` and
+the own checks on `20_final` (flow `80518ed`). Figures on paths through the SRAM macros, the
 macros' power and the supply drop rest on the macros' typical-only Liberty
 views with a 10% derate, so they are estimates. Figures worse than release
 1.0's, each but the die within its limit: the die, which the floorplan's 53% starting
@@ -151,8 +151,9 @@ detailed routing, the scripted ECO stages (long wires, hold, threshold swaps,
 clock pin slew with leaf copies, data pin slew, and after each ECO route a
 second route of the nets it left in violation, and a last stage for the core
 mux input and clock pins left above the slew target), fill and GDS, the hand-off
-views with a standalone SDC per mode and corner, and sign-off (SIGNOFF PASS at
-release 1.0) with every own check but the laid-out mux pulse.
+views with a standalone SDC per mode and corner, and sign-off (SIGNOFF PASS on
+the layout of record and at release 1.0) with every own check but the laid-out
+mux pulse.
 
 Open, each with its figure and cause in `signoff/pending` where it has one:
 
