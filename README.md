@@ -178,9 +178,10 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   run, so a rebuild repeats the layout only up to `10_cts`. Mirroring the
   database in a process of its own repeated four times out of four; that fix
   changes the layout, so it follows the next release.
-- CI takes 34 minutes (2,018 s for `.ci/run` on a clean clone of `a8f8c94`,
-  with an empty HOME), against an aim of 20. The bench, coverage and mutants
-  run beside synthesis and placement. Global placement takes 23 of the 34,
+- CI takes 37 minutes (2,241 s for `.ci/run` on a clean clone of `95350b0`,
+  with an empty HOME; 2,018 s at `a8f8c94`), against an aim of 20. The bench,
+  coverage and mutants run beside synthesis and placement. Global placement
+  takes about 23 minutes,
   mostly in the resizer runs inside the timing-driven passes, and the early
   sign-off run on the placed database another 6. A faster placement changes
   the layout, so it waits for the next release.
