@@ -289,7 +289,8 @@ on its own schedule. The earlier frame sends no word in the two rounds before th
 first slot of the later frame (12 slots in FULL, 6 in HALF), and none from that
 slot on. Those two rounds carry ``out_valid`` low. Because the buffer port has no
 spare read slot at full load, the read schedule restarts two rounds ahead of the
-later frame and the reads of the earlier frame end there.
+later frame and the reads of the earlier frame end there. In HALF, a change of D
+that leaves ceil(D / 2) the same changes nothing.
 
 Read schedule
 -------------
