@@ -279,7 +279,8 @@ number of words. Slots of containers that are not provisioned carry
 
 ``D`` is the DELAY register in FULL cycles in both modes. The system phase
 counts FULL cycles, by one per cycle in FULL and by two per cycle in HALF, so
-the buffer fill stays the same across a mode switch. The 13 pipeline cycles
+the buffer fill stays the same across a mode switch. In HALF the phase stays even,
+so the first HALF cycle after a switch at an odd phase steps it by one. The 13 pipeline cycles
 after the buffer run on the core clock, so in HALF a word leaves 13 FULL cycles
 (10.6 ns) later against ``sys_fp`` than in FULL.
 
@@ -518,8 +519,10 @@ and the frame-pulse source, and feeds the root clock gates (ICGx4 or larger, one
 per unit), which drive every datapath flop and macro. The cfg clock passes its
 own test mux and feeds the register port alone.
 
-The core learns its mode from ``mode_half`` through a synchronizer in the core
-clock.
+The core takes its mode from the mux, not from ``mode_half``. The ln3 chain's
+enable passes a synchronizer in the core clock, so the core runs HALF only
+once ln3 drives ``core_clk``, and a ``mode_half`` pulse that the mux does not
+hand over leaves the core in FULL.
 
 Mode switch
 -----------
@@ -850,7 +853,7 @@ System phase (``sys_phase`` to all)
      - free-running slot parity, 1 in write slots
    * - ``half``
      - 1
-     - core runs HALF (synchronized ``mode_half``)
+     - core runs HALF (the mux's ln3 enable, synchronized)
 
 Buffer path to overhead path (``abuf_read`` to ``just_unit``)
 ---------------------------------------------------------------

@@ -8,7 +8,8 @@ module clk_core_mux (
   input  logic core_rst_n,
   input  logic clear_ln6,
   input  logic clear_ln3,
-  output logic core_clk
+  output logic core_clk,
+  output logic ln3_selected
 );
 
   logic ln6_reset_meta;
@@ -93,6 +94,8 @@ module clk_core_mux (
       ln3_enable <= ln3_stage1 & ln3_stage2;
     end
   end
+
+  assign ln3_selected = ln3_enable;
 
   // OUTPUT GATE
   // Case analysis goes on u_out pins A2, B2 and C2, so each has its own driver.

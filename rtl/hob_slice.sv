@@ -69,7 +69,8 @@ module hob_slice #(
   logic core_rst_n_async;
   logic cfg_rst;
   logic cfg_rst_n_async;
-  logic mode_half_sync;
+  logic ln3_selected;
+  logic half_sync;
 
   // ROOT GATE CONTROL
   logic [1:0] drain_count;
@@ -181,15 +182,16 @@ module hob_slice #(
 
   // CLOCKS
   clk_core_mux u_core_mux (
-    .ln6_clk    (ln6_clk),
-    .ln3_clk    (ln3_clk),
-    .scan_clk   (scan_clk),
-    .scan_mode  (scan_mode),
-    .mode_half  (mode_half),
-    .core_rst_n (core_rst_n),
-    .clear_ln6  (clear_ln6),
-    .clear_ln3  (clear_ln3),
-    .core_clk   (core_clk)
+    .ln6_clk      (ln6_clk),
+    .ln3_clk      (ln3_clk),
+    .scan_clk     (scan_clk),
+    .scan_mode    (scan_mode),
+    .mode_half    (mode_half),
+    .core_rst_n   (core_rst_n),
+    .clear_ln6    (clear_ln6),
+    .clear_ln3    (clear_ln3),
+    .core_clk     (core_clk),
+    .ln3_selected (ln3_selected)
   );
 
   clk_test_mux u_cfg_mux (
@@ -243,11 +245,13 @@ module hob_slice #(
     .rst_n_async (cfg_rst_n_async)
   );
 
+  // The core runs HALF only once ln3 drives core_clk, so a mode_half pulse that the
+  // mux never hands over leaves the phase step and the schedule alone.
   sync_2ff u_sync_mode (
     .clk (core_clk),
     .rst (core_rst),
-    .d   (mode_half),
-    .q   (mode_half_sync)
+    .d   (ln3_selected),
+    .q   (half_sync)
   );
 
   // ROOT GATE ENABLES
@@ -281,7 +285,7 @@ module hob_slice #(
     .clk             (core_clk),
     .rst             (core_rst),
     .sys_fp          (sys_fp),
-    .mode_half_sync  (mode_half_sync),
+    .half_sync       (half_sync),
     .cfg_sys_mf_load (cfg_sys_mf_load),
     .cfg_sys_mf      (cfg_sys_mf),
     .phase           (phase),

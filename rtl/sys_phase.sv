@@ -5,7 +5,7 @@ module sys_phase #(
   input  logic        clk,
   input  logic        rst,
   input  logic        sys_fp,
-  input  logic        mode_half_sync,
+  input  logic        half_sync,
   input  logic        cfg_sys_mf_load,
   input  logic [14:0] cfg_sys_mf,
   output logic [10:0] phase,
@@ -25,6 +25,7 @@ module sys_phase #(
   logic        half_q;
   logic        load_pending;
   logic [14:0] load_value;
+  logic [10:0] phase_base;
   logic [11:0] phase_step;
   logic [10:0] phase_next;
   logic        wrap;
@@ -41,10 +42,13 @@ module sys_phase #(
     end
   end
 
-  assign half = mode_half_sync;
+  assign half = half_sync;
 
   // PHASE COUNT
-  assign phase_step = {1'b0, phase} + (half ? 12'd2 : 12'd1);
+  // HALF steps by two from an even phase. A switch from FULL at an odd phase rounds
+  // it up, because the frame start and the read grid sync compare it with even values.
+  assign phase_base = {phase[10:1], phase[0] & ~half};
+  assign phase_step = {1'b0, phase_base} + (half ? 12'd2 : 12'd1);
   assign wrap = phase_step >= 12'(PERIOD);
   assign phase_next = wrap ? 11'(phase_step - 12'(PERIOD)) : phase_step[10:0];
   assign late_fp = fp_q & ~wrap & (since_wrap != 2'd3);

@@ -142,9 +142,9 @@ reason = "each mux enable chain starts only while the three flops of the other c
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["mode_half"]
+from = ["u_core_mux.ln3_enable"]
 to = ["u_sync_mode.stage1"]
-reason = "mode_half is an outside pin, synchronized in the core"
+reason = "the core takes its mode from the ln3 chain's enable through a two-flop synchronizer on core_clk, so it runs HALF only once the mux has handed core_clk to ln3"
 
 [[crossing]]
 scheme = "other"
