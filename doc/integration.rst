@@ -3,7 +3,7 @@ HOB slice: integration
 =======================
 
 The chip holds eight slices, each between a line framer (west) and the fabric
-adapter (east). A slice is a hard block of 271.890 x 195.480 um. It is
+adapter (east). A slice is a hard block of 272.808 x 196.020 um. It is
 delivered as the views below, all written by ``make views`` from the routed
 database into ``build/views``.
 

@@ -663,10 +663,10 @@ Floorplan
 =========
 
 The outline follows from the synthesized area. The standard cells take
-14,097.2 um2 with every flop swapped for its scan twin (SDFHx1), and the eleven
-macros take 13,001.5 um2. At 53% starting utilization the core is 51,149 um2,
-which at 1.4 to 1 is 267.570 x 191.160 um, with a 2.16 um margin to the die
-(271.890 x 195.480 um, 53,149 um2).
+14,283.3 um2 with every flop swapped for its scan twin (SDFHx1), and the eleven
+macros take 13,001.5 um2. At 53% starting utilization the core is 51,469 um2,
+which at 1.4 to 1 is 268.488 x 191.700 um, with a 2.16 um margin to the die
+(272.808 x 196.020 um, 53,475.8 um2).
 
 Synthesis keeps every register of the RTL under its own name. Equal registers
 without a reset are not merged, a register with a constant input is not
