@@ -116,13 +116,29 @@ $(SYNTH_NETLIST): $(call src,$(RTL_FILES)) $(call src,flow/synth.tcl)
 	  yosys -c flow/synth.tcl -l $(@D)/synth.log > /dev/null
 	@grep -A3 "Chip area" $(@D)/stat.txt | head -4
 
+# BASE RTL
+# The layout of record was placed and routed from the RTL before the mode fixes, and
+# 21_rtl_eco carries those fixes into the routed block (the core mode from the mux's ln3
+# enable, the even phase in HALF). flow/base_rtl.patch turns the present RTL back into
+# that RTL; it is `git diff 5c6967f c6bf935 -- rtl`. Sign-off compares the routed block
+# with the synthesis of the present RTL.
+BASE_RTL_DIR := build/base_rtl
+BASE_NETLIST := $(FLOW_DIR)/base/$(DESIGN).v
+$(BASE_NETLIST): $(call src,$(RTL_FILES)) $(call src,flow/base_rtl.patch) $(call src,flow/synth.tcl)
+	@rm -rf $(BASE_RTL_DIR) && mkdir -p $(BASE_RTL_DIR)/rtl $(@D)
+	@cp $(RTL_FILES) $(BASE_RTL_DIR)/rtl/
+	@patch -s -p1 -d $(BASE_RTL_DIR) < flow/base_rtl.patch
+	@OUT_DIR=$(@D) RTL_FILES="$(addprefix $(BASE_RTL_DIR)/rtl/,$(notdir $(RTL_FILES)))" LIB_FILES="$(SYNTH_LIBS)" \
+	  yosys -c flow/synth.tcl -l $(@D)/synth.log > /dev/null
+	@grep -A3 "Chip area" $(@D)/stat.txt | head -4
+
 # STAGES
 # Each stage reads the database before it and writes its own, with a log of the same name
 run = $(1) > $(2) 2>&1 || (tail -30 $(2); false)
 FLOW_LIBS := $(call seq_libs,SS) $(call seq_libs,FF)
 STAGE_TCL := $(call src,flow/load.tcl) $(FLOW_LIBS)
 
-$(FLOW_DIR)/1_netlist.odb: $(SYNTH_NETLIST) $(call src,flow/netlist.tcl)
+$(FLOW_DIR)/1_netlist.odb: $(BASE_NETLIST) $(call src,flow/netlist.tcl)
 	@$(call run,NETLIST=$< OUTPUT=$@ $(OPENROAD) flow/netlist.tcl,$(@:.odb=.log))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_netlist.odb $(call src,flow/floorplan.py) $(call src,flow/odb_common.py) $(call src,$(FLOW_SETTINGS))
@@ -137,7 +153,7 @@ $(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/3_pins.odb $(call src,flow/pdn.tcl) $(STAGE_T
 	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/pdn.tcl,$(@:.odb=.log))
 
 $(FLOW_DIR)/5_scan.odb: $(FLOW_DIR)/4_pdn.odb $(call src,flow/scan_swap.py)
-	@$(call run,$(ODB_PYTHON) flow/scan_swap.py $< $(SYNTH_NETLIST) $@,$(@:.odb=.log))
+	@$(call run,$(ODB_PYTHON) flow/scan_swap.py $< $(BASE_NETLIST) $@,$(@:.odb=.log))
 	@grep "^scan flops" $(@:.odb=.log)
 
 $(FLOW_DIR)/6_global_place.odb: $(FLOW_DIR)/5_scan.odb $(call src,flow/global_place.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/common.sdc)
@@ -321,10 +337,18 @@ $(FLOW_DIR)/20_final.odb: $(FLOW_DIR)/19_swap.odb $(FLOW_DIR)/20_clock_slew_plan
 	@$(call run,INPUT=$< OUTPUT=$@ SLEW_PLAN=$(FLOW_DIR)/20_clock_slew_plan.txt MUX_CHAIN_FROM=$(MUX_CHAIN_FROM) MUX_CHAIN_MASTER=$(MUX_CHAIN_MASTER) $(OPENROAD) flow/eco_final.tcl,$(@:.odb=.log))
 	@grep "^last eco\|Number of violations" $(@:.odb=.log) | tail -8
 
+# RTL ECO (flow/eco_rtl.tcl), the mode fixes on the routed block in one route:
+# - The phase[0] flop's NOR2 takes half as a third input, so HALF holds bit 0 low
+# - The core mode synchronizer's first stage takes the ln3 enable (the flop's QN through a
+#   buffer beside the mux) where its inverter took mode_half
+$(FLOW_DIR)/21_rtl_eco.odb: $(FLOW_DIR)/20_final.odb $(call src,flow/eco_rtl.tcl) $(call src,flow/eco_route.tcl) $(STAGE_TCL)
+	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/eco_rtl.tcl,$(@:.odb=.log))
+	@grep "^rtl eco\|Number of violations" $(@:.odb=.log) | tail -12
+
 # GDS
-# The last stage is the last ECO after the last threshold swaps; FINAL_STAGE=13_route
-# streams the route itself
-FINAL_STAGE ?= 20_final
+# The last stage is the RTL ECO after the last ECO; FINAL_STAGE=13_route streams the
+# route itself
+FINAL_STAGE ?= 21_rtl_eco
 # The layer map's LEF paths count from the DEF's folder, so the map is written beside it
 GDS_FILES := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 $(FLOW_DIR)/def/klayout.lyt: $(call src,flow/flow.mk)
@@ -535,7 +559,7 @@ $(FLOW_DIR)/def/%.def: $(FLOW_DIR)/%.odb $(call src,flow/write_def.tcl)
 	@mkdir -p $(@D)
 	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/write_def.tcl,$(@:.def=.log))
 
-STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route 14_eco 15_swap 16_hold 17_clock_slew 18_hold 19_swap 20_final
+STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route 14_eco 15_swap 16_hold 17_clock_slew 18_hold 19_swap 20_final 21_rtl_eco
 
 floorplan: $(FLOW_DIR)/5_scan.odb
 place: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/placed_$(mode).txt)

@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 variant = "main"
-stage = "20_final"
+stage = "21_rtl_eco"
 
 [files]
 synth = "build/flow/main/synth/hob_slice.v"
