@@ -338,6 +338,8 @@ class Scenario:
         self.mux_events = []          # bench lines of the clock mux tests, by unit
         self.quiet_modes = set()      # mode changes that a mux event line makes
         self.pulse_trains = []        # spans of short mode_half pulses
+        self.absent = set()           # frames whose pulse stays away
+        self.mode_glitches = []       # ends of mode_half pulses that the mux never hands over
 
     # time
     def fp(self, n):
@@ -428,6 +430,19 @@ class Scenario:
         u = int(round(u))
         self.mux_events.append((u, f"D {u} {count} {spacing_ps} {low_ps} {high_ps} {ln3_ps}"))
         self.pulse_trains.append((u, u + (count + 1) * spacing_ps / 1000.0 / FULL_CYCLE_NS))
+
+    def mode_glitch(self, u, offset_ps, width_ps):
+        """mode_half away from its level for width_ps, from offset_ps after unit u.
+        The mux does not hand over, so the mode stays, and the frames around the
+        pulse are left open as for two switches."""
+        u = int(round(u))
+        self.mode_glitches.append(u + (offset_ps + width_ps) / 1000.0 / FULL_CYCLE_NS)
+        self.mux_events.append((u, f"J {u} {offset_ps} {width_ps}"))
+
+    def free_run(self, first, count):
+        """The pulses of frames first to first + count - 1 stay away, so the
+        phase runs free and those frames start at its wraps."""
+        self.absent.update(range(first, first + count))
 
     def core_reset(self, u, cycles=32, phase=0, emit=True):
         self.core_resets.append((u, cycles, phase if emit else -1))
@@ -1345,6 +1360,29 @@ def delay_decreases(sim):
             if sim.prov[n - 1] and sim.frame_half(n) == sim.frame_half(n - 1) and lead(n) < lead(n - 1)]
 
 
+# Egress of a frame without its pulse starts at the free-running wrap, which
+# stays within LATE_PULSE core cycles of where the pulse was due. A window that
+# keeps FREE_MARGIN units clear of the frame's edges is filled by its own slots.
+FREE_MARGIN = 24
+
+
+def free_run_window(sim, n, c):
+    """Words of container c that frame n must send in its window, as the units
+    of the window and the least and most count, or None when it is open."""
+    out = sim.outcomes[(n, c)]
+    if out.kind not in ("I", "A", "D"):
+        return None
+    start = sim.egress_time(n, 0, 0)
+    u0, u1 = start + FREE_MARGIN, start + PERIOD - FREE_MARGIN
+    if out.kind == "I":
+        return u0, u1, 0, 0
+    slack = LATE_PULSE * (2 if sim.frame_half(n) else 1)
+    slots = [sim.egress_time(n, c, w) for w in range(FRAME_WORDS)]
+    least = sum(1 for t in slots if u0 + slack <= t < u1 - slack)
+    most = sum(1 for t in slots if u0 - slack <= t < u1 + slack)
+    return u0, u1, least, most
+
+
 def apply_transitions(sim):
     """Frames that the specification leaves open around a change of state."""
     sc = sim.sc
@@ -1355,10 +1393,12 @@ def apply_transitions(sim):
         if 0 <= n < n_frames and loose.get(n) != "X":
             loose[n] = kind
 
-    for u, half in sc.mode_events:
+    # A frame whose pulse comes just before a switch takes its read grid after
+    # it, so it is open from its pulse on.
+    for u in [u for u, _ in sc.mode_events] + sc.mode_glitches:
         for n in range(n_frames):
-            lo, hi = egress_window(sim, n)
-            if lo - 40 <= u < hi + 40:
+            _, hi = egress_window(sim, n)
+            if sim.fp[n] - 40 <= u < hi + 40:
                 mark(n, "X")
         mark(sim.frame_after(u + 40), "R")
     for u, _ in sc.pulse_trains:
@@ -1380,6 +1420,15 @@ def apply_transitions(sim):
             mark(n + 1, "X")
     for n in sc.xframes:
         mark(n, "X")
+    sim.free_windows = {}
+    for n in sorted(sc.absent):
+        if n not in loose:
+            for c in range(C):
+                sim.free_windows[(n, c)] = free_run_window(sim, n, c)
+    for n in sorted(sc.absent):
+        mark(n, "X")
+        if n + 1 not in sc.absent:
+            mark(n + 1, "R")
     sim.gap_frames = [n for n in delay_increases(sim) if n - 1 not in loose and n not in loose]
     sim.cut_frames = [n - 1 for n in delay_decreases(sim) if n - 1 not in loose and n not in loose]
     for (n, c), out in sim.outcomes.items():
@@ -1528,6 +1577,10 @@ class Model:
         for n in range(sc.frames + 2):
             half = self.frame_half(n) if n < sc.frames else self.frame_half(sc.frames - 1)
             lines.append(f"P {n} {int(round(self.fp[n]))} {int(half)} {self.delay[n]}")
+        for n in sorted(sc.absent):
+            lines.append(f"N {n}")
+        for u0, u1, c, least, most in self.free_windows():
+            lines.append(f"V {u0} {u1} {c} {least} {most}")
         for n in range(sc.frames):
             for c in range(C):
                 e = self.expect[(n, c)]
@@ -1569,6 +1622,17 @@ class Model:
             lines.append(f"B {int(sc.stop_at)}")
         lines.append("Z")
         return "\n".join(lines) + "\n"
+
+    def free_windows(self):
+        """Egress windows of a free run that every reading fills alike."""
+        out = []
+        for key in sorted(self.sims[0].free_windows):
+            got = [s.free_windows.get(key) for s in self.sims]
+            if None in got or len({(g[0], g[1]) for g in got}) != 1:
+                continue
+            u0, u1 = got[0][:2]
+            out.append((int(round(u0)), int(round(u1)), key[1], min(g[2] for g in got), max(g[3] for g in got)))
+        return sorted(out)
 
     # DOWNSTREAM CHECKS
     def frame_step(self, n, c):

@@ -11,6 +11,7 @@ module hob_slice_tb;
   localparam int MAXEV = 8192;
   localparam int MAXPAT = 256;
   localparam int QRING = 4096;
+  localparam int MAXWIN = 256;
 
   // DUT PORTS
   logic         ln6_clk = 0, ln3_clk = 0, cfg_clk = 0, scan_clk = 0;
@@ -59,9 +60,15 @@ module hob_slice_tb;
   int           ti_r [256], ti_p [256], ti_tag [256], n_ti;
 
   int           p_unit [MAXN], p_half [MAXN], p_delay [MAXN], n_pulses;
+  bit           p_absent [MAXN];            // pulse stays away, the phase runs free
   int           e_kind [MAXN][C], e_pos [MAXN][C], e_mask [MAXN][C];
   int           cut_rounds [MAXN];          // idle rounds before the next frame at a DELAY decrease
   logic [47:0]  e_oh [MAXN][C];             // mfas omfi psi jc1 jc2 jc3
+
+  int           win_u0 [MAXWIN], win_u1 [MAXWIN], win_c [MAXWIN], win_least [MAXWIN], win_most [MAXWIN];
+  int           win_count [MAXWIN];
+  bit           win_closed [MAXWIN];
+  int           n_win;
 
   byte          ev_type [MAXEV];
   int           ev_u [MAXEV];
@@ -123,12 +130,15 @@ module hob_slice_tb;
     bit done;
     fd = $fopen(path, "r");
     if (fd == 0) fatal({"cannot open ", path});
-    n_eras = 0; n_pats = 0; n_ti = 0; n_pulses = 0; n_ev = 0;
+    n_eras = 0; n_pats = 0; n_ti = 0; n_pulses = 0; n_ev = 0; n_win = 0;
     for (c = 0; c < C; c++) begin
       seg_cnt[c] = 0;
       fr_cnt[c] = 0;
     end
-    for (n = 0; n < MAXN; n++) cut_rounds[n] = 0;
+    for (n = 0; n < MAXN; n++) begin
+      cut_rounds[n] = 0;
+      p_absent[n] = 0;
+    end
     done = 0;
     while (!done) begin
       got = $fscanf(fd, " %s", word);
@@ -202,6 +212,20 @@ module hob_slice_tb;
           if (got != 2 || n < 0 || n >= MAXN || a0 < 1) fatal("bad L line");
           cut_rounds[n] = a0;
         end
+        "N": begin
+          got = $fscanf(fd, " %d", n);
+          if (got != 1 || n < 0 || n >= MAXN) fatal("bad N line");
+          p_absent[n] = 1;
+        end
+        "V": begin
+          got = $fscanf(fd, " %d %d %d %d %d", a0, a1, c, a2, a3);
+          if (got != 5 || n_win >= MAXWIN || c < 0 || c >= C || a1 <= a0 || a3 < a2) fatal("bad V line");
+          if (n_win > 0 && a0 < win_u0[n_win-1]) fatal("V lines out of order");
+          win_u0[n_win] = a0; win_u1[n_win] = a1; win_c[n_win] = c;
+          win_least[n_win] = a2; win_most[n_win] = a3;
+          win_count[n_win] = 0; win_closed[n_win] = 0;
+          n_win++;
+        end
         "W", "R", "M", "K", "Y", "X", "A", "F", "I": begin
           if (n_ev >= MAXEV) fatal("too many events");
           ev_type[n_ev] = word[7:0];
@@ -221,7 +245,7 @@ module hob_slice_tb;
           if (n_ev > 0 && ev_u[n_ev] < ev_u[n_ev-1]) fatal("events out of order");
           n_ev++;
         end
-        "C", "D": load_mux_event(fd, word[7:0]);
+        "C", "D", "J": load_mux_event(fd, word[7:0]);
         "B": begin
           got = $fscanf(fd, " %d", stop_unit);
           if (got != 1) fatal("bad B line");
@@ -941,6 +965,28 @@ module hob_slice_tb;
     rx_steps[c] = 0;
   endtask
 
+  // FREE RUN
+  // Without pulses a frame starts at the free-running wrap, a few cycles from
+  // where its pulse was due, so each window counts one container's words
+  // against a least and a most count.
+  int win_first = 0;
+
+  task automatic window_watch();
+    for (int i = win_first; i < n_win && win_u0[i] <= U; i++) begin
+      if (win_closed[i]) continue;
+      if (U < win_u1[i]) begin
+        if (core_rst_n && out_valid === 1'b1 && out_tag === 3'(win_c[i])) win_count[i]++;
+      end else begin
+        win_closed[i] = 1;
+        if (win_count[i] < win_least[i] || win_count[i] > win_most[i])
+          fail_cat(win_count[i] < win_least[i] ? CAT_IDLE : CAT_VALID,
+                   $sformatf("container %0d sends %0d words in units %0d to %0d of a free run, where %0d to %0d are due",
+                             win_c[i], win_count[i], win_u0[i], win_u1[i], win_least[i], win_most[i]));
+      end
+    end
+    while (win_first < n_win && win_closed[win_first]) win_first++;
+  endtask
+
   // INGRESS DRIVE
   task automatic drive_ingress(input bit half_edge);
     int r, p, c, e, q, s;
@@ -1030,6 +1076,7 @@ module hob_slice_tb;
         "C": reset_switch_now(int'(ev_a[ev_next]), int'(ev_b[ev_next]), int'(ev_c[ev_next]), ev_d[ev_next][0]);
         "D": mode_pulses_now(int'(ev_a[ev_next]), int'(ev_b[ev_next]), int'(ev_c[ev_next]), int'(ev_d[ev_next]),
                              int'(ev_e[ev_next]));
+        "J": mode_glitch_now(int'(ev_a[ev_next]), int'(ev_b[ev_next]));
         "F": gap_frame = int'(ev_a[ev_next]);
         "I": receiver_count(int'(ev_a[ev_next]), int'(ev_b[ev_next]));
         default: fatal("unknown event");
@@ -1053,9 +1100,11 @@ module hob_slice_tb;
       if (running && !finished) begin
         check_egress();
         receiver_watch();
+        window_watch();
         run_events(U + inc);
+        // a frame of a free run keeps the cycle of its missing pulse
         if (pulses_seen < n_pulses && p_unit[pulses_seen] < U + inc) begin
-          sys_fp <= 1'b1;
+          if (!p_absent[pulses_seen]) sys_fp <= 1'b1;
           pulse_cyc[pulses_seen] = cyc;
           pulses_seen++;
         end
@@ -1154,6 +1203,7 @@ module hob_slice_tb;
     if (any_window) $display("FIGURE recovery_frames %0d", recovery);
     while (ev_next < n_ev && ev_type[ev_next] == "A") ev_next++;
     if (ev_next != n_ev) fail($sformatf("only %0d of %0d events ran", ev_next, n_ev));
+    if (win_first != n_win) fail($sformatf("only %0d of %0d free-run windows closed", win_first, n_win));
     if (words_checked == 0) fail("no egress word was checked");
     $display("BENCH INFO %s: %0d slots checked, %0d overhead bytes, %0d BIP bytes, %0d frames timed",
              test_name, words_checked, oh_checked, bip_checked, data_frames_checked);
@@ -1184,6 +1234,8 @@ module hob_slice_tb;
   // set offset ps before the edge-th cfg rising edge after the fall.
   // D u count spacing low high ln3: short pulses of mode_half away from its level,
   // with ln3 slowed meanwhile so that they sweep its phase against ln6.
+  // J u offset width: one pulse of mode_half away from its level, offset ps after
+  // the unit's cycle, too short for the mux to hand over.
   task automatic load_mux_event(input int fd, input byte kind);
     int got;
     if (n_ev >= MAXEV) fatal("too many events");
@@ -1191,6 +1243,8 @@ module hob_slice_tb;
     ev_e[n_ev] = 0;
     if (kind == "C")
       got = $fscanf(fd, " %d %d %d %d %d", ev_u[n_ev], ev_a[n_ev], ev_b[n_ev], ev_c[n_ev], ev_d[n_ev]) - 5;
+    else if (kind == "J")
+      got = $fscanf(fd, " %d %d %d", ev_u[n_ev], ev_a[n_ev], ev_b[n_ev]) - 3;
     else
       got = $fscanf(fd, " %d %d %d %d %d %d", ev_u[n_ev], ev_a[n_ev], ev_b[n_ev], ev_c[n_ev], ev_d[n_ev],
                     ev_e[n_ev]) - 6;
@@ -1237,6 +1291,19 @@ module hob_slice_tb;
         end
         #(real'(spacing_ps) / 1000.0);
         ln3_half_ns = ln3_saved;
+      end
+    join_none
+  endtask
+
+  task automatic mode_glitch_now(input int offset_ps, input int width_ps);
+    fork
+      begin
+        bit level;
+        level = mode_half;
+        #(real'(offset_ps) / 1000.0);
+        mode_half = !level;
+        #(real'(width_ps) / 1000.0);
+        mode_half = level;
       end
     join_none
   endtask

@@ -528,6 +528,60 @@ def test_resets_case_changes_mode_in_every_mux_reset():
     assert lines[-1][0] == "D"
 
 
+def test_switch_just_after_a_pulse_leaves_that_frame_open():
+    sc = small_scenario(leads=[2] * hm.C, frames=14)
+    sc.write(sc.at(3, 10), "PROV", gen_cases.half_containers())
+    sc.mode_switch(sc.at(8, 3), True)
+    model = hm.Model(sc)
+    # frame 8 takes its read grid in HALF although its pulse came in FULL
+    assert not model.frame_half(8) and model.frame_half(9)
+    assert [model.expect[(n, 0)].kind for n in range(6, 12)] == ["D", "X", "X", "R", "D", "D"]
+
+
+def test_mode_glitch_keeps_the_mode_and_opens_two_frames():
+    sc = small_scenario(leads=[2] * hm.C, frames=12)
+    sc.write(sc.at(3, 10), "PROV", gen_cases.half_containers())
+    for phase in (198, 338):
+        sc.mode_glitch(sc.at(7, phase), 600, 1030)
+    model = hm.Model(sc)
+    lines = model.case_text().splitlines()
+    assert [line.split()[2:] for line in lines if line.startswith("J ")] == [["600", "1030"]] * 2
+    assert not [line for line in lines if line.startswith("M ")]
+    assert not any(model.frame_half(n) for n in range(12))
+    assert [model.expect[(n, 0)].kind for n in range(6, 11)] == ["D", "X", "R", "D", "D"]
+    e = model.expect[(9, 0)]
+    assert e.mask & 0b111011 == 0b111011 and (e.oh["mfas"], e.oh["omfi"]) == (9, 9)
+
+
+def free_windows(model):
+    sim = model.sims[0]
+    out = {}
+    for line in model.case_text().splitlines():
+        if line.startswith("V "):
+            u0, u1, c, least, most = (int(x) for x in line.split()[1:])
+            out[(sim.frame_after(u0) - 1, c)] = (u1 - u0, least, most)
+    return out
+
+
+def test_free_run_counts_the_words_of_every_frame():
+    sc = small_scenario(frames=14)
+    sc.free_run(7, 4)
+    sc.write(sc.at(8, 10), "PROV", hm.PROV_MASK & ~(1 << 2))
+    model = hm.Model(sc)
+    lines = model.case_text().splitlines()
+    assert [line for line in lines if line.startswith("N ")] == ["N 7", "N 8", "N 9", "N 10"]
+    assert [model.expect[(n, 0)].kind for n in range(6, 13)] == ["D", "X", "X", "X", "X", "R", "D"]
+    windows = free_windows(model)
+    assert sorted(windows) == [(n, c) for n in range(7, 11) for c in range(hm.C)]
+    for (n, c), (length, least, most) in windows.items():
+        assert length == hm.PERIOD - 2 * hm.FREE_MARGIN
+        if c == 2 and n >= 9:
+            assert least == most == 0
+        else:
+            # slots of the window's inner part, and those that a wrap three cycles off adds
+            assert (least, most) == (length // hm.C - 1, length // hm.C + 1)
+
+
 def test_delay_changes_leave_every_frame_checked():
     sc, model = built("delay")
     sim = model.sims[0]
@@ -636,6 +690,7 @@ FIELDS.update({"F": 3, "I": 4})
 FIELDS.update({"L": 3})
 
 FIELDS.update({"C": 6, "D": 7})
+FIELDS.update({"N": 2, "V": 6, "J": 4})
 
 
 @pytest.mark.parametrize("name", sorted(gen_cases.SCENARIOS))
