@@ -268,18 +268,28 @@ def switch():
     at D_MAX and twelve at DELAY 60, each come 8 to 22 ns after the JC3 word of a
     carried container, in both directions and in frames of both parities, and the
     captures of the frame in egress at a switch are used in the first frame that
-    is checked again. The run ends in HALF with short pulses of mode_half low."""
+    is checked again.
+
+    From frame 85 on, at DELAY 105, the mode changes 2.4 or 3.3 ns after a
+    pulse, before the read grid of that frame is placed: FULL to HALF at phases
+    of both parities, and HALF to FULL. Twice in a frame, once in each mode,
+    mode_half leaves its level for about a cycle, too short for the mux to hand
+    over. The last switch to HALF is followed by eight frames without pulses, in
+    which container 2 is deprovisioned. The carried containers step each Cm
+    once per multiframe, and the second frame after the first of these switches
+    to HALF has a system MFAS in 2 to 81, so a JC or MSI capture lost at that
+    switch shows there. The run ends in HALF with short pulses of mode_half low."""
     need_even_count("switch")
-    frames = 93
+    frames = 135
     sc = Scenario("switch", frames, seed=37)
     carried = hm.C // 2
     offsets = [40, 150][:carried - 1] + [hm.LARGEST_OFFSET - 6] + [100, 220, 300][:hm.C - carried]
     leads = [2] * carried + [0] * (hm.C - carried)
-    config(sc, delay=hm.D_MAX, mf=(20, 20))
-    cm = constant_cm(sc.seed)
+    config(sc, delay=hm.D_MAX, mf=(240, 20))
+    cm = scheduled_cm(sc.seed, {(c, slot): 1 for c in range(carried) for slot in range(80)}, {})
     for c in range(hm.C):
         count = frames + 2 if c < carried else 9
-        sc.place_frames(c, 0, count, offsets[c], r=PHASES[c], mf0=20 + leads[c], om0=20 + leads[c], cm=cm,
+        sc.place_frames(c, 0, count, offsets[c], r=PHASES[c], mf0=240 + leads[c], om0=20 + leads[c], cm=cm,
                         msi=client_msi)
     sc.write(sc.at(8, 10), "PROV", half_containers())
     starts = (10, 13, 17, 20, 27, 30, 34, 37, 40, 44, 47, 50, 54, 57, 60, 63)
@@ -292,19 +302,52 @@ def switch():
     round_start = sc.fp(69) // hm.C + 10
     for c in range(carried, hm.C):
         q0 = sc.streams[c].segments[-1].q_start + sc.streams[c].segments[-1].words + 5000 + 100 * c
-        mf0 = (20 + 70) % 256
-        sc.place_frames(c, 70, 13, offsets[c] - 30, r=PHASES[c] + 3, mf0=mf0, om0=mf0 % 80,
+        sc.place_frames(c, 70, 13, offsets[c] - 30, r=PHASES[c] + 3, mf0=(240 + 70) % 256, om0=(20 + 70) % 80,
                         cm=cm, msi=client_msi, round_start=round_start, q_start=q0)
     sc.read(sc.at(71, 20), "MODE", 0, 0x3)
     clear_sticky(sc, sc.at(69, 20))
     read_sticky(sc, sc.at(77, 20), containers=range(carried))
     read_status(sc, sc.at(77, 20))
     steady_marks(sc, 5, 8, hm.D_MAX)
-    # back to HALF, then pulses of mode_half low
+    # back to HALF
     sc.write(sc.at(79, 10), "PROV", half_containers())
     sc.mode_switch(after_jc3(sc, 1, 81, 18), True)
-    sc.mode_pulses(sc.at(87, 200), 240, 26000, 1300, 6000, 1630)
+
+    # switches right after a pulse, and mode_half pulses that the mux ignores
+    sc.write(sc.at(82, 20), "DELAY", 105)
+    sc.mode_switch(sc.at(85, 3), False)
+    mode_glitches(sc, 88)
+    # a load of the values due puts a slice whose counters lost step back on them
+    reload_sys_mf(sc, 91, (240 + 91) % 256, (20 + 91) % 80)
+    sc.mode_switch(sc.at(92, SWITCH_AFTER_PULSE[0]), True)
+    mode_glitches(sc, 96)
+    sc.mode_switch(sc.at(100, 3), False)
+    sc.mode_switch(sc.at(104, SWITCH_AFTER_PULSE[1]), True)
+    sc.mode_switch(sc.at(108, 3), False)
+
+    # free run after a switch to HALF, with container 2 deprovisioned
+    sc.mode_switch(sc.at(112, SWITCH_AFTER_PULSE[0]), True)
+    sc.free_run(113, 8)
+    sc.write(sc.at(115, 10), "PROV", 0x3)
+    sc.write(sc.at(122, 10), "PROV", half_containers())
+
+    # pulses of mode_half low
+    sc.mode_pulses(sc.at(129, 200), 240, 26000, 1300, 6000, 1630)
     return sc
+
+
+# Units after a pulse at which mode_half rises for FULL to HALF in the switch
+# run. With the line clock phases of that run the core takes HALF at a phase of
+# one parity after the first and of the other after the second.
+SWITCH_AFTER_PULSE = (3, 4)
+
+
+def mode_glitches(sc, n):
+    """mode_half away from its level and back twice in frame n, about 161 ns and
+    275 ns after the pulse. Each pulse lasts 1.03 ns from 0.6 ns after the
+    bench's cycle, so in FULL it spans two rising edges of ln6."""
+    for at_ns in (161, 275):
+        sc.mode_glitch(sc.at(n, round(at_ns / hm.FULL_CYCLE_NS)), 600, 1030)
 
 
 def after_jc3(sc, c, n, late_ns):

@@ -582,6 +582,36 @@ def test_free_run_counts_the_words_of_every_frame():
             assert (least, most) == (length // hm.C - 1, length // hm.C + 1)
 
 
+def test_switch_case_switches_after_pulses_and_runs_free():
+    sc, model = built("switch")
+    sim = model.sims[0]
+    first, second = gen_cases.SWITCH_AFTER_PULSE
+    assert {(sc.at(92, first), True), (sc.at(104, second), True), (sc.at(112, first), True)} <= set(sc.mode_events)
+    assert 2.0 < first * hm.FULL_CYCLE_NS < 3.0 and second == first + 1
+    assert model.delay[92] == 105
+    # the second frame after the switch rewrites every slot and carries captured MSI
+    for c in range(hm.C // 2):
+        e = model.expect[(94, c)]
+        assert e.kind == "D" and e.mask == 0x7F
+        assert sim.jc_log[(94, c)][0] == "moved"
+        assert e.oh["psi"] == gen_cases.client_msi(c, e.oh["mfas"] - 2)
+    # the second frame after two mode_half pulses in FULL
+    assert [int(line.split()[1]) for line in model.case_text().splitlines() if line.startswith("J ")] == [
+        sc.at(n, round(ns / hm.FULL_CYCLE_NS)) for n in (88, 96) for ns in (161, 275)]
+    for n in (90, 98):
+        assert all(model.expect[(n, c)].kind == "D" and model.expect[(n, c)].mask == 0x7F for c in range(3))
+    # eight frames without pulses, container 2 deprovisioned in the fourth
+    assert sc.absent == set(range(113, 121))
+    windows = free_windows(model)
+    assert {n for n, _ in windows} == set(range(114, 121))
+    for (n, c), (length, least, most) in windows.items():
+        if c < 2 or (c == 2 and n < 116):
+            assert least >= hm.FRAME_WORDS - 10 and most <= hm.FRAME_WORDS
+        else:
+            assert least == most == 0
+    assert [model.expect[(n, 0)].kind for n in (121, 122)] == ["R", "D"]
+
+
 def test_delay_changes_leave_every_frame_checked():
     sc, model = built("delay")
     sim = model.sims[0]
