@@ -77,7 +77,7 @@ module four_state_tb;
       judge(3, "out_data (valid words)", out_valid === 1'b1 && $isunknown(out_data));
       judge(4, "scan_out", $isunknown(scan_out));
       judge(10, "core_rst (synchronized)", $isunknown(dut.core_rst));
-      judge(11, "mode_half_sync", $isunknown(dut.mode_half_sync));
+      judge(11, "half_sync", $isunknown(dut.half_sync));
       judge(12, "phase", $isunknown(dut.phase));
       judge(13, "frame_start", $isunknown(dut.frame_start));
       judge(14, "frame_par", $isunknown(dut.frame_par));
