@@ -73,3 +73,7 @@ set_max_delay -ignore_clock_latency $ln6_period -from [get_clocks ln6] -to [get_
 set_false_path -hold -from [get_clocks ln6] -to [get_clocks ln3]
 set_max_delay -ignore_clock_latency $ln6_period -from [get_clocks ln3] -to [get_clocks ln6]
 set_false_path -hold -from [get_clocks ln3] -to [get_clocks ln6]
+# The core mode synchronizer samples the ln3 enable on core_clk, which is asynchronous to
+# it while ln6 drives core_clk. Bounded to one ln6 period, with no hold check.
+set_max_delay -ignore_clock_latency $ln6_period -from [get_clocks ln3] -to [get_clocks core_ln6]
+set_false_path -hold -from [get_clocks ln3] -to [get_clocks core_ln6]
