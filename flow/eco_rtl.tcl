@@ -4,8 +4,9 @@
 # even phase: the first HALF cycle after a switch at an odd phase steps the phase by one.
 # 2. The first stage of u_sync_mode takes NOR2(rst, ~mode_half) through an inverter of
 # the mode_half input buffer. The ln3 enable flop's QN (~ln3_enable) now drives that NOR2
-# input through a buffer beside the mux, so the mux's own nets keep their load, and the
-# inverter goes.
+# input through a buffer beside the NOR2, and the inverter goes. A buffer beside the mux
+# ran its long output wire along the mux output net, which delayed every core sink by
+# 0.03 ps.
 # Each pin is checked against the netlist it expects before anything changes. Only the
 # new cells move, and only the nets they touch lose their wires and are routed again.
 source flow/load.tcl
@@ -124,9 +125,9 @@ odb::dbInst_destroy $phase_nor
 # Buffer of ~ln3_enable into the synchronizer's NOR2
 set tap_net [odb::dbNet_create $block eco_ln3_enable_n]
 set tap [odb::dbInst_create $block [new_master BUFx2_ASAP7_75t_R] eco_ln3_enable_tap]
-lassign [$enable_flop getLocation] x y
+lassign [$stage1_nor getLocation] x y
 $tap setLocation $x $y
-$tap setOrient [$enable_flop getOrient]
+$tap setOrient [$stage1_nor getOrient]
 $tap setPlacementStatus PLACED
 [$tap findITerm A] connect $enable_n
 [$tap findITerm Y] connect $tap_net

@@ -340,7 +340,7 @@ $(FLOW_DIR)/20_final.odb: $(FLOW_DIR)/19_swap.odb $(FLOW_DIR)/20_clock_slew_plan
 # RTL ECO (flow/eco_rtl.tcl), the mode fixes on the routed block in one route:
 # - The phase[0] flop's NOR2 takes half as a third input, so HALF holds bit 0 low
 # - The core mode synchronizer's first stage takes the ln3 enable (the flop's QN through a
-#   buffer beside the mux) where its inverter took mode_half
+#   buffer beside the synchronizer) where its inverter took mode_half
 $(FLOW_DIR)/21_rtl_eco.odb: $(FLOW_DIR)/20_final.odb $(call src,flow/eco_rtl.tcl) $(call src,flow/eco_route.tcl) $(STAGE_TCL)
 	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/eco_rtl.tcl,$(@:.odb=.log))
 	@grep "^rtl eco\|Number of violations" $(@:.odb=.log) | tail -12
