@@ -1,7 +1,9 @@
 # RTL ECO on the routed database: the two mode fixes of the RTL as cell and pin changes.
 # 1. phase[0] takes NOR2(A, B) with B = XNOR(~phase[0], half), so HALF held bit 0 at its
-# value. A NOR3 with half as its third input holds it low in HALF, which is the RTL's
-# even phase: the first HALF cycle after a switch at an odd phase steps the phase by one.
+# value. B = NAND(~phase[0], ~half) holds it low in HALF, which is the RTL's even phase:
+# the first HALF cycle after a switch at an odd phase steps the phase by one. A NAND2 and
+# a static inverter of half take the place of the XNOR2, which toggled every cycle; a NOR3
+# in place of the NOR2 added 1 uW to the idle power.
 # 2. The first stage of u_sync_mode takes NOR2(rst, ~mode_half) through an inverter of
 # the mode_half input buffer. The ln3 enable flop's QN (~ln3_enable) now drives that NOR2
 # input through a buffer beside the NOR2, and the inverter goes. A buffer beside the mux
@@ -105,22 +107,29 @@ foreach other [$block getInsts] {
   dict set before [$other getName] [list [[$other getMaster] getName] [$other getLocation] [$other getOrient]]
 }
 set dirty [dict create]
-foreach net [list $phase_a $phase_b $phase_d $half_net $enable_n $mode_net] {
+set phase_qn [pin_net $phase_flop QN]
+foreach net [list $phase_qn $phase_b $half_net $enable_n $mode_net] {
   dict set dirty [$net getName] $net
 }
 
-# NOR3 in place of the NOR2
-set phase_nor3 [odb::dbInst_create $block [new_master NOR3x1_ASAP7_75t_R] eco_phase_even]
-lassign [$phase_nor getLocation] x y
-$phase_nor3 setLocation $x $y
-$phase_nor3 setOrient [$phase_nor getOrient]
-$phase_nor3 setPlacementStatus PLACED
-puts "rtl eco: [$phase_nor getName] [[$phase_nor getMaster] getName] -> [$phase_nor3 getName] NOR3x1_ASAP7_75t_R, C on [$half_net getName]"
-odb::dbInst_destroy $phase_nor
-[$phase_nor3 findITerm A] connect $phase_a
-[$phase_nor3 findITerm B] connect $phase_b
-[$phase_nor3 findITerm C] connect $half_net
-[$phase_nor3 findITerm Y] connect $phase_d
+# NAND2 of ~phase[0] and ~half in place of the XNOR2
+set half_n [odb::dbNet_create $block eco_half_n]
+set half_inverter [odb::dbInst_create $block [new_master INVx1_ASAP7_75t_R] eco_half_inverter]
+set phase_nand [odb::dbInst_create $block [new_master NAND2x1_ASAP7_75t_R] eco_phase_even]
+lassign [$phase_xnor getLocation] x y
+foreach cell [list $phase_nand $half_inverter] {
+  $cell setLocation $x $y
+  $cell setOrient [$phase_xnor getOrient]
+  $cell setPlacementStatus PLACED
+}
+puts "rtl eco: [$phase_xnor getName] [[$phase_xnor getMaster] getName] -> [$phase_nand getName] NAND2x1_ASAP7_75t_R of [$phase_qn getName] and [$half_n getName] ([$half_inverter getName] of [$half_net getName])"
+odb::dbInst_destroy $phase_xnor
+[$half_inverter findITerm A] connect $half_net
+[$half_inverter findITerm Y] connect $half_n
+[$phase_nand findITerm A] connect $phase_qn
+[$phase_nand findITerm B] connect $half_n
+[$phase_nand findITerm Y] connect $phase_b
+dict set dirty [$half_n getName] $half_n
 
 # Buffer of ~ln3_enable into the synchronizer's NOR2
 set tap_net [odb::dbNet_create $block eco_ln3_enable_n]
@@ -138,7 +147,7 @@ puts "rtl eco: [$stage1_nor getName] B from [$old_net getName] ([$mode_inverter 
 odb::dbInst_destroy $mode_inverter
 odb::dbNet_destroy $old_net
 dict set dirty [$tap_net getName] $tap_net
-set changed [list $phase_nor3 $tap]
+set changed [list $phase_nand $half_inverter $tap]
 
 # LEGALIZE: every other cell is locked
 set locked {}
@@ -169,7 +178,7 @@ dict for {name net} $dirty {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $reports/eco_rtl_congestion.rpt
-puts "rtl eco: 2 cells added, 2 removed, [dict size $dirty] nets routed again ([join [dict keys $dirty] {, }]), every other wire kept"
+puts "rtl eco: [llength $changed] cells added, 2 removed, [dict size $dirty] nets routed again ([join [dict keys $dirty] {, }]), every other wire kept"
 
 eco_detailed_route $reports/eco_rtl_route_drc.rpt [file rootname $::env(OUTPUT)].log
 check_antennas -report_file $reports/eco_rtl_antenna.rpt
