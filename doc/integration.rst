@@ -157,7 +157,7 @@ mean arrivals are:
      - SS (ps)
      - FF (ps)
    * - ln6 (FULL)
-     - 291.0
+     - 290.9
      - 191.4
    * - ln3 (HALF)
      - 289.2
@@ -167,7 +167,7 @@ mean arrivals are:
      - 181.9
    * - scan (shift)
      - 349.7
-     - 214.9
+     - 215.0
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +213,7 @@ Power and supply drop
 =====================
 
 From the sign-off run on the routed layout of record (final stage
-``20_final``) at SS, with the workload bench's activity and no glitch power:
+``21_rtl_eco``) at SS, with the workload bench's activity and no glitch power:
 
 .. list-table::
    :header-rows: 1

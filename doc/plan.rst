@@ -745,9 +745,10 @@ Results
 =======
 
 The results below are measured on the routed six-container layout of record,
-final stage ``20_final`` (flow commit ``80518ed``, RTL ``c6bf935``), by the own
-checks of ``make own-checks``; the run record is the record of the fixed RTL's
-layout in ``runs/``.
+final stage ``21_rtl_eco`` (flow commit ``3d9f740``, RTL ``5c6967f``, whose
+mode fixes an ECO carries into the block placed from RTL ``c6bf935``), by the
+own checks of ``make own-checks``; the run records are the record of the
+fixed RTL's layout and that of the mode fixes in ``runs/``.
 
 Switchover
 ----------
