@@ -231,7 +231,7 @@ From the sign-off run on the routed layout of record (final stage
      - 125.40
 
 The idle slice, with no container provisioned and the clocks and frame pulses running,
-draws 3.420 mW of standard-cell power against 58.562 mW under FULL load at SS
+draws 3.420 mW of standard-cell power against 58.561 mW under FULL load at SS
 (5.8%), from ``scripts/idle_power.py`` on the gate-level activity of the
 routed netlist. That check's window starts at 8,000 ns of the workload bench,
 so its FULL figure differs from sign-off's.

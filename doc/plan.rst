@@ -793,7 +793,7 @@ Idle power
 bench (every container provisioned, full ingress) and the idle bench (clocks
 and frame pulses running, no container provisioned) side by side, and times
 their activity from 8,000 ns to the end of the workload at SS. The idle slice
-draws 3.420 mW of standard-cell power against 58.562 mW under FULL load, 5.8%,
+draws 3.420 mW of standard-cell power against 58.561 mW under FULL load, 5.8%,
 within the 15% allowed. The macros (37.900 mW under load, 1.418 mW idle) are
 left out of both; their figures rest on typical-only views and are estimates.
 
@@ -817,7 +817,7 @@ with the 11 SRAM macros:
      - 54.2
 
 Both are within the 350 ps insertion and 80 ps skew budgets. Of 25,130 flops,
-24,599 (97.9%) sit behind a clock gate, and 9,086 of 95,650 logic cells
+24,599 (97.9%) sit behind a clock gate, and 9,085 of 95,651 logic cells
 (9.5%) are SLVT (``scripts/cell_mix.py``).
 
 Internal interfaces

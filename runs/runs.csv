@@ -50,3 +50,6 @@ fixed-rtl-signoff19,6,soft pin-edge keep-outs,sign-off on 19_swap,,15943,,5.699,
 fixed-rtl-final20,6,soft pin-edge keep-outs,last ECO (20_final),,,,,,,,,,,0,"clock gate _129537__copy47 to ICGx5 and the ln6 chain buffer to BUFx4f; 6 nets routed again, 100 to 0 violations; 859,168 um"
 fixed-rtl-signoff20,6,soft pin-edge keep-outs,sign-off on 20_final,82445,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF FAIL on the goal alone (die 53,475.824 against a goal rounded to 53,475.82); 27 passed; clock pin slew 59.073 ps; mux pulse 400.22 ps SS, 404.67 ps FF (open)"
 fixed-rtl-signoff20b,6,soft pin-edge keep-outs,sign-off on 20_final at 4ba0c76,82445,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF PASS: 28 passed; figures equal to the first run; mux pulse 400.22 ps SS, 404.67 ps FF (open, pending row)"
+mode-fix-eco21a,6,soft pin-edge keep-outs,RTL ECO (21_rtl_eco) with a NOR3 at phase[0] and the ln3 enable tap beside the mux,82273,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF PASS: 28 passed; FULL insertion 321.66 ps (321.7 against 321.6, tap wire beside the mux output); idle 3.421 mW; live-mux hold -133.7 ps until its SDC took ln3 to core_ln6 as asynchronous"
+mode-fix-eco21b,6,soft pin-edge keep-outs,RTL ECO with the tap beside the synchronizer,82273,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF PASS: 28 passed; FULL insertion 268.3 to 321.6 ps; idle 3.421 against 3.420 mW (the NOR3)"
+mode-fix-eco21c,6,soft pin-edge keep-outs,RTL ECO with a NAND2 and an inverter of half in place of the XNOR2 (layout of record),82273,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF PASS: 28 passed at 3d9f740; idle 3.420 against 58.561 mW; mux pulse 400.22 ps SS, 404.67 ps FF (open, pending row)"
