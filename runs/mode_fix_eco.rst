@@ -259,7 +259,12 @@ reads +40.5 and +19.9 ps).
 The hand-off SDCs' mean arrivals moved by at most 0.1 ps in their last digit:
 ln6 at SS 290.9 ps (291.0 before) and scan at FF 215.0 ps (214.9 before).
 ``.ci/run`` on a clean clone of ``3d9f740`` with an empty HOME passed in
-26 minutes 15 seconds, beside the sign-off run.
+26 minutes 15 seconds, beside the sign-off run. ``signoff run --release`` on
+the same layout at ``8699fd6`` (16:26 to 17:05 UTC) printed::
+
+    SIGNOFF PASS hob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with its record check comparing the 22 figures of ``runs/signoff.csv``.
 
 What was not run or is weak
 ===========================

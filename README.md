@@ -55,8 +55,10 @@ insertion by 0.03 ps and both moved the idle power by 1 uW, and the record
 gives both. The laid-out core mux pulse (400.22 ps at SS, 404.67 ps at FF)
 stays below the 407 ps target, as listed in `signoff/pending`, so the design
 is not signed off on that target, and `make signoff` exits with an error for
-its own checks. No release was cut from this layout: the `--release` run and
-a tag are still to come.
+its own checks. `signoff run --release` on the same layout at `8699fd6`
+printed `SIGNOFF PASS hob_slice: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults` (16:26 to 17:05 UTC; its record check compared the 22
+recorded figures). No release tag has been cut from this layout.
 
 | target | limit | layout of record (`21_rtl_eco`) | release 1.0 (`19_swap` of `5ca0453`) | from |
 |---|---|---|---|---|
@@ -196,8 +198,7 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   copy of the build folder at `80518ed`, and `21_rtl_eco` in a second copy,
   its database taken from a trial run of the committed script. A rebuild
   from an empty folder has not been run; it would repeat the stages up to
-  `10_cts` only (next item). No `--release` run and no tag have been made
-  from it.
+  `10_cts` only (next item). No release tag has been cut from it.
 - The mode fixes are carried by ECO, so the layout is placed from the RTL
   before them (`flow/base_rtl.patch`). A layout from the fixed RTL's own
   synthesis has not been run.
