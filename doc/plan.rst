@@ -363,7 +363,7 @@ Overhead processing
 OMFI (mod 80), which advance at every frame start. The phase is zero two cycles
 after ``sys_fp`` is high at its pin. A write of SYS_MF loads both counters at
 the next ``sys_fp`` (an OMFI of 80 or more loads 0), so the frame that pulse
-starts carries the loaded values. A pulse at another phase
+starts or restarts carries the loaded values. A pulse at another phase
 than P restarts the phase count and sets the sticky ``fp_error``, except the
 first pulse after reset or after a mode change. The core sees a mode change
 through its synchronizer, so a pulse in the first three core cycles on the new

@@ -101,7 +101,9 @@ module sys_phase #(
 
   // MULTIFRAME COUNTERS
   // A SYS_MF load waits for a pulse, so that it aligns to the system frame
-  // pulse and not to a free-running wrap.
+  // pulse and not to a free-running wrap. A late pulse takes it too and
+  // overwrites the step of the wrap just before, so the frame it restarts
+  // carries the loaded values.
   always_ff @(posedge clk) begin
     if (rst) begin
       load_pending <= 1'b0;
@@ -109,8 +111,16 @@ module sys_phase #(
     end else if (cfg_sys_mf_load) begin
       load_pending <= 1'b1;
       load_value <= cfg_sys_mf;
-    end else if (fp_q & ~late_fp) begin
+    end else if (fp_q) begin
       load_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_par <= 1'b0;
+    end else if (restart) begin
+      frame_par <= ~frame_par;
     end
   end
 
@@ -118,16 +128,12 @@ module sys_phase #(
     if (rst) begin
       sys_mfas <= '0;
       sys_omfi <= '0;
-      frame_par <= 1'b0;
+    end else if (load_pending & fp_q) begin
+      sys_mfas <= load_value[7:0];
+      sys_omfi <= (load_value[14:8] >= 7'd80) ? 7'd0 : load_value[14:8];
     end else if (restart) begin
-      frame_par <= ~frame_par;
-      if (load_pending & fp_q) begin
-        sys_mfas <= load_value[7:0];
-        sys_omfi <= (load_value[14:8] >= 7'd80) ? 7'd0 : load_value[14:8];
-      end else begin
-        sys_mfas <= sys_mfas + 8'd1;
-        sys_omfi <= (sys_omfi == 7'd79) ? 7'd0 : sys_omfi + 7'd1;
-      end
+      sys_mfas <= sys_mfas + 8'd1;
+      sys_omfi <= (sys_omfi == 7'd79) ? 7'd0 : sys_omfi + 7'd1;
     end
   end
 
