@@ -117,10 +117,11 @@ $(SYNTH_NETLIST): $(call src,$(RTL_FILES)) $(call src,flow/synth.tcl)
 	@grep -A3 "Chip area" $(@D)/stat.txt | head -4
 
 # BASE RTL
-# The layout of record was placed and routed from the RTL before the mode fixes, and
-# 21_rtl_eco carries those fixes into the routed block (the core mode from the mux's ln3
-# enable, the even phase in HALF). flow/base_rtl.patch turns the present RTL back into
-# that RTL; it is `git diff 5c6967f c6bf935 -- rtl`. Sign-off compares the routed block
+# The layout of record was placed and routed from the RTL before the mode fixes and the
+# SYS_MF load fix. 21_rtl_eco carries the mode fixes into the routed block (the core mode
+# from the mux's ln3 enable, the even phase in HALF), and 22_load_eco the load at every
+# pulse. flow/base_rtl.patch turns the present RTL back into that RTL; it is
+# `git diff 7675d45 c6bf935 -- rtl`. Sign-off compares the routed block
 # with the synthesis of the present RTL.
 BASE_RTL_DIR := build/base_rtl
 BASE_NETLIST := $(FLOW_DIR)/base/$(DESIGN).v
@@ -338,17 +339,25 @@ $(FLOW_DIR)/20_final.odb: $(FLOW_DIR)/19_swap.odb $(FLOW_DIR)/20_clock_slew_plan
 	@grep "^last eco\|Number of violations" $(@:.odb=.log) | tail -8
 
 # RTL ECO (flow/eco_rtl.tcl), the mode fixes on the routed block in one route:
-# - The phase[0] flop's NOR2 takes half as a third input, so HALF holds bit 0 low
+# - The phase[0] flop's NOR2 takes a NAND2 of ~phase[0] and ~half, so HALF holds bit 0 low
 # - The core mode synchronizer's first stage takes the ln3 enable (the flop's QN through a
 #   buffer beside the synchronizer) where its inverter took mode_half
 $(FLOW_DIR)/21_rtl_eco.odb: $(FLOW_DIR)/20_final.odb $(call src,flow/eco_rtl.tcl) $(call src,flow/eco_route.tcl) $(STAGE_TCL)
 	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/eco_rtl.tcl,$(@:.odb=.log))
 	@grep "^rtl eco\|Number of violations" $(@:.odb=.log) | tail -12
 
+# LOAD ECO (flow/eco_load.tcl), the SYS_MF load at every pulse:
+# - The multiframe counters' enable becomes restart or load_pending & fp_q (an AND2 and an
+#   inverter), the frame parity keeps restart
+# - load_pending's NAND2 takes the QN of fp_q, so every pulse clears it
+$(FLOW_DIR)/22_load_eco.odb: $(FLOW_DIR)/21_rtl_eco.odb $(call src,flow/eco_load.tcl) $(call src,flow/eco_route.tcl) $(STAGE_TCL)
+	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/eco_load.tcl,$(@:.odb=.log))
+	@grep "^load eco\|Number of violations" $(@:.odb=.log) | tail -12
+
 # GDS
-# The last stage is the RTL ECO after the last ECO; FINAL_STAGE=13_route streams the
+# The last stage is the load ECO after the RTL ECO; FINAL_STAGE=13_route streams the
 # route itself
-FINAL_STAGE ?= 21_rtl_eco
+FINAL_STAGE ?= 22_load_eco
 # The layer map's LEF paths count from the DEF's folder, so the map is written beside it
 GDS_FILES := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 $(FLOW_DIR)/def/klayout.lyt: $(call src,flow/flow.mk)
@@ -559,7 +568,7 @@ $(FLOW_DIR)/def/%.def: $(FLOW_DIR)/%.odb $(call src,flow/write_def.tcl)
 	@mkdir -p $(@D)
 	@$(call run,INPUT=$< OUTPUT=$@ $(OPENROAD) flow/write_def.tcl,$(@:.def=.log))
 
-STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route 14_eco 15_swap 16_hold 17_clock_slew 18_hold 19_swap 20_final 21_rtl_eco
+STAGES := 2_floorplan 3_pins 4_pdn 5_scan 6_global_place 7_stitch 8_repair 9_placed 10_cts 11_cts_repair 12_global_route 13_route 14_eco 15_swap 16_hold 17_clock_slew 18_hold 19_swap 20_final 21_rtl_eco 22_load_eco
 
 floorplan: $(FLOW_DIR)/5_scan.odb
 place: $(foreach mode,$(MODES),$(FLOW_DIR)/reports/placed_$(mode).txt)

@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 variant = "main"
-stage = "21_rtl_eco"
+stage = "22_load_eco"
 
 [files]
 synth = "build/flow/main/synth/hob_slice.v"
