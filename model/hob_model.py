@@ -691,9 +691,13 @@ class Sim:
     def thresh_at(self, t):
         return self.copy_at(t)["JC_THRESH"]
 
+    def wrap_slack(self, n):
+        """Units after a free-running wrap in which pulse n restarts the phase
+        without a frame start."""
+        return 2 * LATE_PULSE if self.sc.half_at(self.fp[n] - 30) else LATE_PULSE
+
     def late_pulse(self, n):
-        bound = 2 * LATE_PULSE if self.sc.half_at(self.fp[n] - 30) else LATE_PULSE
-        return self.sc.pulse_shift.get(n, 0) > bound
+        return self.sc.pulse_shift.get(n, 0) > self.wrap_slack(n)
 
     def build_system_counters(self):
         n_all = len(self.fp)
@@ -999,7 +1003,8 @@ class Sim:
 
     def fp_errors(self):
         for n, delta in self.sc.pulse_shift.items():
-            if delta:
+            # the first pulse after a mode change only sets the phase
+            if delta and not any(self.fp[n - 1] < u <= self.fp[n] for u, _ in self.sc.mode_events):
                 self.err_events.append((self.fp[n], "fp"))
 
     # ASSIGNMENT AND EGRESS
@@ -1413,7 +1418,10 @@ def apply_transitions(sim):
     for n, delta in sc.pulse_shift.items():
         if delta:
             mark(n - 1, "X")
-            mark(n, "R")
+            # A pulse just after the wrap restarts the phase of a whole frame,
+            # which takes a pending SYS_MF load as at any other pulse
+            if not 0 < delta <= sim.wrap_slack(n):
+                mark(n, "R")
         # The short frame breaks each container's word pairs, and the lone word is
         # dropped, which can be word 0 of the frame after
         if sim.late_pulse(n):

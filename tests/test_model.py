@@ -248,6 +248,23 @@ def test_irregular_pulse_sends_every_frame_once(shift):
         assert model.expect[(8, 0)].pos == sc.streams[0].frames[8].pos
 
 
+@pytest.mark.parametrize("shift", [0, 1, 2, 3])
+def test_pulse_just_after_the_wrap_takes_the_pending_load(shift):
+    sc = small_scenario(frames=12)
+    gen_cases.reload_sys_mf(sc, 7, 200, 30)
+    if shift:
+        sc.pulse_shift[7] = shift
+    model = hm.Model(sc)
+    for c in range(hm.C):
+        assert model.expect[(6, c)].kind == ("X" if shift else "D")
+        # the restarted frame is whole and carries the loaded values
+        for n, mf in ((7, (200, 30)), (8, (201, 31))):
+            e = model.expect[(n, c)]
+            assert e.kind == "D" and e.mask & 0b11 == 0b11
+            assert (e.oh["mfas"], e.oh["omfi"]) == mf
+            assert e.pos == sc.streams[c].frames[n].pos
+
+
 def test_capture_of_a_cut_frame_is_open():
     sc = small_scenario(leads=[0] * (hm.C - 1) + [2], frames=12)
     sc.pulse_shift[6] = -326
@@ -526,6 +543,16 @@ def test_resets_case_changes_mode_in_every_mux_reset():
     late = {int(parts[3]) for parts in resets if parts[3] != "16"}
     assert min(late) >= 19 and max(late) <= 40
     assert lines[-1][0] == "D"
+
+
+def test_first_pulse_after_a_mode_change_sets_no_fp_error():
+    sc = small_scenario(frames=14)
+    sc.write(sc.at(3, 10), "PROV", gen_cases.half_containers())
+    sc.mode_switch(sc.at(6, 300), True)
+    sc.pulse_shift[7] = -2
+    sc.pulse_shift[10] = 2
+    sim = hm.Model(sc).sims[0]
+    assert [t for t, kind in sim.err_events if kind == "fp"] == [sim.fp[10]]
 
 
 def test_switch_just_after_a_pulse_leaves_that_frame_open():
