@@ -206,6 +206,21 @@ def reload_sys_mf(sc, n, mfas, omfi):
     sc.write(sc.at(n - 1, 5), "SYS_MF", sys_mf(mfas, omfi))
 
 
+def late_loads(sc, first, unit):
+    """SYS_MF loads from frame first on, each written early in the frame before
+    it. For the first three the pulse grid moves later by one, two and three
+    core cycles (`unit` FULL cycles each), so the pulse restarts the phase just
+    after the free-running wrap. The last pulse comes on the wrap."""
+    for k, cycles, (mfas, omfi) in LATE_LOADS:
+        reload_sys_mf(sc, first + k, mfas, omfi)
+        if cycles:
+            sc.pulse_shift[first + k] = cycles * unit
+
+
+# Frame from the first, core cycles late and loaded (MFAS, OMFI)
+LATE_LOADS = ((0, 1, (226, 0)), (3, 2, (17, 45)), (6, 3, (100, 3)), (9, 0, (58, 20)))
+
+
 # SCENARIOS
 def need_even_count(name):
     if hm.C % 2:
@@ -232,9 +247,10 @@ def workload():
 
 def half():
     """HALF from power-up with ln6 stopped: the lower half of the containers for forty
-    frames, then core resets in each phase of ln3."""
+    frames, then core resets in each phase of ln3, and SYS_MF loads at pulses one
+    to three ln3 cycles after the free-running wrap and at one on the wrap."""
     need_even_count("half")
-    frames = 62
+    frames = 76
     sc = Scenario("half", frames, half=True, seed=23)
     sc.stopped_clock = "ln6"
     carried = range(hm.C // 2)
@@ -257,6 +273,7 @@ def half():
     reload_sys_mf(sc, 54, 0, 64)
     clear_sticky(sc, sc.at(56, 20))
     read_sticky(sc, sc.at(60, 20), containers=carried)
+    late_loads(sc, 64, 2)
     return sc
 
 
@@ -495,8 +512,10 @@ def mfoffset():
     container but the last outside the offset window until a late pulse brings
     them back. Each late pulse takes one frame off every container's lead.
     Containers 2 to 4 start their frames 2, 1 and 0 cycles before the pulse,
-    and one of them has its STATUS read just after every pulse."""
-    frames = 256
+    and one of them has its STATUS read just after every pulse. The run ends
+    with SYS_MF loads at pulses one to three cycles after the free-running wrap
+    and at one on the wrap."""
+    frames = 270
     sc = Scenario("mfoffset", frames, seed=67)
     config(sc, mf=(190, 40))
     leads = (3, 77, 5, 40, 4, 17)
@@ -523,11 +542,12 @@ def mfoffset():
     sc.pulse_shift[71] = 326
     sc.pulse_shift[150] = -704
     sc.pulse_shift[156] = 704
-    for n in range(8, frames - 5):
+    for n in range(8, 251):
         sc.read(sc.at(n, 30), hm.status_addr(2 + n % 3))
     clear_sticky(sc, sc.at(6, 20))
-    read_sticky(sc, sc.at(frames - 4, 20))
-    read_status(sc, sc.at(frames - 4, 20))
+    read_sticky(sc, sc.at(252, 20))
+    read_status(sc, sc.at(252, 20))
+    late_loads(sc, 258, 1)
     return sc
 
 

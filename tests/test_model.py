@@ -265,6 +265,20 @@ def test_pulse_just_after_the_wrap_takes_the_pending_load(shift):
             assert e.pos == sc.streams[c].frames[n].pos
 
 
+def test_half_and_mfoffset_cases_load_at_late_pulses():
+    for name, first, unit in (("half", 64, 2), ("mfoffset", 258, 1)):
+        sc, model = built(name)
+        carried = range(hm.C // 2) if name == "half" else range(hm.C)
+        for k, cycles, mf in gen_cases.LATE_LOADS:
+            n = first + k
+            assert sc.pulse_shift.get(n, 0) == cycles * unit
+            for m, (mfas, omfi) in ((n, mf), (n + 1, (mf[0] + 1, mf[1] + 1))):
+                for c in carried:
+                    e = model.expect[(m, c)]
+                    assert e.kind == "D" and e.mask & 0b11 == 0b11, (name, m, c)
+                    assert (e.oh["mfas"], e.oh["omfi"]) == (mfas, omfi)
+
+
 def test_capture_of_a_cut_frame_is_open():
     sc = small_scenario(leads=[0] * (hm.C - 1) + [2], frames=12)
     sc.pulse_shift[6] = -326
