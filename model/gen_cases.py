@@ -295,9 +295,18 @@ def switch():
     which container 2 is deprovisioned. The carried containers step each Cm
     once per multiframe, and the second frame after the first of these switches
     to HALF has a system MFAS in 2 to 81, so a JC or MSI capture lost at that
-    switch shows there. The run ends in HALF with short pulses of mode_half low."""
+    switch shows there.
+
+    From frame 126 on, SYS_MF is written early in a HALF frame, eight times,
+    and the mode goes to FULL before the pulse that loads it. A switch alone
+    brings the phase out level with the pulses or one cycle behind them, so
+    that pulse comes up to two units after the grid of the HALF pulses before
+    it, and at four of the switches it reaches the phase just after the
+    free-running wrap. The two FULL frames after it carry the successors of
+    the loaded values, and none of these first pulses sets fp_error. The run
+    ends in HALF with short pulses of mode_half low."""
     need_even_count("switch")
-    frames = 135
+    frames = 181
     sc = Scenario("switch", frames, seed=37)
     carried = hm.C // 2
     offsets = [40, 150][:carried - 1] + [hm.LARGEST_OFFSET - 6] + [100, 220, 300][:hm.C - carried]
@@ -348,9 +357,31 @@ def switch():
     sc.write(sc.at(115, 10), "PROV", 0x3)
     sc.write(sc.at(122, 10), "PROV", half_containers())
 
+    # SYS_MF written in HALF, then FULL before the pulse that loads it
+    sc.write(sc.at(125, 20), "ERR", 0x103)
+    n = 126
+    for k, late in enumerate(SWITCH_LATE):
+        early = SWITCH_LATE[(k + 1) % len(SWITCH_LATE)]
+        if late:
+            sc.pulse_shift[n + 1] = late
+        if early:
+            sc.pulse_shift[n + 5] = -early
+        reload_sys_mf(sc, n + 1, (40 + 29 * k) % 256, (11 * k) % 80)
+        sc.mode_switch(sc.at(n, 200 + 67 * k), False)
+        sc.mode_switch(sc.at(n + 4, 300 + k), True)
+        n += 6
+    sc.read(sc.at(n, 20), "ERR", mask=0x2)
+
     # pulses of mode_half low
-    sc.mode_pulses(sc.at(129, 200), 240, 26000, 1300, 6000, 1630)
+    sc.mode_pulses(sc.at(n + 1, 200), 240, 26000, 1300, 6000, 1630)
     return sc
+
+
+# Units by which the first pulse on ln6 comes late after each HALF-to-FULL
+# switch that follows a SYS_MF write. The HALF pulses before it come as much
+# early, so the FULL pulses stay on their grid and the last carried container
+# clear of its window edge. The first switch comes on the grid.
+SWITCH_LATE = (0, 1, 1, 2, 2, 1, 1, 0)
 
 
 # Units after a pulse at which mode_half rises for FULL to HALF in the switch

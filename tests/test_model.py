@@ -569,6 +569,29 @@ def test_first_pulse_after_a_mode_change_sets_no_fp_error():
     assert [t for t, kind in sim.err_events if kind == "fp"] == [sim.fp[10]]
 
 
+def test_switch_case_loads_sys_mf_across_a_switch_to_full():
+    sc, model = built("switch")
+    lates = gen_cases.SWITCH_LATE
+    assert lates[0] == lates[-1] == 0 and {1, 2} <= set(lates)
+    for k, late in enumerate(lates):
+        n = 126 + 6 * k
+        assert (sc.at(n, 200 + 67 * k), False) in sc.mode_events
+        assert not model.frame_half(n + 1) and model.frame_half(n)
+        # the HALF pulses before the switch run early by as much as the first FULL pulse is late
+        assert model.fp[n + 1] - model.fp[n] == hm.PERIOD + late
+        assert model.fp[n + 2] - model.fp[n - 4] == 6 * hm.PERIOD
+        mfas, omfi = (40 + 29 * k) % 256, (11 * k) % 80
+        assert model.sims[0].sysmf[n + 1] == (mfas, omfi)
+        for c in range(hm.C // 2):
+            for m in (2, 3):
+                e = model.expect[(n + m, c)]
+                assert e.kind == "D" and e.mask & 0b11 == 0b11
+                assert (e.oh["mfas"], e.oh["omfi"]) == ((mfas + m - 1) % 256, (omfi + m - 1) % 80)
+    # none of those pulses sets fp_error
+    read = [op for op in model.sims[0].ops if op.kind == "r" and op.args[0] == 0x0A0][-1]
+    assert model.reads[read.index] == (0, 0x2)
+
+
 def test_switch_just_after_a_pulse_leaves_that_frame_open():
     sc = small_scenario(leads=[2] * hm.C, frames=14)
     sc.write(sc.at(3, 10), "PROV", gen_cases.half_containers())
