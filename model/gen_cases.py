@@ -206,6 +206,21 @@ def reload_sys_mf(sc, n, mfas, omfi):
     sc.write(sc.at(n - 1, 5), "SYS_MF", sys_mf(mfas, omfi))
 
 
+def late_loads(sc, first, unit):
+    """SYS_MF loads from frame first on, each written early in the frame before
+    it. For the first three the pulse grid moves later by one, two and three
+    core cycles (`unit` FULL cycles each), so the pulse restarts the phase just
+    after the free-running wrap. The last pulse comes on the wrap."""
+    for k, cycles, (mfas, omfi) in LATE_LOADS:
+        reload_sys_mf(sc, first + k, mfas, omfi)
+        if cycles:
+            sc.pulse_shift[first + k] = cycles * unit
+
+
+# Frame from the first, core cycles late and loaded (MFAS, OMFI)
+LATE_LOADS = ((0, 1, (226, 0)), (3, 2, (17, 45)), (6, 3, (100, 3)), (9, 0, (58, 20)))
+
+
 # SCENARIOS
 def need_even_count(name):
     if hm.C % 2:
@@ -232,9 +247,10 @@ def workload():
 
 def half():
     """HALF from power-up with ln6 stopped: the lower half of the containers for forty
-    frames, then core resets in each phase of ln3."""
+    frames, then core resets in each phase of ln3, and SYS_MF loads at pulses one
+    to three ln3 cycles after the free-running wrap and at one on the wrap."""
     need_even_count("half")
-    frames = 62
+    frames = 76
     sc = Scenario("half", frames, half=True, seed=23)
     sc.stopped_clock = "ln6"
     carried = range(hm.C // 2)
@@ -257,6 +273,7 @@ def half():
     reload_sys_mf(sc, 54, 0, 64)
     clear_sticky(sc, sc.at(56, 20))
     read_sticky(sc, sc.at(60, 20), containers=carried)
+    late_loads(sc, 64, 2)
     return sc
 
 
@@ -278,9 +295,18 @@ def switch():
     which container 2 is deprovisioned. The carried containers step each Cm
     once per multiframe, and the second frame after the first of these switches
     to HALF has a system MFAS in 2 to 81, so a JC or MSI capture lost at that
-    switch shows there. The run ends in HALF with short pulses of mode_half low."""
+    switch shows there.
+
+    From frame 126 on, SYS_MF is written early in a HALF frame, eight times,
+    and the mode goes to FULL before the pulse that loads it. A switch alone
+    brings the phase out level with the pulses or one cycle behind them, so
+    that pulse comes up to two units after the grid of the HALF pulses before
+    it, and at four of the switches it reaches the phase just after the
+    free-running wrap. The two FULL frames after it carry the successors of
+    the loaded values, and none of these first pulses sets fp_error. The run
+    ends in HALF with short pulses of mode_half low."""
     need_even_count("switch")
-    frames = 135
+    frames = 181
     sc = Scenario("switch", frames, seed=37)
     carried = hm.C // 2
     offsets = [40, 150][:carried - 1] + [hm.LARGEST_OFFSET - 6] + [100, 220, 300][:hm.C - carried]
@@ -331,9 +357,31 @@ def switch():
     sc.write(sc.at(115, 10), "PROV", 0x3)
     sc.write(sc.at(122, 10), "PROV", half_containers())
 
+    # SYS_MF written in HALF, then FULL before the pulse that loads it
+    sc.write(sc.at(125, 20), "ERR", 0x103)
+    n = 126
+    for k, late in enumerate(SWITCH_LATE):
+        early = SWITCH_LATE[(k + 1) % len(SWITCH_LATE)]
+        if late:
+            sc.pulse_shift[n + 1] = late
+        if early:
+            sc.pulse_shift[n + 5] = -early
+        reload_sys_mf(sc, n + 1, (40 + 29 * k) % 256, (11 * k) % 80)
+        sc.mode_switch(sc.at(n, 200 + 67 * k), False)
+        sc.mode_switch(sc.at(n + 4, 300 + k), True)
+        n += 6
+    sc.read(sc.at(n, 20), "ERR", mask=0x2)
+
     # pulses of mode_half low
-    sc.mode_pulses(sc.at(129, 200), 240, 26000, 1300, 6000, 1630)
+    sc.mode_pulses(sc.at(n + 1, 200), 240, 26000, 1300, 6000, 1630)
     return sc
+
+
+# Units by which the first pulse on ln6 comes late after each HALF-to-FULL
+# switch that follows a SYS_MF write. The HALF pulses before it come as much
+# early, so the FULL pulses stay on their grid and the last carried container
+# clear of its window edge. The first switch comes on the grid.
+SWITCH_LATE = (0, 1, 1, 2, 2, 1, 1, 0)
 
 
 # Units after a pulse at which mode_half rises for FULL to HALF in the switch
@@ -495,8 +543,10 @@ def mfoffset():
     container but the last outside the offset window until a late pulse brings
     them back. Each late pulse takes one frame off every container's lead.
     Containers 2 to 4 start their frames 2, 1 and 0 cycles before the pulse,
-    and one of them has its STATUS read just after every pulse."""
-    frames = 256
+    and one of them has its STATUS read just after every pulse. The run ends
+    with SYS_MF loads at pulses one to three cycles after the free-running wrap
+    and at one on the wrap."""
+    frames = 270
     sc = Scenario("mfoffset", frames, seed=67)
     config(sc, mf=(190, 40))
     leads = (3, 77, 5, 40, 4, 17)
@@ -523,11 +573,12 @@ def mfoffset():
     sc.pulse_shift[71] = 326
     sc.pulse_shift[150] = -704
     sc.pulse_shift[156] = 704
-    for n in range(8, frames - 5):
+    for n in range(8, 251):
         sc.read(sc.at(n, 30), hm.status_addr(2 + n % 3))
     clear_sticky(sc, sc.at(6, 20))
-    read_sticky(sc, sc.at(frames - 4, 20))
-    read_status(sc, sc.at(frames - 4, 20))
+    read_sticky(sc, sc.at(252, 20))
+    read_status(sc, sc.at(252, 20))
+    late_loads(sc, 258, 1)
     return sc
 
 
