@@ -53,3 +53,4 @@ fixed-rtl-signoff20b,6,soft pin-edge keep-outs,sign-off on 20_final at 4ba0c76,8
 mode-fix-eco21a,6,soft pin-edge keep-outs,RTL ECO (21_rtl_eco) with a NOR3 at phase[0] and the ln3 enable tap beside the mux,82273,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF PASS: 28 passed; FULL insertion 321.66 ps (321.7 against 321.6, tap wire beside the mux output); idle 3.421 mW; live-mux hold -133.7 ps until its SDC took ln3 to core_ln6 as asynchronous"
 mode-fix-eco21b,6,soft pin-edge keep-outs,RTL ECO with the tap beside the synchronizer,82273,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF PASS: 28 passed; FULL insertion 268.3 to 321.6 ps; idle 3.421 against 3.420 mW (the NOR3)"
 mode-fix-eco21c,6,soft pin-edge keep-outs,RTL ECO with a NAND2 and an inverter of half in place of the XNOR2 (layout of record),82273,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF PASS: 28 passed at 3d9f740; idle 3.420 against 58.561 mW; mux pulse 400.22 ps SS, 404.67 ps FF (open, pending row)"
+load-eco22,6,soft pin-edge keep-outs,load ECO (22_load_eco): counters enabled at restart or load_pending & fp_q (layout of record),82030,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF PASS: 28 passed at b9e1943; counter setup +70.3 ps (+138.7 before); mux pulse 400.22 ps SS, 404.67 ps FF (open, pending row)"
