@@ -213,7 +213,7 @@ Power and supply drop
 =====================
 
 From the sign-off run on the routed layout of record (final stage
-``21_rtl_eco``) at SS, with the workload bench's activity and no glitch power:
+``22_load_eco``, ``b9e1943``) at SS, with the workload bench's activity and no glitch power:
 
 .. list-table::
    :header-rows: 1

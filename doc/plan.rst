@@ -745,10 +745,11 @@ Results
 =======
 
 The results below are measured on the routed six-container layout of record,
-final stage ``21_rtl_eco`` (flow commit ``3d9f740``, RTL ``5c6967f``, whose
-mode fixes an ECO carries into the block placed from RTL ``c6bf935``), by the
-own checks of ``make own-checks``; the run records are the record of the
-fixed RTL's layout and that of the mode fixes in ``runs/``.
+final stage ``22_load_eco`` (flow commit ``92464ab``, RTL ``7675d45``, whose
+mode fixes and SYS_MF load fix two ECO stages carry into the block placed
+from RTL ``c6bf935``), by the own checks of ``make own-checks`` at
+``b9e1943``; the run records are the record of the fixed RTL's layout and
+those of the mode fixes and the load fix in ``runs/``.
 
 Switchover
 ----------
@@ -817,7 +818,7 @@ with the 11 SRAM macros:
      - 54.2
 
 Both are within the 350 ps insertion and 80 ps skew budgets. Of 25,130 flops,
-24,599 (97.9%) sit behind a clock gate, and 9,085 of 95,651 logic cells
+24,599 (97.9%) sit behind a clock gate, and 9,085 of 95,652 logic cells
 (9.5%) are SLVT (``scripts/cell_mix.py``).
 
 Internal interfaces

@@ -197,6 +197,13 @@ unknown, the six hand-off SDCs passed on their own with unchanged mean
 arrivals, and every bad case of ``make bad-checks`` failed as it must. The
 own checks that fail are those of the open mux pulse
 (``scripts/switch_sim.py``, and the pulse part of ``scripts/mux_live_sta.tcl``).
+``.ci/run`` on a clean clone of ``4f4af8a`` with an empty HOME passed in
+1,700 s, beside the release run. ``signoff run --release`` on the same
+layout at ``4f4af8a`` (19:37 to 20:16 UTC) printed::
+
+    SIGNOFF PASS hob_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with its record check comparing the 22 figures of ``runs/signoff.csv``.
 
 What was not run or is weak
 ===========================

@@ -11,7 +11,7 @@ fabric adapter on a second 512-bit stream. It runs FULL on ln6, HALF on ln3 and
 scan shift on one layout and one clock tree. The system frame is one ODU4
 frame, 1,434 ln6 cycles (1.1677 us), which six containers fill exactly.
 
-![Routed six-container slice, final stage 21_rtl_eco: ingress red, alignment buffer blue, justification and slot map green, egress orange, macros pale blue with their pin edges in orange](runs/final_eco.png)
+![Routed six-container slice, final stage 22_load_eco: ingress red, alignment buffer blue, justification and slot map green, egress orange, macros pale blue with their pin edges in orange](runs/load_eco.png)
 
 The specification is `doc/plan.rst` (its results section gives the switchover
 and clock tree figures), the ports and registers are in `doc/interface.rst`,
@@ -21,18 +21,23 @@ the power and supply drop figures, in `doc/integration.rst`.
 ## Layout of record
 
 The layout of record is the six-container block at final stage
-`21_rtl_eco`, flow commit `3d9f740`. Its RTL is `5c6967f`, which fixes two
-mode-change defects found at the pins: the core mode now follows the clock
-that the mux has selected, and the system phase stays even in HALF
-(`runs/mode_fix_eco.rst`). The block is placed and routed from the RTL before
+`22_load_eco`, flow commit `92464ab`. Its RTL is `7675d45`. That RTL fixes
+two mode-change defects found at the pins, so that the core mode follows the
+clock that the mux has selected and the system phase stays even in HALF
+(`5c6967f`, `runs/mode_fix_eco.rst`), and makes a pulse that restarts the
+phase just after a free-running wrap take a pending SYS_MF load
+(`runs/load_eco.rst`). The block is placed and routed from the RTL before
 those fixes (`c6bf935`, which `flow/base_rtl.patch` gives back), as the
-previous layout of record was, and the last stage, `21_rtl_eco`
-(`flow/eco_rtl.tcl`), makes both fixes on the routed database: a NAND2 and an
-inverter of `half` in place of an XNOR2 at the phase's bit 0, and the mode
-synchronizer fed from the ln3 chain's enable through a new buffer. Three
-cells are added, two removed and seven nets routed again. Sign-off compares
-that block with the synthesis of the fixed RTL, and its equivalence check
-proves every register's next state equal to it.
+previous layout of record was, and two last stages make the fixes on the
+routed database. `21_rtl_eco` (`flow/eco_rtl.tcl`) puts a NAND2 and an
+inverter of `half` in place of an XNOR2 at the phase's bit 0 and feeds the
+mode synchronizer from the ln3 chain's enable through a new buffer.
+`22_load_eco` (`flow/eco_load.tcl`) gives the 15 multiframe counter flops the
+enable `restart | load_pending & fp_q` through an AND2 and an inverter, and
+clears `load_pending` at every pulse. Five cells are added, three removed and
+14 nets routed again. Sign-off compares that block with the synthesis of the
+fixed RTL, and its equivalence check proves every register's next state equal
+to it.
 
 The stages up to `20_final` are those of the fixed RTL's layout
 (`runs/fixed_rtl_layout.rst`). `make signoff` built them from a clean
@@ -41,26 +46,26 @@ checkout of `a8f8c94` with `build/` linked to an empty folder, at the pinned
 clean stage and of the source stamps, and ran `20_final` at `80518ed` in a
 copy of that folder. `21_rtl_eco` ran in a second copy. Its database comes
 from a trial run of the committed script with the rule's command, which an
-earlier version of the stage showed to repeat byte for byte under make. Make
-then wrote every view after it with `-o` on the placed netlist's synthesis
-(checked equal byte for byte to a fresh one), so that the new place of that
-synthesis in the flow did not date every stage again. The sign-off run and
-the own checks were started with the commands of `make signoff`.
+earlier version of the stage showed to repeat byte for byte under make.
+`22_load_eco` was made by make in that second copy, and its database equals
+that of a trial run byte for byte. Make wrote every stage and view after
+`21_rtl_eco` with `-o` on the placed netlist's synthesis (checked equal byte
+for byte to a fresh one), so that the new date of that synthesis did not date
+every stage again. The sign-off run and the own checks were started with the
+commands of `make signoff`.
 
 **`signoff run --record` on it gives SIGNOFF PASS: 28 passed** (not
 applicable: frozen, antenna, rebuilt, levels, faults, record), at commit
-`3d9f740`, from 15:44 to 16:18 UTC on 2026-12-27. Two earlier versions of
-the ECO stage also gave SIGNOFF PASS with 28 passed; the first moved the FULL
-insertion by 0.03 ps and both moved the idle power by 1 uW, and the record
-gives both. The laid-out core mux pulse (400.22 ps at SS, 404.67 ps at FF)
-stays below the 407 ps target, as listed in `signoff/pending`, so the design
-is not signed off on that target, and `make signoff` exits with an error for
-its own checks. `signoff run --release` on the same layout at `8699fd6`
-printed `SIGNOFF PASS hob_slice: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults` (16:26 to 17:05 UTC; its record check compared the 22
-recorded figures). No release tag has been cut from this layout.
+`b9e1943`, from 18:56 to 19:35 UTC on 2026-12-27. The laid-out core mux
+pulse (400.22 ps at SS, 404.67 ps at FF) stays below the 407 ps target, as
+listed in `signoff/pending`, so the design is not signed off on that target,
+and `make signoff` exits with an error for its own checks. `signoff run
+--release` on the same layout at `4f4af8a` printed `SIGNOFF PASS hob_slice: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults` (19:37 to
+20:16 UTC; its record check compared the 22 recorded figures). No release tag
+has been cut from this layout.
 
-| target | limit | layout of record (`21_rtl_eco`) | release 1.0 (`19_swap` of `5ca0453`) | from |
+| target | limit | layout of record (`22_load_eco`) | release 1.0 (`19_swap` of `5ca0453`) | from |
 |---|---|---|---|---|
 | setup, full, half, shift, SS, TT and FF, extracted, 5% OCV | no negative slack | +5.699 ps (full SS); half +475.7 ps, shift +4.291 ns | +5.305 ps; +427.6 ps, +4.243 ns | sign-off slack |
 | hold, every mode and corner | no negative slack | +4.377 ps (FF) | +4.071 ps | sign-off slack |
@@ -84,15 +89,15 @@ recorded figures). No release tag has been cut from this layout.
 | shortest core clock pulse, RTL mux | at least 407 ps | 407.15 ps, no glitch | 407.15 ps | `scripts/switch_sim.py` |
 | shortest core clock pulse, laid-out mux | at least 407 ps | **400.22 ps SS, 404.67 ps FF (open)** | 400.10, 404.61 ps | `scripts/switch_sim.py` |
 | coverage, mutants | 90%; 26 of 30, 14 of 20 in control | pass, 28 of 30 and 18 of 20 (survivors explained in `runs/mutants_c6.rst`) | pass | sign-off coverage, mutants |
-| cells at synthesis | 1.5 times the planned 82,000 | 82,273 without the 11 macros, 82,445 for the placed RTL before the mode fixes (statement of work about 50,000) | 82,495 | sign-off size |
+| cells at synthesis | 1.5 times the planned 82,000 | 82,030 without the 11 macros, 82,445 for the placed RTL before the fixes (statement of work about 50,000) | 82,495 | sign-off size |
 | die area | goal | 53,475.8 um2 | 53,149.1 um2 | sign-off goals |
 
-Every figure in the middle column comes from the sign-off run of `3d9f740` and
-the own checks on `21_rtl_eco` at that commit. Each equals that of `20_final`
+Every figure in the middle column comes from the sign-off run of `b9e1943` and
+the own checks on `22_load_eco` at that commit. Each equals that of `20_final`
 (the sign-off run of `4ba0c76`) at the precision given, but the FULL power
-(58.561 against 58.562 mW), the SLVT count (9,085 of 95,651 logic cells
-against 9,086 of 95,650) and the cells at synthesis, which now count the
-fixed RTL. Figures on paths through the SRAM macros, the
+(58.561 against 58.562 mW), the SLVT count (9,085 of 95,652 logic cells
+against 9,086 of 95,650) and the cells at synthesis, which count the
+present RTL. Figures on paths through the SRAM macros, the
 macros' power and the supply drop rest on the macros' typical-only Liberty
 views with a 10% derate, so they are estimates. Figures worse than release
 1.0's, each but the die within its limit: the die, which the floorplan's 53% starting
@@ -159,9 +164,12 @@ RTL's synthesis the same rule gives a core of 268.488 x 191.700 um in a die of
 272.808 x 196.020 um (53,475.824 um2), which `signoff/hob_slice.toml` holds
 as a goal. A later change, `5c6967f`, fixes two mode-change defects, each
 with a section of the bench's switch run that fails on the RTL before it
-(`runs/mode_fix_eco.rst`). Its synthesis has 82,273 cells without the
-macros, against 82,445 for the RTL that is placed, and the layout takes the
-fix by ECO. An RTL change needs a reason from a
+(`runs/mode_fix_eco.rst`), and `7675d45` makes a pulse just after a
+free-running wrap take a pending SYS_MF load, with sections of the half,
+mfoffset and switch runs that fail on the RTL before it
+(`runs/load_eco.rst`). Its synthesis has 82,030 cells without the macros,
+against 82,445 for the RTL that is placed, and the layout takes both fixes by
+ECO. An RTL change needs a reason from a
 report, a review finding or a failing test, written in its commit.
 
 ## Closed and open
@@ -173,8 +181,8 @@ through scan, the balanced clock tree, repair after the tree, global and
 detailed routing, the scripted ECO stages (long wires, hold, threshold swaps,
 clock pin slew with leaf copies, data pin slew, and after each ECO route a
 second route of the nets it left in violation, a stage for the core mux input
-and clock pins left above the slew target, and a last stage that carries the
-mode fixes of the RTL into the routed block), fill and GDS, the hand-off
+and clock pins left above the slew target, and two last stages that carry the
+mode fixes and the SYS_MF load fix of the RTL into the routed block), fill and GDS, the hand-off
 views with a standalone SDC per mode and corner, and sign-off (SIGNOFF PASS on
 the layout of record and at release 1.0) with every own check but the laid-out
 mux pulse.
@@ -195,19 +203,20 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   arcs) fail on it, so `make signoff` exits with an error after sign-off.
 - The layout of record is not one uninterrupted clean-checkout `make signoff`
   at one commit: make was resumed twice after flow fixes, `20_final` ran in a
-  copy of the build folder at `80518ed`, and `21_rtl_eco` in a second copy,
-  its database taken from a trial run of the committed script. A rebuild
+  copy of the build folder at `80518ed`, and `21_rtl_eco` and `22_load_eco`
+  in a second copy, the first of them taken from a trial run of the
+  committed script. A rebuild
   from an empty folder has not been run; it would repeat the stages up to
   `10_cts` only (next item). No release tag has been cut from it.
-- The mode fixes are carried by ECO, so the layout is placed from the RTL
-  before them (`flow/base_rtl.patch`). A layout from the fixed RTL's own
-  synthesis has not been run.
+- The mode fixes and the SYS_MF load fix are carried by ECO, so the layout
+  is placed from the RTL before them (`flow/base_rtl.patch`). A layout from
+  the present RTL's own synthesis has not been run.
 - `optimize_mirroring` in `flow/cts_repair.tcl` does not repeat from run to
   run, so a rebuild repeats the layout only up to `10_cts`. Mirroring the
   database in a process of its own repeated four times out of four; that fix
   changes the layout, so it follows the next release.
-- CI takes 26 to 37 minutes (1,575 s for `.ci/run` on a clean clone of
-  `3d9f740` with an empty HOME, beside a sign-off run; 2,241 s at `95350b0`),
+- CI takes 26 to 37 minutes (1,700 s for `.ci/run` on a clean clone of
+  `4f4af8a` with an empty HOME, beside a sign-off run; 2,241 s at `95350b0`),
   against an aim of 20. The bench,
   coverage and mutants run beside synthesis and placement. Global placement
   takes about 23 minutes,
@@ -240,8 +249,8 @@ in `$FLOW_HOME`.
 
 `make synth` synthesizes the present RTL, which sign-off reads. The flow
 places the synthesis of the RTL that `flow/base_rtl.patch` gives back (the
-RTL before the mode fixes), and `21_rtl_eco` makes the fixes on the routed
-block.
+RTL before the mode fixes and the load fix), and `21_rtl_eco` and
+`22_load_eco` make the fixes on the routed block.
 
 Every OpenROAD stage runs at the one thread count `THREADS` in
 `flow/flow.mk` (12), and Python's string hash seed is fixed there. A rebuild
@@ -265,7 +274,7 @@ The own checks, each with a failing case that `make bad-checks` shows:
 | `scripts/idle_power.py` | idle standard-cell power against FULL load at SS |
 
 `ROUTE_ITERATIONS=N` bounds the detailed router (default 64). `FINAL_STAGE`
-(default `21_rtl_eco`) names the database that the GDS, views and own checks read;
+(default `22_load_eco`) names the database that the GDS, views and own checks read;
 `CTS_TCL` (default `flow/cts_grouped.tcl`) the tree step.
 
 `build/` holds every result and is not committed; each flow stage writes its
