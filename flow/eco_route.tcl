@@ -1,18 +1,35 @@
 # Detailed route of an ECO on a routed block. The router can stop with DRT-1231 on a pin
-# that the ECO did not touch, whose old wire then blocks its access. The wires of the
-# nets named in those messages are removed and the route is run again, at most twice.
+# that the ECO did not touch: the pin's old via lies where the new pin access finds no
+# access point, in a routing window that holds none of the pin's access points. The
+# router stops at the first such pin it meets, so each attempt names one pin or a few.
+# The wires of the nets named in the messages are removed and the route is run again,
+# as long as every attempt names a net whose wire is still in place, and at most
+# eco_route_attempts times in all. A message that names a net whose wire was already removed,
+# or a stop for any other reason, ends the stage with an error.
+set eco_route_attempts 12
+
 proc eco_detailed_route {drc_report log} {
+  global eco_route_attempts
   set block [ord::get_db_block]
+  set removed [dict create]
   for {set attempt 1} {1} {incr attempt} {
     set start [file size $log]
     if {![catch {detailed_route -output_drc $drc_report -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
                    -droute_end_iter 64 -verbose 1} message]} {
+      if {$attempt > 1} {
+        puts "eco route: routed on attempt $attempt after removing the wires of [dict size $removed] nets"
+      }
       return
     }
-    if {![string match *DRT-1231* $message] || $attempt > 2} {
+    if {![string match *DRT-1231* $message]} {
       error $message
     }
+    if {$attempt >= $eco_route_attempts} {
+      error "eco route: attempt $attempt of $eco_route_attempts stopped on DRT-1231 again"
+    }
 
+    # The stage's standard output is its log, from which the messages are read back
+    flush stdout
     set channel [open $log]
     seek $channel $start
     set text [read $channel]
@@ -26,7 +43,11 @@ proc eco_detailed_route {drc_report log} {
       if {$term eq "NULL" || [$term getNet] eq "NULL"} {
         error "eco route: pin $pin of DRT-1231 is not in the database"
       }
-      dict set nets [[$term getNet] getName] [$term getNet]
+      set net [$term getNet]
+      if {[dict exists $removed [$net getName]]} {
+        error "eco route: DRT-1231 at $pin, whose net [$net getName] lost its wire on an earlier attempt"
+      }
+      dict set nets [$net getName] $net
     }
     if {![dict size $nets]} {
       error "eco route: DRT-1231 without a pin in $log"
@@ -34,6 +55,7 @@ proc eco_detailed_route {drc_report log} {
     dict for {name net} $nets {
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      dict set removed $name 1
     }
     puts "eco route: attempt $attempt stopped on DRT-1231, wires of [join [dict keys $nets] {, }] removed"
   }
