@@ -35,7 +35,8 @@ if {$::env(STEP) eq "setup"} {
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 report_design_area
 
+# The cells are mirrored in a process of their own (flow/mirror.tcl): in the session of
+# the repair, optimize_mirroring mirrored a different few of some 26,200 cells each run
 detailed_placement
-optimize_mirroring
 check_placement
 write_db $::env(OUTPUT)

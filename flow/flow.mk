@@ -190,9 +190,12 @@ $(FLOW_DIR)/reports/cts_%.txt: $(FLOW_DIR)/10_cts.odb $(call src,flow/report.tcl
 	@$(call run,INPUT=$< MODE=$* TREE_BUILT=1 SDC=sdc/$*.sdc $(OPENROAD) flow/report.tcl,$@)
 	@grep "^SUMMARY" $@
 
-$(FLOW_DIR)/11_cts_repair.odb: $(FLOW_DIR)/10_cts.odb $(call src,flow/cts_repair.tcl) $(call src,flow/port_skew.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/shift.sdc) $(call src,sdc/common.sdc)
-	@$(call run,INPUT=$< OUTPUT=$(@:.odb=_full.odb) SDC=sdc/full.sdc STEP=setup $(OPENROAD) flow/cts_repair.tcl,$(@:.odb=_full.log))
-	@$(call run,INPUT=$(@:.odb=_full.odb) OUTPUT=$@ SDC=sdc/shift.sdc STEP=hold $(OPENROAD) flow/cts_repair.tcl,$(@:.odb=.log))
+# Each repair is followed by the mirroring in a process of its own (flow/mirror.tcl)
+$(FLOW_DIR)/11_cts_repair.odb: $(FLOW_DIR)/10_cts.odb $(call src,flow/cts_repair.tcl) $(call src,flow/mirror.tcl) $(call src,flow/port_skew.tcl) $(STAGE_TCL) $(call src,sdc/full.sdc) $(call src,sdc/shift.sdc) $(call src,sdc/common.sdc)
+	@$(call run,INPUT=$< OUTPUT=$(@:.odb=_full_repair.odb) SDC=sdc/full.sdc STEP=setup $(OPENROAD) flow/cts_repair.tcl,$(@:.odb=_full.log))
+	@$(call run,INPUT=$(@:.odb=_full_repair.odb) OUTPUT=$(@:.odb=_full.odb) $(OPENROAD) flow/mirror.tcl,$(@:.odb=_full_mirror.log))
+	@$(call run,INPUT=$(@:.odb=_full.odb) OUTPUT=$(@:.odb=_repair.odb) SDC=sdc/shift.sdc STEP=hold $(OPENROAD) flow/cts_repair.tcl,$(@:.odb=.log))
+	@$(call run,INPUT=$(@:.odb=_repair.odb) OUTPUT=$@ $(OPENROAD) flow/mirror.tcl,$(@:.odb=_mirror.log))
 
 $(FLOW_DIR)/reports/repaired_%.txt: $(FLOW_DIR)/11_cts_repair.odb $(call src,flow/report.tcl) $(call src,sdc/%.sdc) $(call src,sdc/common.sdc)
 	@mkdir -p $(@D)
