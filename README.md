@@ -65,6 +65,20 @@ passed; not applicable: frozen, antenna, rebuilt, levels, faults` (19:37 to
 20:16 UTC; its record check compared the 22 recorded figures). No release tag
 has been cut from this layout.
 
+`make signoff` from a clean checkout of `abc935c` did not rebuild it: the
+detailed route of the hold ECO (`16_hold`) stopped on DRT-1231, a pin that the
+ECO did not touch left without an access point, for the third time, and the
+flow then allowed only two retries. The figures below and in
+`runs/signoff.csv` are therefore those of the layout of record, which the
+committed flow does not repeat bit for bit. `flow/eco_route.tcl` now retries
+while each attempt names a new net, up to eight attempts, and then routes the
+block in full on its kept guides (`8d1f329`), and `11_cts_repair` mirrors its
+cells in a process of its own, so that its database repeats (`b2db558`). A
+clean-checkout `make signoff` with those fixes is recorded in
+`runs/clean_checkout_abc935c.rst`; at this commit it had run from synthesis through
+`16_hold` (its route stopped twice on DRT-1231 and routed on the third
+attempt) and had not yet reached sign-off.
+
 | target | limit | layout of record (`22_load_eco`) | release 1.0 (`19_swap` of `5ca0453`) | from |
 |---|---|---|---|---|
 | setup, full, half, shift, SS, TT and FF, extracted, 5% OCV | no negative slack | +5.699 ps (full SS); half +475.7 ps, shift +4.291 ns | +5.305 ps; +427.6 ps, +4.243 ns | sign-off slack |
@@ -139,7 +153,7 @@ the order of Python's per-process string hash, and every stage after it
 differed slightly. Commit `2a18432` fixes that order. A second rebuild beside
 it then showed that OpenROAD's `optimize_mirroring`, run in the session of
 the repair after the tree, mirrors a few cells differently each time (26,196
-to 26,200). A clean-checkout `make signoff` started at `2a18432` stopped twice on
+to 26,200); since `b2db558` the stage mirrors in a process of its own. A clean-checkout `make signoff` started at `2a18432` stopped twice on
 faults of the hold ECO's route that the layout of record never met: a pin
 left without an access point next to the new cells, and 11 violations at the
 west edge pins that the router kept for 60 iterations. Commits `dfd172e` and
@@ -205,16 +219,13 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   at one commit: make was resumed twice after flow fixes, `20_final` ran in a
   copy of the build folder at `80518ed`, and `21_rtl_eco` and `22_load_eco`
   in a second copy, the first of them taken from a trial run of the
-  committed script. A rebuild
-  from an empty folder has not been run; it would repeat the stages up to
-  `10_cts` only (next item). No release tag has been cut from it.
+  committed script. No release tag has been cut from it. A clean-checkout
+  `make signoff` of `abc935c` stopped in `16_hold` (above); the run with the fixes had reached `16_clean` at this commit, so no
+  clean-checkout `make signoff` has yet been seen to end, and no sign-off of a
+  layout that the committed flow rebuilds exists.
 - The mode fixes and the SYS_MF load fix are carried by ECO, so the layout
   is placed from the RTL before them (`flow/base_rtl.patch`). A layout from
   the present RTL's own synthesis has not been run.
-- `optimize_mirroring` in `flow/cts_repair.tcl` does not repeat from run to
-  run, so a rebuild repeats the layout only up to `10_cts`. Mirroring the
-  database in a process of its own repeated four times out of four; that fix
-  changes the layout, so it follows the next release.
 - CI takes 26 to 37 minutes (1,700 s for `.ci/run` on a clean clone of
   `4f4af8a` with an empty HOME, beside a sign-off run; 2,241 s at `95350b0`),
   against an aim of 20. The bench,
@@ -254,9 +265,12 @@ RTL before the mode fixes and the load fix), and `21_rtl_eco` and
 
 Every OpenROAD stage runs at the one thread count `THREADS` in
 `flow/flow.mk` (12), and Python's string hash seed is fixed there. A rebuild
-from a clean checkout repeats every stage up to `10_cts`. The mirroring step
-at the end of `11_cts_repair` does not repeat (open, below), so later stages
-can differ slightly from one rebuild to the next. Yosys runs on one thread.
+from a clean checkout repeats every stage up to `10_cts`. `11_cts_repair`
+mirrors its cells in a process of its own (`flow/mirror.tcl`), since
+`optimize_mirroring` in the session of the repair mirrored a different few
+cells each run. A second run of `11_cts_repair` and of `12_global_route` on
+the clean run's databases wrote the same databases byte for byte; the stages
+after them have not been run twice (`runs/clean_checkout_abc935c.rst`). Yosys runs on one thread.
 
 The own checks, each with a failing case that `make bad-checks` shows:
 
