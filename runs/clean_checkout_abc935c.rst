@@ -17,9 +17,11 @@ Cause
 
 The ECO stages keep every wire that they do not change and route the block
 again in detail. The router then rebuilds its pin access, and it can find a
-pin that the ECO did not touch whose old via lies where no access point of
-the new pin access is, in a routing window that holds none of the pin's
-access points. It stops with DRT-1231 at the first such pin it meets.
+pin that the ECO did not touch whose via lies where no access point of the
+new pin access is, in a routing window that holds none of the pin's access
+points. It stops with DRT-1231 at the first such pin it meets. The router's
+own wire can do this: in the run below, one scan enable pin stopped every ECO
+route, although its net had been routed again by the route before.
 ``flow/eco_route.tcl`` removed the wires of the nets named in those messages
 and routed again, at most twice. The layout of record met two such pins in
 its ``16_hold`` and routed on the third attempt; the clean run met a third
@@ -57,6 +59,11 @@ again, and stopped once more as ``11_cts_repair`` began, to go on as ``make
 -j3 signoff`` (the hold plans of each mode side by side). Each start kept the
 stages already written, whose inputs had not changed; the stopped stages were
 run again in full.
+
+.. figure:: clean_checkout_19.png
+
+   ``19_swap`` of this run (flow/picture.py): ingress red, alignment buffer
+   blue, justification and slot map green, egress orange.
 
 Stages up to the detailed route
 -------------------------------
@@ -137,3 +144,49 @@ the layout of record met first too. This run would also have passed under
 the earlier limit of two retries; the checkout that stopped had met a third
 pin (``u_abuf_write.hold_word[2][65]``, scan enable), which the new limit
 covers.
+
+Later stages
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - this run
+     - layout of record
+   * - ``16_clean``
+     - the 3 nets of the 8 violations routed again, 0 violations
+     - 0 violations
+   * - ``17_clock_slew``
+     - 115 sizings of 109 clock drivers, four copies of
+       ``clkbuf_leaf_5_clk_ingress`` (62.5 ps); 267 nets routed again, 3,067,
+       90, 52, 11, 9, then 0 violations; 859,017 um
+     - the same sizings and copies (62.7 ps); 66 violations left to
+       ``17_clean``
+   * - ``17_clean``
+     - nothing to route
+     - 59 nets routed again
+   * - ``18_hold``
+     - 1 hold endpoint below 4 ps in each mode (the same flop's D pin at 2.0
+       ps), 1 delay buffer; 2 data nets split for pin slew (6 pins over 290
+       ps), 4 buffers; 158, 8, 5, 2, 0 violations; 859,179 um; setup +8.1 ps,
+       hold +4.7 ps
+     - no hold endpoint; 2 nets split, 4 buffers; +5.7 and +4.4 ps
+   * - ``18_clean``, ``19_swap``
+     - nothing to route; no setup path below the 5 ps margin; setup +8.1 ps,
+       hold +4.7 ps
+     - the same; +5.7 and +4.4 ps
+   * - ``20_final`` plan
+     - worst clock pin slew 58.9 ps at TT on these wires, at
+       ``_129529__copy68``, an ICGx5 with no larger size; no sizing
+     - one clock gate sized to ICGx5 (62.6 ps at sign-off)
+
+The routes of ``17_clock_slew``, ``18_hold`` and ``20_final`` each stopped once
+on DRT-1231 at the same pin, ``u_abuf_read.second[3][140]`` SE, and routed on
+the second attempt after its net, ``scan_en_tree_0_327_out``, lost its wire
+again. Each such stop costs about nine minutes.
+
+Not yet run at the time of writing: the rest of ``20_final``, ``21_rtl_eco``,
+``22_load_eco``, the GDS and views, and the sign-off run and own checks. The
+sign-off figures of this layout are therefore not known, and its clock pin
+slew at TT (58.9 ps on the flow's estimate, limit 60) has the least room.

@@ -76,8 +76,11 @@ block in full on its kept guides (`8d1f329`), and `11_cts_repair` mirrors its
 cells in a process of its own, so that its database repeats (`b2db558`). A
 clean-checkout `make signoff` with those fixes is recorded in
 `runs/clean_checkout_abc935c.rst`; at this commit it had run from synthesis through
-`16_hold` (its route stopped twice on DRT-1231 and routed on the third
-attempt) and had not yet reached sign-off.
+`19_swap` and was in `20_final`. Its `16_hold` route stopped twice on
+DRT-1231 and routed on the third attempt, and `17_clock_slew`, `18_hold` and
+`20_final` each stopped once, at the same scan enable pin, and routed on the
+second. Its stages after `20_final`, its views and its sign-off have not been
+run.
 
 | target | limit | layout of record (`22_load_eco`) | release 1.0 (`19_swap` of `5ca0453`) | from |
 |---|---|---|---|---|
@@ -220,14 +223,15 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
   copy of the build folder at `80518ed`, and `21_rtl_eco` and `22_load_eco`
   in a second copy, the first of them taken from a trial run of the
   committed script. No release tag has been cut from it. A clean-checkout
-  `make signoff` of `abc935c` stopped in `16_hold` (above); the run with the fixes had reached `16_clean` at this commit, so no
+  `make signoff` of `abc935c` stopped in `16_hold` (above); the run with the fixes had reached `20_final` at this commit, so no
   clean-checkout `make signoff` has yet been seen to end, and no sign-off of a
   layout that the committed flow rebuilds exists.
 - The mode fixes and the SYS_MF load fix are carried by ECO, so the layout
   is placed from the RTL before them (`flow/base_rtl.patch`). A layout from
   the present RTL's own synthesis has not been run.
-- CI takes 26 to 37 minutes (1,700 s for `.ci/run` on a clean clone of
-  `4f4af8a` with an empty HOME, beside a sign-off run; 2,241 s at `95350b0`),
+- CI takes 26 to 40 minutes (2,368 s for `.ci/run` on a clean clone of
+  `7f77612` with an empty HOME, beside the clean flow run at 12 threads;
+  1,700 s at `4f4af8a` beside a sign-off run),
   against an aim of 20. The bench,
   coverage and mutants run beside synthesis and placement. Global placement
   takes about 23 minutes,
