@@ -35,8 +35,10 @@ rtl-checks: $(CHECKS_DIR)/four_state.txt check-four-state-bad check-switch-bad $
 
 # The own checks read only the flow's views, so they run beside the sign-off run.
 # Only the line that names $(MAKE) runs under make -n, so the sign-off run has
-# a line of its own and leaves its exit status in a file.
-signoff: gds views defs routed
+# a line of its own and leaves its exit status in a file. Sign-off compares the routed
+# block with the synthesis of the present RTL (files.synth), which the stages, placed
+# from the base RTL's synthesis, do not build.
+signoff: synth gds views defs routed
 	@rm -f build/signoff.status; \
 	(signoff run -j 8 signoff/hob_slice.toml --record --out build/signoff > build/signoff.out 2>&1; \
 	echo $$? > build/signoff.status) &
