@@ -125,8 +125,8 @@ period, and the carried containers are correct at egress again within two
 frames. A container returning after HALF to FULL carries data within five
 frames of valid ingress. The steps are in the design note.
 
-On the laid-out mux the shortest core clock pulse is 400.22 ps at SS and
-404.67 ps at FF, below the 407 ps of the requirement (the RTL mux gives
+On the laid-out mux the shortest core clock pulse is 400.24 ps at SS and
+404.68 ps at FF, below the 407 ps of the requirement (the RTL mux gives
 407.15 ps). The low phase of the steady ln6 clock is shortened while ln3
 toggles on the mux gate's unselected leg. No glitch was seen in any switch.
 This is open. Until it is closed, the neighbours' core clock pins must accept
@@ -157,17 +157,17 @@ mean arrivals are:
      - SS (ps)
      - FF (ps)
    * - ln6 (FULL)
-     - 290.9
+     - 291.0
      - 191.4
    * - ln3 (HALF)
-     - 289.2
+     - 289.1
      - 190.1
    * - cfg
      - 290.4
      - 181.9
    * - scan (shift)
-     - 349.7
-     - 215.0
+     - 349.3
+     - 214.8
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +213,8 @@ Power and supply drop
 =====================
 
 From the sign-off run on the routed layout of record (final stage
-``22_load_eco``, ``b9e1943``) at SS, with the workload bench's activity and no glitch power:
+``22_load_eco`` of the clean run, sign-off started by ``make signoff`` at
+``a109616``) at SS, with the workload bench's activity and no glitch power:
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +232,7 @@ From the sign-off run on the routed layout of record (final stage
      - 125.40
 
 The idle slice, with no container provisioned and the clocks and frame pulses running,
-draws 3.420 mW of standard-cell power against 58.561 mW under FULL load at SS
+draws 3.420 mW of standard-cell power against 58.564 mW under FULL load at SS
 (5.8%), from ``scripts/idle_power.py`` on the gate-level activity of the
 routed netlist. That check's window starts at 8,000 ns of the workload bench,
 so its FULL figure differs from sign-off's.

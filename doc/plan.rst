@@ -745,11 +745,11 @@ Results
 =======
 
 The results below are measured on the routed six-container layout of record,
-final stage ``22_load_eco`` (flow commit ``92464ab``, RTL ``7675d45``, whose
-mode fixes and SYS_MF load fix two ECO stages carry into the block placed
-from RTL ``c6bf935``), by the own checks of ``make own-checks`` at
-``b9e1943``; the run records are the record of the fixed RTL's layout and
-those of the mode fixes and the load fix in ``runs/``.
+final stage ``22_load_eco`` of a clean-checkout ``make signoff`` with the flow
+of ``a109616`` (RTL ``7675d45``, whose mode fixes and SYS_MF load fix two ECO
+stages carry into the block placed from RTL ``c6bf935``), by the own checks of
+that ``make signoff``; the run record is the clean checkout's record in
+``runs/``, with those of the mode fixes and the load fix.
 
 Switchover
 ----------
@@ -770,12 +770,12 @@ states that its mode reaches, and runs the bench's ``test=switch``.
      - 407.15
      - 0
    * - laid-out mux, SS
-     - 414.08
-     - 400.22
+     - 414.06
+     - 400.24
      - 0
    * - laid-out mux, FF
-     - 409.63
-     - 404.67
+     - 409.62
+     - 404.68
      - 0
 
 The egress of the carried containers is realigned 0 frames after the switch,
@@ -794,7 +794,7 @@ Idle power
 bench (every container provisioned, full ingress) and the idle bench (clocks
 and frame pulses running, no container provisioned) side by side, and times
 their activity from 8,000 ns to the end of the workload at SS. The idle slice
-draws 3.420 mW of standard-cell power against 58.561 mW under FULL load, 5.8%,
+draws 3.420 mW of standard-cell power against 58.564 mW under FULL load, 5.8%,
 within the 15% allowed. The macros (37.900 mW under load, 1.418 mW idle) are
 left out of both; their figures rest on typical-only views and are estimates.
 
@@ -811,14 +811,14 @@ with the 11 SRAM macros:
      - insertion (ps)
      - skew (ps)
    * - FULL (ln6)
-     - 268.3 to 321.6
-     - 53.4
+     - 268.3 to 321.3
+     - 53.0
    * - HALF (ln3)
-     - 266.5 to 320.7
-     - 54.2
+     - 266.4 to 320.3
+     - 53.8
 
 Both are within the 350 ps insertion and 80 ps skew budgets. Of 25,130 flops,
-24,599 (97.9%) sit behind a clock gate, and 9,085 of 95,652 logic cells
+24,599 (97.9%) sit behind a clock gate, and 9,086 of 95,654 logic cells
 (9.5%) are SLVT (``scripts/cell_mix.py``).
 
 Internal interfaces

@@ -9,8 +9,8 @@ Clean-checkout make signoff after the hold ECO stop
     Error: eco_hold.tcl, 101 DRT-1231
     make: *** [flow/flow.mk:256: build/flow/main/16_hold.odb] Error 1
 
-So the layout of record, whose figures ``runs/signoff.csv`` holds, was not
-rebuilt from the committed flow, and no sign-off followed.
+So the layout of record of that commit, whose figures ``runs/signoff.csv``
+held, was not rebuilt from the committed flow, and no sign-off followed.
 
 Cause
 =====
@@ -186,7 +186,126 @@ on DRT-1231 at the same pin, ``u_abuf_read.second[3][140]`` SE, and routed on
 the second attempt after its net, ``scan_en_tree_0_327_out``, lost its wire
 again. Each such stop costs about nine minutes.
 
-Not yet run at the time of writing: the rest of ``20_final``, ``21_rtl_eco``,
-``22_load_eco``, the GDS and views, and the sign-off run and own checks. The
-sign-off figures of this layout are therefore not known, and its clock pin
-slew at TT (58.9 ps on the flow's estimate, limit 60) has the least room.
+Final stages
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - this run
+     - layout of record before it
+   * - ``20_final``
+     - the ln6 chain buffer ``u_core_mux/ln6_clk_chain_buffer13385`` from
+       BUFx4 to BUFx4f (SL); 2 nets routed again, 10, 3, 3, 2, then 0
+       violations; 859,180 um
+     - the same chain buffer; one clock gate sized to ICGx5
+   * - ``21_rtl_eco``
+     - 3 cells added, 2 removed, 7 nets routed again; 23 to 0 violations;
+       859,206 um
+     - the same edit
+   * - ``22_load_eco``
+     - 2 cells added, 1 removed, 7 nets routed again; 30 to 0 violations;
+       859,184 um
+     - the same edit
+
+Each of the three routes stopped once on DRT-1231 at
+``u_abuf_read.second[3][140]`` SE and routed on the second attempt, as in
+``17_clock_slew`` and ``18_hold``. The session that ran the stages up to
+``19_swap`` ended while ``20_final`` was routing; ``make -j3 signoff`` at
+``f2d8ccb``, in the same build folder, ran ``20_final`` again from its
+start, then ``21_rtl_eco``, ``22_load_eco``, the GDS and the views, from
+14:33 to 15:50 UTC.
+
+.. figure:: clean_checkout_22.png
+
+   ``22_load_eco`` of this run (flow/picture.py), the final stage.
+
+Sign-off
+--------
+
+The first sign-off run of that ``make signoff`` failed three checks with an
+error, and no others::
+
+    ERROR size         0 of 1 items passed, 0 s
+            error run: files.synth: there is no file build/flow/main/synth/hob_slice.v
+    ERROR equiv        0 of 1 items passed, 40 s
+    ERROR gatesim      12 of 13 items passed, 1082 s
+    SIGNOFF FAIL hob_slice (not signed off): 25 passed; failed: gatesim, size, equiv
+
+Sign-off compares the routed block with the synthesis of the present RTL,
+which the stages, placed from the base RTL's synthesis, do not build, and the
+``signoff`` target did not ask for it. The earlier layouts of record were
+signed off in build folders that already held that synthesis. Since ``a109616``
+``make signoff`` builds it first. Its record from the failed run was not
+kept. ``make -j3 signoff`` at ``a109616`` then built the synthesis (61 s) and
+ran sign-off again, from 16:49 to 17:37 UTC::
+
+    SIGNOFF PASS hob_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make -n signoff`` at ``a109616`` runs no flow stage: every stage of this
+build folder is what the committed flow makes from the committed files.
+
+.. list-table:: Sign-off (``--record``, ``a109616``) and own checks on ``22_load_eco``
+   :header-rows: 1
+
+   * - figure
+     - this run
+     - layout of record before it (``b9e1943``)
+   * - setup, full SS / half SS / shift SS
+     - +8.087 ps / +475.0 ps / +4.290 ns
+     - +5.699 ps / +475.7 ps / +4.291 ns
+   * - hold, worst (FF)
+     - +4.657 ps
+     - +4.377 ps
+   * - port skew; clock pin slew at TT
+     - 22.5 ps; 58.91 ps
+     - 22.4 ps; 59.073 ps
+   * - static IR drop (estimate)
+     - 1.568% (9.876 mV)
+     - 1.568% (9.876 mV)
+   * - power at SS, workload (estimate); of it macros
+     - 125.40 mW; 75.69 mW
+     - 125.40 mW; 75.69 mW
+   * - wire length
+     - 859,184 um
+     - 859,172 um
+   * - kit DRC deck
+     - 112 of 560 windows, 47,103 markers in 15 rules not judged
+     - 112 of 560 windows
+   * - core clock insertion and skew at SS (``scripts/clock_latency.tcl``)
+     - full 268.3 to 321.3 ps, 53.0 ps; half 266.4 to 320.3 ps, 53.8 ps
+     - full 268.3 to 321.6 ps, 53.4 ps; half 266.5 to 320.7 ps, 54.2 ps
+   * - idle power (``scripts/idle_power.py``)
+     - 3.420 of 58.564 mW, 5.8%
+     - 3.420 of 58.561 mW, 5.8%
+   * - flops behind clock gates; SLVT (``scripts/cell_mix.py``)
+     - 97.9% (24,599 of 25,130); 9.5% (9,086 of 95,654)
+     - 97.9%; 9.5% (9,085 of 95,652)
+   * - scan flush (``scripts/scan_flush.py``)
+     - 16 chains pass, 1,565 to 1,567 stages
+     - the same
+   * - four-state reset (``scripts/four_state.py``)
+     - 10 outputs, none unknown
+     - the same
+   * - hand-off SDCs (``scripts/check_handoff_sdc.tcl``)
+     - all six pass
+     - pass
+   * - laid-out core mux pulse (``scripts/switch_sim.py``)
+     - **400.24 ps SS, 404.68 ps FF, below 407 ps (fails)**
+     - 400.22 ps SS, 404.67 ps FF (fails)
+   * - core mux pulse, unconditional arcs (``scripts/mux_live_sta.tcl``)
+     - **394.4 ps SS, 401.2 ps FF (fails)**
+     - 394.3 ps SS, 401.1 ps FF (fails)
+
+Every failing case of ``make bad-checks`` was rejected as it must be. The
+own checks ``switch_sim`` and ``mux_live`` fail on the open core mux pulse,
+listed in ``signoff/pending``, so ``make signoff`` exits with an error after
+the sign-off run passes.
+
+Not repeated: this run is one build folder that make resumed after each
+stop (in ``4_pdn`` and at ``11_cts_repair`` to take the two changes, at
+``20_final`` at ``f2d8ccb``, and for the synthesis and sign-off at
+``a109616``), each time redoing only stages whose inputs' content had
+changed or whose database was missing. No second clean run has been made,
+and the stages after ``12_global_route`` have not been run twice.

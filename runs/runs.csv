@@ -53,7 +53,8 @@ fixed-rtl-signoff20b,6,soft pin-edge keep-outs,sign-off on 20_final at 4ba0c76,8
 mode-fix-eco21a,6,soft pin-edge keep-outs,RTL ECO (21_rtl_eco) with a NOR3 at phase[0] and the ln3 enable tap beside the mux,82273,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF PASS: 28 passed; FULL insertion 321.66 ps (321.7 against 321.6, tap wire beside the mux output); idle 3.421 mW; live-mux hold -133.7 ps until its SDC took ln3 to core_ln6 as asynchronous"
 mode-fix-eco21b,6,soft pin-edge keep-outs,RTL ECO with the tap beside the synchronizer,82273,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF PASS: 28 passed; FULL insertion 268.3 to 321.6 ps; idle 3.421 against 3.420 mW (the NOR3)"
 mode-fix-eco21c,6,soft pin-edge keep-outs,RTL ECO with a NAND2 and an inverter of half in place of the XNOR2 (layout of record),82273,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF PASS: 28 passed at 3d9f740; idle 3.420 against 58.561 mW; mux pulse 400.22 ps SS, 404.67 ps FF (open, pending row)"
-load-eco22,6,soft pin-edge keep-outs,load ECO (22_load_eco): counters enabled at restart or load_pending & fp_q (layout of record),82030,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF PASS: 28 passed at b9e1943; counter setup +70.3 ps (+138.7 before); mux pulse 400.22 ps SS, 404.67 ps FF (open, pending row)"
+load-eco22,6,soft pin-edge keep-outs,load ECO (22_load_eco): counters enabled at restart or load_pending & fp_q (layout of record until the clean run),82030,15943,,5.699,,475.7,4291,,4.377,,0,"SIGNOFF PASS: 28 passed at b9e1943; counter setup +70.3 ps (+138.7 before); mux pulse 400.22 ps SS, 404.67 ps FF (open, pending row)"
 clean-abc935c-route13,6,soft pin-edge keep-outs,13_route (clean checkout with the ECO route retry and mirroring in its own process),82445,,,,,,,,,0,0,"857,751 um in 42 minutes; 11_cts_repair and 12_global_route run twice, equal byte for byte"
 clean-abc935c-hold16,6,soft pin-edge keep-outs,hold ECO (16_hold),,,,8.0,,,,,4.7,,8,"route stopped twice on DRT-1231 at untouched scan enable pins and routed on attempt 3; 8 violations to 16_clean (then 0); flow extraction"
-clean-abc935c-swap19,6,soft pin-edge keep-outs,threshold swaps (19_swap),,,,8.1,,,,,4.7,,0,"17_clock_slew, 18_hold each stopped once on DRT-1231 at the same pin and routed on attempt 2; no swap; clock pin slew 58.9 ps at TT on the 20_final plan; sign-off not yet run"
+clean-abc935c-swap19,6,soft pin-edge keep-outs,threshold swaps (19_swap),,,,8.1,,,,,4.7,,0,"17_clock_slew, 18_hold each stopped once on DRT-1231 at the same pin and routed on attempt 2; no swap; clock pin slew 58.9 ps at TT on the 20_final plan; sign-off in row clean-abc935c-load22"
+clean-abc935c-load22,6,soft pin-edge keep-outs,load ECO (22_load_eco) of the clean checkout (layout of record),82030,15943,,8.087,,475.0,4290,,4.657,,0,"SIGNOFF PASS: 28 passed at a109616; 20_final, 21_rtl_eco, 22_load_eco each stopped once on DRT-1231 at the same pin and routed on attempt 2; 859,184 um; clock pin slew 58.91 ps; mux pulse 400.24 ps SS, 404.68 ps FF (open, pending row)"
