@@ -208,9 +208,10 @@ Open, each with its figure and cause in `signoff/pending` where it has one:
 - The mode fixes and the SYS_MF load fix are carried by ECO, so the layout
   is placed from the RTL before them (`flow/base_rtl.patch`). A layout from
   the present RTL's own synthesis has not been run.
-- CI takes 26 to 40 minutes (2,368 s for `.ci/run` on a clean clone of
-  `7f77612` with an empty HOME, beside the clean flow run at 12 threads;
-  1,700 s at `4f4af8a` beside a sign-off run),
+- CI takes 26 to 40 minutes (1,826 s for `.ci/run` on a clean clone of
+  `a109616` with an empty HOME, alone on the machine; 2,368 s at `7f77612`
+  beside the clean flow run at 12 threads; 1,700 s at `4f4af8a` beside a
+  sign-off run),
   against an aim of 20. The bench,
   coverage and mutants run beside synthesis and placement. Global placement
   takes about 23 minutes,
